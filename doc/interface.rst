@@ -389,4 +389,8 @@ reset               effect
 alone               The core's configuration, counters and traffic are untouched.
 =================== ============================================================================
 
-The first transfer after either reset is taken in the first cycle after it ends.
+At the top both resets pass through synchronizers, so the ports open a few cycles after the
+reset pin rises: ``reads_tready`` and ``idxM_rready`` rise 5 ``clk`` cycles after ``rst_n``
+does. A transfer offered in the first cycle after a reset ends is held by its sender and
+taken when ``ready`` rises, and a ring frame is taken the same way. At a lane, whose resets
+are synchronous, the ports take a transfer in the first cycle after the reset ends.

@@ -1,7 +1,15 @@
 Dragonera-SLU plan
 ==================
 
-.. Sections on sizes, floorplan, clocking and budgets follow the lane units below.
+Dragonera-SLU takes reads from the host DMA, extracts their minimizers, looks each one up
+in a two-array index held in HBM, and votes on the diagonals of the returned reference
+positions to emit candidate loci. The top level ``dragonera`` holds eight copies of one
+hardened lane, ``seed_lane``, and the shared logic between them. It closes on ASAP7 at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C) under the long-life grade. The seeding,
+index and voting scheme follow "GateSeeder: Near-memory CPU-FPGA Acceleration of Short and
+Long Read Mapping", sections "Index Construction", "Index Querying", "Seed Extraction" and
+"Location Adjustment and Mapping Location Voting". What you see at the ports and registers
+is in ``interface.rst``.
 
 Lane units
 ----------
@@ -152,3 +160,153 @@ Vote
 The vote unit keeps one open segment a strand: first and last diagonal, votes and the
 limit (last diagonal plus distance). The limit is added one stage ahead, so that only the
 compare, the count and the close sit in the one-cycle loop.
+
+Top level
+---------
+
+=================== ========================= =============================================
+unit                module                    work
+=================== ========================= =============================================
+distributor         ``read_distributor``      deals whole reads to lanes in turn among those
+                                              with credit, header beat first
+request arbiter     ``request_arbiter``       one chain for each master along its half of
+                                              the spine, weighted round-robin at each column
+response router     ``response_router``       steers each R beat by its ID to a lane of that
+                                              master's half
+candidate collector ``candidate_collector``   one chain for each half, then the link
+ring station        ``ring_station``          the top's configuration (LANES) and counters
+=================== ========================= =============================================
+
+Master ``idx0`` serves lanes 0 to 3 and ``idx1`` lanes 4 to 7, each for both arrays. One
+master would carry only ``8c / (c + 7)`` positions a cycle for lists of c entries at
+random offsets (4.7 for c = 10), short of eight hits a cycle, while a master for four lanes
+needs only four. Every top unit has a register stage at each lane column, so no wire runs
+further than one column between flops.
+
+Throughput and the index round trip
+-----------------------------------
+
+A lane merges one hit a cycle while a pass lasts. The probe fills the next pass into the
+other half once the merge has finished the pass before, and the pass's beats arrive one
+round trip L after its first request and then at up to one beat (8 positions) a cycle. A
+pass of h hits is therefore ready ``L + h/8`` cycles after its half frees, and a lane gives
+
+.. math::
+
+   \text{rate} = \frac{h}{\max(h,\; L + h/8)}
+
+merged hits a cycle. With L = 150 cycles, passes of at least ``8L/7 = 171`` hits hide the
+round trip. The sustained workload (lists of 24 to 64 entries, cap 64, so R = 9 rows for
+each minimizer) fills a pass with about seven lists, some 300 hits, and runs at the merge's
+rate. Short lists leave the lane waiting on memory: with one-beat lists a pass holds at most
+``MERGE_FANIN / 2`` lists of up to 8 positions, 64 hits at a fan-in of 16, so the rate is
+``64 / (150 + 8) = 0.41`` hits a cycle.
+
+The read stream carries 64 bases a beat against the eight bases a cycle that the lanes
+use. The stream is in order, so a read longer than a lane's queue keeps the distributor on
+that lane until the lane has taken it, and the other lanes run dry meanwhile.
+
+Clocks, resets and modes
+------------------------
+
+=============== ============================================ ==========================
+name            kind                                         value
+=============== ============================================ ==========================
+``clk``         core clock                                   1.0 ns in ``func``
+``ring_clk``    register ring clock, asynchronous to ``clk``  10 ns in ``func``
+``shift``       scan shift mode                              both clocks at 10 ns,
+                                                             ``scan_en`` and
+                                                             ``test_mode`` at 1
+=============== ============================================ ==========================
+
+The top synchronizes ``rst_n`` and ``ring_rst_n`` in ``reset_sync`` cells and sends
+synchronous resets to the lanes, registered at each column. Every functional register has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. Only the
+reset synchronizers keep asynchronous flops, and ``test_mode`` bypasses them. Clock gates
+are ICG cells behind ``clock_gate``, with the test enable driven by ``scan_en``. The only
+paths between the clocks are the ring stations' handshakes, through ``sync_cell``, and the
+data that a handshake holds still while its request is up.
+
+What a reset of one domain alone does is given in ``interface.rst`` under "Resets".
+
+Sizes and floorplan
+-------------------
+
+The estimates below come from the plan's cell counts. The outline is fixed from the
+synthesized area at RTL freeze.
+
+================================ =========================================================
+item                             estimate
+================================ =========================================================
+lane logic                       about 5,000 scan flops at 0.365 um2 and 21,000 other cells
+                                 at 0.08 um2, 3,500 um2
+SRAM hold buffers                about five on each of the 74 inputs of each SRAM, 130 um2
+lane SRAMs                       6 x 16.72 x 42.0 um, 4,210 um2
+lane core at 52%                 (3,500 + 130 + 4,210) / 0.52 = 15,100 um2, about 190 x 80 um
+channels                         12 um between columns
+spine                            40 um high
+strip                            4 x 190 + 3 x 12 = 796 um wide, 2 x 80 + 40 = 200 um high
+================================ =========================================================
+
+The strip is 796 / 200 = 3.98, the 4:1 outline between the two neighbors. The lanes stand
+in two rows of four with the spine between them. The north row uses orientation R0 and the
+south row MX, so every lane has all its pins on the edge that faces the spine. Lanes are
+numbered by column from west to east, north before south, which is also the ring order.
+
+Inside a lane the six SRAMs stand along the edge away from the spine in three mirrored
+pairs (MY and R0), each pair sharing one pin channel, because all their pins are on one
+side. The cache pair sits at the probe end and the hit-buffer pairs at the merge end. The
+logic fills the band between the SRAMs and the spine edge, with every port registered next
+to its pin.
+
+Lanes route on M1 to M6 and the top on M1 to M7, so the top crosses a lane only on M7,
+which is vertical. All horizontal top wiring runs in the spine on M2, M4 and M6. At the
+centre of each half the spine carries about 640 wires (response bus 264, read bus 144,
+candidate chain 130, request chain 47, ring 22, others 30) against some 1,240 free M4 and
+M6 tracks in its 40 um (M4 at a 48 nm pitch and M6 at 64 nm, less the power straps).
+
+Clock distribution
+------------------
+
+The ``clk`` trunk runs on M7 from the north port down the centre channel to the spine
+centre, and then as an H-tree on M6 to four column taps, which feed the clock pins at the
+middle of each lane's spine edge. Lane trunks run on M5 and M6 with only the leaf level
+below. ``ring_clk`` enters from the west and runs along the spine on M6.
+
+=========================== =============================================
+budget                      split
+=========================== =============================================
+insertion delay, 600 ps     top trunk to lane pin 300 ps, lane pin to registers 250 ps,
+                            margin 50 ps
+skew, 100 ps                inside a lane 40 ps, top to the lane pins 20 ps, top registers
+                            against lane registers 40 ps
+=========================== =============================================
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at each level's registers, so insertion
+delay does not eat into them.
+
+=========================== =============== ===========================================
+ports                       outside delay   note
+=========================== =============== ===========================================
+``idx0_*``, ``idx1_*``      400 ps          HBM controller
+``reads_*``, ``cand_*``     450 ps          host DMA
+``ring_in_*``, ``ring_out_*`` 5 ns          register ring, against ``ring_clk``
+lane ports                  650 ps          every lane input and output, registered inside
+=========================== =============== ===========================================
+
+A lane port leaves 1000 - 650 = 350 ps inside the lane, less 30 ps of uncertainty, for a
+flop's clock-to-output or setup and the wire to the pin, which sits next to its register.
+The 650 ps outside covers the top's column register, the wire of up to one column (about
+200 um with a repeater) and the 40 ps of skew between top and lane registers.
+
+Power grid and IR drop
+----------------------
+
+The lane grid has M1 and M2 rails and M5 and M6 straps, with its pins on the M6 straps and
+M5 straps over each SRAM's M4 supply pins. The top has M7 straps that join its M8 and M9
+mesh to the lanes' M6 straps and to its own rails, with its pins on M9. The drops of the two
+levels add, so the 2% limit is shared out as 1.0% (6.3 mV) in the lane and 1.0% at the top
+on each rail, with 1.5 mW for each SRAM.

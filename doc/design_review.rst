@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and saw only
+the requirements and the plan. Each row below is a fault that they showed with a worked
+case, the fix that the plan now carries, and the test or run that must show the fix. Rows
+R12 to R14 come from the same kind of review of the decisions taken while the
+specification was written, because they change the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - Each pass was voted on its own. A 250-base read (k 21, w 11) gives about 38
+       minimizers, so at a fan-in of 16 one locus got 16, 16 and 6 votes in three
+       candidates, and a threshold of 20 lost it. At a fan-in of 8 no pass exceeded 8
+       votes, so the output depended on the fan-in.
+     - serious
+     - Later passes merge the output of the pass before with new runs, and only the last
+       pass of a voting window is voted. Windows hold whole lists and close by counts and
+       the cap alone (R13).
+     - model check at fan-ins 8, 16 and 32 on every case; lane bench run ``fanin``
+   * - R2
+     - A bucket's list mixed strands. At read length 150 and k 15, a list held 1000
+       forward and 1050 reverse positions, diagonals 980 and 935, so the merge gave 975,
+       980, 935 and joined two reverse segments that sorted order keeps apart.
+     - serious
+     - Each bucket is stored as a forward run and a reverse run, both counts in the head,
+       each run its own merge input, with the reverse-strand diagonal ``r + p``.
+     - lane bench run ``strands``; top bench run ``smoke``
+   * - R3
+     - The 8-cycle probe latency failed whenever the filling half was taken. A read's
+       first hit waited 320 cycles for the merge of the other half.
+     - serious
+     - The probe takes a minimizer only with rows, inputs and window hits at the cap
+       reserved for it and every unresolved minimizer, and a free miss-status entry and
+       request slot. Rows are allocated at the handshake, so a hit never waits for an
+       older miss.
+     - ``FIGURE probe_latency_cycles`` in both benches, including ``workload``
+   * - R4
+     - One key master carries 8c/(c + 7) positions a cycle for lists of c entries at random
+       offsets, 4.7 for c = 10, below eight hits a cycle.
+     - serious
+     - ``idx0`` serves lanes 0 to 3 and ``idx1`` lanes 4 to 7, each for both arrays, with
+       one response bus to each half of the spine.
+     - top bench run ``workload`` (``hits_per_kcycle``)
+   * - R5
+     - The cache valid bits lived in the SRAM words. From all ones every way hit with an
+       all-ones tag, and after an apply of a new map base old heads still pointed into the
+       old key array.
+     - serious
+     - 512 valid flip-flops, cleared by the core reset and by an apply that changes the
+       map base, B or k; a map read issued before the clear does not fill.
+     - gate simulation from all ones and random starts; lane bench run ``apply_map``
+   * - R6
+     - One core copy of the configuration could not switch at every unit's read boundary.
+       With three reads in different units, an apply of k 19 and window 500 voted the
+       middle read's k-15 passes with the new window.
+     - serious
+     - Pending and active copies, a generation carried with each read, each unit switching
+       when the first read of the new generation reaches it.
+     - lane bench run ``apply_inflight``
+   * - R7
+     - The ring had no ``ready``. An access in the first ring cycle after ``ring_rst_n``
+       rose was dropped by a station still in reset, and a ring reset mid-access left tail
+       bytes parsed as a new access.
+     - serious
+     - ``ready`` and ``first`` on every hop, ``ready`` low in reset, and a station discards
+       bytes until the next ``first``.
+     - lane bench run ``resets``; top bench run ``resets``
+   * - R8
+     - Key beats write all four SRAMs, so a 127-beat burst stopped the merge for 115 cycles
+       once one list was left draining.
+     - serious
+     - Bursts of at most 8 beats, and at least 12 entries of every list held in the merge.
+     - lane bench run ``drain``
+   * - R9
+     - Two fixed halves show the index round trip when passes are short. With one-beat
+       lists a pass of 128 hits against a 150-cycle round trip gave at most 0.77 hits a
+       cycle.
+     - serious
+     - Not changed to a circular buffer, because the requirements fix a ping-pong buffer
+       and carrying runs between passes needs the other half. The plan states the round
+       trip and the rate for short passes.
+     - lane bench run ``short_lists``; top bench run ``workload``
+   * - R10
+     - The lane's flops alone took 63% of the logic area that the plan allowed, so the
+       184 x 77 um lane ran at 55% before the clock tree and taps.
+     - moderate
+     - Lane about 190 x 80 um and strip about 796 x 200 um; the outline is fixed from the
+       synthesized area at RTL freeze.
+     - floorplan check on the placed lane
+   * - R11
+     - The read queue also holds the header beat, so 8 beats held 448 bases, not 512.
+     - minor
+     - 9 beats.
+     - lane bench run ``long_read``
+   * - R12
+     - A hit-buffer entry is 32 bits. After a pass is written back it must keep the
+       diagonal and the strand, so a 32-bit diagonal leaves no bit for the strand and no
+       room for the hit's read position, which a per-segment read span needs.
+     - moderate
+     - Written-back entries hold a 31-bit diagonal and the strand, so reference positions
+       must lie below 2^31 - 2^16. A candidate's read span is that of its window's first
+       and last surviving minimizers, which the probe passes with the window.
+     - model and both benches (candidate format)
+   * - R13
+     - A window that closes on the actual count of the next list learns of the close only
+       when that list's head returns. A cache hit behind it then waits for the other half,
+       and the 8-cycle latency fails.
+     - serious
+     - The window closes before a minimizer when its hits plus the occurrence cap exceed
+       512. The rule depends only on the counts and the cap, so candidates still do not
+       depend on the fan-in.
+     - model check at three fan-ins; lane bench runs ``windows`` and ``workload`` latency
+   * - R14
+     - An apply completes when the vote unit switches, which it does only when a read of the
+       new generation reaches it. With no traffic the apply never completed.
+     - minor
+     - Every unit also switches at once when the whole lane holds no read.
+     - lane bench run ``apply_inflight`` (idle apply)
+
+One reported fault was not taken. It held that the index and link outputs fail because a
+top register is clocked 510 ps late. Port budgets count from the mean clock arrival at each
+level's registers, so insertion delay does not reduce them. Sign-off timing at both levels
+and the flat timing script cover it.
