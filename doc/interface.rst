@@ -138,7 +138,9 @@ and then lanes 0 to 7, so the top's station is hop 0 and lane n is hop n + 1.
 Lane ``seed_lane``
 ------------------
 
-Every lane port is registered inside the lane. All but the ring ports belong to ``clk``.
+Every lane output is driven from a flop, and every input reaches flops through at most a
+few gates (a ready input drives the enables of its output register). All but the ring ports
+belong to ``clk``.
 
 ================== ===== ====== =================================================
 port               dir   width  meaning
@@ -250,12 +252,16 @@ case                                            outcome
 fill and lookup on one cache set in one cycle   the lookup goes first; the fill waits in its
                                                 miss-status entry and is written in the next
                                                 free cycle. A lookup that misses while the
-                                                fill waits issues its own map read.
+                                                fill waits issues its own map read. A fill is
+                                                written only if the cache was not cleared
+                                                since the lookup that missed.
 two minimizers on one bucket                    each gets its own list and its own key reads;
                                                 the second hits if the first has filled
 a miss on a bucket whose fill is in flight      issues its own map read and takes its own
-                                                miss-status entry; both fills write the same
-                                                head into one way
+                                                miss-status entry; each fill takes a way by
+                                                the replacement rule, so the same head may
+                                                stand in both ways, and a lookup that hits
+                                                both takes way 0
 map and key beats to one lane                   the router passes them in the memory's order;
                                                 each array's beats stay in request order
 write-back and fill on one SRAM                 the fill goes first; the write-back waits in
@@ -330,7 +336,9 @@ address name         access fields                                              
 0x18    ERRORS       R      response beats with an error                           0
 0x19    PASSES       R      merge passes                                           0
 0x1A    LATENCY      R      largest cycles from a cache hit's probe handshake to   0
-                            its first request's ``ireq_valid``
+                            its first request's ``ireq_valid``, not counting
+                            cycles in which the request port was stalled
+                            (``ireq_valid`` high and ``ireq_ready`` low)
 ======= ============ ====== ===================================================== =========
 
 A field outside its range is used as the nearest value in the range, and reads back as
@@ -390,7 +398,10 @@ alone               The core's configuration, counters and traffic are untouched
 =================== ============================================================================
 
 At the top both resets pass through synchronizers, so the ports open a few cycles after the
-reset pin rises: ``reads_tready`` and ``idxM_rready`` rise 5 ``clk`` cycles after ``rst_n``
-does. A transfer offered in the first cycle after a reset ends is held by its sender and
-taken when ``ready`` rises, and a ring frame is taken the same way. At a lane, whose resets
-are synchronous, the ports take a transfer in the first cycle after the reset ends.
+reset pin rises: ``reads_tready`` and ``idxM_rready`` rise within 8 ``clk`` cycles after
+``rst_n`` does. A transfer offered in the first cycle after a reset ends is held by its sender and
+taken when ``ready`` rises, and a ring frame is taken the same way. A lane registers its
+synchronous ``rst_n`` once before it reaches the units, so its ports take a transfer from
+the second ``clk`` cycle after ``rst_n`` rises, and the top sends nothing earlier.
+``ring_in_ready`` comes from a flop and rises in the second ``ring_clk`` cycle after
+``ring_rst_n`` does.

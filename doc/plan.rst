@@ -131,11 +131,15 @@ minimizer that it has taken and whose count is not yet known as unresolved:
   below 512;
 - a miss-status entry and a request-queue slot are free for it and each unresolved one.
 
-When a limit fails and nothing is unresolved, the probe closes the pass (and the window,
-if the hit limit failed), and waits for the other half to be free. A minimizer that it
+When the row, input or hit limit fails and nothing is unresolved, the probe closes the
+pass (and the window, if the hit limit failed), and waits for the other half to be free.
+A full miss-status table or request queue only stalls the probe. A map read fills the cache
+only if the cache was not cleared since the lookup that missed. A minimizer that it
 takes gets R rows at the next free row of the pass. When its count is known, rows and
 inputs that it does not use return to the pass if no later minimizer took rows after it.
-A cache hit issues its first request at most 8 cycles after the handshake.
+A cache hit issues its first request at most 8 cycles after the handshake, not counting
+cycles in which the request port is stalled. A hit's first burst goes ahead of the later
+bursts of older lists, so a long list does not hold it back.
 
 Hit buffer and merge
 ~~~~~~~~~~~~~~~~~~~~
