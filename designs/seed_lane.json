@@ -27,7 +27,18 @@
     "inc": [],
     "data": ["tests/cases/lane"],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=cache",
+      "+test=passes",
+      "+test=merge_rate",
+      "+test=short_lists",
+      "+test=apply",
+      "+test=map_base",
+      "+test=errors",
+      "+test=resets",
+      "+test=stalls"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/slu_model.py",

@@ -1,0 +1,194 @@
+# Dragonera-SLU build
+
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CORES ?= 4
+SYNTH_PARAMS ?=
+
+.PHONY: all
+all: synth-seed_lane synth-dragonera
+
+include tools/tools.mk
+
+# Sources of each level
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+LANE_RTL := $(call design_files,seed_lane)
+TOP_RTL := $(call design_files,dragonera)
+constraints = flow/constraints/grade.sdc flow/constraints/$(1).sdc
+
+# Stamp a stage's inputs by content
+# The stamp is rewritten only when the sums or settings change, so a stage that
+# depends on it reruns only then, whatever the files' dates. Built inputs are also
+# prerequisites of the stamp, so that they are brought up to date before it.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo 'settings: $(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis of the lane
+$(BUILD)/seed_lane/synth/inputs.sha: FORCE
+	$(call stamp,$(LANE_RTL) $(call constraints,seed_lane) tools/synth.tcl,$(SYNTH_PARAMS) $(SYNTH_VT))
+
+$(BUILD)/seed_lane/synth/synth.v: $(BUILD)/seed_lane/synth/inputs.sha
+	@echo "synthesis: seed_lane $(SYNTH_PARAMS)"
+	$(call SYNTH,seed_lane,$(@D),$(LANE_RTL),flow/constraints/seed_lane.sdc,$(SYNTH_PARAMS),)
+
+# Synthesis of the top, with the lane as a black box
+# Synthesis takes the lane's outputs as valid at 0.4 of the period and its inputs as due
+# at 0.6, near the 650 ps lane budget, so the top does not wait for the lane's views.
+$(BUILD)/dragonera/synth/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(call constraints,dragonera) tools/synth.tcl,$(SYNTH_VT))
+
+$(BUILD)/dragonera/synth/synth.v: $(BUILD)/dragonera/synth/inputs.sha
+	@echo "synthesis: dragonera"
+	$(call SYNTH,dragonera,$(@D),$(TOP_RTL),flow/constraints/dragonera.sdc,,seed_lane)
+
+.PHONY: synth-seed_lane synth-dragonera
+synth-seed_lane: $(BUILD)/seed_lane/synth/synth.v
+synth-dragonera: $(BUILD)/dragonera/synth/synth.v
+
+# Layout stages
+# Each stage opens the database that the stage before it saved under
+# $(BUILD)/LEVEL/STAGE/LEVEL.odb and saves its own beside it. The scripts source
+# each other, so a stage is stamped with all of them.
+LAYOUT_STAGES := floorplan scan pdn place cts route final
+script_scan := scan_swap
+stage_script = $(or $(script_$(1)),$(1))
+before_floorplan := synth
+before_scan := floorplan
+before_pdn := scan
+before_place := pdn
+before_cts := place
+before_route := cts
+before_final := route
+stage_input = $(BUILD)/$(1)/$(before_$(2))/$(if $(filter floorplan,$(2)),synth.v,$(1).odb)
+layout_scripts = $(sort $(wildcard flow/scripts/*.tcl))
+extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib
+
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) $(extra_$(1)) FORCE
+	$$(call stamp,$(call stage_input,$(1),$(2)) $(layout_scripts) $(extra_$(1)) flow/$(1).mk $(call constraints,$(1)),$(TOOL_THREADS))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call PNR,$(1),$(call stage_script,$(2)),$(BUILD)/$(1),$(BUILD)/$(1)/$(2)/$(2).log)
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+$(foreach level,seed_lane dragonera,$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Lane views for the top
+# One session for each corner, so that every view keeps its own clock-to-output.
+ABSTRACT_SOURCE ?= place
+
+$(BUILD)/seed_lane/abstract/inputs.sha: $(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb FORCE
+	$(call stamp,$(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb $(layout_scripts) flow/seed_lane.mk $(call constraints,seed_lane),$(ABSTRACT_SOURCE))
+
+$(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib &: $(BUILD)/seed_lane/abstract/inputs.sha
+	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_SS.log,LIB_CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_TT.log,LIB_CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_FF.log,LIB_CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+.PHONY: abstract-seed_lane
+abstract-seed_lane: $(BUILD)/seed_lane/abstract/seed_lane.lef
+
+# Equivalence of the placed lane and its RTL
+$(BUILD)/seed_lane/equiv/inputs.sha: $(BUILD)/seed_lane/place/seed_lane.odb FORCE
+	$(call stamp,$(BUILD)/seed_lane/place/seed_lane.odb $(BUILD)/seed_lane/synth/synth.v $(LANE_RTL) tools/tools.mk tools/netlist.tcl tools/drop_outputs.py,$(EQUIV_VT))
+
+$(BUILD)/seed_lane/equiv/proved: $(BUILD)/seed_lane/equiv/inputs.sha
+	@echo "equivalence: placed seed_lane against its RTL"
+	$(call EQUIV,seed_lane,$(LANE_RTL),$(BUILD)/seed_lane/place/seed_lane.odb,$(BUILD)/seed_lane/synth/stages,$(BUILD)/seed_lane/equiv/run)
+	touch $@
+
+.PHONY: equiv-seed_lane
+equiv-seed_lane: $(BUILD)/seed_lane/equiv/proved
+
+# Sign-off runs
+# Each run gets its own report folder under $(BUILD)/signoff.
+signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
+
+.PHONY: function-seed_lane function-dragonera early-seed_lane early-dragonera
+function-seed_lane:
+	@echo "sign-off: lock, design and bench of seed_lane"
+	$(call signoff_run,seed_lane) --only lock,design,bench --out $(BUILD)/signoff/seed_lane.function
+
+function-dragonera:
+	@echo "sign-off: lock, design and bench of dragonera"
+	$(call signoff_run,dragonera) --only lock,design,bench --out $(BUILD)/signoff/dragonera.function
+
+early-seed_lane: place-seed_lane
+	@echo "sign-off: early constraints and taps of the placed seed_lane"
+	$(call signoff_run,seed_lane) --early $(BUILD)/seed_lane/place/seed_lane.def --out $(BUILD)/signoff/seed_lane.early
+
+early-dragonera: synth-dragonera
+	@echo "sign-off: early constraints of the synthesized dragonera"
+	$(call signoff_run,dragonera) --early $(BUILD)/dragonera/synth/synth.v --out $(BUILD)/signoff/dragonera.early
+
+# Floorplan and scan targets of the placed lane
+.PHONY: check-seed_lane
+check-seed_lane: place-seed_lane
+	@echo "check: floorplan and scan targets of seed_lane"
+	$(call PNR,seed_lane,check_floorplan,$(BUILD)/seed_lane,$(BUILD)/seed_lane/place/check.log)
+	cat $(BUILD)/seed_lane/place/check.log
+
+# Benches on the RTL
+# Every run of a level's bench must end on the line BENCH PASS, before the simulator's
+# own closing report, whose lines begin with a dash.
+bench_field = $(shell python3 -c 'import json; v = json.load(open("designs/$(1).json"))["bench"]["$(2)"]; print(v if isinstance(v, str) else " ".join(v))')
+bench_period = $(shell python3 -c 'import json; print(json.load(open("designs/$(1).json"))["clocks"][0]["period_ns"])')
+
+define bench_level
+	@echo "bench: building $(1)"
+	@mkdir -p $(BUILD)/bench/$(1)
+	@verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(call bench_field,$(1),top) \
+		-Mdir $(BUILD)/bench/$(1)/obj $(2) tb/models/*.v $(call bench_field,$(1),files) > $(BUILD)/bench/$(1)/build.log 2>&1 \
+		|| { tail -20 $(BUILD)/bench/$(1)/build.log; exit 1; }
+	@python3 -c 'import json; [print(p) for p in json.load(open("designs/$(1).json"))["bench"]["plusargs"]]' | { \
+	failed=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+		timeout 120 $(BUILD)/bench/$(1)/obj/V$(call bench_field,$(1),top) $$plusargs +period_ns=$(call bench_period,$(1)) \
+			> $(BUILD)/bench/$(1)/$$name.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(BUILD)/bench/$(1)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BUILD)/bench/$(1)/$$name.log; then \
+			echo "bench: $(1) $$plusargs passed"; \
+		else \
+			grep -v '^- ' $(BUILD)/bench/$(1)/$$name.log | tail -3; echo "bench: $(1) $$plusargs FAILED"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed; }
+endef
+
+.PHONY: bench bench-seed_lane bench-dragonera
+bench: bench-seed_lane bench-dragonera
+bench-seed_lane:
+	$(call bench_level,seed_lane,$(LANE_RTL))
+bench-dragonera:
+	$(call bench_level,dragonera,$(TOP_RTL))
+
+# Reference and protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: model/model.mk is not written yet"
+	@exit 1
+endif
+
+# Whole sign-off of both levels
+.PHONY: signoff
+signoff: final-seed_lane abstract-seed_lane final-dragonera
+	$(call signoff_run,seed_lane) --out $(BUILD)/signoff/seed_lane
+	$(call signoff_run,dragonera) --out $(BUILD)/signoff/dragonera
+
+# Checks on every landing
+.PHONY: ci
+ci: tools-check function-seed_lane function-dragonera place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane
+	@echo "ci: all checks passed"

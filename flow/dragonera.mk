@@ -1,0 +1,49 @@
+# Top level settings
+
+# Inputs
+export DESIGN_NAME      = dragonera
+export FLOW_LEVEL       = top
+export RESULTS_DIR     ?= build/dragonera
+export SYNTH_NETLIST   ?= build/dragonera/synth/synth.v
+export SDC_FILE        ?= flow/constraints/dragonera.sdc
+export LANE_RESULTS    ?= build/seed_lane
+
+# Kit and libraries
+# The lanes come in as blocks, from the abstract and slow timing view that the
+# lane's placement wrote.
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export VT_FLAVORS       = R L SL
+export LIB_CORNER       = SS
+export MACRO_LEFS       = $(LANE_RESULTS)/abstract/seed_lane.lef
+export MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(LANE_RESULTS)/abstract/seed_lane_SS.lib
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+export NUM_THREADS      = 8
+
+# Floorplan
+export LANE_CHANNEL     = 12
+export SPINE_HEIGHT     = 40
+# Keep-outs of 20 sites beside and two rows above and below each block
+export MACRO_HALO       = 1.08 0.54
+export PIN_HOR_LAYERS   = M4 M6
+export PIN_VER_LAYERS   = M7
+export TAP_CELL         = TAPCELL_ASAP7_75t_R
+# Taps every 25 um keep each cell within the kit's 30 um of a tap
+export TAP_DISTANCE     = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export PDN_PIN_LAYER    = M9
+
+# Scan
+export SCAN_FLOP        = SDFHx1_ASAP7_75t_R
+export SCAN_CHAINS      = clk:32,33,34 ring_clk:35
+# Up to 24 scan enables a buffer kept every scan_en net within its slew limit
+export SCAN_EN_FANOUT   = 24
+export SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_R
+export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
+
+# Placement
+# A target a little above the utilization spreads the cells evenly
+export PLACE_DENSITY    = 0.60
+export PLACE_SEED       = 1

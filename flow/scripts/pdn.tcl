@@ -1,0 +1,78 @@
+# Power grid
+
+source [file dirname [info script]]/load.tcl
+
+open_stage scan
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails at the cells' own supply width, repeated every two rows
+set rail_width 0.018
+set row_pair 0.54
+
+if {$::env(FLOW_LEVEL) eq "lane"} {
+
+  # Build the lane grid
+  # M5 and M6 straps repeat every 5.4 um (20 rows) at the kit's strap widths. The M5
+  # straps carry the rails up to M6, whose straps are the lane's pins.
+  define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Strap each SRAM's M4 supply pins on M5
+  # The straps run across every VDD and VSS bar of the array at half the core pitch,
+  # so that the six SRAMs (1.5 mW each) see a short path to the M6 straps.
+  define_pdn_grid -name sram -macro -cells $::env(SRAM_MASTER) -voltage_domains CORE -halo {0.3 0.3 0.3 0.3} \
+    -grid_over_boundary
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+
+} else {
+
+  # Build the strip grid
+  # The top's rails rise on M5 and M6 straps in the spine and channels like a lane's.
+  # M7 straps (0.544 um every 10.8 um) cross every lane's M6 straps and meet the M8
+  # and M9 mesh (1.6 um every 20 um), whose M9 straps are the pins. The cut pitches
+  # keep the V6 and V8 vias apart as the rule deck asks, where the default arrays
+  # come too close.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # Join each lane's M6 straps from M7
+  define_pdn_grid -name lane -macro -cells seed_lane -voltage_domains CORE -halo {0 0 0 0} \
+    -grid_over_boundary
+  add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
+  add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid lane -layers {M7 M8}
+}
+
+pdngen
+
+# Check each supply
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage pdn

@@ -1,0 +1,87 @@
+# Placement
+
+source [file dirname [info script]]/load.tcl
+
+open_stage pdn
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Fence the port registers of the centre groups
+# Registers within two cells of a host or memory port, and the cells between, are
+# kept in the centre channel on that port's side, so that the wire across the lane
+# to the pin is the only long part of the port's path. The rest of their logic
+# stays free in the spine.
+if {$::env(FLOW_LEVEL) eq "top"} {
+  source [file dirname [info script]]/port_fence.tcl
+}
+
+# Place once to order the chains
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) -skip_io
+
+# Stitch chains and buffer scan_en
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Place with the chains and timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
+  -skip_initial_place
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Connect the supplies of the new buffers
+global_connect
+
+# Report placed timing at the slow corner
+set reports $::env(RESULTS_DIR)/place
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} \
+  -digits 1 > $reports/setup.rpt
+report_checks -unconstrained -path_delay max -format end > $reports/unconstrained.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+
+# Count cells, flavours and area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set report [open $reports/summary.rpt w]
+puts $report [format "wns_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $report "cells $cells"
+puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "core_area_um2 %.1f" $core_area]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
+puts [read [open $reports/summary.rpt]]
+report_wns
+report_tns
+report_design_area
+check_setup -verbose
+
+save_stage place

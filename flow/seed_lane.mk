@@ -1,0 +1,62 @@
+# Seed lane settings
+
+# Inputs
+export DESIGN_NAME      = seed_lane
+export FLOW_LEVEL       = lane
+export RESULTS_DIR     ?= build/seed_lane
+export SYNTH_NETLIST   ?= build/seed_lane/synth/synth.v
+export SDC_FILE        ?= flow/constraints/seed_lane.sdc
+
+# Kit and libraries
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export VT_FLAVORS       = R L SL
+export LIB_CORNER       = SS
+export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+export NUM_THREADS      = 8
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export SRAM_MASTER      = fakeram_256x64
+export HOLD_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export HOLD_BUFFERS_PER_SRAM_INPUT = 5
+# Taps, repair buffers and sizing added 8% to the scan netlist's cell area at the
+# first placement of the full lane.
+export PLACE_GROWTH     = 8
+# The strip is STRIP_ASPECT wide to one high, with four lane columns, two rows,
+# LANE_CHANNEL between columns and SPINE_HEIGHT between rows.
+export STRIP_ASPECT     = 4
+export LANE_CHANNEL     = 12
+export SPINE_HEIGHT     = 40
+export CACHE_SRAMS      = u_probe*
+export HIT_SRAMS        = u_hit_buffer*
+# Room between the pin edges of a mirrored SRAM pair for 139 pin escapes a side on
+# M3 and M5 and about 740 hold buffers.
+export SRAM_CHANNEL     = 10.8
+# Keep-outs of 20 sites beside and two rows above and below each block
+export MACRO_HALO       = 1.08 0.54
+export PIN_SIDE         = bottom
+export PIN_HOR_LAYERS   = M4
+export PIN_VER_LAYERS   = M5 M3
+export TAP_CELL         = TAPCELL_ASAP7_75t_R
+# Taps every 25 um keep each cell within the kit's 30 um of a tap
+export TAP_DISTANCE     = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Power grid
+export PDN_PIN_LAYER    = M6
+
+# Scan
+export SCAN_FLOP        = SDFHx1_ASAP7_75t_R
+export SCAN_CHAINS      = clk:0,1,2 ring_clk:3
+# Up to 24 scan enables a buffer kept every scan_en net within its slew limit
+export SCAN_EN_FANOUT   = 24
+export SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_R
+export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
+
+# Placement
+# A target a little above the utilization spreads the cells evenly
+export PLACE_DENSITY    = 0.60
+export PLACE_SEED       = 1
