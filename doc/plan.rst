@@ -155,8 +155,20 @@ merge then treats as empty.
 Each leaf of the merge tree turns entries into keys at its run's head: a raw position r
 of a run with hit strand s and minimizer position p becomes diagonal ``r + 65536 - p``
 for s = 0 and ``r + p`` for s = 1. A leaf keeps a read-ahead queue of
-``12 - 2 * log2(MERGE_FANIN)`` entries, at least 2, and every node a two-entry queue on
-each input, so that each list has at least 12 entries held in the merge.
+``max(4, 12 - 2 * log2(MERGE_FANIN))`` entries (6 at a fan-in of 8), and every node a
+two-entry queue on each input, so that each list has at least 12 entries held in the
+merge. A read refills a leaf's queue against credits, which also count the bottom node's
+input queue, since that queue holds one leaf's entries only.
+
+The hit buffer offers a half to the probe (``half_free``) in pass order: half h is free
+when the next pass end is due in h and no unmerged pass is there. After reset only half 0
+is free, and half 1 frees when the first pass end arrives.
+
+A fill takes all four SRAMs for a cycle, so a train of back-to-back key beats would stop
+merge reads for as long as it lasts. The probe therefore issues the bursts of one list no
+closer than 16 cycles apart, after the first, which leaves at least half of the SRAM
+cycles to the merge while a long list arrives. The first burst of every list goes out at
+once, so pacing does not add to the probe latency.
 
 Vote
 ~~~~
