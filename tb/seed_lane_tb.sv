@@ -1,0 +1,1193 @@
+// Seed lane testbench
+
+`timescale 1ns/1ps
+
+module seed_lane_tb;
+
+  localparam int MAX_BEATS = 2048;
+  localparam int MAX_READS = 64;
+  localparam int MAX_CANDIDATES = 2048;
+  localparam int MAX_IMAGE = 4096;
+  localparam int QUEUE_CREDITS = 9;
+  localparam int STATIONS = 1;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_COMMAND = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_KMER = 8'h04;
+  localparam logic [7:0] REG_CAP = 8'h05;
+  localparam logic [7:0] REG_VOTE = 8'h06;
+  localparam logic [7:0] REG_MAP_BASE = 8'h07;
+  localparam logic [7:0] REG_KEY_BASE = 8'h08;
+  localparam logic [7:0] REG_READS = 8'h10;
+  localparam logic [7:0] REG_MINIMIZERS = 8'h11;
+  localparam logic [7:0] REG_HITS = 8'h12;
+  localparam logic [7:0] REG_MISSES = 8'h13;
+  localparam logic [7:0] REG_DROPPED = 8'h14;
+  localparam logic [7:0] REG_KEY_BEATS = 8'h15;
+  localparam logic [7:0] REG_MERGED = 8'h16;
+  localparam logic [7:0] REG_CANDIDATES = 8'h17;
+  localparam logic [7:0] REG_ERRORS = 8'h18;
+  localparam logic [7:0] REG_PASSES = 8'h19;
+  localparam logic [7:0] REG_LATENCY = 8'h1A;
+
+  // Clocks and resets
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Offset the ring clock by an odd phase
+  initial begin
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Device under test
+  logic         read_valid = 1'b0;
+  logic [127:0] read_data = '0;
+  logic         read_last = 1'b0;
+  logic         read_credit;
+  logic         ireq_valid;
+  logic         ireq_ready = 1'b0;
+  logic [33:0]  ireq_addr;
+  logic [2:0]   ireq_len;
+  logic         ireq_array;
+  logic         irsp_valid = 1'b0;
+  logic [255:0] irsp_data = '0;
+  logic         irsp_last = 1'b0;
+  logic         irsp_array = 1'b0;
+  logic         irsp_err = 1'b0;
+  logic         cand_valid;
+  logic         cand_ready = 1'b0;
+  logic [127:0] cand_data;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_ready;
+  logic         ring_in_first = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_ready = 1'b0;
+  logic         ring_out_first;
+  logic [7:0]   ring_out_data;
+  logic [3:0]   scan_out;
+
+  seed_lane dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (4'b0),
+    .scan_out       (scan_out),
+    .read_valid     (read_valid),
+    .read_data      (read_data),
+    .read_last      (read_last),
+    .read_credit    (read_credit),
+    .ireq_valid     (ireq_valid),
+    .ireq_ready     (ireq_ready),
+    .ireq_addr      (ireq_addr),
+    .ireq_len       (ireq_len),
+    .ireq_array     (ireq_array),
+    .irsp_valid     (irsp_valid),
+    .irsp_data      (irsp_data),
+    .irsp_last      (irsp_last),
+    .irsp_array     (irsp_array),
+    .irsp_err       (irsp_err),
+    .cand_valid     (cand_valid),
+    .cand_ready     (cand_ready),
+    .cand_data      (cand_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Failure report
+  string test = "smoke";
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s (at %0t ps, cycle %0d)", test, message, $time, cycle);
+    $fatal(1, "%s", message);
+  endtask
+
+  // Report a missed figure at the end, so that the rest of the run is still checked
+  string missed = "";
+
+  task automatic miss(input string message);
+    $display("figure missed: %s", message);
+    if (missed == "") begin
+      missed = message;
+    end
+  endtask
+
+  // Case data
+  logic [128:0] read_beats [0:MAX_BEATS];
+  logic [255:0] read_table [0:MAX_READS];
+  logic [127:0] expected [0:MAX_CANDIDATES];
+  logic [31:0]  config_words [0:63];
+  logic [303:0] image [0:MAX_IMAGE];
+  int           image_slot [longint];
+  int           read_count;
+  int           candidate_count;
+  int           beat_read [0:MAX_BEATS];
+  int           candidate_read [0:MAX_CANDIDATES];
+
+  function automatic longint table_field(int read, int low, int width);
+    logic [255:0] word = read_table[read + 1] >> low;
+    return longint'(word[63:0] & ((64'd1 << width) - 1));
+  endfunction
+
+  int read_first_beat [0:MAX_READS];
+  int read_beat_total [0:MAX_READS];
+  int read_first_candidate [0:MAX_READS];
+  int read_candidates [0:MAX_READS];
+
+  function automatic int first_beat(int read);
+    return read_first_beat[read];
+  endfunction
+
+  function automatic int beat_total(int read);
+    return read_beat_total[read];
+  endfunction
+
+  function automatic int first_candidate(int read);
+    return read_first_candidate[read];
+  endfunction
+
+  function automatic int candidates_of(int read);
+    return read_candidates[read];
+  endfunction
+
+  task automatic load_case();
+    string directory = {"tests/cases/lane/", test};
+    read_beats[0] = '1;
+    read_table[0] = '1;
+    expected[0] = '1;
+    config_words[0] = '1;
+    image[0] = '1;
+    $readmemh({directory, ".reads.hex"}, read_beats);
+    $readmemh({directory, ".table.hex"}, read_table);
+    $readmemh({directory, ".cands.hex"}, expected);
+    $readmemh({directory, ".config.hex"}, config_words);
+    $readmemh("tests/cases/lane/index.hex", image);
+    if (read_beats[0] > MAX_BEATS || read_table[0] > MAX_READS || expected[0] > MAX_CANDIDATES
+        || image[0] > MAX_IMAGE || config_words[0] > 8) begin
+      fail($sformatf("case files of %s missing or too large", test));
+    end
+    read_count = int'(read_table[0]);
+    candidate_count = int'(expected[0]);
+    for (int read = 0; read <= MAX_READS; read++) begin
+      read_sent[read] = 1'b0;
+      read_dropped[read] = 1'b0;
+      header_cycle[read] = 0;
+      candidates_received[read] = 0;
+    end
+    for (int slot = 1; slot <= int'(image[0]); slot++) begin
+      image_slot[longint'(image[slot][284:256])] = slot;
+    end
+    for (int read = 0; read < read_count; read++) begin
+      read_first_beat[read] = int'(table_field(read, 0, 16));
+      read_beat_total[read] = int'(table_field(read, 16, 16));
+      read_first_candidate[read] = int'(table_field(read, 32, 16));
+      read_candidates[read] = int'(table_field(read, 48, 16));
+    end
+    for (int read = 0; read < read_count; read++) begin
+      for (int beat = 0; beat < beat_total(read); beat++) begin
+        beat_read[first_beat(read) + beat] = read;
+      end
+      for (int number = 0; number < candidates_of(read); number++) begin
+        candidate_read[first_candidate(read) + number] = read;
+      end
+    end
+    $display("case %s: %0d reads, %0d beats, %0d candidates, %0d index beats", test,
+             read_count, read_beats[0], candidate_count, image[0]);
+  endtask
+
+  // Run settings
+  int round_trip = 150;
+  int round_trip_jitter = 0;
+  int ready_stall_percent = 0;
+  int gap_percent = 0;
+  int candidate_stall_percent = 0;
+  int ring_stall_percent = 0;
+  bit ring_trace = 1'b0;
+
+  // Read sender
+  int  send_limit = 0;
+  int  next_beat = 1;
+  int  credits = QUEUE_CREDITS;
+  int  credits_returned = 0;
+  bit  in_reset = 1'b1;
+  longint release_cycle = 0;
+  bit  read_sent [0:MAX_READS];
+  bit  read_dropped [0:MAX_READS];
+  longint header_cycle [0:MAX_READS];
+
+  always @(posedge clk) begin
+    int available;
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      credits = QUEUE_CREDITS;
+      in_reset = 1'b1;
+    end else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_cycle = cycle;
+      end
+      available = credits;
+      if (read_credit) begin
+        available++;
+        credits_returned++;
+      end
+      if (next_beat <= send_limit && available > 0) begin
+        read_valid <= 1'b1;
+        read_data <= read_beats[next_beat][127:0];
+        read_last <= read_beats[next_beat][128];
+        if (next_beat == first_beat(beat_read[next_beat])) begin
+          read_sent[beat_read[next_beat]] = 1'b1;
+          header_cycle[beat_read[next_beat]] = cycle;
+        end
+        next_beat++;
+        available--;
+      end else begin
+        read_valid <= 1'b0;
+      end
+      if (available > QUEUE_CREDITS) begin
+        fail("read_credit returned more beats than were sent");
+      end
+      credits = available;
+    end
+  end
+
+  task automatic send_reads(input int last_read);
+    send_limit = first_beat(last_read) + beat_total(last_read) - 1;
+  endtask
+
+  function automatic int last_read_sent();
+    int last = -1;
+    for (int read = 0; read < read_count; read++) begin
+      if (read_sent[read]) begin
+        last = read;
+      end
+    end
+    return last;
+  endfunction
+
+  // Candidate checker
+  int next_candidate = 1;
+  int candidates_received [0:MAX_READS];
+
+  function automatic string describe(logic [127:0] word);
+    return $sformatf("read %04h window %0d strand %0d diagonals %0d..%0d span %0d..%0d votes %0d",
+                     word[15:0], word[23:16], word[24], word[55:25], word[86:56], word[102:87],
+                     word[118:103], word[127:119]);
+  endfunction
+
+  always @(posedge clk) begin
+    int read;
+    if (rst_n && cand_valid && cand_ready) begin
+      if (next_candidate > candidate_count) begin
+        fail({"candidate beyond the expected list: ", describe(cand_data)});
+      end
+      read = candidate_read[next_candidate];
+      if (!read_sent[read]) begin
+        fail({"candidate of a read not sent yet: ", describe(cand_data)});
+      end
+      if (cand_data !== expected[next_candidate]) begin
+        $display("expected %s", describe(expected[next_candidate]));
+        $display("received %s", describe(cand_data));
+        fail($sformatf("candidate %0d of read %0d differs from the model", next_candidate, read));
+      end
+      candidates_received[read]++;
+      next_candidate++;
+    end
+    cand_ready <= $urandom_range(0, 99) >= candidate_stall_percent;
+  end
+
+  // Index memory
+  typedef struct packed {
+    logic [33:0] address;
+    logic [3:0]  beats;
+    logic [31:0] due;
+  } request_t;
+
+  request_t map_requests [$];
+  request_t key_requests [$];
+  int key_beat = 0;
+  int key_beats_sent = 0;
+  int error_beats_sent = 0;
+
+  function automatic logic [287:0] image_beat(logic [33:0] address);
+    longint beat = longint'(address >> 5);
+    if (!image_slot.exists(beat)) begin
+      return '0;
+    end
+    return image[image_slot[beat]][287:0];
+  endfunction
+
+  task automatic accept_request();
+    request_t request;
+    int last_due;
+    if (ireq_addr[4:0] != 5'd0) begin
+      fail($sformatf("request address %09h is not 32-byte aligned", ireq_addr));
+    end
+    if (int'(ireq_addr[11:0]) + 32 * (int'(ireq_len) + 1) > 4096) begin
+      fail($sformatf("burst at %09h of %0d beats crosses a 4 KB boundary", ireq_addr, ireq_len + 1));
+    end
+    if (!ireq_array && ireq_len != 3'd0) begin
+      fail($sformatf("map request at %09h asks for %0d beats", ireq_addr, ireq_len + 1));
+    end
+    for (int beat = 0; beat <= int'(ireq_len); beat++) begin
+      if (!image_slot.exists(longint'((ireq_addr >> 5) + beat))) begin
+        fail($sformatf("%s request at %09h reads beat %0d outside the index",
+                       ireq_array ? "key" : "map", ireq_addr, beat));
+      end
+    end
+    request.address = ireq_addr;
+    request.beats = {1'b0, ireq_len} + 4'd1;
+    last_due = 0;
+    if (ireq_array && key_requests.size() > 0) begin
+      last_due = int'(key_requests[$].due);
+    end
+    if (!ireq_array && map_requests.size() > 0) begin
+      last_due = int'(map_requests[$].due);
+    end
+    request.due = 32'(cycle) + 32'(round_trip) + 32'($urandom_range(0, round_trip_jitter));
+    if (int'(request.due) < last_due) begin
+      request.due = 32'(last_due);
+    end
+    if (ireq_array) begin
+      key_requests.push_back(request);
+    end else begin
+      map_requests.push_back(request);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    bit map_due;
+    bit key_due;
+    bit use_key;
+    logic [287:0] word;
+    if (!rst_n) begin
+      map_requests.delete();
+      key_requests.delete();
+      key_beat = 0;
+      irsp_valid <= 1'b0;
+      ireq_ready <= 1'b0;
+    end else begin
+      if (ireq_valid && ireq_ready) begin
+        accept_request();
+      end
+      map_due = map_requests.size() > 0 && longint'(map_requests[0].due) <= cycle;
+      key_due = key_requests.size() > 0 && longint'(key_requests[0].due) <= cycle;
+      if ((map_due || key_due) && $urandom_range(0, 99) >= gap_percent) begin
+        use_key = key_due && (!map_due || $urandom_range(0, 1) == 1);
+        if (use_key) begin
+          word = image_beat(key_requests[0].address + 34'(32 * key_beat));
+          irsp_last <= key_beat + 1 == int'(key_requests[0].beats);
+          key_beat++;
+          key_beats_sent++;
+          if (key_beat == int'(key_requests[0].beats)) begin
+            void'(key_requests.pop_front());
+            key_beat = 0;
+          end
+        end else begin
+          word = image_beat(map_requests[0].address);
+          irsp_last <= 1'b1;
+          void'(map_requests.pop_front());
+        end
+        irsp_valid <= 1'b1;
+        irsp_array <= use_key;
+        irsp_data <= word[255:0];
+        irsp_err <= word[287];
+        if (word[287]) begin
+          error_beats_sent++;
+        end
+      end else begin
+        irsp_valid <= 1'b0;
+        irsp_data <= {8{$urandom()}};
+      end
+      ireq_ready <= $urandom_range(0, 99) >= ready_stall_percent;
+    end
+  end
+
+  // Port rules
+  int     core_reset_cycles = 0;
+  int     ring_reset_cycles = 0;
+  bit     ireq_held = 1'b0;
+  bit     cand_held = 1'b0;
+  logic [37:0]  ireq_word;
+  logic [127:0] cand_word;
+
+  always @(posedge clk) begin
+    core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles > 2) begin
+      if (read_credit) fail("read_credit high in core reset");
+      if (ireq_valid) fail("ireq_valid high in core reset");
+      if (cand_valid) fail("cand_valid high in core reset");
+    end
+    if (rst_n && ireq_held && (!ireq_valid || {ireq_addr, ireq_len, ireq_array} != ireq_word)) begin
+      fail("index request dropped or changed before it was taken");
+    end
+    if (rst_n && cand_held && (!cand_valid || cand_data != cand_word)) begin
+      fail("candidate dropped or changed before it was taken");
+    end
+    ireq_held = rst_n && ireq_valid && !ireq_ready;
+    ireq_word = {ireq_addr, ireq_len, ireq_array};
+    cand_held = rst_n && cand_valid && !cand_ready;
+    cand_word = cand_data;
+  end
+
+  // Ring master
+  typedef struct packed {
+    logic [7:0]  hop;
+    logic [7:0]  flags;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } frame_t;
+
+  logic [9:0]  ring_bytes [$];
+  frame_t      ring_expect [$];
+  logic [31:0] ring_results [$];
+  bit          offer_in_reset = 1'b0;
+  bit          ring_cut_allowed = 1'b0;
+  bit          ring_first_pending = 1'b0;
+  bit          ring_first_offered = 1'b0;
+  longint      frame_end_cycle = 0;
+  logic [7:0]  received [0:6];
+  int          received_count = 0;
+  bit          frame_open = 1'b0;
+  bit          ring_out_held = 1'b0;
+  logic [8:0]  ring_out_word;
+
+  always @(posedge ring_clk) begin
+    ring_reset_cycles = ring_rst_n ? 0 : ring_reset_cycles + 1;
+    if (ring_reset_cycles > 2 && ring_in_ready) begin
+      fail("ring_in_ready high in ring reset");
+    end
+
+    // Sender
+    if (ring_first_offered) begin
+      ring_first_offered = 1'b0;
+      if (!(ring_in_valid && ring_in_ready)) begin
+        fail("first ring byte after ring reset not taken in the first cycle");
+      end
+      $display("ring byte taken in the first cycle after ring reset");
+    end
+    if (ring_in_valid && ring_in_ready) begin
+      if (ring_bytes[0][9]) begin
+        frame_end_cycle = cycle;
+      end
+      void'(ring_bytes.pop_front());
+    end
+    if (ring_bytes.size() > 0 && (ring_rst_n || offer_in_reset)) begin
+      ring_in_valid <= 1'b1;
+      ring_in_first <= ring_bytes[0][8];
+      ring_in_data <= ring_bytes[0][7:0];
+      if (ring_first_pending && ring_rst_n) begin
+        ring_first_pending = 1'b0;
+        ring_first_offered = 1'b1;
+      end
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+
+    // Receiver
+    if (ring_out_held && (!ring_out_valid || {ring_out_first, ring_out_data} != ring_out_word)) begin
+      fail("ring byte dropped or changed before it was taken");
+    end
+    if (ring_trace && ring_in_valid && ring_in_ready) begin
+      $display("ring in  %0d %02h at cycle %0d", ring_in_first, ring_in_data, cycle);
+    end
+    if (ring_trace && ring_out_valid && ring_out_ready) begin
+      $display("ring out %0d %02h at cycle %0d", ring_out_first, ring_out_data, cycle);
+    end
+    if (!ring_rst_n) begin
+      frame_open = 1'b0;
+    end else if (ring_out_valid && ring_out_ready) begin
+      if (ring_out_first) begin
+        if (frame_open && !ring_cut_allowed) begin
+          fail("ring frame cut short");
+        end
+        frame_open = 1'b1;
+        received_count = 0;
+      end else if (!frame_open) begin
+        fail($sformatf("ring byte %02h outside a frame", ring_out_data));
+      end
+      received[received_count] = ring_out_data;
+      received_count++;
+      if (received_count == 7) begin
+        frame_open = 1'b0;
+        check_frame();
+      end
+    end
+    ring_out_held = ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_out_word = {ring_out_first, ring_out_data};
+    ring_out_ready <= $urandom_range(0, 99) >= ring_stall_percent;
+  end
+
+  task automatic check_frame();
+    frame_t sent;
+    logic [31:0] data;
+    bit target;
+    if (ring_expect.size() == 0) begin
+      fail("ring frame that was not sent");
+    end
+    sent = ring_expect.pop_front();
+    data = {received[6], received[5], received[4], received[3]};
+    target = sent.hop < 8'(STATIONS);
+    if (received[0] != sent.hop - 8'(STATIONS)) begin
+      fail($sformatf("ring frame left with hop %02h, sent with %02h", received[0], sent.hop));
+    end
+    if (received[1] != (target ? (sent.flags | 8'h80) : sent.flags)) begin
+      fail($sformatf("ring frame flags %02h, sent %02h", received[1], sent.flags));
+    end
+    if (received[2] != sent.address) begin
+      fail($sformatf("ring frame address %02h, sent %02h", received[2], sent.address));
+    end
+    if ((!target || sent.flags[0]) && data != sent.data) begin
+      fail($sformatf("ring frame data %08h changed from %08h", data, sent.data));
+    end
+    ring_results.push_back(data);
+  endtask
+
+  task automatic ring_post(input logic [7:0] hop, input bit write, input logic [7:0] address,
+                           input logic [31:0] data);
+    frame_t frame;
+    frame.hop = hop;
+    frame.flags = {7'd0, write};
+    frame.address = address;
+    frame.data = data;
+    ring_expect.push_back(frame);
+    ring_bytes.push_back({2'b01, hop});
+    ring_bytes.push_back({2'b00, frame.flags});
+    ring_bytes.push_back({2'b00, address});
+    ring_bytes.push_back({2'b00, data[7:0]});
+    ring_bytes.push_back({2'b00, data[15:8]});
+    ring_bytes.push_back({2'b00, data[23:16]});
+    ring_bytes.push_back({2'b10, data[31:24]});
+  endtask
+
+  task automatic ring_flush();
+    int waited = 0;
+    while (ring_expect.size() > 0 || ring_bytes.size() > 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("ring frames lost, %0d outstanding", ring_expect.size()));
+      end
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+    ring_post(8'd0, 1'b1, address, data);
+    ring_flush();
+    void'(ring_results.pop_front());
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    ring_post(8'd0, 1'b0, address, 32'hDEAD_BEEF);
+    ring_flush();
+    data = ring_results.pop_front();
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data != value) begin
+      fail($sformatf("register %02h reads %08h, expected %08h", address, data, value));
+    end
+  endtask
+
+  // Configuration and counters
+  logic [31:0] counters [16:26];
+  logic [31:0] status;
+  longint      snapshot_cycle;
+
+  task automatic wait_status_clear(input int bit_number);
+    logic [31:0] data;
+    for (int poll = 0; poll < 200; poll++) begin
+      read_register(REG_STATUS, data);
+      if (!data[bit_number]) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS bit %0d stays set", bit_number));
+  endtask
+
+  function automatic logic [31:0] phase_word(int phase, int field);
+    return config_words[1 + 6 * phase + field];
+  endfunction
+
+  task automatic write_phase(input int phase);
+    logic [31:0] masks [0:4] = '{32'h001F1F1F, 32'h1FF, 32'h01FFFFFF, 32'h3FFFFF, 32'h3FFFFF};
+    logic [7:0] addresses [0:4] = '{REG_KMER, REG_CAP, REG_VOTE, REG_MAP_BASE, REG_KEY_BASE};
+    for (int field = 0; field < 5; field++) begin
+      write_register(addresses[field], phase_word(phase, field + 1));
+      expect_register(addresses[field], phase_word(phase, field + 1) & masks[field]);
+    end
+  endtask
+
+  task automatic apply_phase(input int phase);
+    write_phase(phase);
+    write_register(REG_COMMAND, 32'd1);
+    wait_status_clear(0);
+    $display("configuration %0d applied: KMER %08h CAP %0d VOTE %08h MAP_BASE %06h KEY_BASE %06h",
+             phase, phase_word(phase, 1), phase_word(phase, 2), phase_word(phase, 3),
+             phase_word(phase, 4), phase_word(phase, 5));
+  endtask
+
+  task automatic snapshot();
+    write_register(REG_COMMAND, 32'd2);
+    snapshot_cycle = frame_end_cycle;
+    wait_status_clear(1);
+    for (int address = 16; address <= 26; address++) begin
+      ring_post(8'd0, 1'b0, 8'(address), 32'd0);
+    end
+    ring_post(8'd0, 1'b0, REG_STATUS, 32'd0);
+    ring_flush();
+    for (int address = 16; address <= 26; address++) begin
+      counters[address] = ring_results.pop_front();
+    end
+    status = ring_results.pop_front();
+    $display("snapshot: reads %0d minimizers %0d hits %0d misses %0d dropped %0d key beats %0d merged %0d candidates %0d errors %0d passes %0d latency %0d status %0h",
+             counters[16], counters[17], counters[18], counters[19], counters[20], counters[21],
+             counters[22], counters[23], counters[24], counters[25], counters[26], status);
+  endtask
+
+  // Idle wait
+  function automatic bit lane_idle();
+    int last = last_read_sent();
+    int through = 0;
+    for (int read = 0; read <= last; read++) begin
+      if (!read_dropped[read] && candidates_of(read) > 0) begin
+        through = first_candidate(read) + candidates_of(read) - 1;
+      end
+    end
+    return next_candidate > through && map_requests.size() == 0 && key_requests.size() == 0
+           && credits == QUEUE_CREDITS && next_beat > send_limit && !ireq_valid && !cand_valid;
+  endfunction
+
+  task automatic wait_idle(input int limit = 200000);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 600) begin
+      @(posedge clk);
+      waited++;
+      quiet = lane_idle() ? quiet + 1 : 0;
+      if (waited > limit) begin
+        fail($sformatf("lane not idle after %0d cycles: candidate %0d of %0d, %0d map and %0d key requests open, %0d credits",
+                       limit, next_candidate, candidate_count, map_requests.size(),
+                       key_requests.size(), credits));
+      end
+    end
+  endtask
+
+  // Counters against the model
+  int counted_from = 0;
+
+  task automatic check_counters(input int last_read, input bit errors_allowed = 1'b0);
+    longint reads = 0;
+    longint minimizers = 0;
+    longint dropped = 0;
+    longint key_beats = 0;
+    longint map_errors = 0;
+    longint key_errors = 0;
+    longint error_lists = 0;
+    longint found = 0;
+    longint windows = 0;
+    longint hits = 0;
+    for (int read = counted_from; read <= last_read; read++) begin
+      if (read_dropped[read]) begin
+        continue;
+      end
+      reads++;
+      minimizers += table_field(read, 64, 16);
+      dropped += table_field(read, 80, 16);
+      key_beats += table_field(read, 96, 16);
+      map_errors += table_field(read, 112, 16);
+      key_errors += table_field(read, 128, 16);
+      error_lists += table_field(read, 144, 16);
+      found += candidates_of(read);
+      windows += table_field(read, 176, 16);
+      if (table_field(read, 144, 16) == 0) begin
+        hits += table_field(read, 192, 32);
+      end
+    end
+    snapshot();
+    if (counters[REG_READS] != reads) fail($sformatf("READS %0d, model %0d", counters[REG_READS], reads));
+    if (counters[REG_MINIMIZERS] != minimizers) fail($sformatf("MINIMIZERS %0d, model %0d", counters[REG_MINIMIZERS], minimizers));
+    if (counters[REG_CANDIDATES] != found) fail($sformatf("CANDIDATES %0d, model %0d", counters[REG_CANDIDATES], found));
+    if (counters[REG_ERRORS] != map_errors + key_errors) fail($sformatf("ERRORS %0d, model %0d", counters[REG_ERRORS], map_errors + key_errors));
+    if (counters[REG_HITS] + counters[REG_MISSES] != counters[REG_MINIMIZERS]) fail("HITS + MISSES differs from MINIMIZERS");
+    if (counters[REG_MERGED] < hits) fail($sformatf("MERGED %0d below the %0d hits of the windows", counters[REG_MERGED], hits));
+    if (counters[REG_PASSES] < windows) fail($sformatf("PASSES %0d below the %0d windows", counters[REG_PASSES], windows));
+
+    // Accept a key error list counted as dropped or not, and its error beat as a key beat or not
+    if (errors_allowed) begin
+      if (counters[REG_DROPPED] < dropped || counters[REG_DROPPED] > dropped + error_lists) fail($sformatf("DROPPED %0d, model %0d to %0d", counters[REG_DROPPED], dropped, dropped + error_lists));
+      if (counters[REG_KEY_BEATS] > key_beats || counters[REG_KEY_BEATS] < key_beats - key_errors) fail($sformatf("KEY_BEATS %0d, model %0d to %0d", counters[REG_KEY_BEATS], key_beats - key_errors, key_beats));
+    end else begin
+      if (counters[REG_DROPPED] != dropped) fail($sformatf("DROPPED %0d, model %0d", counters[REG_DROPPED], dropped));
+      if (counters[REG_KEY_BEATS] != key_beats) fail($sformatf("KEY_BEATS %0d, model %0d", counters[REG_KEY_BEATS], key_beats));
+    end
+    if (status[1:0] != 2'b00) fail($sformatf("STATUS %0h busy while idle", status));
+    $display("counters agree with the model for reads %0d to %0d", counted_from, last_read);
+  endtask
+
+  // Report the latency under another name in a run that stalls ireq_ready, because the
+  // 8-cycle limit assumes that the request port is taken.
+  task automatic report_latency();
+    if (counters[REG_HITS] > 0 && counters[REG_LATENCY] == 0) begin
+      fail("LATENCY reads 0 after cache hits");
+    end
+    if (counters[REG_HITS] == 0) begin
+      $display("no cache hits since the last core reset, so no latency figure");
+      return;
+    end
+    if (ready_stall_percent > 0) begin
+      $display("FIGURE probe_latency_stalled_cycles %0d", counters[REG_LATENCY]);
+      return;
+    end
+    if (counters[REG_LATENCY] > 8) begin
+      fail($sformatf("probe latency %0d cycles, limit 8", counters[REG_LATENCY]));
+    end
+    $display("FIGURE probe_latency_cycles %0d", counters[REG_LATENCY]);
+  endtask
+
+  // Resets
+  int dropped_by_reset = 0;
+
+  function automatic int unfinished_reads();
+    int count = 0;
+    for (int read = 0; read < read_count; read++) begin
+      if (read_sent[read] && !read_dropped[read] && candidates_received[read] < candidates_of(read)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic core_reset(input int length);
+    int last;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    last = last_read_sent();
+    dropped_by_reset = 0;
+    for (int read = counted_from; read <= last; read++) begin
+      if (candidates_received[read] < candidates_of(read) || next_beat <= first_beat(read) + beat_total(read) - 1) begin
+        read_dropped[read] = 1'b1;
+        dropped_by_reset++;
+      end
+    end
+    for (int read = counted_from; read <= last; read++) begin
+      if (!read_dropped[read] && candidates_of(read) > 0) begin
+        next_candidate = first_candidate(read) + candidates_of(read);
+      end
+    end
+    if (last + 1 < read_count) begin
+      next_beat = first_beat(last + 1);
+      for (int read = last + 1; read < read_count; read++) begin
+        if (candidates_of(read) > 0) begin
+          next_candidate = first_candidate(read);
+          break;
+        end
+      end
+    end
+    send_limit = next_beat - 1;
+    counted_from = last + 1;
+    repeat (length - 2) @(posedge clk);
+    $display("core reset for %0d cycles dropped %0d unfinished reads", length, dropped_by_reset);
+  endtask
+
+  task automatic core_release();
+    rst_n <= 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic ring_reset(input int length);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    repeat (length) @(posedge ring_clk);
+    ring_bytes.delete();
+    ring_expect.delete();
+    ring_results.delete();
+    ring_cut_allowed = 1'b1;
+    frame_open = 1'b0;
+  endtask
+
+  task automatic ring_release();
+    ring_rst_n <= 1'b1;
+    @(posedge ring_clk);
+  endtask
+
+  // Tests
+  task automatic start();
+    load_case();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (25) @(posedge ring_clk);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (2) @(posedge ring_clk);
+    expect_register(REG_ID, 32'h534C_0001);
+  endtask
+
+  task automatic finish();
+    wait_idle();
+    check_counters(read_count - 1, test == "errors");
+    report_latency();
+    if (credits != QUEUE_CREDITS) fail("credits not all returned");
+  endtask
+
+  task automatic run_all_reads();
+    for (int phase = 0; phase < int'(config_words[0]); phase++) begin
+      int last = (phase + 1 < int'(config_words[0])) ? int'(phase_word(phase + 1, 0)) - 1 : read_count - 1;
+      apply_phase(phase);
+      send_reads(last);
+      wait_idle();
+      $display("reads up to %0d done under configuration %0d", last, phase);
+    end
+  endtask
+
+  task automatic expect_counter_defaults();
+    for (int address = 16; address <= 26; address++) begin
+      expect_register(8'(address), 32'd0);
+    end
+    expect_register(REG_STATUS, 32'd0);
+  endtask
+
+  task automatic test_smoke();
+    expect_counter_defaults();
+    expect_register(REG_KMER, 32'h0014_0A0F);
+    expect_register(REG_CAP, 32'd64);
+    expect_register(REG_VOTE, 32'h0003_0040);
+    expect_register(REG_MAP_BASE, 32'd0);
+    expect_register(REG_KEY_BASE, 32'd0);
+    expect_register(REG_COMMAND, 32'd0);
+
+    // Write fields out of range
+    write_register(REG_KMER, 32'hFFFF_FFFF);
+    expect_register(REG_KMER, 32'h001F_1F1F);
+    write_register(REG_VOTE, 32'hFFFF_FFFF);
+    expect_register(REG_VOTE, 32'h01FF_FFFF);
+
+    // Read unused addresses
+    write_register(8'h03, 32'h1234_5678);
+    expect_register(8'h03, 32'd0);
+    expect_register(8'h1F, 32'd0);
+
+    // Pass frames to the next station
+    ring_post(8'd1, 1'b0, REG_ID, 32'hA5A5_5A5A);
+    ring_post(8'd1, 1'b1, REG_CAP, 32'h0000_0011);
+    ring_flush();
+    ring_results.delete();
+    expect_register(REG_CAP, 32'd64);
+    $display("hop 1 frames passed through unchanged");
+
+    run_all_reads();
+  endtask
+
+  task automatic test_cache();
+    int first_minimizers;
+    logic [31:0] hits_before;
+    logic [31:0] misses_before;
+    apply_phase(0);
+    send_reads(read_count / 2 - 1);
+    wait_idle();
+    check_counters(read_count / 2 - 1);
+    hits_before = counters[REG_HITS];
+    misses_before = counters[REG_MISSES];
+    first_minimizers = int'(counters[REG_MINIMIZERS]);
+    send_reads(read_count - 1);
+    wait_idle();
+    check_counters(read_count - 1);
+    if (counters[REG_MISSES] != misses_before) begin
+      fail($sformatf("second pass missed %0d times", counters[REG_MISSES] - misses_before));
+    end
+    if (counters[REG_HITS] - hits_before != counters[REG_MINIMIZERS] - first_minimizers) begin
+      fail("second pass did not hit on every minimizer");
+    end
+    $display("second pass hit on all %0d minimizers", counters[REG_HITS] - hits_before);
+  endtask
+
+  task automatic test_merge_rate();
+    longint merged_before;
+    longint start_cycle;
+    longint cycles;
+    longint merged;
+    apply_phase(0);
+    send_reads(0);
+    while (key_beats_sent < 900) @(posedge clk);
+    snapshot();
+    merged_before = counters[REG_MERGED];
+    start_cycle = snapshot_cycle;
+    repeat (8000) @(posedge clk);
+    snapshot();
+    cycles = snapshot_cycle - start_cycle;
+    merged = counters[REG_MERGED] - merged_before;
+    $display("FIGURE loaded_merged_per_kcycle %0d", merged * 1000 / cycles);
+    $display("%0d hits merged in %0d cycles with %0d key beats delivered", merged, cycles, key_beats_sent);
+    if (merged + 2 < cycles || merged > cycles + 2) begin
+      miss($sformatf("loaded merge gave %0d hits in %0d cycles, not one every cycle", merged, cycles));
+    end
+  endtask
+
+  task automatic test_short_lists();
+    longint merged_before;
+    longint passes_before;
+    longint start_cycle;
+    longint cycles;
+    longint merged;
+    longint passes;
+    real pass_hits;
+    real rate;
+    real bound;
+    apply_phase(0);
+    send_reads(read_count - 1);
+    while (!read_sent[8]) @(posedge clk);
+    snapshot();
+    merged_before = counters[REG_MERGED];
+    passes_before = counters[REG_PASSES];
+    start_cycle = snapshot_cycle;
+    while (!read_sent[20]) @(posedge clk);
+    snapshot();
+    cycles = snapshot_cycle - start_cycle;
+    merged = counters[REG_MERGED] - merged_before;
+    passes = counters[REG_PASSES] - passes_before;
+    if (passes <= 0 || cycles <= 0) begin
+      fail("no passes in the short list window");
+    end
+    pass_hits = real'(merged) / real'(passes);
+    rate = real'(merged) / real'(cycles);
+    bound = pass_hits / ((pass_hits > round_trip + pass_hits / 8.0) ? pass_hits : round_trip + pass_hits / 8.0);
+    $display("FIGURE short_list_hits_per_kcycle %0d", merged * 1000 / cycles);
+    $display("%0d hits in %0d passes over %0d cycles, %.1f hits a pass, rate %.3f against %.3f from the pass size",
+             merged, passes, cycles, pass_hits, rate, bound);
+    if (rate > 1.0 || rate < 0.8 * bound) begin
+      fail($sformatf("short list rate %.3f outside 0.8 to 1 times %.3f", rate, bound));
+    end
+  endtask
+
+  task automatic test_apply();
+    int in_flight;
+    apply_phase(0);
+    write_phase(1);
+    send_reads(2);
+    while (credits_returned < beat_total(0) + beat_total(1) + 1) @(posedge clk);
+    ring_post(8'd0, 1'b1, REG_COMMAND, 32'd1);
+    ring_flush();
+    void'(ring_results.pop_front());
+    repeat (40) @(posedge ring_clk);
+    if (candidates_received[2] >= candidates_of(2)) begin
+      fail("read 2 finished before the apply, so the case does not test it");
+    end
+    in_flight = 0;
+    for (int read = 0; read < 3; read++) begin
+      if (candidates_received[read] < candidates_of(read)) begin
+        in_flight++;
+      end
+    end
+    $display("apply written with %0d of the three old reads unfinished", in_flight);
+    send_reads(read_count - 1);
+    wait_idle();
+    wait_status_clear(0);
+  endtask
+
+  task automatic test_map_base();
+    apply_phase(0);
+    write_phase(1);
+    send_reads(3);
+    while (credits_returned < beat_total(0) + beat_total(1) + beat_total(2) + 3) @(posedge clk);
+    ring_post(8'd0, 1'b1, REG_COMMAND, 32'd1);
+    ring_flush();
+    void'(ring_results.pop_front());
+    repeat (40) @(posedge ring_clk);
+    if (candidates_received[3] >= candidates_of(3)) begin
+      fail("read 3 finished before the apply, so the case does not test it");
+    end
+    $display("map base applied while read 3 is in the probe");
+    send_reads(read_count - 1);
+    wait_idle();
+    wait_status_clear(0);
+  endtask
+
+  task automatic test_errors();
+    apply_phase(0);
+    snapshot();
+    if (status[2]) fail("error flag set before any error");
+    send_reads(0);
+    wait_idle();
+    check_counters(0);
+    if (status[2]) fail("error flag set by a clean read");
+    send_reads(read_count - 1);
+    wait_idle();
+    check_counters(read_count - 1, 1'b1);
+    if (!status[2]) fail("error flag not set after error responses");
+    if (error_beats_sent != int'(counters[REG_ERRORS])) begin
+      fail($sformatf("%0d error beats sent, ERRORS %0d", error_beats_sent, counters[REG_ERRORS]));
+    end
+    snapshot();
+    if (!status[2]) fail("error flag not sticky");
+    report_latency();
+
+    // Clear the flag and the counters by a core reset
+    core_reset(30);
+    core_release();
+    repeat (20) @(posedge clk);
+    snapshot();
+    if (status[2]) fail("error flag survives a core reset");
+    for (int address = 16; address <= 26; address++) begin
+      if (counters[address] != 0) fail($sformatf("counter %02h reads %0d after a core reset", address, counters[address]));
+    end
+    $display("core reset cleared the error flag and the counters");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    apply_phase(0);
+    send_reads(3);
+    while (!read_sent[1]) @(posedge clk);
+    repeat (200) @(posedge clk);
+
+    // Reset the ring in mid-frame, then send the frame's tail
+    if (unfinished_reads() == 0) fail("no read in flight at the ring reset, so the case does not test it");
+    ring_post(8'd0, 1'b1, REG_CAP, 32'h0805_0100);
+    offer_in_reset = 1'b1;
+    while (ring_bytes.size() > 4) @(posedge ring_clk);
+    ring_reset(6);
+    ring_bytes.push_back({2'b00, 8'h00});
+    ring_bytes.push_back({2'b00, 8'h01});
+    ring_bytes.push_back({2'b00, 8'h05});
+    ring_bytes.push_back({2'b00, 8'h08});
+    ring_release();
+    offer_in_reset = 1'b0;
+    while (ring_bytes.size() > 0) @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    ring_cut_allowed = 1'b0;
+    expect_register(REG_CAP, 32'd64);
+    expect_register(REG_KMER, 32'h0014_0A0F);
+    expect_counter_defaults();
+    $display("ring reset mid-frame: registers at defaults, tail bytes discarded");
+
+    // Reset the ring with an access waiting
+    ring_reset(6);
+    ring_post(8'd0, 1'b0, REG_ID, 32'd0);
+    ring_first_pending = 1'b1;
+    ring_release();
+    ring_flush();
+    ring_cut_allowed = 1'b0;
+    data = ring_results.pop_front();
+    if (data != 32'h534C_0001) fail($sformatf("ID after ring reset reads %08h", data));
+
+    // Check the core kept its configuration and traffic
+    wait_idle();
+    check_counters(3);
+    send_reads(4);
+    wait_idle();
+    check_counters(4);
+    $display("core configuration and counters untouched by the ring resets");
+
+    // Reset the core in mid-traffic with a read waiting
+    send_reads(6);
+    while (!read_sent[6]) @(posedge clk);
+    repeat (100) @(posedge clk);
+    core_reset(30);
+    if (dropped_by_reset == 0) fail("no read in flight at the core reset, so the case does not test it");
+    send_reads(8);
+    core_release();
+    if (!read_sent[7] || header_cycle[7] != release_cycle) begin
+      fail("read 7 was not sent in the first cycle after the core reset");
+    end
+    wait_idle();
+    check_counters(8);
+    $display("core reset dropped the traffic, defaults in use after it");
+
+    // Configure again through the ring
+    apply_phase(2);
+    send_reads(9);
+    wait_idle();
+  endtask
+
+  task automatic test_stalls();
+    run_all_reads();
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit_us = 150;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog expired");
+  end
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    case (test)
+      "cache": begin
+        ready_stall_percent = 10;
+        candidate_stall_percent = 20;
+      end
+      "map_base": gap_percent = 10;
+      "errors": candidate_stall_percent = 20;
+      "stalls": begin
+        round_trip = 60;
+        round_trip_jitter = 100;
+        ready_stall_percent = 30;
+        gap_percent = 30;
+        candidate_stall_percent = 50;
+        ring_stall_percent = 30;
+      end
+      default: ;
+    endcase
+    void'($value$plusargs("round_trip=%d", round_trip));
+    void'($value$plusargs("gap_percent=%d", gap_percent));
+    void'($value$plusargs("ready_stall_percent=%d", ready_stall_percent));
+    void'($value$plusargs("candidate_stall_percent=%d", candidate_stall_percent));
+    ring_trace = $test$plusargs("ring_trace");
+    $display("test %s: round trip %0d, ready stalls %0d%%, gaps %0d%%, candidate stalls %0d%%",
+             test, round_trip, ready_stall_percent, gap_percent, candidate_stall_percent);
+    start();
+    case (test)
+      "smoke": test_smoke();
+      "cache": test_cache();
+      "passes": run_all_reads();
+      "merge_rate": test_merge_rate();
+      "short_lists": test_short_lists();
+      "apply": test_apply();
+      "map_base": test_map_base();
+      "errors": test_errors();
+      "resets": test_resets();
+      "stalls": test_stalls();
+      default: fail({"unknown test ", test});
+    endcase
+    if (test != "errors") begin
+      finish();
+    end
+    if (missed != "") begin
+      fail(missed);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
