@@ -390,7 +390,8 @@ reset               effect
 =================== ============================================================================
 ``rst_n`` alone     Clears the core's configuration copies to the defaults, the counters, the
                     error flag and the cache's valid bits, and drops every read, request and
-                    candidate in flight. Ports take no transfer while it is low. The ring
+                    candidate in flight. The ports close at the first ``clk`` edge after
+                    ``rst_n`` falls and take no transfer until the reset ends. The ring
                     registers keep their values; an apply or snapshot that was in progress
                     completes after the reset.
 ``ring_rst_n``      Returns the ring registers to their defaults and drops a partial frame.

@@ -50,9 +50,7 @@ module candidate_collector (
       .b_data    (lane_data[FAR_LANE + 1]),
       .up_valid  (1'b0),
       /* verilator lint_off PINCONNECTEMPTY */
-      /* verilator lint_off PINCONNECTEMPTY */
-    .up_ready  (),
-    /* verilator lint_on PINCONNECTEMPTY */
+      .up_ready  (),
       /* verilator lint_on PINCONNECTEMPTY */
       .up_data   ('0),
       .out_valid (far_valid),
@@ -83,7 +81,8 @@ module candidate_collector (
 
   // Merge the two halves
   candidate_node #(
-    .HAS_UPSTREAM (1'b0)
+    .HAS_UPSTREAM (1'b0),
+    .LANE_INPUTS  (1'b0)
   ) u_merge (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,7 +1,8 @@
 // Candidate chain node
 
 module candidate_node #(
-  parameter bit HAS_UPSTREAM = 1'b1
+  parameter bit HAS_UPSTREAM = 1'b1,
+  parameter bit LANE_INPUTS  = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,8 +47,6 @@ module candidate_node #(
   logic              in_ready   [INPUTS];
   logic              main_valid [INPUTS];
   logic [127:0]      main_data  [INPUTS];
-  logic              skid_valid [INPUTS];
-  logic [127:0]      skid_data  [INPUTS];
   logic [INPUTS-1:0] grant;
   logic [INPUTS-1:0] pop;
   logic [1:0]        pointer;
@@ -69,28 +68,52 @@ module candidate_node #(
     assign up_ready = 1'b0;
   end
 
-  // Input skid buffers
+  // Input stages
+  // A lane input holds one candidate behind a registered ready, so a lane sends at most every
+  // other cycle, which is enough for candidates on a shared link. Chain inputs carry several
+  // lanes and keep a two-entry skid buffer.
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
-    assign in_ready[i] = !skid_valid[i];
+    if (LANE_INPUTS && i < 2) begin : g_single
+      assign in_ready[i] = !main_valid[i];
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        main_valid[i] <= 1'b0;
-        skid_valid[i] <= 1'b0;
-      end else if (pop[i] || !main_valid[i]) begin
-        main_valid[i] <= skid_valid[i] || in_valid[i];
-        skid_valid[i] <= 1'b0;
-      end else if (in_valid[i]) begin
-        skid_valid[i] <= 1'b1;
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          main_valid[i] <= 1'b0;
+        end else begin
+          main_valid[i] <= pop[i] ? 1'b0 : (main_valid[i] || in_valid[i]);
+        end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (pop[i] || !main_valid[i]) begin
-        main_data[i] <= skid_valid[i] ? skid_data[i] : in_data[i];
+      always_ff @(posedge clk) begin
+        if (in_valid[i] && in_ready[i]) begin
+          main_data[i] <= in_data[i];
+        end
       end
-      if (main_valid[i] && !pop[i] && !skid_valid[i]) begin
-        skid_data[i] <= in_data[i];
+    end else begin : g_skid
+      logic         skid_valid;
+      logic [127:0] skid_data;
+
+      assign in_ready[i] = !skid_valid;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          main_valid[i] <= 1'b0;
+          skid_valid    <= 1'b0;
+        end else if (pop[i] || !main_valid[i]) begin
+          main_valid[i] <= skid_valid || in_valid[i];
+          skid_valid    <= 1'b0;
+        end else if (in_valid[i]) begin
+          skid_valid <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (pop[i] || !main_valid[i]) begin
+          main_data[i] <= skid_valid ? skid_data : in_data[i];
+        end
+        if (main_valid[i] && !pop[i] && !skid_valid) begin
+          skid_data <= in_data[i];
+        end
       end
     end
   end

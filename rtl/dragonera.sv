@@ -59,7 +59,9 @@ module dragonera (
 
   logic              sync_rst_n;
   logic              rst_pipe_n;
+  logic              rst_pipe2_n;
   logic              top_rst_n;
+  logic              ports_open;
   logic [3:0]        column_rst_n;
   logic              sync_ring_rst_n;
   logic [3:0]        column_ring_rst_n;
@@ -142,30 +144,34 @@ module dragonera (
     column_ring_rst_n[3] <= column_ring_rst_n[2];
   end
 
-  // The top's own logic leaves reset together with the far columns, so it never sends to a
-  // lane that is still in reset.
+  // Delay the top's own reset
+  // The top's logic leaves reset together with the far columns' lanes, which register the
+  // column reset once more inside, so it never sends to a lane still in reset.
   always_ff @(posedge clk) begin
-    rst_pipe_n <= sync_rst_n;
-    top_rst_n  <= rst_pipe_n;
+    rst_pipe_n  <= sync_rst_n;
+    rst_pipe2_n <= rst_pipe_n;
+    top_rst_n   <= rst_pipe2_n;
   end
 
-  // The registered resets follow the synchronizer by up to two cycles. Close every port as
-  // soon as the synchronizer asserts, so that no transfer is taken in that gap.
-  // The ring station does the same with the ring reset.
-  assign reads_tready = distributor_tready && sync_rst_n;
-  assign idx0_arvalid = arvalid[0] && sync_rst_n;
-  assign idx1_arvalid = arvalid[1] && sync_rst_n;
-  assign arready      = {idx1_arready, idx0_arready} & {2{sync_rst_n}};
-  assign idx0_rready  = rready[0] && sync_rst_n;
-  assign idx1_rready  = rready[1] && sync_rst_n;
-  assign rvalid       = {idx1_rvalid, idx0_rvalid} & {2{sync_rst_n}};
-  assign cand_valid   = collector_valid && sync_rst_n;
+  // Close the ports while any stage of the reset pipeline is low
+  // Only flops close the ports, so no path runs from a reset pin to an output. The ports close
+  // at the first clock edge after rst_n falls and open when the logic behind them leaves reset.
+  assign ports_open = rst_pipe_n && rst_pipe2_n && top_rst_n;
+
+  assign reads_tready = distributor_tready && ports_open;
+  assign idx0_arvalid = arvalid[0] && ports_open;
+  assign idx1_arvalid = arvalid[1] && ports_open;
+  assign arready      = {idx1_arready, idx0_arready} & {2{ports_open}};
+  assign idx0_rready  = rready[0] && ports_open;
+  assign idx1_rready  = rready[1] && ports_open;
+  assign rvalid       = {idx1_rvalid, idx0_rvalid} & {2{ports_open}};
+  assign cand_valid   = collector_valid && ports_open;
 
   // Read stream to the lanes
   read_distributor u_distributor (
     .clk          (clk),
     .rst_n        (top_rst_n),
-    .reads_tvalid (reads_tvalid && sync_rst_n),
+    .reads_tvalid (reads_tvalid && ports_open),
     .reads_tready (distributor_tready),
     .reads_tdata  (reads_tdata),
     .reads_tlast  (reads_tlast),
@@ -236,7 +242,7 @@ module dragonera (
     .lane_ready      (lane_cand_ready),
     .lane_data       (lane_cand_data),
     .cand_valid      (collector_valid),
-    .cand_ready      (cand_ready && sync_rst_n),
+    .cand_ready      (cand_ready && ports_open),
     .cand_data       (cand_data),
     .count_candidate (count_candidate)
   );

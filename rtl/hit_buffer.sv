@@ -725,7 +725,7 @@ module hit_buffer #(
     );
 
 `ifndef SYNTHESIS
-    single_use: assert property (@(posedge clk) disable iff (!rst_n)
+    single_use: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
       $onehot0({fill_q, wb_here, read_enable_q[sram]}));
 `endif
   end
@@ -747,13 +747,13 @@ module hit_buffer #(
   end
 
 `ifndef SYNTHESIS
-  beat_has_list: assert property (@(posedge clk) disable iff (!rst_n)
+  beat_has_list: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     key_valid |-> fill_present);
-  pass_alternates: assert property (@(posedge clk) disable iff (!rst_n)
+  pass_alternates: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     pass_accept |-> (pd_half == pass_parity));
-  runs_fit: assert property (@(posedge clk) disable iff (!rst_n)
+  runs_fit: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     (launch_active && lists_left && !run_empty) |-> (launch_used != '1));
-  list_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  list_fits: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     list_accept |-> (list_count[pd_half] != LIST_BITS'(MERGE_FANIN)));
 `endif
 

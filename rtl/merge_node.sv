@@ -87,9 +87,9 @@ module merge_node (
   end
 
 `ifndef SYNTHESIS
-  left_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  left_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     !(left_push && left_count == 2'd2));
-  right_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  right_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     !(right_push && right_count == 2'd2));
 `endif
 

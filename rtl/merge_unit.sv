@@ -189,9 +189,9 @@ module merge_unit #(
     end
 
 `ifndef SYNTHESIS
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
       32'(count) + 32'(write_count) - 32'(pop) <= LEAF_DEPTH);
-    one_source: assert property (@(posedge clk) disable iff (!rst_n)
+    one_source: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
       $onehot0({header_hit, marker_hit, mask != 2'b00}));
 `endif
   end

@@ -133,7 +133,10 @@ module response_router (
     // for the other half breaks the memory's contract. Drop it and count it as an error.
     assign beat_error[m] = port_valid && (!in_half || port_resp != 2'b00);
 
-    a_beat_in_half: assert property (@(posedge clk) disable iff (!rst_n) port_valid |-> in_half);
+    // The reset reaches this unit through up to four flops from the pin, which may start in any
+    // state, so the first four cycles are not judged.
+    a_beat_in_half: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+      !port_valid || in_half);
 
     assign count_beat[m] = port_valid;
   end

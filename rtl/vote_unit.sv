@@ -203,7 +203,7 @@ module vote_unit (
   assign cand_data = cand_slot[0];
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     !(cand_push && !cand_space));
 `endif
 
