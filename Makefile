@@ -54,8 +54,9 @@ synth-dragonera: $(BUILD)/dragonera/synth/synth.v
 
 # Layout stages
 # Each stage opens the database that the stage before it saved under
-# $(BUILD)/LEVEL/STAGE/LEVEL.odb and saves its own beside it. The scripts source
-# each other, so a stage is stamped with all of them.
+# $(BUILD)/LEVEL/STAGE/LEVEL.odb and saves its own beside it. A stage is stamped
+# with its own script and the scripts that it sources, so that a change reruns the
+# flow from that stage on.
 LAYOUT_STAGES := floorplan scan pdn place cts route final
 script_scan := scan_swap
 stage_script = $(or $(script_$(1)),$(1))
@@ -67,12 +68,14 @@ before_cts := place
 before_route := cts
 before_final := route
 stage_input = $(BUILD)/$(1)/$(before_$(2))/$(if $(filter floorplan,$(2)),synth.v,$(1).odb)
-layout_scripts = $(sort $(wildcard flow/scripts/*.tcl))
+sources_place := scan_stitch
+sources_dragonera_place := port_fence
+layout_scripts = $(wildcard $(foreach script,load $(call stage_script,$(2)) $(sources_$(2)) $(sources_$(1)_$(2)),flow/scripts/$(script).tcl))
 extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib
 
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) $(extra_$(1)) FORCE
-	$$(call stamp,$(call stage_input,$(1),$(2)) $(layout_scripts) $(extra_$(1)) flow/$(1).mk $(call constraints,$(1)),$(TOOL_THREADS))
+	$$(call stamp,$(call stage_input,$(1),$(2)) $(call layout_scripts,$(1),$(2)) $(extra_$(1)) flow/$(1).mk $(call constraints,$(1)),$(TOOL_THREADS))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$$(call PNR,$(1),$(call stage_script,$(2)),$(BUILD)/$(1),$(BUILD)/$(1)/$(2)/$(2).log)
@@ -88,7 +91,7 @@ $(foreach level,seed_lane dragonera,$(foreach stage,$(LAYOUT_STAGES),$(eval $(ca
 ABSTRACT_SOURCE ?= place
 
 $(BUILD)/seed_lane/abstract/inputs.sha: $(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb FORCE
-	$(call stamp,$(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb $(layout_scripts) flow/seed_lane.mk $(call constraints,seed_lane),$(ABSTRACT_SOURCE))
+	$(call stamp,$(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb $(call layout_scripts,seed_lane,abstract) flow/seed_lane.mk $(call constraints,seed_lane),$(ABSTRACT_SOURCE))
 
 $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib &: $(BUILD)/seed_lane/abstract/inputs.sha
 	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_SS.log,LIB_CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
@@ -131,12 +134,8 @@ early-dragonera: synth-dragonera
 	@echo "sign-off: early constraints of the synthesized dragonera"
 	$(call signoff_run,dragonera) --early $(BUILD)/dragonera/synth/synth.v --out $(BUILD)/signoff/dragonera.early
 
-# Floorplan and scan targets of the placed lane
-.PHONY: check-seed_lane
-check-seed_lane: place-seed_lane
-	@echo "check: floorplan and scan targets of seed_lane"
-	$(call PNR,seed_lane,check_floorplan,$(BUILD)/seed_lane,$(BUILD)/seed_lane/place/check.log)
-	cat $(BUILD)/seed_lane/place/check.log
+# Floorplan and scan checks and pictures of the placed levels
+include flow/check.mk
 
 # Benches on the RTL
 # Every run of a level's bench must end on the line BENCH PASS, before the simulator's
@@ -190,5 +189,6 @@ signoff: final-seed_lane abstract-seed_lane final-dragonera
 
 # Checks on every landing
 .PHONY: ci
-ci: tools-check function-seed_lane function-dragonera place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane
+ci: tools-check function-seed_lane function-dragonera place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane \
+	check-floorplan-bad
 	@echo "ci: all checks passed"

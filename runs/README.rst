@@ -16,4 +16,19 @@ synth_first.rst   seed_lane, MERGE_FANIN 16 synthesis   -216     -102,116       
 synth_first.rst   seed_lane, MERGE_FANIN 32 synthesis   -261     -211,389                              19,681
 synth_first.rst   dragonera, lanes as boxes synthesis   -32      -1,631                                3,627
 synth_first.rst   seed_lane, MERGE_FANIN 16 placement   7        0                                     16,951
+place_first.rst   seed_lane, P1             placement   9        0                                   14,447
+place_first.rst   dragonera, P1             placement   -16      -101                                230,554
+place_first.rst   seed_lane, P2             placement   32       0                                   14,460
+place_first.rst   dragonera, P2             placement   75       0                                   230,482
+place_first.rst   dragonera, P3             placement   141      0                                   230,425
+place_first.rst   dragonera, P5             placement   79       0                                   230,520
+place_first.rst   seed_lane, P6             placement   22       0                                   14,490
+place_first.rst   dragonera, P6             placement   91       0                    65,282         230,556
+place_first.rst   dragonera, P7             placement   100      0                    57,648         230,558
+place_first.rst   seed_lane, P8             placement   32       0                                   14,482
+place_first.rst   dragonera, P8             placement   107      0                                   231,692
+place_first.rst   seed_lane, P9             placement   26       0                                   14,458
+place_first.rst   dragonera, P9             placement   87       0                    62,078         230,524
+place_first.rst   seed_lane, P10            placement   24       0                    0              14,472
+place_first.rst   dragonera, P10            placement   108      0                    62,305         231,630
 ================= ========================= =========== ======== ========== ========= ======== ===== ==========

@@ -205,8 +205,17 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
     $inst setPlacementStatus FIRM
   }
 
-  # Insert taps in the spine and the channels
+  # Block placement over the lanes and their keep-outs, so that the top's cells stay
+  # in the spine and the channels
   lassign $::env(MACRO_HALO) halo_x halo_y
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+      [expr {max(0.0, [$box xMin] / double($dbu) - $halo_x)}] [expr {max(0.0, [$box yMin] / double($dbu) - $halo_y)}] \
+      [expr {min($width, [$box xMax] / double($dbu) + $halo_x)}] [expr {min($height, [$box yMax] / double($dbu) + $halo_y)}]]
+  }
+
+  # Insert taps in the spine and the channels
   tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
@@ -215,8 +224,7 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   # edge and the memory side (idx0 west, idx1 east) at the middle of the south edge,
   # both on M7 over the centre channel and lanes 2 to 5. The ring, its clock and the
   # test controls enter in the spine at the west end, and the ring leaves at the east
-  # end. A lane's scan pins stand on the outer edge above its own column, and the top's
-  # own chains run the spine from west to east.
+  # end. The top's own chains run the spine from west to east.
   # Give each centre group the width its pins need at four M7 tracks a pin, so that
   # the group stays close to the centre channel.
   set middle [expr {$width / 2.0}]
@@ -233,25 +241,31 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
                              left:$spine_low-$spine_high \
     {ring_out_* scan_out[32] scan_out[33] scan_out[34] scan_out[35]} \
                              right:$spine_low-$spine_high]
-  # Put each lane's scan inputs on the outer edge over the west end of the lane and
-  # its scan outputs over the east end, as the lane's own scan pins stand, moved
-  # aside where a centre group is.
-  set centre_low [expr {$middle - max($host_reach, $memory_reach) - 2.0}]
-  set centre_high [expr {$middle + max($host_reach, $memory_reach) + 2.0}]
-  set span [expr {0.1 * $lane_width}]
+  # Put each lane's scan pins beside its own: inputs in the channel or the spine end
+  # west of the lane, outputs east of it. A scan net that crossed a lane had its
+  # buffer at the spine edge and 112 um of wire to the pin, which breaks the slew
+  # limit whatever drives it.
   for {set lane 0} {$lane < 8} {incr lane} {
-    set x [expr {($lane / 2) * ($lane_width + $channel)}]
+    set column [expr {$lane / 2}]
     set edge [expr {$lane % 2 == 0 ? "top" : "bottom"}]
-    set in_low [expr {max($x + 2.0, $x > $middle ? $centre_high : $x)}]
-    set out_high [expr {min($x + $lane_width - 2.0, $x < $middle ? $centre_low : $x + $lane_width)}]
     set ins {}
     set outs {}
     for {set chain 0} {$chain < 4} {incr chain} {
       lappend ins "scan_in\[[expr {4 * $lane + $chain}]\]"
       lappend outs "scan_out\[[expr {4 * $lane + $chain}]\]"
     }
-    lappend pin_regions $ins $edge:$in_low-[expr {$in_low + $span}]
-    lappend pin_regions $outs $edge:[expr {$out_high - $span}]-$out_high
+    set west [expr {$column * ($lane_width + $channel)}]
+    set east [expr {$west + $lane_width}]
+    if {$column == 0} {
+      lappend pin_regions $ins left:$spine_low-$spine_high
+    } else {
+      lappend pin_regions $ins $edge:[expr {$west - $channel + 1.0}]-[expr {$west - 1.0}]
+    }
+    if {$column == 3} {
+      lappend pin_regions $outs right:$spine_low-$spine_high
+    } else {
+      lappend pin_regions $outs $edge:[expr {$east + 1.0}]-[expr {$east + $channel - 1.0}]
+    }
   }
   foreach {patterns region} $pin_regions {
     set names {}

@@ -15,7 +15,8 @@ set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "p
 set design [setting DESIGN_NAME]
 read_def [setting RESULTS_DIR]/$stage/$design.def
 
-# Draw the stage
+# Draw the stage without the supply nets, which would cover the cells
 set picture [setting RESULTS_DIR]/${design}_$stage.png
-save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}] $picture
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 puts "wrote $picture"

@@ -15,6 +15,89 @@ if {$::env(FLOW_LEVEL) eq "top"} {
   source [file dirname [info script]]/port_fence.tcl
 }
 
+# Add new cells that stand in a fence to its group
+# Buffers that placement and repair add join no group, and the legalizer moves a
+# cell that is not a member out of every fence. The buffers on the port registers'
+# nets then ended up to 110 um away, at the spine edge, and broke the slew limit.
+# A cell left on a blockage goes to the fence if that is the free stretch of its row
+# nearest to it, because the legalizer would otherwise take it past the fence.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [lindex [$region getGroups] 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $fences] == 0} {
+    return
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+
+    # Find the free stretch of the row nearest to the cell
+    set free [list [list [$die xMin] [$die xMax]]]
+    set blocked 0
+    foreach box $blockages {
+      lassign $box x0 y0 x1 y1
+      if {$y < $y0 || $y >= $y1} {
+        continue
+      }
+      if {$x >= $x0 && $x < $x1} {
+        set blocked 1
+      }
+      set cut {}
+      foreach stretch $free {
+        lassign $stretch low high
+        if {$x1 <= $low || $x0 >= $high} {
+          lappend cut $stretch
+          continue
+        }
+        if {$x0 > $low} {
+          lappend cut [list $low $x0]
+        }
+        if {$x1 < $high} {
+          lappend cut [list $x1 $high]
+        }
+      }
+      set free $cut
+    }
+    set target_x $x
+    if {$blocked} {
+      set best ""
+      foreach stretch $free {
+        lassign $stretch low high
+        set distance [expr {$x < $low ? $low - $x : $x - $high}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set target_x [expr {$x < $low ? $low : $high - 1}]
+        }
+      }
+    }
+
+    # Join the fence that holds the cell or that nearest stretch
+    foreach fence $fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$target_x >= $x0 && $target_x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined new cells joined"
+}
+
 # Place once to order the chains
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) -skip_io
 
@@ -24,10 +107,29 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Place with the chains and timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
   -skip_initial_place
+join_fences
 
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+join_fences
+detailed_placement
+
+# Repair setup and legalize again
+# The slack at placement must leave room for the clock tree's skew and the routes.
+# Pins are not swapped, so that the logic keeps the form that the equivalence
+# proof of the placed netlist starts from.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+join_fences
+detailed_placement
+
+# Repair the nets again from the legal places
+# Buffers that repair left over the lanes were moved out to the spine edge, up to
+# 112 um from where their nets were repaired, and broke the slew limit.
+estimate_parasitics -placement
+repair_design
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -76,10 +76,13 @@ lassign $::env(MACRO_HALO) halo_x halo_y
 set x0 [expr {$channel_low + round($halo_x * $dbu)}]
 set x1 [expr {$channel_high - round($halo_x * $dbu)}]
 
-# Fence each side's port registers in its half of the channel
-foreach {name patterns y0 y1} [list \
-    host {reads_* cand_*} $spine_high [$die yMax] \
-    memory {idx0_* idx1_*} [$die yMin] $spine_low] {
+# Fence each side's port registers at its end of the channel
+# A fence takes twice its cells' area at the placement density, for the buffers
+# that placement and repair add among them, and ends there. The rest of the channel
+# is left to the cells that pass through it. With a fence over the whole channel, the
+# legalizer moved the scan buffers there out to the spine, up to 113 um away.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {name patterns side} {host {reads_* cand_*} top memory {idx0_* idx1_*} bottom} {
   set members [dict create]
   foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
@@ -89,6 +92,19 @@ foreach {name patterns y0 y1} [list \
         }
       }
     }
+  }
+  set area 0.0
+  foreach inst [dict values $members] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set rows [expr {int(ceil(2.0 * $area / $::env(PLACE_DENSITY) / ($x1 - $x0) / $row_height))}]
+  if {$side eq "top"} {
+    set y1 [$die yMax]
+    set y0 [expr {max($spine_high, $y1 - $rows * $row_height)}]
+  } else {
+    set y0 [$die yMin]
+    set y1 [expr {min($spine_low, $y0 + $rows * $row_height)}]
   }
   set region [odb::dbRegion_create $block ${name}_ports]
   odb::dbBox_create $region $x0 $y0 $x1 $y1

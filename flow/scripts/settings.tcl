@@ -1,16 +1,20 @@
 # Settings files
 
 # Read make settings files, later files over earlier ones. Lines are comments or
-# NAME = value assignments, with or without export and ?=.
+# NAME = value assignments, with or without export and ?=. As in make, an
+# environment variable wins over a ?= assignment, so that the folders that the
+# Makefile derives from BUILD reach the scripts.
 proc read_settings {paths} {
   set ::settings [dict create]
+  set ::conditional [dict create]
   foreach path $paths {
     if {[catch {open $path} channel]} {
       error "cannot read $path"
     }
     foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*(\??)=\s*(.*?)\s*$} $line -> name condition value]} {
         dict set ::settings $name $value
+        dict set ::conditional $name [expr {$condition eq "?"}]
       } elseif {![regexp {^\s*(#.*)?$} $line]} {
         close $channel
         error "unparsed line in $path: $line"
@@ -28,6 +32,9 @@ proc setting {name} {
   }
   if {![dict exists $::settings $name]} {
     error "no setting $name"
+  }
+  if {[dict get $::conditional $name] && [info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
   }
   set value [dict get $::settings $name]
   while {[regexp {\$\(([A-Z_]+)\)} $value -> inner]} {
