@@ -126,6 +126,30 @@ specification was written, because they change the architecture.
      - Every unit also switches at once when the whole lane holds no read.
      - lane bench run ``apply_inflight`` (idle apply)
 
+The first synthesis showed that the plan's size estimate does not hold, and the same
+review applies to that change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R15
+     - The plan counts 5,000 flops and 26,000 cells a lane. The read queue (9 beats of 128
+       bits) alone holds 1,152 flops, the cache's valid and replacement bits 768, and the
+       merge's leaf and node queues at a fan-in of 16 about 5,000, so the synthesized lane
+       has 17,000 flops and 73,000 cells and a 190 x 80 um outline cannot hold it at 52%.
+     - serious
+     - ``MERGE_FANIN`` is set to 8, the smallest accepted, which gives 58,000 cells and
+       14,000 flops. The outline follows the synthesized area at 52% (253.2 x 111.5 um, a
+       strip of 1,048.8 x 264.3 um, still 4:1). The locked cell limit (52,000, with 1.5
+       times that allowed in synthesis) holds.
+     - ``runs/synth_first.rst``; floorplan check on the placed lane
+
 One reported fault was not taken. It held that the index and link outputs fail because a
 top register is clocked 510 ps late. Port budgets count from the mean clock arrival at each
 level's registers, so insertion delay does not reduce them. Sign-off timing at both levels

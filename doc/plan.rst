@@ -264,7 +264,28 @@ spine                            40 um high
 strip                            4 x 190 + 3 x 12 = 796 um wide, 2 x 80 + 40 = 200 um high
 ================================ =========================================================
 
-The strip is 796 / 200 = 3.98, the 4:1 outline between the two neighbors. The lanes stand
+The first synthesis (``runs/synth_first.rst``) found the lane far larger than this
+estimate: 58,000 cells with 14,000 flops at a fan-in of 8, the smallest in the accepted
+range. The read queue alone holds 1,152 flops, the cache's valid and replacement bits 768,
+and the merge tree with its leaf queues about 3,200. The outline therefore follows the
+synthesized area, at the same 52%:
+
+================================ =========================================================
+item                             placed lane, ``MERGE_FANIN`` 8 (run P10)
+================================ =========================================================
+standard cells                   10,260 um2 after scan swap and repair
+SRAMs                            4,213 um2
+lane core at 52%                 (10,260 + 4,213) / 0.52 = 27,800 um2; placed at 28,098 um2,
+                                 51.5%
+lane die                         253.2 x 111.5 um, with a row of margin at each edge
+strip                            4 x 253.2 + 3 x 12 = 1,048.8 um wide, 2 x 111.5 + 40 =
+                                 264.3 um high (with two rows at each long edge)
+================================ =========================================================
+
+The lane's aspect is chosen so that the strip stays at 4:1 (1,048.8 / 264.3 = 3.97). These
+figures are estimates until the RTL freeze fixes the outline.
+
+The plan's strip is 796 / 200 = 3.98, the 4:1 outline between the two neighbors. The lanes stand
 in two rows of four with the spine between them. The north row uses orientation R0 and the
 south row MX, so every lane has all its pins on the edge that faces the spine. Lanes are
 numbered by column from west to east, north before south, which is also the ring order.
