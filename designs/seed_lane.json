@@ -30,14 +30,16 @@
     "plusargs": [
       "+test=smoke",
       "+test=cache",
-      "+test=passes",
-      "+test=merge_rate",
+      "+test=fanin",
+      "+test=strands",
+      "+test=drain",
       "+test=short_lists",
-      "+test=apply",
-      "+test=map_base",
+      "+test=apply_map",
+      "+test=apply_inflight",
       "+test=errors",
       "+test=resets",
-      "+test=stalls"
+      "+test=long_read",
+      "+test=windows"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,7 +118,8 @@ specification was written, because they change the architecture.
      - The window closes before a minimizer when its hits plus the occurrence cap exceed
        512. The rule depends only on the counts and the cap, so candidates still do not
        depend on the fan-in.
-     - model check at three fan-ins; lane bench runs ``windows`` and ``workload`` latency
+     - model check at three fan-ins; lane bench run ``windows``; top bench run ``workload``
+       latency
    * - R14
      - An apply completes when the vote unit switches, which it does only when a read of the
        new generation reaches it. With no traffic the apply never completed.

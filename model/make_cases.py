@@ -105,6 +105,15 @@ class Index:
     def head(self, bucket, pointer, forward, reverse):
         self.heads[bucket] = (pointer, forward, reverse)
         self.bench.memory.set_head(self.config, bucket, pointer, forward, reverse)
+        self.bench.list_starts.add((self.config.key_base + 4 * pointer) >> 5)
+
+    # Lists of exactly count entries whose first entry sits at a given slot of its beat
+    def place_aligned(self, bucket, forward, reverse, slot):
+        pointer = (self.next_entry + 7) // 8 * 8 + slot
+        for offset, position in enumerate(sorted(forward) + sorted(reverse)):
+            self.bench.memory.set_entry(self.config, pointer + offset, position)
+        self.next_entry = pointer + len(forward) + len(reverse)
+        self.head(bucket, pointer, len(forward), len(reverse))
 
     def used_buckets(self, cases):
         buckets = set()
@@ -251,7 +260,11 @@ class Case:
                 | self.phase_of(index) << 160
                 | result.windows << 176
                 | counters.hits << 192
-                | read.read_id << 240)
+                | read.read_id << 240
+                | counters.lists << 256
+                | result.passes[8] << 272
+                | result.passes[16] << 288
+                | result.passes[32] << 304)
             beats.extend(read_beats)
             candidates.extend(result.candidates)
         if self.owner_reads:
@@ -266,7 +279,7 @@ class Case:
                                             model.MAP_BASE, model.KEY_BASE)])
         write_hex(directory, f"{self.name}.reads.hex",
                   [len(beats)] + [data | int(last) << 128 for data, last in beats], 33)
-        write_hex(directory, f"{self.name}.table.hex", [len(table)] + table, 64)
+        write_hex(directory, f"{self.name}.table.hex", [len(table)] + table, 80)
         write_hex(directory, f"{self.name}.cands.hex", [len(candidates)] + candidates, 32)
         write_hex(directory, f"{self.name}.config.hex", config_words, 8)
         print(f"{self.bench.name}/{self.name}: {len(self.reads)} reads, {len(beats)} beats, "
@@ -294,6 +307,7 @@ class Bench:
         self.memory = model.IndexMemory()
         self.cases = []
         self.touched = set()
+        self.list_starts = set()
 
     def case(self, name):
         case = Case(self, name)
@@ -309,7 +323,9 @@ class Bench:
         for beat in sorted(set(self.memory.beats) | self.touched):
             owner = self.memory.owner.get(beat, -1) + 1
             error = 1 if beat in self.memory.errors else 0
-            image.append(owner << 288 | error << 287 | beat << 256 | self.memory.beats.get(beat, 0))
+            start = 1 if beat in self.list_starts else 0
+            image.append(owner << 288 | error << 287 | start << 286 | beat << 256
+                         | self.memory.beats.get(beat, 0))
         write_hex(directory, "index.hex", [len(image)] + image, 76)
         print(f"{self.name}: {len(image)} index beats")
 
@@ -364,10 +380,78 @@ def mark_errors(case, index, source, read_number, clean_reads):
     case.error_free = False
 
 
+def exact_runs(generator, chosen):
+    forward = sorted(p for p, strand in chosen.items() if strand == 0)
+    reverse = sorted(p for p, strand in chosen.items() if strand == 1)
+    if not forward:
+        forward.append(reverse.pop(0))
+    if not reverse:
+        reverse.append(forward.pop())
+    return forward, reverse
+
+
+def truth_choice(generator, truth, bucket, count, near=None):
+    chosen = {}
+    ordered = sorted(truth.get(bucket, []), key=lambda item: item[0] not in REFERENCE.sampled)
+    for position, strand in ordered[:count]:
+        chosen[position] = strand
+    while len(chosen) < count:
+        if near is None or not chosen:
+            position = filler_position(generator)
+        else:
+            centre = generator.choice(sorted(chosen))
+            position = min(max(65536, centre + generator.randrange(-near, near + 1)), POSITION_LIMIT - 1)
+        chosen.setdefault(position, generator.randrange(2))
+    return chosen
+
+
+# Every list exactly count entries, both runs filled, first entry at one slot of its beat
+def fill_exact(index, cases, k, w, count, slot):
+    generator = index.bench.generator
+    truth = REFERENCE.positions(k, w, index.bucket_bits)
+    for bucket in index.used_buckets(cases):
+        if bucket not in index.heads:
+            chosen = truth_choice(generator, truth, bucket, count)
+            index.place_aligned(bucket, *exact_runs(generator, chosen), slot)
+
+
+# Both runs filled, with filler close to the true positions so that the strands interleave
+def fill_mixed(index, cases, k, w, low, high):
+    generator = index.bench.generator
+    truth = REFERENCE.positions(k, w, index.bucket_bits)
+    for bucket in index.used_buckets(cases):
+        if bucket not in index.heads:
+            chosen = truth_choice(generator, truth, bucket, generator.randrange(low, high + 1), 3000)
+            index.place(bucket, *exact_runs(generator, chosen))
+
+
+def minimizer_buckets(bases, k, w, bits):
+    return [found.hash & ((1 << bits) - 1) for found in model.minimizers(bases, k, w)]
+
+
+# Find two reads of one cache set. The second has two minimizers in a row on bucket X and
+# the first has one on W, the other tag of X's set (bit 8 at B = 9).
+def both_ways_reads(generator):
+    while True:
+        second = random_bases(generator, 48)
+        found = minimizer_buckets(second, 15, 10, 9)
+        repeats = [n for n in range(len(found) - 1) if found[n] == found[n + 1]]
+        if repeats and len(set(found)) == len(found) - 1:
+            break
+    partner = found[repeats[0]] ^ 0x100
+    while True:
+        first = random_bases(generator, 48)
+        others = minimizer_buckets(first, 15, 10, 9)
+        if partner in others and len(set(others)) == len(others) and not set(others) & set(found):
+            return first, second, partner, found[repeats[0]]
+
+
 # Lane cases
 
 def lane_bench():
+    REFERENCE.sampled.clear()
     bench = Bench("lane")
+    generator = bench.generator
     main = Index(bench, 0x2000, 0x2400, 9)
     cases = []
 
@@ -383,7 +467,19 @@ def lane_bench():
     case.read(case.sample(180, reverse=True, segment=1))
     cases.append(case)
 
-    case = bench.case("cache")
+    # Two fills of one bucket, a full request queue, then reads sent twice under stalls
+    cache_case = case = bench.case("cache")
+    ways = Index(bench, 0x2030, 0x2430, 9)
+    case.phase(**ways.fields(15, 10))
+    first, second, partner, shared = both_ways_reads(case.generator)
+    case.read(first)
+    case.read(second)
+    case.read(first)
+    queue = Index(bench, 0x2040, 0x2490, 9)
+    case.phase(**queue.fields(15, 10, cap=8))
+    bases = case.sample(260)
+    case.read(bases)
+    case.read(bases)
     case.phase(**main.fields(15, 10, cap=40))
     sequences = [case.sample(case.generator.randrange(120, 220), number % 2 == 1)
                  for number in range(6)]
@@ -391,9 +487,13 @@ def lane_bench():
     sequences.append((unit * 6)[:180])
     for bases in sequences + sequences:
         case.read(bases)
+    case.phase(**main.fields(17, 9, cap=56, distance=40))
+    for number in range(12):
+        case.read(case.sample(case.generator.randrange(60, 220), number % 3 == 1,
+                              segment=number % 4 // 3))
     cases.append(case)
 
-    case = bench.case("passes")
+    case = bench.case("fanin")
     case.phase(**main.fields(15, 10, threshold=12))
     case.read(case.sample(512))
     case.read(case.sample(400, reverse=True))
@@ -403,7 +503,7 @@ def lane_bench():
     case.read(case.sample(250, reverse=True))
     cases.append(case)
 
-    case = bench.case("apply")
+    case = bench.case("apply_inflight")
     case.phase(**main.fields(15, 10))
     case.read(case.sample(150))
     case.read(case.sample(150, reverse=True))
@@ -414,7 +514,8 @@ def lane_bench():
     case.read(case.sample(150, segment=1))
     cases.append(case)
 
-    map_base_case = case = bench.case("map_base")
+    # Map base moved under traffic, then a stale fill from a map read held in the queue
+    map_base_case = case = bench.case("apply_map")
     sequences = [case.sample(150, number % 2 == 1) for number in range(3)]
     sequences.append(case.sample(600))
     case.phase(**main.fields(15, 10))
@@ -424,6 +525,14 @@ def lane_bench():
     case.phase(**moved.fields(15, 10))
     for bases in sequences:
         case.read(bases)
+    before = Index(bench, 0x2050, 0x2450, 9)
+    after = Index(bench, 0x2058, 0x2460, 9)
+    single = case.sample(24, rate=0)
+    case.phase(**before.fields(15, 10, distance=0, threshold=1))
+    case.read(single)
+    case.phase(**after.fields(15, 10, distance=0, threshold=1))
+    case.read(case.sample(10))
+    case.read(single)
     cases.append(case)
 
     errors_case = case = bench.case("errors")
@@ -447,11 +556,12 @@ def lane_bench():
     case.read(case.sample(150))
     cases.append(case)
 
-    case = bench.case("stalls")
-    case.phase(**main.fields(17, 9, cap=56, distance=40))
-    for number in range(12):
-        case.read(case.sample(case.generator.randrange(60, 220), number % 3 == 1,
-                              segment=number % 4 // 3))
+    case = bench.case("long_read")
+    case.phase(**main.fields(15, 10, threshold=4))
+    case.read(case.sample(512))
+    case.read(case.sample(512, reverse=True))
+    case.read(case.sample(600, segment=1))
+    case.read(case.sample(64))
     cases.append(case)
 
     # Fill the main index for every (k, w) above
@@ -460,15 +570,26 @@ def lane_bench():
                     more_buckets=faulty.used_buckets([errors_case]))
 
     # Give one bucket of the cache case counts whose 16-bit sum wraps to below the cap
-    wrapped = main.used_buckets([bench.cases[1]])[3]
+    wrapped = main.used_buckets([cache_case])[3]
     main.head(wrapped, 12345, 0xFFF0, 0x20)
 
+    # Fill the indexes of the cache case's own phases
+    ways.fill_truth([cache_case], [(15, 10)], sizes_between(2, 10))
+    assert shared in ways.heads and partner in ways.heads
+    fill_exact(queue, [cache_case], 15, 10, 8, 7)
+
     # Move the map, with other lists for the same buckets
-    generator = bench.generator
     for bucket in moved.used_buckets([map_base_case]):
         count = generator.randrange(3, 17)
         positions = {filler_position(generator) for _ in range(count)}
         moved.place(bucket, *split_strands(generator, positions))
+
+    # Give the single minimizer different lists before and after the apply
+    before.fill_truth([map_base_case], [(15, 10)], sizes_between(3, 8))
+    for bucket in after.used_buckets([map_base_case]):
+        positions = {filler_position(generator) for _ in range(generator.randrange(3, 9))}
+        after.place(bucket, *split_strands(generator, positions))
+    assert set(before.heads) == set(after.heads)
 
     # Copy the main heads to the faulty map, then add one error of each kind
     copy_heads(main, faulty, faulty.used_buckets([errors_case]))
@@ -478,12 +599,25 @@ def lane_bench():
     default = Index(bench, 0, 0, 20, first_entry=DEFAULT_KEY_ENTRY)
     default.fill_truth([resets_case], [(15, 10)], sizes_between(2, 14))
 
-    case = bench.case("merge_rate")
+    case = bench.case("strands")
+    mixed = Index(bench, 0x2070, 0x2470, 10)
+    case.phase(**mixed.fields(15, 10, threshold=2))
+    for number in range(8):
+        case.read(case.sample(150, number % 2 == 1, segment=number % 4 // 3))
+    fill_mixed(mixed, [case], 15, 10, 4, 16)
+
+    # Lists placed apart, so that every burst after a list's first is known as such
+    case = bench.case("drain")
     rate = Index(bench, 0x2010, 0x2410, 10)
     case.phase(**rate.fields(15, 10, cap=480, threshold=5))
     unit = random_bases(case.generator, 50)
     case.read((unit * 7)[:330])
-    rate.fill_pool([case], pool(generator, 512, 30, 400), 300, 460)
+    values = pool(generator, 512, 30, 400)
+    for bucket in rate.used_buckets([case]):
+        count = generator.randrange(300, 461)
+        chosen = sorted(generator.sample(values, count))
+        forward = generator.randrange(count + 1)
+        rate.place(bucket, chosen[:forward], chosen[forward:])
 
     case = bench.case("short_lists")
     short = Index(bench, 0x2020, 0x2420, 10)
@@ -494,12 +628,38 @@ def lane_bench():
             case.read(bases)
     short.fill_truth([case], [(15, 10)], sizes_between(1, 8), one_beat=True)
 
+    # A list at the cap of 504 ahead of a short one, then windows of several lists at cap 120
+    case = bench.case("windows")
+    wide = Index(bench, 0x2080, 0x2500, 9)
+    case.phase(**wide.fields(15, 10, cap=504))
+    while True:
+        bases = case.sample(150)
+        found = minimizer_buckets(bases, 15, 10, 9)
+        if found[0] != found[1] and found[0] not in found[2:]:
+            break
+    for _ in range(3):
+        case.read(bases)
+    case.phase(**wide.fields(15, 10, cap=120, threshold=4))
+    for number in range(2):
+        case.read(case.sample(case.generator.randrange(400, 513), number % 2 == 1))
+    truth = REFERENCE.positions(15, 10, 9)
+    wide.place(found[0], *exact_runs(generator, truth_choice(generator, truth, found[0], 504)))
+    wide.place(found[1], *exact_runs(generator, truth_choice(generator, truth, found[1], 5)))
+    small = sizes_between(10, 120, zero=0.05, above=0.05, cap=504)
+
+    def sizes(draw_from):
+        if draw_from.random() < 0.1:
+            return "list", draw_from.randrange(150, 505)
+        return small(draw_from)
+    wide.fill_truth([case], [(15, 10)], sizes)
+
     bench.finish()
 
 
 # Top cases
 
 def top_bench():
+    REFERENCE.sampled.clear()
     bench = Bench("top")
     main = Index(bench, 0x3000, 0x3400, 9)
     cases = []

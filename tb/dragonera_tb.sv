@@ -176,7 +176,7 @@ module dragonera_tb;
 
   // Case data
   logic [128:0] read_beats [0:MAX_BEATS];
-  logic [255:0] read_table [0:MAX_READS];
+  logic [319:0] read_table [0:MAX_READS];
   logic [127:0] expected [0:MAX_CANDIDATES];
   logic [31:0]  config_words [0:63];
   logic [303:0] image [0:MAX_IMAGE];
@@ -187,7 +187,7 @@ module dragonera_tb;
   int           read_of_id [int];
 
   function automatic longint table_field(int read, int low, int width);
-    logic [255:0] word = read_table[read + 1] >> low;
+    logic [319:0] word = read_table[read + 1] >> low;
     return longint'(word[63:0] & ((64'd1 << width) - 1));
   endfunction
 
@@ -280,12 +280,10 @@ module dragonera_tb;
 
   // Reset cycles
   int core_reset_cycles = 0;
-  int core_run_cycles = 0;
   int ring_reset_cycles = 0;
 
   always @(posedge clk) begin
     core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
-    core_run_cycles = rst_n ? core_run_cycles + 1 : 0;
   end
 
   // Read stream
@@ -469,18 +467,21 @@ module dragonera_tb;
   endtask
 
   for (genvar master = 0; master < 2; master++) begin : memory
+    int run_cycles = 0;
+
     always @(posedge clk) begin
       int choices [$];
       int id;
       logic [303:0] word;
+      run_cycles = rst_n ? run_cycles + 1 : 0;
       if (core_reset_cycles > RESET_MARGIN && arvalid[master]) begin
         fail($sformatf("idx%0d_arvalid high in core reset", master));
       end
       if (core_reset_cycles > RESET_MARGIN && rready[master]) begin
         fail($sformatf("idx%0d_rready high in core reset", master));
       end
-      if (core_run_cycles > 8 && !rready[master]) begin
-        fail($sformatf("idx%0d_rready low out of reset", master));
+      if (run_cycles >= 8 && !rready[master]) begin
+        fail($sformatf("idx%0d_rready low %0d cycles after rst_n rose", master, run_cycles));
       end
       if (!rst_n) begin
         flush_memory(master);
@@ -919,6 +920,7 @@ module dragonera_tb;
         fail($sformatf("lane %0d MISSES above MINIMIZERS", lane));
       end
       if (lane_status[lane][1:0] != 2'b00) fail($sformatf("lane %0d STATUS %0h busy while idle", lane, lane_status[lane]));
+      if (lane_counters[lane][LANE_LATENCY] > 8) fail($sformatf("lane %0d probe latency %0d cycles, limit 8", lane, lane_counters[lane][LANE_LATENCY]));
     end
     if (errors_allowed) begin
       if (lane_sum(LANE_DROPPED) < dropped || lane_sum(LANE_DROPPED) > dropped + error_lists) fail("lanes' DROPPED outside the model's range");
@@ -945,12 +947,6 @@ module dragonera_tb;
       if (lane_counters[lane][LANE_MINIMIZERS] > lane_counters[lane][LANE_MISSES] && lane_counters[lane][LANE_LATENCY] == 0) begin
         fail($sformatf("lane %0d LATENCY reads 0 after cache hits", lane));
       end
-    end
-    // Report the latency under another name in a run that holds back the index ports,
-    // because the 8-cycle limit assumes that requests are taken.
-    if (address_stall_percent > 0 || test == "arbitration") begin
-      $display("FIGURE probe_latency_stalled_cycles %0d", largest);
-      return;
     end
     if (largest > 8) begin
       fail($sformatf("probe latency %0d cycles, limit 8", largest));
@@ -1194,9 +1190,9 @@ module dragonera_tb;
     release_cycle = cycle;
     while (first_taken_cycle < 0) @(posedge clk);
     offer_stream_in_reset = 1'b0;
-    waited = int'(first_taken_cycle - release_cycle);
-    $display("first stream beat after core reset taken %0d cycles after release", waited);
-    if (waited > 8) fail("first stream beat after core reset waited more than 8 cycles");
+    waited = int'(first_taken_cycle - release_cycle) + 1;
+    $display("first stream beat after core reset taken in cycle %0d after rst_n rose", waited);
+    if (waited > 8) fail("reads_tready not high within 8 cycles after rst_n rose");
     wait_idle();
   endtask
 

@@ -7,9 +7,10 @@ module seed_lane_tb;
   localparam int MAX_BEATS = 2048;
   localparam int MAX_READS = 64;
   localparam int MAX_CANDIDATES = 2048;
-  localparam int MAX_IMAGE = 4096;
+  localparam int MAX_IMAGE = 8192;
   localparam int QUEUE_CREDITS = 9;
   localparam int STATIONS = 1;
+  localparam int BURST_SPACING = 16;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_COMMAND = 8'h01;
@@ -136,7 +137,7 @@ module seed_lane_tb;
 
   // Case data
   logic [128:0] read_beats [0:MAX_BEATS];
-  logic [255:0] read_table [0:MAX_READS];
+  logic [319:0] read_table [0:MAX_READS];
   logic [127:0] expected [0:MAX_CANDIDATES];
   logic [31:0]  config_words [0:63];
   logic [303:0] image [0:MAX_IMAGE];
@@ -147,7 +148,7 @@ module seed_lane_tb;
   int           candidate_read [0:MAX_CANDIDATES];
 
   function automatic longint table_field(int read, int low, int width);
-    logic [255:0] word = read_table[read + 1] >> low;
+    logic [319:0] word = read_table[read + 1] >> low;
     return longint'(word[63:0] & ((64'd1 << width) - 1));
   endfunction
 
@@ -236,6 +237,7 @@ module seed_lane_tb;
   bit  read_sent [0:MAX_READS];
   bit  read_dropped [0:MAX_READS];
   longint header_cycle [0:MAX_READS];
+  longint beat_cycle [0:MAX_BEATS];
 
   always @(posedge clk) begin
     int available;
@@ -257,6 +259,7 @@ module seed_lane_tb;
         read_valid <= 1'b1;
         read_data <= read_beats[next_beat][127:0];
         read_last <= read_beats[next_beat][128];
+        beat_cycle[next_beat] = cycle;
         if (next_beat == first_beat(beat_read[next_beat])) begin
           read_sent[beat_read[next_beat]] = 1'b1;
           header_cycle[beat_read[next_beat]] = cycle;
@@ -330,6 +333,9 @@ module seed_lane_tb;
   int key_beat = 0;
   int key_beats_sent = 0;
   int error_beats_sent = 0;
+  int map_requests_taken = 0;
+  logic [33:0] last_map_address = '0;
+  bit hold_ready = 1'b0;
 
   function automatic logic [287:0] image_beat(logic [33:0] address);
     longint beat = longint'(address >> 5);
@@ -374,6 +380,8 @@ module seed_lane_tb;
       key_requests.push_back(request);
     end else begin
       map_requests.push_back(request);
+      map_requests_taken++;
+      last_map_address = ireq_addr;
     end
   endtask
 
@@ -421,7 +429,7 @@ module seed_lane_tb;
         irsp_valid <= 1'b0;
         irsp_data <= {8{$urandom()}};
       end
-      ireq_ready <= $urandom_range(0, 99) >= ready_stall_percent;
+      ireq_ready <= !hold_ready && $urandom_range(0, 99) >= ready_stall_percent;
     end
   end
 
@@ -452,6 +460,71 @@ module seed_lane_tb;
     cand_word = cand_data;
   end
 
+  // Burst pacing
+  logic [33:0] chain_next [$];
+  longint      chain_offered [$];
+  bit          ireq_waiting = 1'b0;
+  int          bursts_paced = 0;
+  int          bursts_unclear = 0;
+  int          bursts_early = 0;
+  int          closest_spacing = 1 << 30;
+
+  function automatic bit list_start(logic [33:0] address);
+    longint beat = longint'(address >> 5);
+    return image_slot.exists(beat) && image[image_slot[beat]][286];
+  endfunction
+
+  // A key burst that starts where a full burst ended continues that list, unless a list
+  // also starts there. The earliest such burst is taken, which errs towards passing. A
+  // burst offered too early is reported at the end, so that the rest of the run is checked.
+  always @(posedge clk) begin
+    int found;
+    if (!rst_n) begin
+      chain_next.delete();
+      chain_offered.delete();
+    end else if (ireq_valid && !ireq_waiting && ireq_array) begin
+      found = -1;
+      for (int n = 0; n < chain_next.size(); n++) begin
+        if (found < 0 && chain_next[n] == ireq_addr) begin
+          found = n;
+        end
+      end
+      if (found >= 0) begin
+        if (list_start(ireq_addr)) begin
+          bursts_unclear++;
+        end else begin
+          if (cycle - chain_offered[found] < BURST_SPACING) begin
+            if (bursts_early == 0) begin
+              miss($sformatf("key burst at %09h offered %0d cycles after the burst before it of its list",
+                             ireq_addr, cycle - chain_offered[found]));
+            end
+            bursts_early++;
+          end
+          if (int'(cycle - chain_offered[found]) < closest_spacing) begin
+            closest_spacing = int'(cycle - chain_offered[found]);
+          end
+          bursts_paced++;
+        end
+        chain_next.delete(found);
+        chain_offered.delete(found);
+      end
+      if (ireq_len == 3'd7 || int'(ireq_addr[11:0]) + 32 * (int'(ireq_len) + 1) == 4096) begin
+        chain_next.push_back(ireq_addr + 34'(32 * (int'(ireq_len) + 1)));
+        chain_offered.push_back(cycle);
+      end
+    end
+    while (chain_offered.size() > 0 && cycle - chain_offered[0] > 4000) begin
+      void'(chain_next.pop_front());
+      void'(chain_offered.pop_front());
+    end
+    ireq_waiting = rst_n && ireq_valid && !ireq_ready;
+  end
+
+  task automatic report_pacing();
+    $display("key bursts after a list's first: %0d checked, %0d closer than %0d cycles, closest %0d cycles apart, %0d unclear",
+             bursts_paced, bursts_early, BURST_SPACING, bursts_paced > 0 ? closest_spacing : 0, bursts_unclear);
+  endtask
+
   // Ring master
   typedef struct packed {
     logic [7:0]  hop;
@@ -466,7 +539,7 @@ module seed_lane_tb;
   bit          offer_in_reset = 1'b0;
   bit          ring_cut_allowed = 1'b0;
   bit          ring_first_pending = 1'b0;
-  bit          ring_first_offered = 1'b0;
+  int          ring_run_cycles = 0;
   longint      frame_end_cycle = 0;
   logic [7:0]  received [0:6];
   int          received_count = 0;
@@ -480,13 +553,19 @@ module seed_lane_tb;
       fail("ring_in_ready high in ring reset");
     end
 
+    ring_run_cycles = ring_rst_n ? ring_run_cycles + 1 : 0;
+
     // Sender
-    if (ring_first_offered) begin
-      ring_first_offered = 1'b0;
+    if (ring_first_pending && ring_run_cycles == 1) begin
+      if (!ring_in_valid) fail("no ring byte offered in the first ring cycle after ring reset");
+      if (ring_in_ready) fail("ring_in_ready high in the first ring cycle after ring reset");
+    end
+    if (ring_first_pending && ring_run_cycles == 2) begin
+      ring_first_pending = 1'b0;
       if (!(ring_in_valid && ring_in_ready)) begin
-        fail("first ring byte after ring reset not taken in the first cycle");
+        fail("ring byte offered after ring reset not taken in the second ring cycle");
       end
-      $display("ring byte taken in the first cycle after ring reset");
+      $display("ring byte offered in the first ring cycle after ring reset, taken in the second");
     end
     if (ring_in_valid && ring_in_ready) begin
       if (ring_bytes[0][9]) begin
@@ -498,10 +577,6 @@ module seed_lane_tb;
       ring_in_valid <= 1'b1;
       ring_in_first <= ring_bytes[0][8];
       ring_in_data <= ring_bytes[0][7:0];
-      if (ring_first_pending && ring_rst_n) begin
-        ring_first_pending = 1'b0;
-        ring_first_offered = 1'b1;
-      end
     end else begin
       ring_in_valid <= 1'b0;
     end
@@ -711,6 +786,7 @@ module seed_lane_tb;
     longint found = 0;
     longint windows = 0;
     longint hits = 0;
+    longint lists = 0;
     for (int read = counted_from; read <= last_read; read++) begin
       if (read_dropped[read]) begin
         continue;
@@ -724,6 +800,7 @@ module seed_lane_tb;
       error_lists += table_field(read, 144, 16);
       found += candidates_of(read);
       windows += table_field(read, 176, 16);
+      lists += table_field(read, 256, 16);
       if (table_field(read, 144, 16) == 0) begin
         hits += table_field(read, 192, 32);
       end
@@ -736,6 +813,7 @@ module seed_lane_tb;
     if (counters[REG_HITS] + counters[REG_MISSES] != counters[REG_MINIMIZERS]) fail("HITS + MISSES differs from MINIMIZERS");
     if (counters[REG_MERGED] < hits) fail($sformatf("MERGED %0d below the %0d hits of the windows", counters[REG_MERGED], hits));
     if (counters[REG_PASSES] < windows) fail($sformatf("PASSES %0d below the %0d windows", counters[REG_PASSES], windows));
+    if (counters[REG_PASSES] > lists) fail($sformatf("PASSES %0d above the %0d lists", counters[REG_PASSES], lists));
 
     // Accept a key error list counted as dropped or not, and its error beat as a key beat or not
     if (errors_allowed) begin
@@ -746,25 +824,24 @@ module seed_lane_tb;
       if (counters[REG_KEY_BEATS] != key_beats) fail($sformatf("KEY_BEATS %0d, model %0d", counters[REG_KEY_BEATS], key_beats));
     end
     if (status[1:0] != 2'b00) fail($sformatf("STATUS %0h busy while idle", status));
+    check_latency();
     $display("counters agree with the model for reads %0d to %0d", counted_from, last_read);
   endtask
 
-  // Report the latency under another name in a run that stalls ireq_ready, because the
-  // 8-cycle limit assumes that the request port is taken.
-  task automatic report_latency();
+  task automatic check_latency();
     if (counters[REG_HITS] > 0 && counters[REG_LATENCY] == 0) begin
       fail("LATENCY reads 0 after cache hits");
     end
+    if (counters[REG_LATENCY] > 8) begin
+      miss($sformatf("probe latency %0d cycles, limit 8", counters[REG_LATENCY]));
+    end
+  endtask
+
+  task automatic report_latency();
+    check_latency();
     if (counters[REG_HITS] == 0) begin
       $display("no cache hits since the last core reset, so no latency figure");
       return;
-    end
-    if (ready_stall_percent > 0) begin
-      $display("FIGURE probe_latency_stalled_cycles %0d", counters[REG_LATENCY]);
-      return;
-    end
-    if (counters[REG_LATENCY] > 8) begin
-      fail($sformatf("probe latency %0d cycles, limit 8", counters[REG_LATENCY]));
     end
     $display("FIGURE probe_latency_cycles %0d", counters[REG_LATENCY]);
   endtask
@@ -854,6 +931,7 @@ module seed_lane_tb;
     wait_idle();
     check_counters(read_count - 1, test == "errors");
     report_latency();
+    report_pacing();
     if (credits != QUEUE_CREDITS) fail("credits not all returned");
   endtask
 
@@ -905,20 +983,57 @@ module seed_lane_tb;
     run_all_reads();
   endtask
 
+  function automatic int phase_first(int phase);
+    return int'(phase_word(phase, 0));
+  endfunction
+
+  function automatic int minimizers_of(int read);
+    return int'(table_field(read, 64, 16));
+  endfunction
+
+  task automatic stalls_off();
+    round_trip = 150;
+    round_trip_jitter = 0;
+    ready_stall_percent = 0;
+    gap_percent = 0;
+    candidate_stall_percent = 0;
+    ring_stall_percent = 0;
+  endtask
+
   task automatic test_cache();
     int first_minimizers;
     logic [31:0] hits_before;
     logic [31:0] misses_before;
-    apply_phase(0);
-    send_reads(read_count / 2 - 1);
+    int first;
+    int last;
+    int stall_settings [0:5];
+
+    // Run the two counterexamples without stalls
+    stall_settings = '{round_trip, round_trip_jitter, ready_stall_percent, gap_percent,
+                       candidate_stall_percent, ring_stall_percent};
+    stalls_off();
+    test_both_ways();
+    test_full_queue();
+    round_trip = stall_settings[0];
+    round_trip_jitter = stall_settings[1];
+    ready_stall_percent = stall_settings[2];
+    gap_percent = stall_settings[3];
+    candidate_stall_percent = stall_settings[4];
+    ring_stall_percent = stall_settings[5];
+
+    // Send the reads twice under stalls
+    apply_phase(2);
+    first = phase_first(2);
+    last = phase_first(3) - 1;
+    send_reads(first + (last - first + 1) / 2 - 1);
     wait_idle();
-    check_counters(read_count / 2 - 1);
+    check_counters(first + (last - first + 1) / 2 - 1);
     hits_before = counters[REG_HITS];
     misses_before = counters[REG_MISSES];
     first_minimizers = int'(counters[REG_MINIMIZERS]);
-    send_reads(read_count - 1);
+    send_reads(last);
     wait_idle();
-    check_counters(read_count - 1);
+    check_counters(last);
     if (counters[REG_MISSES] != misses_before) begin
       fail($sformatf("second pass missed %0d times", counters[REG_MISSES] - misses_before));
     end
@@ -926,9 +1041,78 @@ module seed_lane_tb;
       fail("second pass did not hit on every minimizer");
     end
     $display("second pass hit on all %0d minimizers", counters[REG_HITS] - hits_before);
+    apply_phase(3);
+    send_reads(read_count - 1);
+    wait_idle();
   endtask
 
-  task automatic test_merge_rate();
+  // Two minimizers on one bucket fill both ways of its set and evict the other tag
+  task automatic test_both_ways();
+    int first = phase_first(0);
+    longint misses [0:2];
+    longint hits [0:2];
+    int maps [0:2];
+    apply_phase(0);
+    for (int number = 0; number < 3; number++) begin
+      snapshot();
+      misses[number] = counters[REG_MISSES];
+      hits[number] = counters[REG_HITS];
+      maps[number] = map_requests_taken;
+      send_reads(first + number);
+      wait_idle();
+      snapshot();
+      misses[number] = counters[REG_MISSES] - misses[number];
+      hits[number] = counters[REG_HITS] - hits[number];
+      maps[number] = map_requests_taken - maps[number];
+      $display("read %0d: %0d minimizers, %0d misses, %0d hits, %0d map requests", first + number,
+               minimizers_of(first + number), misses[number], hits[number], maps[number]);
+    end
+    if (misses[0] != minimizers_of(first)) fail("first read of the set did not miss on every minimizer");
+    if (misses[1] != minimizers_of(first + 1) || maps[1] != minimizers_of(first + 1)) begin
+      fail("two minimizers on one bucket did not each miss and issue a map read");
+    end
+    if (misses[2] != 1 || hits[2] != minimizers_of(first + 2) - 1) begin
+      miss($sformatf("bucket W gave %0d misses after two fills of bucket X in its set, expected 1", misses[2]));
+    end else begin
+      $display("two fills of one bucket took both ways of its set");
+    end
+    check_counters(first + 2);
+  endtask
+
+  // A full request queue stalls the probe and closes no pass
+  task automatic test_full_queue();
+    int first = phase_first(1);
+    longint passes [0:1];
+    longint model_passes [0:2];
+    apply_phase(1);
+    for (int number = 0; number < 2; number++) begin
+      snapshot();
+      passes[number] = counters[REG_PASSES];
+      hold_ready = number == 1;
+      send_reads(first + number);
+      while (next_beat <= send_limit) @(posedge clk);
+      if (hold_ready) begin
+        repeat (100) @(posedge clk);
+        if (!ireq_valid) fail("no request waiting at the held request port");
+        hold_ready = 1'b0;
+      end
+      wait_idle();
+      snapshot();
+      passes[number] = counters[REG_PASSES] - passes[number];
+    end
+    for (int fanin = 0; fanin < 3; fanin++) begin
+      model_passes[fanin] = table_field(first, 272 + 16 * fanin, 16);
+    end
+    $display("%0d lists in %0d passes with the request port open and %0d with it held; model %0d, %0d and %0d at fan-ins 8, 16 and 32",
+             table_field(first, 256, 16), passes[0], passes[1], model_passes[0], model_passes[1], model_passes[2]);
+    if (passes[1] != passes[0]) miss("a held request port changed the passes of a read");
+    if (passes[0] != model_passes[0] && passes[0] != model_passes[1] && passes[0] != model_passes[2]) begin
+      miss("passes differ from the model at every fan-in");
+    end
+    check_counters(first + 1);
+  endtask
+
+  task automatic test_drain();
     longint merged_before;
     longint start_cycle;
     longint cycles;
@@ -948,6 +1132,8 @@ module seed_lane_tb;
     if (merged + 2 < cycles || merged > cycles + 2) begin
       miss($sformatf("loaded merge gave %0d hits in %0d cycles, not one every cycle", merged, cycles));
     end
+    wait_idle();
+    if (bursts_paced == 0) fail("no key burst after a list's first was seen, so pacing was not checked");
   endtask
 
   task automatic test_short_lists();
@@ -986,9 +1172,10 @@ module seed_lane_tb;
     end
   endtask
 
-  task automatic test_apply();
+  task automatic test_apply_inflight();
     int in_flight;
     apply_phase(0);
+    $display("apply with the lane idle completed");
     write_phase(1);
     send_reads(2);
     while (credits_returned < beat_total(0) + beat_total(1) + 1) @(posedge clk);
@@ -1011,7 +1198,7 @@ module seed_lane_tb;
     wait_status_clear(0);
   endtask
 
-  task automatic test_map_base();
+  task automatic test_apply_map();
     apply_phase(0);
     write_phase(1);
     send_reads(3);
@@ -1024,9 +1211,114 @@ module seed_lane_tb;
       fail("read 3 finished before the apply, so the case does not test it");
     end
     $display("map base applied while read 3 is in the probe");
-    send_reads(read_count - 1);
+    send_reads(phase_first(2) - 1);
     wait_idle();
     wait_status_clear(0);
+    check_counters(phase_first(2) - 1);
+    test_stale_fill();
+  endtask
+
+  // A map read issued before an apply that moves the map base must not fill the cache
+  task automatic test_stale_fill();
+    int first = phase_first(2);
+    int waited = 0;
+    longint misses;
+    int maps;
+    logic [31:0] moved_register = phase_word(3, 4);
+    logic [33:0] moved_base = {moved_register[21:0], 12'd0};
+    apply_phase(2);
+    hold_ready = 1'b1;
+    send_reads(first);
+    while (!ireq_valid || ireq_array) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("the single minimizer's map read never reached the held port");
+    end
+    write_phase(3);
+    ring_post(8'd0, 1'b1, REG_COMMAND, 32'd1);
+    ring_flush();
+    void'(ring_results.pop_front());
+    repeat (20) @(posedge ring_clk);
+    send_reads(first + 1);
+    while (next_beat <= send_limit) @(posedge clk);
+    repeat (50) @(posedge clk);
+    if (!ireq_valid || ireq_array) fail("the map read left the held port before the apply reached the probe");
+    hold_ready = 1'b0;
+    wait_idle();
+    wait_status_clear(0);
+    snapshot();
+    misses = counters[REG_MISSES];
+    maps = map_requests_taken;
+    send_reads(first + 2);
+    wait_idle();
+    snapshot();
+    misses = counters[REG_MISSES] - misses;
+    maps = map_requests_taken - maps;
+    $display("read %0d after the apply: %0d misses, %0d map requests, last at %09h", first + 2,
+             misses, maps, last_map_address);
+    if (misses != 1 || maps != 1) fail("the lookup after the apply hit a head filled from the old map");
+    if (last_map_address >> 12 != moved_base >> 12) fail("the map read after the apply missed the new map array");
+    check_counters(first + 2);
+    $display("map read held across the apply did not fill the cache");
+  endtask
+
+  task automatic test_strands();
+    int strand_candidates [0:1];
+    run_all_reads();
+    strand_candidates = '{0, 0};
+    for (int number = 1; number <= candidate_count; number++) begin
+      strand_candidates[expected[number][24]]++;
+    end
+    if (next_candidate <= candidate_count) fail("candidates still missing");
+    if (strand_candidates[0] == 0 || strand_candidates[1] == 0) fail("the case gives candidates of one strand only");
+    $display("%0d forward and %0d reverse candidates received", strand_candidates[0], strand_candidates[1]);
+  endtask
+
+  // A read of 512 bases fills the read queue with nine beats in a row
+  task automatic test_long_read();
+    apply_phase(0);
+    for (int read = 0; read < 2; read++) begin
+      send_reads(read);
+      wait_idle();
+      if (beat_total(read) != QUEUE_CREDITS) fail($sformatf("read %0d has %0d beats", read, beat_total(read)));
+      if (beat_cycle[first_beat(read) + QUEUE_CREDITS - 1] - beat_cycle[first_beat(read)] != QUEUE_CREDITS - 1) begin
+        fail($sformatf("the nine beats of read %0d were not sent in consecutive cycles, so the case does not fill the queue", read));
+      end
+      $display("read %0d of 512 bases sent as nine beats in consecutive cycles", read);
+    end
+    send_reads(read_count - 1);
+    wait_idle();
+  endtask
+
+  // A list at the cap ahead of a short list, with the request port open and then held
+  task automatic test_windows();
+    int waited = 0;
+    longint hits;
+    apply_phase(0);
+    send_reads(0);
+    wait_idle();
+    check_counters(0);
+    hits = counters[REG_HITS];
+    send_reads(1);
+    wait_idle();
+    check_counters(1);
+    if (counters[REG_HITS] - hits != minimizers_of(1)) fail("the repeated read did not hit on every minimizer");
+    $display("LATENCY %0d after the repeated read with the port open", counters[REG_LATENCY]);
+    hold_ready = 1'b1;
+    send_reads(2);
+    while (!ireq_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) fail("no request of read 2 reached the held port");
+    end
+    repeat (20) @(posedge clk);
+    hold_ready = 1'b0;
+    wait_idle();
+    check_counters(2);
+    $display("LATENCY %0d after the repeated read with the port held for 20 cycles", counters[REG_LATENCY]);
+    apply_phase(1);
+    send_reads(read_count - 1);
+    wait_idle();
   endtask
 
   task automatic test_errors();
@@ -1047,6 +1339,7 @@ module seed_lane_tb;
     snapshot();
     if (!status[2]) fail("error flag not sticky");
     report_latency();
+    report_pacing();
 
     // Clear the flag and the counters by a core reset
     core_reset(30);
@@ -1091,8 +1384,12 @@ module seed_lane_tb;
     ring_reset(6);
     ring_post(8'd0, 1'b0, REG_ID, 32'd0);
     ring_first_pending = 1'b1;
+    offer_in_reset = 1'b1;
+    @(posedge ring_clk);
     ring_release();
     ring_flush();
+    offer_in_reset = 1'b0;
+    if (ring_first_pending) fail("ring access after ring reset not checked");
     ring_cut_allowed = 1'b0;
     data = ring_results.pop_front();
     if (data != 32'h534C_0001) fail($sformatf("ID after ring reset reads %08h", data));
@@ -1114,8 +1411,9 @@ module seed_lane_tb;
     send_reads(8);
     core_release();
     if (!read_sent[7] || header_cycle[7] != release_cycle) begin
-      fail("read 7 was not sent in the first cycle after the core reset");
+      fail("read 7 was not offered in the second cycle after the core reset");
     end
+    $display("read 7 offered in the second cycle after the core reset, the first that the lane takes");
     wait_idle();
     check_counters(8);
     $display("core reset dropped the traffic, defaults in use after it");
@@ -1124,10 +1422,6 @@ module seed_lane_tb;
     apply_phase(2);
     send_reads(9);
     wait_idle();
-  endtask
-
-  task automatic test_stalls();
-    run_all_reads();
   endtask
 
   // Watchdog
@@ -1144,12 +1438,6 @@ module seed_lane_tb;
     void'($value$plusargs("test=%s", test));
     case (test)
       "cache": begin
-        ready_stall_percent = 10;
-        candidate_stall_percent = 20;
-      end
-      "map_base": gap_percent = 10;
-      "errors": candidate_stall_percent = 20;
-      "stalls": begin
         round_trip = 60;
         round_trip_jitter = 100;
         ready_stall_percent = 30;
@@ -1157,6 +1445,9 @@ module seed_lane_tb;
         candidate_stall_percent = 50;
         ring_stall_percent = 30;
       end
+      "apply_map": gap_percent = 10;
+      "errors": candidate_stall_percent = 20;
+      "strands": candidate_stall_percent = 20;
       default: ;
     endcase
     void'($value$plusargs("round_trip=%d", round_trip));
@@ -1170,14 +1461,16 @@ module seed_lane_tb;
     case (test)
       "smoke": test_smoke();
       "cache": test_cache();
-      "passes": run_all_reads();
-      "merge_rate": test_merge_rate();
+      "fanin": run_all_reads();
+      "strands": test_strands();
+      "drain": test_drain();
       "short_lists": test_short_lists();
-      "apply": test_apply();
-      "map_base": test_map_base();
+      "apply_map": test_apply_map();
+      "apply_inflight": test_apply_inflight();
       "errors": test_errors();
       "resets": test_resets();
-      "stalls": test_stalls();
+      "long_read": test_long_read();
+      "windows": test_windows();
       default: fail({"unknown test ", test});
     endcase
     if (test != "errors") begin
