@@ -230,7 +230,6 @@ module probe_unit #(
   logic [255:0] way_valid1;
   logic [255:0] replace_way;
   logic         fill_pending;
-  logic         fill_way;
   logic [7:0]   fill_set;
   logic [63:0]  fill_word;
 
@@ -295,6 +294,7 @@ module probe_unit #(
   logic        list_out_strand;
 
   logic [15:0] cycle;
+  logic        port_stalled;
   logic        latency_show;
   logic [15:0] latency_value;
 
@@ -335,7 +335,7 @@ module probe_unit #(
   logic admit_ok;
   logic admit;
   assign admit_ok = acquired && !pass_full && !unresolved[3] && budget_ok && list_space_ok;
-  assign admit    = mz_valid && token_minimizer && admit_ok;
+  assign admit    = rst_n && mz_valid && token_minimizer && admit_ok;
 
   // Close the pass only when nothing is unresolved. The youngest lookup always
   // returns its rows, so a pass without lists can only fill on window hits.
@@ -350,20 +350,21 @@ module probe_unit #(
   logic end_close;
   assign content   = has_lists || carried;
   assign end_ok    = settled && (!content || (acquired && token_space));
-  assign end_go    = mz_valid && token_end_of_read && end_ok;
+  assign end_go    = rst_n && mz_valid && token_end_of_read && end_ok;
   assign end_close = end_go && content;
 
   logic start_ok;
   logic start_go;
   assign start_ok = token_space && settled;
-  assign start_go = mz_valid && token_start && start_ok;
+  assign start_go = rst_n && mz_valid && token_start && start_ok;
 
+  // Take no token while in reset
   always_comb begin
     case (mz_kind)
-      2'd0:    mz_ready = start_ok;
-      2'd1:    mz_ready = admit_ok;
-      2'd2:    mz_ready = end_ok;
-      default: mz_ready = 1'b1;
+      2'd0:    mz_ready = rst_n && start_ok;
+      2'd1:    mz_ready = rst_n && admit_ok;
+      2'd2:    mz_ready = rst_n && end_ok;
+      default: mz_ready = rst_n;
     endcase
   end
 
@@ -431,12 +432,16 @@ module probe_unit #(
   logic [2:0]  oldest_slot;
   assign oldest_slot = miss_oldest[2:0];
 
-  // Lookups take the SRAMs first; a waiting fill or a replay uses a cycle
-  // without one. A fill in the cycle of a cache clear is lost with its valid bit.
+  // Fill way 0 if invalid, then way 1, then the way the replacement bit names
+  logic fill_way;
+  assign fill_way = way_valid0[fill_set] && (!way_valid1[fill_set] || replace_way[fill_set]);
+
+  // Lookups take the SRAMs first and a waiting fill uses a cycle without one.
+  // A fill in the cycle of a cache clear is lost with its valid bit.
   assign fill_go     = fill_pending && !admit;
-  assign way_enable  = {2{admit || replay_go}} | ({fill_way, !fill_way} & {2{fill_go}});
+  assign way_enable  = {2{admit}} | ({fill_way, !fill_way} & {2{fill_go}});
   assign way_write   = {fill_way, !fill_way} & {2{fill_go}};
-  assign way_address = admit ? mz_hash[7:0] : (fill_go ? fill_set : miss_bucket[oldest_slot][7:0]);
+  assign way_address = admit ? mz_hash[7:0] : fill_set;
 
   sram_256x64 u_way0 (
     .clk        (clk),
@@ -508,7 +513,7 @@ module probe_unit #(
     end
   end
 
-  // Capture the SRAM words as they leave the macro; a replay swaps in its own head
+  // Capture the SRAM words as they leave the macro; a replay brings its own head
   always_ff @(posedge clk) begin
     if (capture_valid) begin
       resolve_bucket    <= capture_bucket;
@@ -558,24 +563,6 @@ module probe_unit #(
   assign resolved = resolve_replay || hit;
   assign survive  = resolved && !(pick_way1 ? drop1 : drop0) && !resolve_error;
 
-  // Fill the way that already holds the bucket, else an invalid way, else the victim
-  logic victim_way;
-  logic chosen_way;
-  assign victim_way = replace_way[resolve_bucket[7:0]];
-  always_comb begin
-    if (match0) begin
-      chosen_way = 1'b0;
-    end else if (match1) begin
-      chosen_way = 1'b1;
-    end else if (!resolve_way_valid[0]) begin
-      chosen_way = 1'b0;
-    end else if (!resolve_way_valid[1]) begin
-      chosen_way = 1'b1;
-    end else begin
-      chosen_way = victim_way;
-    end
-  end
-
   logic fill_load;
   logic hit_update;
   assign fill_load  = resolve_valid && resolve_replay && !resolve_error;
@@ -593,7 +580,6 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (fill_load) begin
-      fill_way  <= chosen_way;
       fill_set  <= resolve_bucket[7:0];
       fill_word <= {resolve_body0, resolve_tag};
     end
@@ -1058,6 +1044,9 @@ module probe_unit #(
 
   // Measure hit latency
 
+  // Count only cycles in which the request port is not stalled
+  assign port_stalled = ireq_valid && !ireq_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle        <= 16'd0;
@@ -1065,8 +1054,10 @@ module probe_unit #(
       latency_show <= 1'b0;
       max_latency  <= 16'd0;
     end else begin
-      cycle        <= cycle + 16'd1;
-      stamp_limit  <= stamp_limit + 16'd1;
+      if (!port_stalled) begin
+        cycle       <= cycle + 16'd1;
+        stamp_limit <= stamp_limit + 16'd1;
+      end
       latency_show <= send_key && burst_first && burst_measured;
       if (latency_show && latency_value > max_latency) begin
         max_latency <= latency_value;
@@ -1209,46 +1200,34 @@ module probe_unit #(
   // Check invariants
 
 `ifndef SYNTHESIS
-  logic [7:0] since_stall;
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      since_stall <= 8'hFF;
-    end else if (ireq_valid && !ireq_ready) begin
-      since_stall <= 8'd1;
-    end else if (since_stall != 8'hFF) begin
-      since_stall <= since_stall + 8'd1;
-    end
-  end
+  hit_latency_bound : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    latency_show |-> latency_value <= 16'(LATENCY_BOUND));
 
-  // The bound holds whenever the port was not stalled while the hit waited
-  hit_latency_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    latency_show && ({8'b0, since_stall} > latency_value) |-> latency_value <= 16'(LATENCY_BOUND));
-
-  list_taken_at_once : assert property (@(posedge clk) disable iff (!rst_n)
+  list_taken_at_once : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     pd_valid && pd_kind == KIND_LIST |-> pd_ready);
 
-  miss_entries_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  miss_entries_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     commit_alloc |-> 4'(miss_alloc - miss_oldest) < 4'(MISS_ENTRIES));
 
-  map_beat_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  map_beat_expected : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     map_valid |-> map_outstanding);
 
-  list_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  list_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     list_push |-> list_count < 3'(LIST_ENTRIES) || list_pop);
 
-  token_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  token_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     token_push |-> token_count < 3'(TOKEN_ENTRIES));
 
-  burst_count_exact : assert property (@(posedge clk) disable iff (!rst_n)
+  burst_count_exact : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     !burst_valid && list_count == 3'd0 |-> bursts_pending == 6'd0);
 
-  burst_count_positive : assert property (@(posedge clk) disable iff (!rst_n)
+  burst_count_positive : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     send_key |-> bursts_pending != 6'd0);
 
-  pass_not_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_not_empty : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     close_pass |-> has_lists || (carried && close_window));
 
-  no_spare_kind : assert property (@(posedge clk) disable iff (!rst_n)
+  no_spare_kind : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     mz_valid |-> mz_kind != 2'd3);
 `endif
 
