@@ -83,8 +83,10 @@ package. The analysis counts 1.5 mW for each of the 48 SRAMs.
 Hand-off views
 --------------
 
-``make views`` writes, for the top and for the lane: GDS, LEF, Liberty at the slow,
-typical and fast corners, the netlist, SPEF and SDC, and the long-life grade's derate and
-limit script (``flow/constraints/grade.sdc``). The clock-layer report, which lists every
-clock wire above the leaf level that is routed below M5 in a lane or below M6 at the top,
-comes with them and must be empty.
+The hand-off is GDS, LEF, Liberty at the slow, typical and fast corners, the netlist,
+SPEF and SDC for the top and for the lane, with the long-life grade's derate and limit
+script (``flow/constraints/grade.sdc``) and the clock-layer report, which lists every clock
+wire above the leaf level that is routed below M5 in a lane or below M6 at the top and
+must be empty. The layout stages after placement are not written yet, so today only the
+lane's abstract LEF and its Liberty views from the placed database exist
+(``make abstract-seed_lane``), and the top is placed from them.
