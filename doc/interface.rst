@@ -162,8 +162,8 @@ port               dir   width  meaning
 ``cand_valid``     out   1      a candidate
 ``cand_ready``     in    1      the top takes it
 ``cand_data``      out   128    the candidate
-``ring_in_*``      in/out       as at the top
-``ring_out_*``     out/in       as at the top
+``ring_in_*``      both   11     as at the top (``ready`` out)
+``ring_out_*``     both   11     as at the top (``ready`` in)
 ================== ===== ====== =================================================
 
 The read queue holds 9 beats, enough for a header and 512 bases. The top starts with 9

@@ -325,14 +325,14 @@ Port budgets
 Port budgets count from the mean clock arrival at each level's registers, so insertion
 delay does not eat into them.
 
-=========================== =============== ===========================================
-ports                       outside delay   note
-=========================== =============== ===========================================
-``idx0_*``, ``idx1_*``      400 ps          HBM controller
-``reads_*``, ``cand_*``     450 ps          host DMA
-``ring_in_*``, ``ring_out_*`` 5 ns          register ring, against ``ring_clk``
-lane ports                  650 ps          every lane input and output, registered inside
-=========================== =============== ===========================================
+=============================== =============== ==============================================
+ports                           outside delay   note
+=============================== =============== ==============================================
+``idx0_*``, ``idx1_*``          400 ps          HBM controller
+``reads_*``, ``cand_*``         450 ps          host DMA
+``ring_in_*``, ``ring_out_*``   5 ns            register ring, against ``ring_clk``
+lane ports                      650 ps          every lane input and output, registered inside
+=============================== =============== ==============================================
 
 A lane port leaves 1000 - 650 = 350 ps inside the lane, less 30 ps of uncertainty, for a
 flop's clock-to-output or setup and the wire to the pin, which sits next to its register.
