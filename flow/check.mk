@@ -19,6 +19,20 @@ check-seed_lane: place-seed_lane
 check-dragonera: place-dragonera
 	$(call floorplan_check,dragonera)
 
+# Route a placed level globally and fail on any overflow
+define groute_check
+	@echo "groute: global route of the placed $(1)"
+	@$(call PNR,$(1),groute_check,$(BUILD)/$(1),$(BUILD)/$(1)/place/groute.log)
+	@grep -E '^groute: (PASS|FAIL)' $(BUILD)/$(1)/place/groute.log
+endef
+
+.PHONY: groute-seed_lane groute-dragonera
+groute-seed_lane: place-seed_lane
+	$(call groute_check,seed_lane)
+
+groute-dragonera: place-dragonera
+	$(call groute_check,dragonera)
+
 # Run the check on the placed lane with settings that break the layer limit. It must
 # fail, and fail on that rule.
 BAD_SETTINGS = flow/seed_lane.mk tests/cases/floorplan/lane_on_m7.mk

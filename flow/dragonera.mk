@@ -34,6 +34,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Power grid
 export PDN_PIN_LAYER    = M9
+# Width, spacing, pitch and offset of the M7 strap pairs, in um, over the lanes and
+# the rest of the strip. The pin placement keeps clear of them.
+export M7_STRAPS        = 0.544 0.224 10.8 1.0
 
 # Scan
 export SCAN_FLOP        = SDFHx1_ASAP7_75t_R

@@ -215,6 +215,23 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
       [expr {min($width, [$box xMax] / double($dbu) + $halo_x)}] [expr {min($height, [$box yMax] / double($dbu) + $halo_y)}]]
   }
 
+  # Keep the top's wires out of the strips between the lanes and the long edges
+  # The lanes block M2 to M6, so a pin over a lane can only go straight in on M7. The
+  # router still ran the horizontal leg of about 370 port nets along these strips,
+  # where they crowded. All horizontal wiring of the top belongs in the spine.
+  set die [$block getDieArea]
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    if {[$box yMin] > [$die yCenter]} {
+      set strip [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    } else {
+      set strip [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    }
+    foreach layer {M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip
+    }
+  }
+
   # Insert taps in the spine and the channels
   tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo_x -halo_width_y $halo_y
@@ -225,10 +242,17 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   # both on M7 over the centre channel and lanes 2 to 5. The ring, its clock and the
   # test controls enter in the spine at the west end, and the ring leaves at the east
   # end. The top's own chains run the spine from west to east.
-  # Give each centre group the width its pins need at four M7 tracks a pin, so that
-  # the group stays close to the centre channel.
+  # Give each centre group the width its pins need at four M7 tracks a pin, plus the
+  # share of the edge that the M7 straps take with their margins and a pin slot lost
+  # at each end, so that the group stays close to the centre channel.
+  # Keep four tracks between a pin and a strap. At two, the net of a pin that shared
+  # its routing cell with a strap stepped sideways over the lane.
+  lassign $::env(M7_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+  set strap_margin [expr {4 * 0.064}]
+  set pin_slot [expr {4 * 0.064}]
+  set strap_share [expr {(2 * $strap_width + $strap_spacing + 2 * $strap_margin + $pin_slot) / $strap_pitch}]
   set middle [expr {$width / 2.0}]
-  set pin_pitch [expr {4 * 0.064}]
+  set pin_pitch [expr {$pin_slot / (1.0 - $strap_share)}]
   set host_reach [expr {[llength [get_ports {reads_* cand_* rst_n}]] * $pin_pitch / 2.0 + 2.0}]
   set memory_reach [expr {[llength [get_ports idx0_*]] * $pin_pitch + 2.0}]
   set spine_low [expr {$edge_margin + $lane_height}]
@@ -277,11 +301,49 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
     set_io_pin_constraint -pin_names $names -region $region
   }
 
+  # Keep the north and south pins off the M7 straps
+  # The grid lays a pair of straps every pitch over each lane, counted from the lane's
+  # west edge, and over the channels, counted from the die's. A pin under a strap has
+  # no straight way north or south on M7, and its net turned over the lane, where no
+  # horizontal track is free.
+  set spans {}
+  for {set column 0} {$column < 4} {incr column} {
+    set west [expr {$column * ($lane_width + $channel)}]
+    set east [expr {$west + $lane_width}]
+    lappend spans [list $west $east $west]
+    if {$column < 3} {
+      lappend spans [list $east [expr {$east + $channel}] 0.0]
+    }
+  }
+  set exclusions {}
+  foreach span $spans {
+    lassign $span low high origin
+    set pair [expr {int(floor(($low - $origin) / $strap_pitch)) - 1}]
+    while {1} {
+      set start [expr {$origin + $pair * $strap_pitch + $strap_offset - $strap_width / 2.0 - $strap_margin}]
+      set end [expr {$start + 2 * $strap_width + $strap_spacing + 2 * $strap_margin}]
+      incr pair
+      if {$start >= $high} {
+        break
+      }
+      if {$end <= $low} {
+        continue
+      }
+      set interval [format %.3f-%.3f [expr {max($start, $low)}] [expr {min($end, $high)}]]
+      lappend exclusions -exclude top:$interval -exclude bottom:$interval
+    }
+  }
+  puts "pins: [expr {[llength $exclusions] / 4}] strap intervals kept clear on each long edge"
+
   # Put the clock at the middle of the north edge, on an M7 track (0.064 um pitch,
   # 0.016 offset).
   set clock_x [expr {round($middle / 0.064) * 0.064 + 0.016}]
   place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$height - 0.064}]] -pin_size {0.032 0.128}
-  place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 1.0
+  # Space the pins four tracks apart, as the groups were sized. At the default of two
+  # they bunched four or five to a routing cell, and with the strips closed eight nets
+  # still overflowed there.
+  place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 1.0 \
+    -min_distance 4 -min_distance_in_tracks {*}$exclusions
 }
 
 save_stage floorplan

@@ -41,16 +41,18 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
 
   # Build the strip grid
   # The top's rails rise on M5 and M6 straps in the spine and channels like a lane's.
-  # M7 straps (0.544 um every 10.8 um) cross every lane's M6 straps and meet the M8
-  # and M9 mesh (1.6 um every 20 um), whose M9 straps are the pins. The cut pitches
-  # keep the V6 and V8 vias apart as the rule deck asks, where the default arrays
-  # come too close.
+  # M7 straps (M7_STRAPS, 0.544 um every 10.8 um) cross every lane's M6 straps and
+  # meet the M8 and M9 mesh (1.6 um every 20 um), whose M9 straps are the pins. The
+  # cut pitches keep the V6 and V8 vias apart as the rule deck asks, where the default
+  # arrays come too close.
+  lassign $::env(M7_STRAPS) strap_width strap_spacing strap_pitch strap_offset
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
@@ -63,7 +65,8 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   # Join each lane's M6 straps from M7
   define_pdn_grid -name lane -macro -cells seed_lane -voltage_domains CORE -halo {0 0 0 0} \
     -grid_over_boundary
-  add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid lane -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
   add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid lane -layers {M7 M8}
 }

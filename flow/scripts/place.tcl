@@ -7,8 +7,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Fence the port registers of the centre groups
-# Registers within two cells of a host or memory port, and the cells between, are
-# kept in the centre channel on that port's side, so that the wire across the lane
+# Registers within two cells of a host or index port, and the cells between, are
+# kept at the spine edge in front of their pins, so that the M7 wire across the lane
 # to the pin is the only long part of the port's path. The rest of their logic
 # stays free in the spine.
 if {$::env(FLOW_LEVEL) eq "top"} {
@@ -107,6 +107,11 @@ source [file dirname [info script]]/scan_stitch.tcl
 # Place with the chains and timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
   -skip_initial_place
+
+# Bring the fenced port cells in front of their pins
+if {$::env(FLOW_LEVEL) eq "top"} {
+  align_port_cells
+}
 join_fences
 
 # Repair and legalize

@@ -46,26 +46,15 @@ proc port_cells {bterm depth} {
   return [dict values $found]
 }
 
-# Find the centre channel between the middle lane columns
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "seed_lane"} {
-    lappend lanes $inst
-  }
-}
+# Find the spine between the lane rows
 set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set channel_low [$die xMin]
-set channel_high [$die xMax]
 set spine_low [$die yMin]
 set spine_high [$die yMax]
-foreach lane $lanes {
-  set box [$lane getBBox]
-  if {[$box xMax] <= $middle} {
-    set channel_low [expr {max($channel_low, [$box xMax])}]
-  } else {
-    set channel_high [expr {min($channel_high, [$box xMin])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "seed_lane"} {
+    continue
   }
+  set box [$inst getBBox]
   if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
     set spine_high [expr {min($spine_high, [$box yMin])}]
   } else {
@@ -73,45 +62,119 @@ foreach lane $lanes {
   }
 }
 lassign $::env(MACRO_HALO) halo_x halo_y
-set x0 [expr {$channel_low + round($halo_x * $dbu)}]
-set x1 [expr {$channel_high - round($halo_x * $dbu)}]
+set spine_low [expr {$spine_low + round($halo_y * $dbu)}]
+set spine_high [expr {$spine_high - round($halo_y * $dbu)}]
 
-# Fence each side's port registers at its end of the channel
-# A fence takes twice its cells' area at the placement density, for the buffers
-# that placement and repair add among them, and ends there. The rest of the channel
-# is left to the cells that pass through it. With a fence over the whole channel, the
-# legalizer moved the scan buffers there out to the spine, up to 113 um away.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach {name patterns side} {host {reads_* cand_*} top memory {idx0_* idx1_*} bottom} {
-  set members [dict create]
+# Collect each group's port cells and the span of its pins, and keep repair off the
+# port nets themselves
+# A buffer that repair puts near such a pin stands over a lane, where the legalizer
+# cannot keep it. It was moved into the channel, and about 600 index nets then turned
+# along the die edge to reach it.
+set groups {host {reads_* cand_*} top idx0 {idx0_*} bottom idx1 {idx1_*} bottom}
+set owners [dict create]
+set held 0
+foreach {name patterns side} $groups {
+  set port_members($name) [dict create]
+  set pin_span($name) [list [$die xMax] [$die xMin]]
   foreach bterm [$block getBTerms] {
     foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        foreach inst [port_cells $bterm 2] {
-          dict set members [$inst getName] $inst
-        }
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      lassign $pin_span($name) x0 x1
+      foreach bpin [$bterm getBPins] {
+        set x0 [expr {min($x0, [[$bpin getBBox] xMin])}]
+        set x1 [expr {max($x1, [[$bpin getBBox] xMax])}]
+      }
+      set pin_span($name) [list $x0 $x1]
+      if {[$bterm getNet] ne "NULL"} {
+        [$bterm getNet] setDoNotTouch 1
+        incr held
+      }
+      foreach inst [port_cells $bterm 2] {
+        dict set port_members($name) [$inst getName] $inst
+        dict set owners [$inst getName] $name 1
       }
     }
   }
+}
+
+puts "port nets kept from repair: $held"
+
+# Fence each group's port registers in the spine, in front of its pins
+# A port net crosses a lane on M7 alone, which is vertical, and the lane leaves no
+# horizontal track above it. Each fence therefore spans the pins of its group along
+# the spine edge that faces them, so that every port net runs straight from its pin
+# to its register. A fence takes twice its cells' area at the placement density, for
+# the buffers that placement and repair add among them. A cell that serves two groups,
+# such as the reset registers that open the ports, stays free.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {name patterns side} $groups {
+  lassign $pin_span($name) x0 x1
+  if {[dict size $port_members($name)] == 0 || $x1 <= $x0} {
+    error "no placed pins or port cells for the $name fence"
+  }
+  set fenced {}
+  set shared 0
   set area 0.0
-  foreach inst [dict values $members] {
+  foreach {cell inst} $port_members($name) {
+    if {[dict size [dict get $owners $cell]] > 1} {
+      incr shared
+      continue
+    }
+    lappend fenced $inst
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
   }
   set rows [expr {int(ceil(2.0 * $area / $::env(PLACE_DENSITY) / ($x1 - $x0) / $row_height))}]
   if {$side eq "top"} {
-    set y1 [$die yMax]
-    set y0 [expr {max($spine_high, $y1 - $rows * $row_height)}]
+    set y1 $spine_high
+    set y0 [expr {$y1 - $rows * $row_height}]
   } else {
-    set y0 [$die yMin]
-    set y1 [expr {min($spine_low, $y0 + $rows * $row_height)}]
+    set y0 $spine_low
+    set y1 [expr {$y0 + $rows * $row_height}]
+  }
+  if {$y0 < $spine_low || $y1 > $spine_high} {
+    error "the $name fence needs $rows rows, more than the spine has"
   }
   set region [odb::dbRegion_create $block ${name}_ports]
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region ${name}_ports]
-  foreach inst [dict values $members] {
+  foreach inst $fenced {
     $group addInst $inst
   }
-  puts [format "%s port cells: %d fenced in x %.2f-%.2f, y %.2f-%.2f um" $name [dict size $members] \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  puts [format "%s port cells: %d fenced in x %.2f-%.2f, y %.2f-%.2f um, %d shared left free" $name \
+    [llength $fenced] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+    [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}] $shared]
+}
+
+# Move each fenced cell on a port net to the column of its pin
+# The placer left some index registers up to 93 um along the spine from their pins.
+# Their port nets are kept from repair, so the long leg on the spine's lower layers
+# broke the slew limit. A cell on several port nets goes to the mean of their pins.
+proc align_port_cells {} {
+  set block [ord::get_db_block]
+  set columns [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+      continue
+    }
+    set x [[$bterm getBBox] xCenter]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$inst getGroup] ne "NULL"} {
+        dict lappend columns [$inst getName] $x
+      }
+    }
+  }
+  dict for {name xs} $columns {
+    set inst [$block findInst $name]
+    set fence [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - $width / 2}]
+    set x [expr {max([$fence xMin], min($x, [$fence xMax] - $width))}]
+    $inst setLocation $x [lindex [$inst getLocation] 1]
+  }
+  puts "ports: [dict size $columns] fenced cells moved to their pins' columns"
 }

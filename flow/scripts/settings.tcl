@@ -12,7 +12,7 @@ proc read_settings {paths} {
       error "cannot read $path"
     }
     foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*(?:export\s+)?([A-Z_]+)\s*(\??)=\s*(.*?)\s*$} $line -> name condition value]} {
+      if {[regexp {^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*(\??)=\s*(.*?)\s*$} $line -> name condition value]} {
         dict set ::settings $name $value
         dict set ::conditional $name [expr {$condition eq "?"}]
       } elseif {![regexp {^\s*(#.*)?$} $line]} {
@@ -37,7 +37,7 @@ proc setting {name} {
     return $::env($name)
   }
   set value [dict get $::settings $name]
-  while {[regexp {\$\(([A-Z_]+)\)} $value -> inner]} {
+  while {[regexp {\$\(([A-Z][A-Z0-9_]*)\)} $value -> inner]} {
     if {[dict exists $::settings $inner] || [info exists ::env(SETTING_$inner)]} {
       set replacement [setting $inner]
     } elseif {[info exists ::env($inner)]} {
@@ -45,7 +45,7 @@ proc setting {name} {
     } else {
       error "no value for \$($inner) in $name"
     }
-    regsub {\$\([A-Z_]+\)} $value $replacement value
+    regsub {\$\([A-Z][A-Z0-9_]*\)} $value $replacement value
   }
   return $value
 }
