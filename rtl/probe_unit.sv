@@ -62,14 +62,10 @@ module probe_unit #(
   output logic [15:0]  max_latency
 );
 
-  localparam int LOOKAHEAD      = 8;
-  localparam int MISS_ENTRIES   = 8;
-  localparam int PREFETCH_LIMIT = 0;
-  localparam int LIST_SLOTS     = 2;
-  localparam int SLOT_BITS      = $clog2(LIST_SLOTS);
-  localparam int TOKEN_ENTRIES  = 4;
-  localparam int LATENCY_BOUND  = 8;
-  localparam int PACING         = 16;
+  localparam int MISS_ENTRIES  = 8;
+  localparam int LIST_ENTRIES  = 4;
+  localparam int TOKEN_ENTRIES = 4;
+  localparam int LATENCY_BOUND = 8;
 
   localparam logic [4:0] DEFAULT_K   = 5'd15;
   localparam logic [4:0] DEFAULT_B   = 5'd20;
@@ -78,16 +74,23 @@ module probe_unit #(
   localparam logic [5:0] INPUTS_FRESH   = 6'(MERGE_FANIN - 2);
   localparam logic [5:0] INPUTS_CARRIED = 6'(MERGE_FANIN - 3);
 
+  // Port slots left for bursts ahead of a new hit, by the stage they start from
+  localparam logic [5:0] SLOTS_COMMITTED = 6'(LATENCY_BOUND - 1);
+  localparam logic [4:0] SLOTS_COMMIT    = 5'(LATENCY_BOUND - 2);
+  localparam logic [4:0] SLOTS_RESOLVE   = 5'(LATENCY_BOUND - 3);
+  localparam logic [4:0] SLOTS_CAPTURE   = 5'(LATENCY_BOUND - 4);
+
   localparam logic [1:0] KIND_LIST = 2'd0;
   localparam logic [1:0] KIND_PASS = 2'd1;
   localparam logic [1:0] KIND_MARK = 2'd2;
 
-  localparam logic [1:0] TOKEN_START     = 2'd0;
-  localparam logic [1:0] TOKEN_MINIMIZER = 2'd1;
-  localparam logic [1:0] TOKEN_END       = 2'd2;
-
   function automatic logic [6:0] rows_for_cap(input logic [8:0] cap);
     return 7'(({1'b0, cap} + 10'd14) >> 3);
+  endfunction
+
+  // A list of at most R beats needs at most (R + 14) / 8 bursts
+  function automatic logic [3:0] bursts_for_rows(input logic [6:0] rows);
+    return 4'(({1'b0, rows} + 8'd14) >> 3);
   endfunction
 
   function automatic logic [21:0] mask_for_b(input logic [4:0] b);
@@ -112,6 +115,19 @@ module probe_unit #(
       length = room[3:0];
     end
     return length;
+  endfunction
+
+  // Greedy split into bursts of up to 8 beats that stop at every 4 KB page end
+  function automatic logic [3:0] burst_count(input logic [6:0] beats, input logic [6:0] position);
+    logic       crossing;
+    logic [2:0] start;
+    logic [2:0] tail;
+    logic       extra;
+    crossing = {1'b0, beats} > page_room(position);
+    start    = position[2:0];
+    tail     = beats[2:0] + start;
+    extra    = crossing && (start != 3'd0) && (tail != 3'd0) && (tail <= start);
+    return beats[6:3] + {3'b0, beats[2:0] != 3'd0} + {3'b0, extra};
   endfunction
 
   function automatic logic [9:0] run_total(input logic [8:0] forward, input logic [8:0] reverse);
@@ -144,6 +160,8 @@ module probe_unit #(
   logic [21:0] active_key_base;
   logic        active_gen;
   logic [6:0]  rows_per_list;
+  logic [3:0]  burst_bound;
+  logic [4:0]  burst_bound_triple;
   logic [6:0]  row_limit;
   logic [9:0]  hit_limit;
   logic [21:0] bucket_mask;
@@ -165,27 +183,16 @@ module probe_unit #(
   logic [1:0]  end_pending;
   logic [1:0]  release_wait;
 
-  logic [LOOKAHEAD-1:0] look_valid;
-  logic [LOOKAHEAD-1:0] look_done;
-  logic [1:0]  look_kind   [LOOKAHEAD];
-  logic [21:0] look_hash   [LOOKAHEAD];
-  logic [15:0] look_pos    [LOOKAHEAD];
-  logic        look_strand [LOOKAHEAD];
-  logic [3:0]  look_count;
-
   logic        capture_valid;
   logic        capture_replay;
-  logic        capture_prefetch;
-  logic        capture_clean;
   logic [21:0] capture_bucket;
   logic [15:0] capture_pos;
   logic        capture_strand;
   logic [5:0]  capture_row;
+  logic [15:0] capture_stamp;
 
   logic        resolve_valid;
   logic        resolve_replay;
-  logic        resolve_prefetch;
-  logic        resolve_clean;
   logic [21:0] resolve_bucket;
   logic [15:0] resolve_pos;
   logic        resolve_strand;
@@ -200,11 +207,10 @@ module probe_unit #(
 
   logic        commit_valid;
   logic        commit_replay;
-  logic        commit_prefetch;
-  logic        commit_clean;
   logic        commit_survive;
   logic        commit_drop;
   logic        commit_miss;
+  logic        commit_error;
   logic        commit_hit;
   logic        commit_way;
   logic [31:0] commit_pointer;
@@ -227,51 +233,43 @@ module probe_unit #(
   logic [7:0]   fill_set;
   logic [63:0]  fill_word;
 
-  logic [21:0] miss_bucket   [MISS_ENTRIES];
-  logic [15:0] miss_pos      [MISS_ENTRIES];
-  logic        miss_strand   [MISS_ENTRIES];
-  logic [5:0]  miss_row      [MISS_ENTRIES];
-  logic [49:0] miss_body     [MISS_ENTRIES];
-  logic        miss_error    [MISS_ENTRIES];
+  logic [21:0] miss_bucket [MISS_ENTRIES];
+  logic [15:0] miss_pos    [MISS_ENTRIES];
+  logic        miss_strand [MISS_ENTRIES];
+  logic [5:0]  miss_row    [MISS_ENTRIES];
+  logic [49:0] miss_body   [MISS_ENTRIES];
+  logic        miss_error  [MISS_ENTRIES];
   logic [MISS_ENTRIES-1:0] miss_arrived;
-  logic [MISS_ENTRIES-1:0] miss_prefetch;
-  logic [MISS_ENTRIES-1:0] miss_clean;
   logic [3:0]  miss_alloc;
   logic [3:0]  miss_issue;
   logic [3:0]  miss_answer;
   logic [3:0]  miss_oldest;
   logic        replay_busy;
-  logic [3:0]  prefetch_held;
 
   logic        map_request_valid;
   logic [33:0] map_request_addr;
 
-  logic [LIST_SLOTS-1:0] slot_valid;
-  logic [LIST_SLOTS-1:0] slot_first;
-  logic [LIST_SLOTS-1:0] slot_measured;
-  logic [28:0] slot_index     [LIST_SLOTS];
-  logic [6:0]  slot_remaining [LIST_SLOTS];
-  logic [3:0]  slot_length    [LIST_SLOTS];
-  logic [7:0]  slot_room      [LIST_SLOTS];
-  logic [3:0]  slot_wait      [LIST_SLOTS];
-  logic [15:0] slot_stamp     [LIST_SLOTS];
-  logic [SLOT_BITS:0] slots_used;
+  logic [28:0] list_index    [LIST_ENTRIES];
+  logic [6:0]  list_beats_q  [LIST_ENTRIES];
+  logic [15:0] list_stamp    [LIST_ENTRIES];
+  logic        list_measured [LIST_ENTRIES];
+  logic        list_aged     [LIST_ENTRIES];
+  logic [1:0]  list_read;
+  logic [1:0]  list_write;
+  logic [2:0]  list_count;
 
-  logic [SLOT_BITS-1:0] first_queue [LIST_SLOTS];
-  logic [SLOT_BITS-1:0] first_read;
-  logic [SLOT_BITS-1:0] first_write;
-  logic [SLOT_BITS:0]   first_count;
-
-  logic        skid_valid;
-  logic        skid_paced;
-  logic [33:0] skid_addr;
-  logic [2:0]  skid_len;
-  logic        skid_array;
-  logic [SLOT_BITS-1:0] skid_slot;
-  logic        skid_measure;
-  logic [15:0] skid_stamp;
-  logic        head_measure;
-  logic [15:0] head_stamp;
+  logic        burst_valid;
+  logic [28:0] burst_index;
+  logic [6:0]  burst_remaining;
+  logic [3:0]  burst_length;
+  logic [7:0]  burst_room;
+  logic        burst_first;
+  logic        burst_measured;
+  logic [15:0] burst_stamp;
+  logic        burst_aged;
+  logic [5:0]  bursts_pending;
+  logic [5:0]  budget_room;
+  logic        budget_shape;
 
   logic        token_mark       [TOKEN_ENTRIES];
   logic        token_half       [TOKEN_ENTRIES];
@@ -296,38 +294,18 @@ module probe_unit #(
   logic        list_out_strand;
 
   logic [15:0] cycle;
-  logic        stalled_before;
+  logic        port_stalled;
   logic        latency_show;
-  logic [15:0] latency_stamp;
-
-  // Queue minimizer tokens ahead of the probe
-
-  logic look_push;
-  logic look_pop;
-  assign mz_ready  = rst_n && (look_count != 4'(LOOKAHEAD));
-  assign look_push = mz_valid && mz_ready;
-
-  logic        head_valid;
-  logic [1:0]  head_kind;
-  logic [21:0] head_hash;
-  logic [15:0] head_pos;
-  logic        head_strand;
-  assign head_valid  = look_valid[0];
-  assign head_kind   = look_kind[0];
-  assign head_hash   = look_hash[0];
-  assign head_pos    = look_pos[0];
-  assign head_strand = look_strand[0];
+  logic [15:0] latency_value;
 
   // Decode tokens and limits
 
   logic token_minimizer;
   logic token_start;
   logic token_end_of_read;
-  logic token_spare;
-  assign token_minimizer   = head_valid && (head_kind == TOKEN_MINIMIZER);
-  assign token_start       = head_valid && (head_kind == TOKEN_START);
-  assign token_end_of_read = head_valid && (head_kind == TOKEN_END);
-  assign token_spare       = head_valid && (head_kind == 2'd3);
+  assign token_minimizer   = mz_kind == 2'd1;
+  assign token_start       = mz_kind == 2'd0;
+  assign token_end_of_read = mz_kind == 2'd2;
 
   logic rows_ok;
   logic inputs_ok;
@@ -342,30 +320,28 @@ module probe_unit #(
   assign settled     = unresolved == 4'd0;
   assign token_space = token_count != 3'(TOKEN_ENTRIES);
 
-  // The hit buffer places key beats list by list, so the bursts of one list
-  // leave together and a later burst of a list waits out its pacing. A lookup
-  // or replay therefore starts only when no list is ahead of it, which keeps
-  // a hit's first burst within the latency bound.
-  logic       lists_clear;
-  logic [4:0] entries_claimed;
-  logic       entries_ok;
-  assign lists_clear     = (slots_used == '0)
-                        && !(capture_valid && !capture_prefetch)
-                        && !(resolve_valid && !resolve_prefetch)
-                        && !(commit_valid && !commit_prefetch);
-  assign entries_claimed = {1'b0, unresolved} + {1'b0, prefetch_held};
-  assign entries_ok      = entries_claimed < 5'(MISS_ENTRIES);
+  // Admit a lookup only if every burst ahead of it, with W bursts held for each
+  // lookup still in the pipeline, leaves the port free for its first burst
+  // within the latency bound. The bursts of one list are never split by
+  // another list, so this is what keeps a hit behind a long list in bounds.
+  // The room left by the pipeline is registered for the coming cycle.
+  logic [1:0] stages_busy;
+  logic       budget_ok;
+  logic       list_space_ok;
+  assign stages_busy   = {1'b0, capture_valid} + {1'b0, resolve_valid} + {1'b0, commit_valid};
+  assign budget_ok     = budget_shape && !budget_room[5] && (bursts_pending <= budget_room);
+  assign list_space_ok = ({1'b0, list_count} + {2'b0, stages_busy} + 4'd1) <= 4'(LIST_ENTRIES);
 
   logic admit_ok;
   logic admit;
-  assign admit_ok = acquired && !pass_full && entries_ok && lists_clear;
-  assign admit    = rst_n && token_minimizer && admit_ok;
+  assign admit_ok = acquired && !pass_full && !unresolved[3] && budget_ok && list_space_ok;
+  assign admit    = rst_n && mz_valid && token_minimizer && admit_ok;
 
-  // Close the pass only on its row, input or hit limit, and only when nothing
-  // is unresolved. A full miss-status table or request queue only stalls.
+  // Close the pass only when nothing is unresolved. The youngest lookup always
+  // returns its rows, so a pass without lists can only fill on window hits.
   logic close_pass;
   logic close_window;
-  assign close_pass   = token_minimizer && acquired && pass_full && settled && token_space;
+  assign close_pass   = mz_valid && token_minimizer && acquired && pass_full && settled && token_space;
   assign close_window = !hits_ok;
 
   logic content;
@@ -374,99 +350,28 @@ module probe_unit #(
   logic end_close;
   assign content   = has_lists || carried;
   assign end_ok    = settled && (!content || (acquired && token_space));
-  assign end_go    = rst_n && token_end_of_read && end_ok;
+  assign end_go    = rst_n && mz_valid && token_end_of_read && end_ok;
   assign end_close = end_go && content;
 
   logic start_ok;
   logic start_go;
   assign start_ok = token_space && settled;
-  assign start_go = rst_n && token_start && start_ok;
+  assign start_go = rst_n && mz_valid && token_start && start_ok;
 
-  assign look_pop = admit || start_go || end_go || (rst_n && token_spare);
+  // Take no token while in reset
+  always_comb begin
+    case (mz_kind)
+      2'd0:    mz_ready = rst_n && start_ok;
+      2'd1:    mz_ready = rst_n && admit_ok;
+      2'd2:    mz_ready = rst_n && end_ok;
+      default: mz_ready = rst_n;
+    endcase
+  end
 
   logic pass_close;
   logic pass_window_end;
   assign pass_close      = close_pass || end_close;
   assign pass_window_end = end_close || close_window;
-
-  // Pick the oldest queued minimizer not yet looked up, stopping at a read
-  // start of another generation because its configuration is not active yet
-  logic [LOOKAHEAD-1:0] look_wanted;
-  logic                 prefetch_found;
-  logic [2:0]           prefetch_slot;
-  always_comb begin
-    logic blocked;
-    blocked = 1'b0;
-    for (int i = 0; i < LOOKAHEAD; i++) begin
-      look_wanted[i] = look_valid[i] && (look_kind[i] == TOKEN_MINIMIZER) && !look_done[i] && !blocked;
-      blocked        = blocked || (look_valid[i] && (look_kind[i] == TOKEN_START) && (look_strand[i] != active_gen));
-    end
-    prefetch_found = 1'b0;
-    prefetch_slot  = 3'd0;
-    for (int i = LOOKAHEAD - 1; i >= 0; i--) begin
-      if (look_wanted[i]) begin
-        prefetch_found = 1'b1;
-        prefetch_slot  = 3'(i);
-      end
-    end
-  end
-
-  // Prefetch only while the head cannot be taken for a pass or window reason
-  logic prefetch_window;
-  logic prefetch_room;
-  logic prefetch_go;
-  logic replay_go;
-  assign prefetch_window = !(token_minimizer && acquired && !pass_full);
-  assign prefetch_room   = (entries_claimed < 5'(MISS_ENTRIES - 1)) && (({1'b0, prefetch_held} + 5'd1) <= 5'(PREFETCH_LIMIT));
-  assign prefetch_go     = rst_n && prefetch_found && prefetch_window && prefetch_room
-                        && !admit && !replay_go && !fill_pending;
-
-  // Shift the queue on a take, and mark the entry that a prefetch looks up
-  logic [LOOKAHEAD-1:0] done_marked;
-  logic [3:0]           look_slot_in;
-  always_comb begin
-    for (int i = 0; i < LOOKAHEAD; i++) begin
-      done_marked[i] = look_done[i] || (prefetch_go && prefetch_slot == 3'(i));
-    end
-  end
-  assign look_slot_in = look_count - {3'b0, look_pop};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      look_valid <= '0;
-      look_done  <= '0;
-      look_count <= 4'd0;
-    end else begin
-      for (int i = 0; i < LOOKAHEAD; i++) begin
-        if (look_push && look_slot_in == 4'(i)) begin
-          look_valid[i] <= 1'b1;
-          look_done[i]  <= 1'b0;
-        end else if (look_pop) begin
-          look_valid[i] <= (i < LOOKAHEAD - 1) ? look_valid[(i + 1) % LOOKAHEAD] : 1'b0;
-          look_done[i]  <= (i < LOOKAHEAD - 1) ? done_marked[(i + 1) % LOOKAHEAD] : 1'b0;
-        end else begin
-          look_done[i]  <= done_marked[i];
-        end
-      end
-      look_count <= look_slot_in + {3'b0, look_push};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LOOKAHEAD; i++) begin
-      if (look_push && look_slot_in == 4'(i)) begin
-        look_kind[i]   <= mz_kind;
-        look_hash[i]   <= mz_hash[21:0];
-        look_pos[i]    <= (mz_kind == TOKEN_START) ? mz_read_id : mz_pos;
-        look_strand[i] <= (mz_kind == TOKEN_START) ? mz_gen : mz_strand;
-      end else if (look_pop && i < LOOKAHEAD - 1) begin
-        look_kind[i]   <= look_kind[(i + 1) % LOOKAHEAD];
-        look_hash[i]   <= look_hash[(i + 1) % LOOKAHEAD];
-        look_pos[i]    <= look_pos[(i + 1) % LOOKAHEAD];
-        look_strand[i] <= look_strand[(i + 1) % LOOKAHEAD];
-      end
-    end
-  end
 
   // Switch the configuration
 
@@ -474,43 +379,50 @@ module probe_unit #(
   logic switch_idle;
   logic switch_now;
   logic cache_clear;
-  assign switch_at_start = start_go && (head_strand != active_gen);
-  assign switch_idle     = lane_idle && !mz_valid && !head_valid && (cfg_gen != active_gen);
+  assign switch_at_start = start_go && (mz_gen != active_gen);
+  assign switch_idle     = lane_idle && !mz_valid && (cfg_gen != active_gen);
   assign switch_now      = switch_at_start || switch_idle;
   assign cache_clear     = switch_now
                         && ((cfg_map_base != active_map_base) || (cfg_b != active_b) || (cfg_k != active_k));
 
   logic [6:0] pending_rows;
-  assign pending_rows = rows_for_cap(cfg_cap);
+  logic [3:0] pending_bursts;
+  assign pending_rows   = rows_for_cap(cfg_cap);
+  assign pending_bursts = bursts_for_rows(pending_rows);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_k        <= DEFAULT_K;
-      active_b        <= DEFAULT_B;
-      active_cap      <= DEFAULT_CAP;
-      active_map_base <= '0;
-      active_key_base <= '0;
-      active_gen      <= 1'b0;
-      rows_per_list   <= rows_for_cap(DEFAULT_CAP);
-      row_limit       <= 7'd64 - rows_for_cap(DEFAULT_CAP);
-      hit_limit       <= 10'd512 - {1'b0, DEFAULT_CAP};
-      bucket_mask     <= mask_for_b(DEFAULT_B);
+      active_k           <= DEFAULT_K;
+      active_b           <= DEFAULT_B;
+      active_cap         <= DEFAULT_CAP;
+      active_map_base    <= '0;
+      active_key_base    <= '0;
+      active_gen         <= 1'b0;
+      rows_per_list      <= rows_for_cap(DEFAULT_CAP);
+      burst_bound        <= bursts_for_rows(rows_for_cap(DEFAULT_CAP));
+      burst_bound_triple <= 5'd3 * {1'b0, bursts_for_rows(rows_for_cap(DEFAULT_CAP))};
+      row_limit          <= 7'd64 - rows_for_cap(DEFAULT_CAP);
+      hit_limit          <= 10'd512 - {1'b0, DEFAULT_CAP};
+      bucket_mask        <= mask_for_b(DEFAULT_B);
     end else if (switch_now) begin
-      active_k        <= cfg_k;
-      active_b        <= cfg_b;
-      active_cap      <= cfg_cap;
-      active_map_base <= cfg_map_base;
-      active_key_base <= cfg_key_base;
-      active_gen      <= switch_at_start ? head_strand : cfg_gen;
-      rows_per_list   <= pending_rows;
-      row_limit       <= 7'd64 - pending_rows;
-      hit_limit       <= 10'd512 - {1'b0, cfg_cap};
-      bucket_mask     <= mask_for_b(cfg_b);
+      active_k           <= cfg_k;
+      active_b           <= cfg_b;
+      active_cap         <= cfg_cap;
+      active_map_base    <= cfg_map_base;
+      active_key_base    <= cfg_key_base;
+      active_gen         <= switch_at_start ? mz_gen : cfg_gen;
+      rows_per_list      <= pending_rows;
+      burst_bound        <= pending_bursts;
+      burst_bound_triple <= 5'd3 * {1'b0, pending_bursts};
+      row_limit          <= 7'd64 - pending_rows;
+      hit_limit          <= 10'd512 - {1'b0, cfg_cap};
+      bucket_mask        <= mask_for_b(cfg_b);
     end
   end
 
   // Drive the cache arrays
 
+  logic        replay_go;
   logic        fill_go;
   logic [1:0]  way_enable;
   logic [1:0]  way_write;
@@ -524,11 +436,12 @@ module probe_unit #(
   logic fill_way;
   assign fill_way = way_valid0[fill_set] && (!way_valid1[fill_set] || replace_way[fill_set]);
 
-  // Taken lookups come first, then a waiting fill, then a prefetch lookup
+  // Lookups take the SRAMs first and a waiting fill uses a cycle without one.
+  // A fill in the cycle of a cache clear is lost with its valid bit.
   assign fill_go     = fill_pending && !admit;
-  assign way_enable  = {2{admit || prefetch_go}} | ({fill_way, !fill_way} & {2{fill_go}});
+  assign way_enable  = {2{admit}} | ({fill_way, !fill_way} & {2{fill_go}});
   assign way_write   = {fill_way, !fill_way} & {2{fill_go}};
-  assign way_address = admit ? head_hash[7:0] : (prefetch_go ? look_hash[prefetch_slot][7:0] : fill_set);
+  assign way_address = admit ? mz_hash[7:0] : fill_set;
 
   sram_256x64 u_way0 (
     .clk        (clk),
@@ -561,37 +474,30 @@ module probe_unit #(
     end
   end
 
-  // Start a lookup, replay or prefetch
+  // Start a lookup or replay
 
-  // Every lookup carries a clean bit that a cache clear takes away, and a
-  // fill is written only while its bit is still set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_valid    <= 1'b0;
-      capture_replay   <= 1'b0;
-      capture_prefetch <= 1'b0;
-      capture_clean    <= 1'b0;
+      capture_valid  <= 1'b0;
+      capture_replay <= 1'b0;
     end else begin
-      capture_valid    <= admit || replay_go || prefetch_go;
-      capture_replay   <= replay_go;
-      capture_prefetch <= prefetch_go;
-      capture_clean    <= !cache_clear && (!replay_go || miss_clean[oldest_slot]);
+      capture_valid  <= admit || replay_go;
+      capture_replay <= replay_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (admit) begin
-      capture_bucket <= head_hash & bucket_mask;
-      capture_pos    <= head_pos;
-      capture_strand <= head_strand;
+      capture_bucket <= mz_hash[21:0] & bucket_mask;
+      capture_pos    <= mz_pos;
+      capture_strand <= mz_strand;
       capture_row    <= next_row[5:0];
+      capture_stamp  <= cycle;
     end else if (replay_go) begin
       capture_bucket <= miss_bucket[oldest_slot];
       capture_pos    <= miss_pos[oldest_slot];
       capture_strand <= miss_strand[oldest_slot];
       capture_row    <= miss_row[oldest_slot];
-    end else if (prefetch_go) begin
-      capture_bucket <= look_hash[prefetch_slot] & bucket_mask;
     end
   end
 
@@ -599,15 +505,11 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      resolve_valid    <= 1'b0;
-      resolve_replay   <= 1'b0;
-      resolve_prefetch <= 1'b0;
-      resolve_clean    <= 1'b0;
+      resolve_valid  <= 1'b0;
+      resolve_replay <= 1'b0;
     end else begin
-      resolve_valid    <= capture_valid;
-      resolve_replay   <= capture_replay;
-      resolve_prefetch <= capture_prefetch;
-      resolve_clean    <= capture_clean && !cache_clear;
+      resolve_valid  <= capture_valid;
+      resolve_replay <= capture_replay;
     end
   end
 
@@ -618,7 +520,7 @@ module probe_unit #(
       resolve_pos       <= capture_pos;
       resolve_strand    <= capture_strand;
       resolve_row       <= capture_row;
-      resolve_stamp     <= cycle;
+      resolve_stamp     <= capture_stamp;
       resolve_way_valid <= {way_valid1[capture_bucket[7:0]], way_valid0[capture_bucket[7:0]]};
       resolve_tag0      <= way_data0[13:0];
       resolve_tag1      <= way_data1[13:0];
@@ -639,14 +541,14 @@ module probe_unit #(
   assign hit         = match0 || match1;
   assign pick_way1   = !resolve_replay && !match0 && match1;
 
-  logic [9:0]  total0;
-  logic [9:0]  total1;
+  logic [9:0] total0;
+  logic [9:0] total1;
   logic [10:0] spare0;
   logic [10:0] spare1;
-  logic        drop0;
-  logic        drop1;
-  logic [6:0]  beats0;
-  logic [6:0]  beats1;
+  logic       drop0;
+  logic       drop1;
+  logic [6:0] beats0;
+  logic [6:0] beats1;
   assign total0 = run_total(resolve_body0[40:32], resolve_body0[49:41]);
   assign total1 = run_total(resolve_body1[40:32], resolve_body1[49:41]);
   assign spare0 = {2'b0, active_cap} - {2'b0, resolve_body0[40:32]} - {2'b0, resolve_body0[49:41]};
@@ -656,29 +558,20 @@ module probe_unit #(
   assign beats0 = list_beats(resolve_body0[2:0], total0);
   assign beats1 = list_beats(resolve_body1[2:0], total1);
 
-  logic taken;
   logic resolved;
   logic survive;
-  assign taken    = resolve_valid && !resolve_prefetch;
   assign resolved = resolve_replay || hit;
   assign survive  = resolved && !(pick_way1 ? drop1 : drop0) && !resolve_error;
 
-  // Retire an answered prefetch entry straight into the fill register
-  logic prefetch_retire;
-  logic prefetch_fill;
-  assign prefetch_retire = (miss_oldest != miss_alloc) && miss_arrived[oldest_slot] && miss_prefetch[oldest_slot]
-                        && !replay_busy && !fill_pending;
-  assign prefetch_fill   = prefetch_retire && miss_clean[oldest_slot] && !miss_error[oldest_slot] && !cache_clear;
-
   logic fill_load;
   logic hit_update;
-  assign fill_load  = resolve_valid && resolve_replay && !resolve_error && resolve_clean && !cache_clear;
-  assign hit_update = taken && !resolve_replay && hit;
+  assign fill_load  = resolve_valid && resolve_replay && !resolve_error;
+  assign hit_update = resolve_valid && !resolve_replay && hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_pending <= 1'b0;
-    end else if (fill_load || prefetch_fill) begin
+    end else if (fill_load) begin
       fill_pending <= 1'b1;
     end else if (fill_go || cache_clear) begin
       fill_pending <= 1'b0;
@@ -689,9 +582,6 @@ module probe_unit #(
     if (fill_load) begin
       fill_set  <= resolve_bucket[7:0];
       fill_word <= {resolve_body0, resolve_tag};
-    end else if (prefetch_fill) begin
-      fill_set  <= miss_bucket[oldest_slot][7:0];
-      fill_word <= {miss_body[oldest_slot], miss_bucket[oldest_slot][21:8]};
     end
   end
 
@@ -711,23 +601,21 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      commit_valid    <= 1'b0;
-      commit_replay   <= 1'b0;
-      commit_prefetch <= 1'b0;
-      commit_clean    <= 1'b0;
-      commit_survive  <= 1'b0;
-      commit_drop     <= 1'b0;
-      commit_miss     <= 1'b0;
-      commit_hit      <= 1'b0;
+      commit_valid   <= 1'b0;
+      commit_replay  <= 1'b0;
+      commit_survive <= 1'b0;
+      commit_drop    <= 1'b0;
+      commit_miss    <= 1'b0;
+      commit_error   <= 1'b0;
+      commit_hit     <= 1'b0;
     end else begin
-      commit_valid    <= resolve_valid;
-      commit_replay   <= resolve_valid && resolve_replay;
-      commit_prefetch <= resolve_valid && resolve_prefetch;
-      commit_clean    <= resolve_clean && !cache_clear;
-      commit_survive  <= taken && survive;
-      commit_drop     <= taken && resolved && !survive;
-      commit_miss     <= resolve_valid && !resolved;
-      commit_hit      <= hit_update;
+      commit_valid   <= resolve_valid;
+      commit_replay  <= resolve_valid && resolve_replay;
+      commit_survive <= resolve_valid && survive;
+      commit_drop    <= resolve_valid && resolved && !survive;
+      commit_miss    <= resolve_valid && !resolved;
+      commit_error   <= resolve_valid && resolve_error;
+      commit_hit     <= hit_update;
     end
   end
 
@@ -756,11 +644,13 @@ module probe_unit #(
   logic        commit_resolve;
   logic        commit_alloc;
   logic [28:0] commit_index;
+  logic [3:0]  commit_bursts;
   logic        commit_youngest;
   assign commit_list     = commit_valid && commit_survive;
   assign commit_resolve  = commit_valid && (commit_survive || commit_drop);
   assign commit_alloc    = commit_valid && commit_miss;
   assign commit_index    = {active_key_base + commit_pointer[31:10], commit_pointer[9:3]};
+  assign commit_bursts   = burst_count(commit_beats, commit_pointer[9:3]);
   assign commit_youngest = ({1'b0, commit_row} + rows_per_list) == next_row;
 
   // Keep pass and window counts
@@ -844,7 +734,7 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (start_go) begin
-      read_id <= head_pos;
+      read_id <= mz_read_id;
     end
   end
 
@@ -873,12 +763,12 @@ module probe_unit #(
 
   // Track miss-status entries
 
-  logic [2:0]  alloc_slot;
-  logic [2:0]  issue_slot;
-  logic [2:0]  answer_slot;
-  logic        map_outstanding;
-  logic        map_take;
-  logic [1:0]  answer_head;
+  logic [2:0] alloc_slot;
+  logic [2:0] issue_slot;
+  logic [2:0] answer_slot;
+  logic       map_outstanding;
+  logic       map_take;
+  logic [1:0] answer_head;
   logic [63:0] answer_word;
   assign alloc_slot      = miss_alloc[2:0];
   assign issue_slot      = miss_issue[2:0];
@@ -905,30 +795,22 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_arrived  <= '0;
-      miss_prefetch <= '0;
-      miss_clean    <= '0;
+      miss_arrived <= '0;
     end else begin
       if (commit_alloc) begin
-        miss_arrived[alloc_slot]  <= 1'b0;
-        miss_prefetch[alloc_slot] <= commit_prefetch;
+        miss_arrived[alloc_slot] <= 1'b0;
       end
       if (map_take) begin
         miss_arrived[answer_slot] <= 1'b1;
       end
-      if (cache_clear) begin
-        miss_clean <= '0;
-      end else if (commit_alloc) begin
-        miss_clean[alloc_slot] <= commit_clean;
-      end
     end
   end
 
-  // Replay the oldest answered miss of a taken minimizer, one at a time
+  // Replay the oldest answered miss through the pipeline, one at a time
   logic replay_ready;
-  assign replay_ready = (miss_oldest != miss_alloc) && miss_arrived[oldest_slot] && !miss_prefetch[oldest_slot]
+  assign replay_ready = (miss_oldest != miss_alloc) && miss_arrived[oldest_slot]
                      && !replay_busy && !fill_pending;
-  assign replay_go    = replay_ready && !admit && lists_clear;
+  assign replay_go    = replay_ready && !admit && budget_ok && list_space_ok;
 
   logic commit_free;
   assign commit_free = commit_valid && commit_replay;
@@ -946,7 +828,7 @@ module probe_unit #(
       if (map_take) begin
         miss_answer <= miss_answer + 4'd1;
       end
-      if (commit_free || prefetch_retire) begin
+      if (commit_free) begin
         miss_oldest <= miss_oldest + 4'd1;
       end
       if (replay_go) begin
@@ -957,23 +839,18 @@ module probe_unit #(
     end
   end
 
-  // Count prefetches from their lookup until they hit or their entry retires
-  logic prefetch_hit_end;
-  assign prefetch_hit_end = commit_valid && commit_prefetch && !commit_miss;
+  // Drive the request port
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefetch_held <= 4'd0;
-    end else begin
-      prefetch_held <= prefetch_held + {3'b0, prefetch_go} - {3'b0, prefetch_hit_end} - {3'b0, prefetch_retire};
-    end
-  end
+  logic port_free;
+  logic send_key;
+  logic send_map;
+  assign port_free = !ireq_valid || ireq_ready;
+  assign send_key  = port_free && burst_valid;
+  assign send_map  = port_free && !burst_valid && map_request_valid;
 
-  // Stage the next map read
-
-  logic issue_map;
+  // Stage the next map read; key bursts always go ahead of it
   logic map_request_load;
-  assign map_request_load = (miss_issue != miss_alloc) && (!map_request_valid || issue_map);
+  assign map_request_load = (miss_issue != miss_alloc) && (!map_request_valid || send_map);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -982,7 +859,7 @@ module probe_unit #(
     end else if (map_request_load) begin
       map_request_valid <= 1'b1;
       miss_issue        <= miss_issue + 4'd1;
-    end else if (issue_map) begin
+    end else if (send_map) begin
       map_request_valid <= 1'b0;
     end
   end
@@ -994,279 +871,203 @@ module probe_unit #(
     end
   end
 
-  // Choose the next request
-
-  // First bursts go out in list order ahead of everything else, then map
-  // reads, then the later bursts of lists whose pacing time has run out.
-  logic [LIST_SLOTS-1:0] later_ready;
-  logic                  later_found;
-  logic [SLOT_BITS-1:0]  later_slot;
-  logic                  slot_free_found;
-  logic [SLOT_BITS-1:0]  free_slot;
-  logic                  list_active;
-  always_comb begin
-    for (int s = 0; s < LIST_SLOTS; s++) begin
-      later_ready[s] = slot_valid[s] && !slot_first[s] && (slot_wait[s] == 4'd0);
-    end
-    later_found     = 1'b0;
-    later_slot      = '0;
-    slot_free_found = 1'b0;
-    free_slot       = '0;
-    for (int s = LIST_SLOTS - 1; s >= 0; s--) begin
-      if (later_ready[s]) begin
-        later_found = 1'b1;
-        later_slot  = SLOT_BITS'(s);
-      end
-      if (!slot_valid[s]) begin
-        slot_free_found = 1'b1;
-        free_slot       = SLOT_BITS'(s);
-      end
-    end
-  end
-
-  logic issue_open;
-  logic issue_queued;
-  logic issue_direct;
-  logic issue_later;
-  logic issue_valid;
-  assign list_active  = |(slot_valid & ~slot_first);
-  assign issue_open   = !skid_valid;
-  assign issue_queued = issue_open && !list_active && (first_count != '0);
-  assign issue_direct = issue_open && !list_active && (first_count == '0) && commit_list;
-  assign issue_map    = issue_open && !issue_queued && !issue_direct && map_request_valid;
-  assign issue_later  = issue_open && !issue_queued && !issue_direct && !map_request_valid && later_found;
-  assign issue_valid  = issue_queued || issue_direct || issue_map || issue_later;
-
-  // Work out the first burst of a committed list
-  logic [7:0] direct_room;
-  logic [3:0] direct_length;
-  logic [6:0] direct_remaining;
-  logic [7:0] direct_room_after;
-  logic       direct_more;
-  assign direct_room       = page_room(commit_pointer[9:3]);
-  assign direct_length     = burst_limit(commit_beats, direct_room);
-  assign direct_remaining  = commit_beats - {3'b0, direct_length};
-  assign direct_room_after = (direct_room == {4'b0, direct_length}) ? 8'd128 : direct_room - {4'b0, direct_length};
-  assign direct_more       = direct_remaining != 7'd0;
-
-  // Advance a list slot by the burst it sends
-  logic [SLOT_BITS-1:0] send_slot;
-  logic        slot_send;
-  logic [6:0]  advance_remaining;
-  logic [7:0]  advance_room;
-  assign send_slot         = issue_queued ? first_queue[first_read] : later_slot;
-  assign slot_send         = issue_queued || issue_later;
-  assign advance_remaining = slot_remaining[send_slot] - {3'b0, slot_length[send_slot]};
-  assign advance_room      = (slot_room[send_slot] == {4'b0, slot_length[send_slot]})
-                           ? 8'd128 : slot_room[send_slot] - {4'b0, slot_length[send_slot]};
-
-  logic        issue_array;
-  logic [33:0] issue_addr;
-  logic [2:0]  issue_len;
-  logic [SLOT_BITS-1:0] issue_slot_id;
-  logic        issue_paced;
-  logic        issue_measure;
-  logic [15:0] issue_stamp;
-  always_comb begin
-    if (issue_direct) begin
-      issue_array   = 1'b1;
-      issue_addr    = {commit_index, 5'b0};
-      issue_len     = 3'(direct_length - 4'd1);
-      issue_slot_id = free_slot;
-      issue_paced   = direct_more;
-      issue_measure = !commit_replay;
-      issue_stamp   = commit_stamp;
-    end else if (issue_map) begin
-      issue_array   = 1'b0;
-      issue_addr    = map_request_addr;
-      issue_len     = 3'd0;
-      issue_slot_id = '0;
-      issue_paced   = 1'b0;
-      issue_measure = 1'b0;
-      issue_stamp   = commit_stamp;
-    end else begin
-      issue_array   = 1'b1;
-      issue_addr    = {slot_index[send_slot], 5'b0};
-      issue_len     = 3'(slot_length[send_slot] - 4'd1);
-      issue_slot_id = send_slot;
-      issue_paced   = advance_remaining != 7'd0;
-      issue_measure = slot_first[send_slot] && slot_measured[send_slot];
-      issue_stamp   = slot_stamp[send_slot];
-    end
-  end
-
-  // Keep lists with bursts to send
-
-  logic slot_load;
-  assign slot_load = commit_list && !(issue_direct && !direct_more);
-
-  // Restart a list's pacing when its burst is first offered at the port
-  logic       port_free;
-  logic                 pace_restart;
-  logic [SLOT_BITS-1:0] pace_slot;
-  assign port_free    = !ireq_valid || ireq_ready;
-  assign pace_restart = port_free && (skid_valid ? (skid_array && skid_paced) : (issue_valid && issue_array && issue_paced));
-  assign pace_slot    = skid_valid ? skid_slot : issue_slot_id;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      slots_used <= '0;
-    end else begin
-      for (int s = 0; s < LIST_SLOTS; s++) begin
-        if (slot_load && free_slot == SLOT_BITS'(s)) begin
-          slot_valid[s] <= 1'b1;
-        end else if (slot_send && send_slot == SLOT_BITS'(s) && advance_remaining == 7'd0) begin
-          slot_valid[s] <= 1'b0;
-        end
-      end
-      slots_used <= slots_used + (SLOT_BITS + 1)'(slot_load) - (SLOT_BITS + 1)'(slot_send && advance_remaining == 7'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < LIST_SLOTS; s++) begin
-      if (slot_load && free_slot == SLOT_BITS'(s)) begin
-        slot_first[s]     <= !issue_direct;
-        slot_measured[s]  <= !commit_replay;
-        slot_stamp[s]     <= commit_stamp;
-        slot_wait[s]      <= 4'(PACING - 1);
-        if (issue_direct) begin
-          slot_index[s]     <= commit_index + {25'b0, direct_length};
-          slot_remaining[s] <= direct_remaining;
-          slot_room[s]      <= direct_room_after;
-          slot_length[s]    <= burst_limit(direct_remaining, direct_room_after);
-        end else begin
-          slot_index[s]     <= commit_index;
-          slot_remaining[s] <= commit_beats;
-          slot_room[s]      <= direct_room;
-          slot_length[s]    <= direct_length;
-        end
-      end else if (slot_send && send_slot == SLOT_BITS'(s)) begin
-        slot_first[s]     <= 1'b0;
-        slot_wait[s]      <= 4'(PACING - 1);
-        slot_index[s]     <= slot_index[s] + {25'b0, slot_length[s]};
-        slot_remaining[s] <= advance_remaining;
-        slot_room[s]      <= advance_room;
-        slot_length[s]    <= burst_limit(advance_remaining, advance_room);
-      end else if (pace_restart && pace_slot == SLOT_BITS'(s)) begin
-        slot_wait[s] <= 4'(PACING - 1);
-      end else if (slot_wait[s] != 4'd0) begin
-        slot_wait[s] <= slot_wait[s] - 4'd1;
-      end
-    end
-  end
-
-  // Queue the first bursts that could not go out at once
-  logic first_push;
-  logic first_pop;
-  assign first_push = slot_load && !issue_direct;
-  assign first_pop  = issue_queued;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_read  <= '0;
-      first_write <= '0;
-      first_count <= '0;
-    end else begin
-      if (first_push) begin
-        first_write <= first_write + 1'b1;
-      end
-      if (first_pop) begin
-        first_read <= first_read + 1'b1;
-      end
-      first_count <= first_count + (SLOT_BITS + 1)'(first_push) - (SLOT_BITS + 1)'(first_pop);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (first_push) begin
-      first_queue[first_write] <= free_slot;
-    end
-  end
-
-  // Drive the request port
-
-  // The port register and one skid entry behind it. ireq_ready only enables
-  // these registers, and the rest of the unit sees the skid entry's flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ireq_valid <= 1'b0;
-      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      ireq_valid <= send_key || send_map;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_key) begin
+      ireq_addr  <= {burst_index, 5'b0};
+      ireq_len   <= 3'(burst_length - 4'd1);
+      ireq_array <= 1'b1;
+    end else if (send_map) begin
+      ireq_addr  <= map_request_addr;
+      ireq_len   <= 3'd0;
+      ireq_array <= 1'b0;
+    end
+  end
+
+  // Split key lists into bursts
+
+  logic       burst_last;
+  logic       burst_take;
+  logic       take_queued;
+  logic       take_commit;
+  logic       list_push;
+  logic       list_pop;
+  assign burst_last  = burst_remaining == {3'b0, burst_length};
+  assign burst_take  = !burst_valid || (send_key && burst_last);
+  assign take_queued = burst_take && (list_count != 3'd0);
+  assign take_commit = burst_take && (list_count == 3'd0) && commit_list;
+  assign list_push   = commit_list && !take_commit;
+  assign list_pop    = take_queued;
+
+  logic [28:0] next_index;
+  logic [6:0]  next_beats;
+  logic [15:0] next_stamp;
+  logic        next_measured;
+  logic        next_aged;
+  logic [7:0]  next_room;
+  always_comb begin
+    if (list_count != 3'd0) begin
+      next_index    = list_index[list_read];
+      next_beats    = list_beats_q[list_read];
+      next_stamp    = list_stamp[list_read];
+      next_measured = list_measured[list_read];
+      next_aged     = list_aged[list_read];
     end else begin
-      if (port_free) begin
-        ireq_valid <= skid_valid || issue_valid;
+      next_index    = commit_index;
+      next_beats    = commit_beats;
+      next_stamp    = commit_stamp;
+      next_measured = !commit_replay;
+      next_aged     = 1'b0;
+    end
+  end
+  assign next_room = page_room(next_index[6:0]);
+
+  logic [6:0] advance_remaining;
+  logic [7:0] advance_room;
+  assign advance_remaining = burst_remaining - {3'b0, burst_length};
+  assign advance_room      = (burst_room == {4'b0, burst_length}) ? 8'd128 : burst_room - {4'b0, burst_length};
+
+  // A measured entry saturates its latency once 65534 cycles have gone by
+  logic [15:0] stamp_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_valid <= 1'b0;
+    end else if (burst_take) begin
+      burst_valid <= (list_count != 3'd0) || commit_list;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_take) begin
+      burst_index     <= next_index;
+      burst_remaining <= next_beats;
+      burst_length    <= burst_limit(next_beats, next_room);
+      burst_room      <= next_room;
+      burst_first     <= 1'b1;
+      burst_measured  <= next_measured;
+      burst_stamp     <= next_stamp;
+      burst_aged      <= next_aged || (next_stamp == stamp_limit);
+    end else begin
+      if (send_key) begin
+        burst_index     <= burst_index + {25'b0, burst_length};
+        burst_remaining <= advance_remaining;
+        burst_length    <= burst_limit(advance_remaining, advance_room);
+        burst_room      <= advance_room;
+        burst_first     <= 1'b0;
       end
-      skid_valid <= skid_valid ? !port_free : (issue_valid && !port_free);
+      burst_aged <= burst_aged || (burst_stamp == stamp_limit);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) begin
-      ireq_addr  <= skid_valid ? skid_addr : issue_addr;
-      ireq_len   <= skid_valid ? skid_len : issue_len;
-      ireq_array <= skid_valid ? skid_array : issue_array;
-      head_stamp <= skid_valid ? skid_stamp : issue_stamp;
+    if (!rst_n) begin
+      list_read  <= 2'd0;
+      list_write <= 2'd0;
+      list_count <= 3'd0;
+    end else begin
+      if (list_push) begin
+        list_write <= list_write + 2'd1;
+      end
+      if (list_pop) begin
+        list_read <= list_read + 2'd1;
+      end
+      list_count <= list_count + {2'b0, list_push} - {2'b0, list_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      skid_addr    <= issue_addr;
-      skid_len     <= issue_len;
-      skid_array   <= issue_array;
-      skid_slot    <= issue_slot_id;
-      skid_paced   <= issue_paced;
-      skid_measure <= issue_measure;
-      skid_stamp   <= issue_stamp;
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      if (list_push && list_write == 2'(i)) begin
+        list_index[i]    <= commit_index;
+        list_beats_q[i]  <= commit_beats;
+        list_stamp[i]    <= commit_stamp;
+        list_measured[i] <= !commit_replay;
+        list_aged[i]     <= 1'b0;
+      end else begin
+        list_aged[i] <= list_aged[i] || (list_stamp[i] == stamp_limit);
+      end
+    end
+  end
+
+  logic [5:0] pending_added;
+  assign pending_added = bursts_pending + (commit_list ? {2'b0, commit_bursts} : 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bursts_pending <= 6'd0;
+    end else begin
+      bursts_pending <= send_key ? pending_added - 6'd1 : pending_added;
+    end
+  end
+
+  // Work out next cycle's room both ways; whether a lookup enters comes late
+  logic       stage_entering;
+  logic [4:0] bound_times [4];
+  logic [1:0] later_busy;
+  logic [4:0] held_stay;
+  logic [4:0] held_enter;
+  logic [4:0] early_stay;
+  logic [4:0] early_enter;
+  logic       shape_stay;
+  logic       shape_enter;
+  assign stage_entering = admit || replay_go;
+  assign bound_times[0] = 5'd0;
+  assign bound_times[1] = {1'b0, burst_bound};
+  assign bound_times[2] = {burst_bound, 1'b0};
+  assign bound_times[3] = burst_bound_triple;
+  assign later_busy     = {1'b0, capture_valid} + {1'b0, resolve_valid};
+  assign held_stay      = bound_times[later_busy];
+  assign held_enter     = bound_times[later_busy + 2'd1];
+  assign early_stay     = bound_times[{1'b0, capture_valid}];
+  assign early_enter    = bound_times[{1'b0, capture_valid} + 2'd1];
+  assign shape_stay     = (held_stay <= SLOTS_COMMIT) && (early_stay <= SLOTS_RESOLVE);
+  assign shape_enter    = (held_enter <= SLOTS_COMMIT) && (early_enter <= SLOTS_RESOLVE)
+                       && ({1'b0, burst_bound} <= SLOTS_CAPTURE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      budget_room  <= SLOTS_COMMITTED;
+      budget_shape <= 1'b1;
+    end else begin
+      budget_room  <= SLOTS_COMMITTED - {1'b0, stage_entering ? held_enter : held_stay};
+      budget_shape <= stage_entering ? shape_enter : shape_stay;
     end
   end
 
   // Measure hit latency
 
-  // Count only cycles in which the port was not stalled. The count runs a
-  // cycle late, so a lookup is stamped in its capture cycle and measured in
-  // the cycle after its first burst is offered.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cycle          <= 16'd0;
-      stalled_before <= 1'b0;
-      head_measure   <= 1'b0;
-      latency_show   <= 1'b0;
-    end else begin
-      stalled_before <= ireq_valid && !ireq_ready;
-      cycle          <= cycle + {15'b0, !stalled_before};
-      head_measure   <= port_free && (skid_valid ? skid_measure : (issue_valid && issue_measure));
-      latency_show   <= head_measure;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_measure) begin
-      latency_stamp <= head_stamp;
-    end
-  end
-
-  logic [15:0] latency_value;
-  logic [15:0] latency_held;
-  logic        latency_check;
-  assign latency_value = cycle - latency_stamp;
+  // Count only cycles in which the request port is not stalled
+  assign port_stalled = ireq_valid && !ireq_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      latency_check <= 1'b0;
-      max_latency   <= 16'd0;
+      cycle        <= 16'd0;
+      stamp_limit  <= 16'd2;
+      latency_show <= 1'b0;
+      max_latency  <= 16'd0;
     end else begin
-      latency_check <= latency_show;
-      if (latency_check && latency_held > max_latency) begin
-        max_latency <= latency_held;
+      if (!port_stalled) begin
+        cycle       <= cycle + 16'd1;
+        stamp_limit <= stamp_limit + 16'd1;
+      end
+      latency_show <= send_key && burst_first && burst_measured;
+      if (latency_show && latency_value > max_latency) begin
+        max_latency <= latency_value;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (latency_show) begin
-      latency_held <= latency_value;
+    if (send_key && burst_first) begin
+      latency_value <= burst_aged ? 16'hFFFF : cycle + 16'd1 - burst_stamp;
     end
   end
 
@@ -1324,11 +1125,11 @@ module probe_unit #(
         token_half[i]       <= half;
         token_carried[i]    <= carried;
         token_window_end[i] <= pass_window_end;
-        token_read_id[i]    <= start_go ? head_pos : read_id;
+        token_read_id[i]    <= start_go ? mz_read_id : read_id;
         token_window[i]     <= window_number;
         token_begin[i]      <= window_begin;
         token_end[i]        <= window_last;
-        token_gen[i]        <= head_strand;
+        token_gen[i]        <= mz_gen;
       end
     end
   end
@@ -1383,54 +1184,51 @@ module probe_unit #(
       count_map_error <= 1'b0;
     end else begin
       count_minimizer <= admit;
-      count_hit       <= taken && !resolve_replay && hit;
-      count_miss      <= taken && !resolve_replay && !hit;
+      count_hit       <= resolve_valid && !resolve_replay && hit;
+      count_miss      <= resolve_valid && !resolve_replay && !hit;
       count_dropped   <= commit_valid && commit_drop;
-      count_map_error <= map_take && map_err;
+      count_map_error <= commit_valid && commit_error;
     end
   end
 
-  assign idle = !in_read && settled && (look_count == 4'd0)
+  assign idle = !in_read && settled
              && !capture_valid && !resolve_valid && !commit_valid
-             && (miss_oldest == miss_alloc) && (prefetch_held == 4'd0) && !fill_pending && !map_request_valid
-             && (slots_used == '0) && (first_count == '0) && !skid_valid && !ireq_valid
+             && (miss_oldest == miss_alloc) && !fill_pending && !map_request_valid
+             && !burst_valid && (list_count == 3'd0) && !ireq_valid
              && (token_count == 3'd0) && !list_out_valid;
 
   // Check invariants
 
 `ifndef SYNTHESIS
   hit_latency_bound : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !latency_check || latency_held <= 16'(LATENCY_BOUND));
+    latency_show |-> latency_value <= 16'(LATENCY_BOUND));
 
   list_taken_at_once : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !(pd_valid && pd_kind == KIND_LIST) || pd_ready);
+    pd_valid && pd_kind == KIND_LIST |-> pd_ready);
 
   miss_entries_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !commit_alloc || 4'(miss_alloc - miss_oldest) < 4'(MISS_ENTRIES));
+    commit_alloc |-> 4'(miss_alloc - miss_oldest) < 4'(MISS_ENTRIES));
 
   map_beat_expected : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !map_valid || map_outstanding);
+    map_valid |-> map_outstanding);
 
-  slot_available : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !slot_load || slot_free_found);
-
-  slots_counted : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    slots_used == (SLOT_BITS + 1)'($countones(slot_valid)));
-
-  firsts_counted : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    first_count == (SLOT_BITS + 1)'($countones(slot_valid & slot_first)));
-
-  look_count_exact : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    look_count == 4'($countones(look_valid)));
-
-  prefetch_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    prefetch_held <= 4'(PREFETCH_LIMIT));
+  list_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    list_push |-> list_count < 3'(LIST_ENTRIES) || list_pop);
 
   token_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !token_push || token_count < 3'(TOKEN_ENTRIES));
+    token_push |-> token_count < 3'(TOKEN_ENTRIES));
+
+  burst_count_exact : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    !burst_valid && list_count == 3'd0 |-> bursts_pending == 6'd0);
+
+  burst_count_positive : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    send_key |-> bursts_pending != 6'd0);
 
   pass_not_empty : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !close_pass || has_lists || (carried && close_window));
+    close_pass |-> has_lists || (carried && close_window));
+
+  no_spare_kind : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    mz_valid |-> mz_kind != 2'd3);
 `endif
 
 endmodule
