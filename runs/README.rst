@@ -44,4 +44,6 @@ congestion_top.rst seed_lane, G9             placement   48       0             
 congestion_top.rst dragonera, G9             placement   92       0                    1              234,429
 congestion_top.rst dragonera, G10            placement   125      0                    0              234,536
 congestion_top.rst dragonera, H1             placement   84       0                    34,339         234,828
+probe_pacing.rst   seed_lane, CI at 425f806  placement   24       0                                   14,529
+probe_pacing.rst   dragonera, F1 at 425f806  placement   158      0                    0              231,432
 ================== ========================= =========== ======== ========== ========= ======== ===== ==========

@@ -55,3 +55,14 @@ order. The workload then also needs passes that start merging before every list'
 have arrived, and a pass change without a refill gap. These are open in
 ``signoff/pending`` (``seed_lane:bench`` and ``dragonera:bench:run/test=workload``).
 Nothing here was synthesized or placed with the paced probe beyond run G10 at the top.
+
+Runs on the probe that stands
+-----------------------------
+
+After the probe went back, ``.ci/run`` ran on a fresh clone of ``425f806`` and passed in
+634 s, with the eight bench misses listed in ``signoff/pending``. In the same clone the
+lane placed at +23.6 ps (68,214 cells, 51.7% utilization, 4.1% SLVT), and
+``make place-dragonera`` (run F1) placed the top at +158.4 ps on a 1,048.8 x 264.3 um strip,
+whose global route (``make groute-dragonera``) showed no crowded edge. The placement
+estimate at the top still shows 1,026 slew misses, all on the port nets that repair
+leaves alone, as in run G10.

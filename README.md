@@ -22,13 +22,14 @@ figures: the probe does not yet pace a list's bursts, a loaded merge gives 894 r
 The lane is 2.2 times the planned size (see `doc/design_review.rst`, R15).
 
 The figures below come from commit `425f806` (the RTL and flow as they stand in this
-README's commit) unless the run column names another. "CI" is `.ci/run` on a fresh clone;
-P10 and G10 are placement runs recorded in `runs/`.
+README's commit). "CI" is `.ci/run` on a fresh clone of that commit, which passed in 634 s,
+and F1 is `make place-dragonera` and `make groute-dragonera` in the same clone afterwards.
+Both are rows of `runs/README.rst`. The picture is F1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | placed WNS +23.6 ps in the lane, TNS 0, ideal clocks | CI |
-| | | placed WNS +125.0 ps at the top, TNS 0, ideal clocks | G10 (`740d6f6`) |
+| | | placed WNS +158.4 ps at the top, TNS 0, ideal clocks | F1 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels | CI (early sign-off) |
 | throughput | at least 7,600 merged hits per 1,000 cycles | 6,482 (open) | CI, top bench `workload` |
 | probe latency | at most 8 cycles | 5 cycles in every run | CI, both benches |
@@ -37,16 +38,16 @@ P10 and G10 are placement runs recorded in `runs/`.
 | top's own logic | about 16,000 cells | 19,622 cells | CI (synthesis) |
 | whole block | about 224,000 cells | about 487,000 | `runs/synth_first.rst` |
 | lane utilization | 52% | 51.7% (core 28,098 um2) | CI (floorplan check) |
-| channels between lanes | at most 12 um | 11.988 um | G10 |
-| outline | 4:1 strip | 1,055.3 x 266.0 um (3.97:1) | G10 |
-| SLVT share | at most 35% of cells | 4.1% in the lane, 2.8% at the top | CI, G10 |
-| data transition | at most 120 ps at SS | no violation in the placed lane; 1,026 on the top's port nets in the placement estimate (open) | CI, G10 |
+| channels between lanes | at most 12 um | 11.988 um | F1 |
+| outline | 4:1 strip | 1,048.8 x 264.3 um (3.97:1); lane 253.2 x 111.5 um | F1 |
+| SLVT share | at most 35% of cells | 4.1% in the lane, 3.1% at the top | CI, F1 |
+| data transition | at most 120 ps at SS | no violation in the placed lane; 1,026 on the top's port nets in the placement estimate (open) | CI, F1 |
 | clock transition | at most 60 ps at SS | no clock tree yet (open) | |
 | insertion delay and skew | at most 600 ps and 100 ps through the hierarchy | no clock tree yet (open) | |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | lane M2 to M6, top within M1 to M7 at placement; top global route without overflow | CI, G10 |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | lane M2 to M6, top within M1 to M7 at placement; top global route without overflow | CI, F1 |
 | static IR drop | at most 2% per rail (1% lane, 1% top) | not analysed yet (open) | |
 | clock wires below M5 in a lane or M6 at the top | none | no clock tree yet, report not written (open) | |
-| index-port and link budgets | 400 ps and 450 ps | in the top's constraints; placed paths met | CI (early sign-off), G10 |
+| index-port and link budgets | 400 ps and 450 ps | in the top's constraints; placed paths met | CI (early sign-off), F1 |
 | derated sign-off at both levels | SIGNOFF PASS | not run: no routed database (open) | |
 
 ## Using the repository
