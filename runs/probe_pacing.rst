@@ -66,3 +66,10 @@ lane placed at +23.6 ps (68,214 cells, 51.7% utilization, 4.1% SLVT), and
 whose global route (``make groute-dragonera``) showed no crowded edge. The placement
 estimate at the top still shows 1,026 slew misses, all on the port nets that repair
 leaves alone, as in run G10.
+
+The probe's own unit bench confirms the diagnosis. On ``ca8ef3d``, warmed one-beat cache
+hits reached the request port 20 to 243 unstalled cycles after their handshake, while its
+LATENCY register, which started at the lookup, read 4. On ``261ede9`` the same bench passed
+all 36 runs (fan-ins 8, 16 and 32, four tests, three start states), and a copy without the
+admission check for the latency bound was caught at 9 cycles. Neither version has been
+timed on ASAP7 cells beyond the lane's placement.
