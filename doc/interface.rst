@@ -105,7 +105,7 @@ port               dir   width  meaning
 ``idxM_arsize``    out   3      always 5 (32 bytes)
 ``idxM_arburst``   out   2      always 1 (INCR)
 ``idxM_rvalid``    in    1      RVALID
-``idxM_rready``    out   1      RREADY, 1 whenever the top is out of reset
+``idxM_rready``    out   1      RREADY, from a flop, 0 in reset
 ``idxM_rdata``     in    256    RDATA
 ``idxM_rid``       in    4      RID
 ``idxM_rresp``     in    2      RRESP; anything but OKAY is an error
@@ -113,8 +113,9 @@ port               dir   width  meaning
 ================== ===== ====== ==========================================
 
 A burst never crosses a 4 KB boundary. The memory may interleave bursts of different IDs
-and must return those of one ID in order. Because ``rready`` stays high, the memory never
-waits on the block.
+and must return those of one ID in order. ``rready`` falls for a cycle when the beat at the
+head of the router's stage for a lane cannot be taken by that lane, which happens only while
+the lane's merge takes its SRAMs ahead of a fill.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -159,6 +160,7 @@ port               dir   width  meaning
 ``irsp_last``      in    1      RLAST
 ``irsp_array``     in    1      the array, from RID bit 0
 ``irsp_err``       in    1      RRESP was not OKAY
+``irsp_ready``     out   1      the lane takes the beat; from a flop
 ``cand_valid``     out   1      a candidate
 ``cand_ready``     in    1      the top takes it
 ``cand_data``      out   128    the candidate
@@ -167,8 +169,12 @@ port               dir   width  meaning
 ================== ===== ====== =================================================
 
 The read queue holds 9 beats, enough for a header and 512 bases. The top starts with 9
-credits for each lane after a core reset and sends a beat only against a credit. The
-lane has no ``irsp_ready``: it takes a response beat in every cycle.
+credits for each lane after a core reset and sends a beat only against a credit. A response
+beat is taken in a cycle in which ``irsp_valid`` and ``irsp_ready`` are both 1. The lane's
+response buffer holds two beats, so ``irsp_ready`` comes from a flop and the port still takes
+a beat every cycle while nothing stalls. Map beats never stall. A key beat waits while the
+merge reads the hit-buffer SRAMs for a run that is running low, so ``irsp_ready`` falls for
+single cycles while key beats arrive faster than the merge leaves free cycles.
 
 Index format
 ------------
@@ -264,8 +270,15 @@ a miss on a bucket whose fill is in flight      issues its own map read and take
                                                 both takes way 0
 map and key beats to one lane                   the router passes them in the memory's order;
                                                 each array's beats stay in request order
-write-back and fill on one SRAM                 the fill goes first; the write-back waits in
-                                                its queue, which stalls the merge when full
+write-back and fill on one SRAM                 the fill goes first unless the write-back
+                                                queue is at least half full; the loser waits
+merge read and fill on one SRAM                 the merge read goes first when its run is low
+                                                in the merge, and the key beat waits with
+                                                ``irsp_ready`` low; otherwise the fill goes
+                                                first
+a cache hit behind a miss                       the hit waits in the head queue; lists are
+                                                accepted in minimizer order, so windows and
+                                                candidates do not depend on the cache
 ring access to a register while the core uses   the core works from the copy that the last
 it                                              apply took; writes reach it only by an apply
 counter snapshot while counting                 the core takes all counters in one cycle, so
@@ -326,17 +339,18 @@ address name         access fields                                              
 0x07    MAP_BASE     RW     21:0 bits 33:12 of the map array's base                0
 0x08    KEY_BASE     RW     21:0 bits 33:12 of the key array's base                0
 0x10    READS        R      reads accepted by the lane                             0
-0x11    MINIMIZERS   R      minimizers accepted by the probe                       0
-0x12    HITS         R      cache hits                                             0
-0x13    MISSES       R      cache misses                                           0
+0x11    MINIMIZERS   R      minimizers looked up by the probe                      0
+0x12    HITS         R      lookups that hit the cache                             0
+0x13    MISSES       R      lookups that missed                                    0
 0x14    DROPPED      R      minimizers dropped (count 0, above the cap, or error)  0
 0x15    KEY_BEATS    R      key beats received                                     0
 0x16    MERGED       R      hits leaving the merge, all passes                     0
 0x17    CANDIDATES   R      candidates sent                                        0
 0x18    ERRORS       R      response beats with an error                           0
 0x19    PASSES       R      merge passes                                           0
-0x1A    LATENCY      R      largest cycles from a cache hit's probe handshake to   0
-                            its first request's ``ireq_valid``, not counting
+0x1A    LATENCY      R      largest cycles from a cache hit's probe handshake      0
+                            (acceptance from the head queue) to its first
+                            request's ``ireq_valid``, not counting
                             cycles in which the request port was stalled
                             (``ireq_valid`` high and ``ireq_ready`` low)
 ======= ============ ====== ===================================================== =========

@@ -22,8 +22,9 @@ unit                module               work
 =================== ==================== ================================================
 read input          ``read_input``       9-beat read queue, credits, one base a cycle out
 minimizer           ``minimizer_unit``   k-mers, hash, sliding minimum, one window a cycle
-probe               ``probe_unit``       bucket cache, miss-status entries, cap, windows
-                                         and passes, row allocation, index requests
+probe               ``probe_unit``       bucket cache, miss-status entries, head queue,
+                                         cap, windows and passes, row allocation, index
+                                         requests
 hit buffer          ``hit_buffer``       four ``sram_256x64``, fill, pass table,
                                          merge reads and write-back
 merge               ``merge_unit``       ``MERGE_FANIN``-way merge tree, one hit a cycle
@@ -121,25 +122,32 @@ each saturated at 511, in bits 54:46 and 63:55. The 512 valid bits and one repla
 bit a set are flip-flops. A fill takes an invalid way, else the way that the set's
 replacement bit names, and every hit or fill points that bit at the other way.
 
-The probe takes a minimizer only when all of the following hold, counting every
-minimizer that it has taken and whose count is not yet known as unresolved:
+The probe looks each minimizer up as it arrives, one a cycle. A cache hit has its head at
+once. A miss takes one of 8 miss-status entries and issues a map read, and its head arrives
+one round trip later. Read starts, minimizers and read ends then wait in order in a head
+queue of 16 entries, of which at most 8 can wait on a map read. A lookup stalls only when the
+head queue is full, or, for a miss, when no miss-status entry or request slot is free. A map
+read fills the cache only if the cache was not cleared since the lookup that missed.
 
-- the pass being filled has ``R = ceil((cap + 7) / 8)`` free rows for it and for each
-  unresolved minimizer, and two free merge inputs for each (its fan-in is
-  ``MERGE_FANIN``, less one when it carries);
-- the window's known hits plus the cap for it and each unresolved minimizer stay at or
-  below 512;
-- a miss-status entry and a request-queue slot are free for it and each unresolved one.
+The probe's handshake is the cycle in which the acceptance stage takes the oldest entry of
+the head queue, once its head is known. Acceptance keeps queue order, so windows and passes
+follow minimizer order whatever the cache holds:
 
-When the row, input or hit limit fails and nothing is unresolved, the probe closes the
-pass (and the window, if the hit limit failed), and waits for the other half to be free.
-A full miss-status table or request queue only stalls the probe. A map read fills the cache
-only if the cache was not cleared since the lookup that missed. A minimizer that it
-takes gets R rows at the next free row of the pass. When its count is known, rows and
-inputs that it does not use return to the pass if no later minimizer took rows after it.
-A cache hit issues its first request at most 8 cycles after the handshake, not counting
-cycles in which the request port is stalled. A hit's first burst goes ahead of the later
-bursts of older lists, so a long list does not hold it back.
+- Before each minimizer, dropped or not, the window closes (with its pass) when its hits plus
+  the cap exceed 512. A read end closes the read's last window.
+- A head with a total count of 0 or above the cap, or one whose map beat had an error, is
+  dropped.
+- A surviving list needs ``ceil((offset + count) / 8)`` rows, where the offset is the pointer
+  modulo 8, and two merge inputs. When the pass being filled lacks either (64 list rows, and
+  ``MERGE_FANIN`` inputs, less one when the pass carries), the pass closes and the list opens
+  the next pass once the other half is free.
+- Otherwise the list is accepted with exactly the rows it needs. Its descriptor goes to the
+  hit buffer and its key requests go out, in bursts of at most 8 beats back to back.
+
+No rows are held at the cap, so a pass fills with as many lists as its rows and inputs take.
+The grouping into passes is the reference model's. Every accepted list issues its first
+request at most 8 cycles after the handshake, not counting cycles in which the request port
+is stalled. Key requests keep acceptance order, so the key beats arrive in list order.
 
 Hit buffer and merge
 ~~~~~~~~~~~~~~~~~~~~
@@ -147,10 +155,18 @@ Hit buffer and merge
 Row r of the four SRAMs holds one key beat, SRAM j holding entries 2j and 2j + 1 in
 bits 31:0 and 63:32. In each half, rows 0 to 63 hold the carried run and rows 64 to 127
 the lists. A list's forward run starts at entry ``8 * row + offset`` of the list region
-and its reverse run follows at once. Fills win over write-backs, and both win over merge
-reads. The write-back of pass p goes to rows 0 to 63 of the other half, one entry a hit,
-as the key ``{diagonal, strand}``. A key beat with an error marks its list, which the
-merge then treats as empty.
+and its reverse run follows at once. The write-back of pass p goes to rows 0 to 63 of the
+other half, one entry a hit, as the key ``{diagonal, strand}``. The key carries the strand,
+and a candidate's read span comes from its window's first and last list, so a carried hit
+needs no read position. A key beat with an error marks its list, which the merge then
+treats as empty.
+
+A fill takes all four SRAMs for a cycle. The SRAMs serve, in order of priority, a merge read
+of a run whose entries held in the merge have fallen low, a write-back whose queue is at
+least half full, a fill, any other write-back, and any other merge read. A fill that loses
+its cycle waits in the lane's two-entry response buffer, and the lane holds ``irsp_ready``
+low. A train of back-to-back key beats, such as a 504-entry list whose bursts the memory
+returns without a gap, therefore never stops the merge.
 
 Each leaf of the merge tree turns entries into keys at its run's head: a raw position r
 of a run with hit strand s and minimizer position p becomes diagonal ``r + 65536 - p``
@@ -164,11 +180,11 @@ The hit buffer offers a half to the probe (``half_free``) in pass order: half h 
 when the next pass end is due in h and no unmerged pass is there. After reset only half 0
 is free, and half 1 frees when the first pass end arrives.
 
-A fill takes all four SRAMs for a cycle, so a train of back-to-back key beats would stop
-merge reads for as long as it lasts. The probe therefore issues the bursts of one list no
-closer than 16 cycles apart, after the first, which leaves at least half of the SRAM
-cycles to the merge while a long list arrives. The first burst of every list goes out at
-once, so pacing does not add to the probe latency.
+A pass starts to merge once every run of it has its first entries in its half, without
+waiting for the rest of its beats, and a merge read waits for its row to be written. The
+next pass is preloaded while the last hits of the current pass drain, so the first hit of the
+next pass leaves the merge in the cycle after the last hit of the current one whenever its
+first entries are in.
 
 Vote
 ~~~~
@@ -197,7 +213,9 @@ Master ``idx0`` serves lanes 0 to 3 and ``idx1`` lanes 4 to 7, each for both arr
 master would carry only ``8c / (c + 7)`` positions a cycle for lists of c entries at
 random offsets (4.7 for c = 10), short of eight hits a cycle, while a master for four lanes
 needs only four. Every top unit has a register stage at each lane column, so no wire runs
-further than one column between flops.
+further than one column between flops. The router's stages are a valid/ready pipeline with a
+registered ``ready``, so a lane that holds ``irsp_ready`` low stalls its master's R channel
+for that cycle, and the master waits on ``idxM_rready``.
 
 Throughput and the index round trip
 -----------------------------------
