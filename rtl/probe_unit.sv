@@ -62,36 +62,29 @@ module probe_unit #(
   output logic [15:0]  max_latency
 );
 
+  localparam int QUEUE_ENTRIES = 16;
   localparam int MISS_ENTRIES  = 8;
   localparam int LIST_ENTRIES  = 4;
-  localparam int TOKEN_ENTRIES = 4;
   localparam int LATENCY_BOUND = 8;
+
+  // A list is accepted only while at most this many requests wait ahead of
+  // its first burst, which keeps that burst within the latency bound.
+  localparam logic [4:0] BURSTS_AHEAD = 5'd4;
 
   localparam logic [4:0] DEFAULT_K   = 5'd15;
   localparam logic [4:0] DEFAULT_B   = 5'd20;
   localparam logic [8:0] DEFAULT_CAP = 9'd64;
 
-  localparam logic [5:0] INPUTS_FRESH   = 6'(MERGE_FANIN - 2);
-  localparam logic [5:0] INPUTS_CARRIED = 6'(MERGE_FANIN - 3);
+  localparam logic [5:0] INPUTS_FRESH   = 6'(MERGE_FANIN);
+  localparam logic [5:0] INPUTS_CARRIED = 6'(MERGE_FANIN - 1);
 
-  // Port slots left for bursts ahead of a new hit, by the stage they start from
-  localparam logic [5:0] SLOTS_COMMITTED = 6'(LATENCY_BOUND - 1);
-  localparam logic [4:0] SLOTS_COMMIT    = 5'(LATENCY_BOUND - 2);
-  localparam logic [4:0] SLOTS_RESOLVE   = 5'(LATENCY_BOUND - 3);
-  localparam logic [4:0] SLOTS_CAPTURE   = 5'(LATENCY_BOUND - 4);
+  localparam logic [1:0] KIND_START     = 2'd0;
+  localparam logic [1:0] KIND_MINIMIZER = 2'd1;
+  localparam logic [1:0] KIND_END       = 2'd2;
 
   localparam logic [1:0] KIND_LIST = 2'd0;
   localparam logic [1:0] KIND_PASS = 2'd1;
   localparam logic [1:0] KIND_MARK = 2'd2;
-
-  function automatic logic [6:0] rows_for_cap(input logic [8:0] cap);
-    return 7'(({1'b0, cap} + 10'd14) >> 3);
-  endfunction
-
-  // A list of at most R beats needs at most (R + 14) / 8 bursts
-  function automatic logic [3:0] bursts_for_rows(input logic [6:0] rows);
-    return 4'(({1'b0, rows} + 8'd14) >> 3);
-  endfunction
 
   function automatic logic [21:0] mask_for_b(input logic [4:0] b);
     logic [21:0] mask;
@@ -130,18 +123,6 @@ module probe_unit #(
     return beats[6:3] + {3'b0, beats[2:0] != 3'd0} + {3'b0, extra};
   endfunction
 
-  function automatic logic [9:0] run_total(input logic [8:0] forward, input logic [8:0] reverse);
-    return {1'b0, forward} + {1'b0, reverse};
-  endfunction
-
-  function automatic logic [6:0] list_beats(input logic [2:0] offset, input logic [9:0] total);
-    return 7'(({8'b0, offset} + {1'b0, total} + 11'd7) >> 3);
-  endfunction
-
-  function automatic logic [1:0] run_inputs(input logic [8:0] forward, input logic [8:0] reverse);
-    return {1'b0, forward != 9'd0} + {1'b0, reverse != 9'd0};
-  endfunction
-
   function automatic logic [8:0] saturate_count(input logic [15:0] count);
     return (count[15:9] != 7'd0) ? 9'd511 : count[8:0];
   endfunction
@@ -151,7 +132,7 @@ module probe_unit #(
   // verilator lint_on UNUSEDSIGNAL
   assign hash_upper = mz_hash[41:22];
 
-  // Declare shared state
+  // Declare lookup state
 
   logic [4:0]  active_k;
   logic [4:0]  active_b;
@@ -159,72 +140,13 @@ module probe_unit #(
   logic [21:0] active_map_base;
   logic [21:0] active_key_base;
   logic        active_gen;
-  logic [6:0]  rows_per_list;
-  logic [3:0]  burst_bound;
-  logic [4:0]  burst_bound_triple;
-  logic [6:0]  row_limit;
-  logic [9:0]  hit_limit;
   logic [21:0] bucket_mask;
 
-  logic        half;
-  logic        acquired;
-  logic        carried;
-  logic        has_lists;
-  logic [6:0]  next_row;
-  logic [5:0]  inputs_used;
-  logic [9:0]  hits_claimed;
-  logic [7:0]  window_number;
-  logic        window_has_list;
-  logic [15:0] window_begin;
-  logic [15:0] window_last;
-  logic [15:0] read_id;
-  logic        in_read;
-  logic [3:0]  unresolved;
-  logic [1:0]  end_pending;
-  logic [1:0]  release_wait;
-
-  logic        capture_valid;
-  logic        capture_replay;
-  logic [21:0] capture_bucket;
-  logic [15:0] capture_pos;
-  logic        capture_strand;
-  logic [5:0]  capture_row;
-  logic [15:0] capture_stamp;
-
-  logic        resolve_valid;
-  logic        resolve_replay;
-  logic [21:0] resolve_bucket;
-  logic [15:0] resolve_pos;
-  logic        resolve_strand;
-  logic [5:0]  resolve_row;
-  logic [15:0] resolve_stamp;
-  logic [1:0]  resolve_way_valid;
-  logic [13:0] resolve_tag0;
-  logic [13:0] resolve_tag1;
-  logic [49:0] resolve_body0;
-  logic [49:0] resolve_body1;
-  logic        resolve_error;
-
-  logic        commit_valid;
-  logic        commit_replay;
-  logic        commit_survive;
-  logic        commit_drop;
-  logic        commit_miss;
-  logic        commit_error;
-  logic        commit_hit;
-  logic        commit_way;
-  logic [31:0] commit_pointer;
-  logic [8:0]  commit_forward;
-  logic [8:0]  commit_reverse;
-  logic [6:0]  commit_beats;
-  logic [9:0]  commit_total;
-  logic [9:0]  commit_spare;
-  logic [1:0]  commit_inputs;
-  logic [21:0] commit_bucket;
-  logic [15:0] commit_pos;
-  logic        commit_strand;
-  logic [5:0]  commit_row;
-  logic [15:0] commit_stamp;
+  logic        tag_valid;
+  logic [1:0]  tag_kind;
+  logic [15:0] tag_ident;
+  logic        tag_flag;
+  logic [21:0] tag_bucket;
 
   logic [255:0] way_valid0;
   logic [255:0] way_valid1;
@@ -234,26 +156,75 @@ module probe_unit #(
   logic [63:0]  fill_word;
 
   logic [21:0] miss_bucket [MISS_ENTRIES];
-  logic [15:0] miss_pos    [MISS_ENTRIES];
-  logic        miss_strand [MISS_ENTRIES];
-  logic [5:0]  miss_row    [MISS_ENTRIES];
+  logic [3:0]  miss_slot   [MISS_ENTRIES];
   logic [49:0] miss_body   [MISS_ENTRIES];
-  logic        miss_error  [MISS_ENTRIES];
-  logic [MISS_ENTRIES-1:0] miss_arrived;
+  logic [MISS_ENTRIES-1:0] miss_error;
+  logic [MISS_ENTRIES-1:0] miss_clean;
+  logic [MISS_ENTRIES-1:0] miss_gen;
   logic [3:0]  miss_alloc;
   logic [3:0]  miss_issue;
   logic [3:0]  miss_answer;
-  logic [3:0]  miss_oldest;
-  logic        replay_busy;
+  logic [3:0]  miss_retire;
+  logic [3:0]  miss_count;
 
   logic        map_request_valid;
   logic [33:0] map_request_addr;
 
+  // Declare head queue state
+
+  logic [1:0]  queue_kind     [QUEUE_ENTRIES];
+  logic [15:0] queue_ident    [QUEUE_ENTRIES];
+  logic        queue_flag     [QUEUE_ENTRIES];
+  logic        queue_measured [QUEUE_ENTRIES];
+  logic        queue_error    [QUEUE_ENTRIES];
+  logic [31:0] queue_pointer  [QUEUE_ENTRIES];
+  logic [8:0]  queue_forward  [QUEUE_ENTRIES];
+  logic [8:0]  queue_reverse  [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] queue_known;
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [4:0]  queue_count;
+
+  logic        head_valid;
+  logic [1:0]  head_kind;
+  logic [15:0] head_ident;
+  logic        head_flag;
+  logic        head_measured;
+  logic        head_drop;
+  logic [28:0] head_index;
+  logic [2:0]  head_offset;
+  logic [8:0]  head_forward;
+  logic [8:0]  head_reverse;
+  logic [9:0]  head_total;
+  logic [6:0]  head_rows;
+
+  // Declare acceptance state
+
+  logic [8:0]  accept_cap;
+  logic [9:0]  hit_limit;
+  logic [21:0] key_base;
+  logic        half;
+  logic        acquired;
+  logic        carried;
+  logic        has_lists;
+  logic [6:0]  row_next;
+  logic [6:0]  rows_left;
+  logic [5:0]  inputs_left;
+  logic [9:0]  window_hits;
+  logic        window_full;
+  logic [7:0]  window_number;
+  logic [15:0] window_begin;
+  logic [15:0] window_last;
+  logic [15:0] read_id;
+  logic        in_read;
+  logic [1:0]  end_pending;
+  logic [1:0]  release_wait;
+
   logic [28:0] list_index    [LIST_ENTRIES];
-  logic [6:0]  list_beats_q  [LIST_ENTRIES];
-  logic [15:0] list_stamp    [LIST_ENTRIES];
+  logic [6:0]  list_beats    [LIST_ENTRIES];
+  logic [3:0]  list_length   [LIST_ENTRIES];
+  logic [7:0]  list_stamp    [LIST_ENTRIES];
   logic        list_measured [LIST_ENTRIES];
-  logic        list_aged     [LIST_ENTRIES];
   logic [1:0]  list_read;
   logic [1:0]  list_write;
   logic [2:0]  list_count;
@@ -265,113 +236,58 @@ module probe_unit #(
   logic [7:0]  burst_room;
   logic        burst_first;
   logic        burst_measured;
-  logic [15:0] burst_stamp;
-  logic        burst_aged;
-  logic [5:0]  bursts_pending;
-  logic [5:0]  budget_room;
-  logic        budget_shape;
+  logic [7:0]  burst_stamp;
+  logic [4:0]  bursts_pending;
 
-  logic        token_mark       [TOKEN_ENTRIES];
-  logic        token_half       [TOKEN_ENTRIES];
-  logic        token_carried    [TOKEN_ENTRIES];
-  logic        token_window_end [TOKEN_ENTRIES];
-  logic [15:0] token_read_id    [TOKEN_ENTRIES];
-  logic [7:0]  token_window     [TOKEN_ENTRIES];
-  logic [15:0] token_begin      [TOKEN_ENTRIES];
-  logic [15:0] token_end        [TOKEN_ENTRIES];
-  logic        token_gen        [TOKEN_ENTRIES];
-  logic [1:0]  token_read;
-  logic [1:0]  token_write;
-  logic [2:0]  token_count;
+  logic        skid_valid;
+  logic [33:0] skid_addr;
+  logic [2:0]  skid_len;
+  logic        skid_array;
+  logic        skid_first;
+  logic        skid_measured;
+  logic [7:0]  skid_stamp;
 
-  logic        list_out_valid;
-  logic        list_out_half;
-  logic [5:0]  list_out_row;
-  logic [2:0]  list_out_offset;
-  logic [8:0]  list_out_forward;
-  logic [8:0]  list_out_reverse;
-  logic [15:0] list_out_pos;
-  logic        list_out_strand;
-
-  logic [15:0] cycle;
-  logic        port_stalled;
+  logic [7:0]  cycle;
   logic        latency_show;
-  logic [15:0] latency_value;
+  logic        latency_measured;
+  logic [7:0]  latency_value;
 
-  // Decode tokens and limits
+  // Take minimizer tokens
 
-  logic token_minimizer;
   logic token_start;
-  logic token_end_of_read;
-  assign token_minimizer   = mz_kind == 2'd1;
-  assign token_start       = mz_kind == 2'd0;
-  assign token_end_of_read = mz_kind == 2'd2;
+  logic token_minimizer;
+  logic token_end;
+  assign token_start     = mz_kind == KIND_START;
+  assign token_minimizer = mz_kind == KIND_MINIMIZER;
+  assign token_end       = mz_kind == KIND_END;
 
-  logic rows_ok;
-  logic inputs_ok;
-  logic hits_ok;
-  logic pass_full;
-  logic settled;
-  logic token_space;
-  assign rows_ok     = next_row <= row_limit;
-  assign inputs_ok   = inputs_used <= (carried ? INPUTS_CARRIED : INPUTS_FRESH);
-  assign hits_ok     = hits_claimed <= hit_limit;
-  assign pass_full   = !(rows_ok && inputs_ok && hits_ok);
-  assign settled     = unresolved == 4'd0;
-  assign token_space = token_count != 3'(TOKEN_ENTRIES);
+  // Count the lookup in the tag stage against the queue and the miss-status
+  // entries, because it is written one cycle after its handshake.
+  logic queue_room;
+  logic miss_room;
+  logic switch_blocked;
+  assign queue_room     = ({1'b0, queue_count} + {5'b0, tag_valid}) < 6'(QUEUE_ENTRIES);
+  assign miss_room      = ({1'b0, miss_count} + {4'b0, tag_valid && tag_kind == KIND_MINIMIZER})
+                        < 5'(MISS_ENTRIES);
+  // A new generation waits until every older lookup has its miss-status entry
+  // and every map read its address, so that the switch changes neither.
+  assign switch_blocked = tag_valid || (miss_issue != miss_alloc);
 
-  // Admit a lookup only if every burst ahead of it, with W bursts held for each
-  // lookup still in the pipeline, leaves the port free for its first burst
-  // within the latency bound. The bursts of one list are never split by
-  // another list, so this is what keeps a hit behind a long list in bounds.
-  // The room left by the pipeline is registered for the coming cycle.
-  logic [1:0] stages_busy;
-  logic       budget_ok;
-  logic       list_space_ok;
-  assign stages_busy   = {1'b0, capture_valid} + {1'b0, resolve_valid} + {1'b0, commit_valid};
-  assign budget_ok     = budget_shape && !budget_room[5] && (bursts_pending <= budget_room);
-  assign list_space_ok = ({1'b0, list_count} + {2'b0, stages_busy} + 4'd1) <= 4'(LIST_ENTRIES);
-
-  logic admit_ok;
-  logic admit;
-  assign admit_ok = acquired && !pass_full && !unresolved[3] && budget_ok && list_space_ok;
-  assign admit    = rst_n && mz_valid && token_minimizer && admit_ok;
-
-  // Close the pass only when nothing is unresolved. The youngest lookup always
-  // returns its rows, so a pass without lists can only fill on window hits.
-  logic close_pass;
-  logic close_window;
-  assign close_pass   = mz_valid && token_minimizer && acquired && pass_full && settled && token_space;
-  assign close_window = !hits_ok;
-
-  logic content;
-  logic end_ok;
-  logic end_go;
-  logic end_close;
-  assign content   = has_lists || carried;
-  assign end_ok    = settled && (!content || (acquired && token_space));
-  assign end_go    = rst_n && mz_valid && token_end_of_read && end_ok;
-  assign end_close = end_go && content;
-
-  logic start_ok;
-  logic start_go;
-  assign start_ok = token_space && settled;
-  assign start_go = rst_n && mz_valid && token_start && start_ok;
-
-  // Take no token while in reset
   always_comb begin
     case (mz_kind)
-      2'd0:    mz_ready = rst_n && start_ok;
-      2'd1:    mz_ready = rst_n && admit_ok;
-      2'd2:    mz_ready = rst_n && end_ok;
-      default: mz_ready = rst_n;
+      KIND_START:     mz_ready = rst_n && queue_room && !((mz_gen != active_gen) && switch_blocked);
+      KIND_MINIMIZER: mz_ready = rst_n && queue_room && miss_room;
+      KIND_END:       mz_ready = rst_n && queue_room;
+      default:        mz_ready = rst_n;
     endcase
   end
 
-  logic pass_close;
-  logic pass_window_end;
-  assign pass_close      = close_pass || end_close;
-  assign pass_window_end = end_close || close_window;
+  logic take;
+  logic lookup_go;
+  logic start_go;
+  assign take      = mz_valid && mz_ready;
+  assign lookup_go = take && token_minimizer;
+  assign start_go  = take && token_start;
 
   // Switch the configuration
 
@@ -385,63 +301,45 @@ module probe_unit #(
   assign cache_clear     = switch_now
                         && ((cfg_map_base != active_map_base) || (cfg_b != active_b) || (cfg_k != active_k));
 
-  logic [6:0] pending_rows;
-  logic [3:0] pending_bursts;
-  assign pending_rows   = rows_for_cap(cfg_cap);
-  assign pending_bursts = bursts_for_rows(pending_rows);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_k           <= DEFAULT_K;
-      active_b           <= DEFAULT_B;
-      active_cap         <= DEFAULT_CAP;
-      active_map_base    <= '0;
-      active_key_base    <= '0;
-      active_gen         <= 1'b0;
-      rows_per_list      <= rows_for_cap(DEFAULT_CAP);
-      burst_bound        <= bursts_for_rows(rows_for_cap(DEFAULT_CAP));
-      burst_bound_triple <= 5'd3 * {1'b0, bursts_for_rows(rows_for_cap(DEFAULT_CAP))};
-      row_limit          <= 7'd64 - rows_for_cap(DEFAULT_CAP);
-      hit_limit          <= 10'd512 - {1'b0, DEFAULT_CAP};
-      bucket_mask        <= mask_for_b(DEFAULT_B);
+      active_k        <= DEFAULT_K;
+      active_b        <= DEFAULT_B;
+      active_cap      <= DEFAULT_CAP;
+      active_map_base <= '0;
+      active_key_base <= '0;
+      active_gen      <= 1'b0;
+      bucket_mask     <= mask_for_b(DEFAULT_B);
     end else if (switch_now) begin
-      active_k           <= cfg_k;
-      active_b           <= cfg_b;
-      active_cap         <= cfg_cap;
-      active_map_base    <= cfg_map_base;
-      active_key_base    <= cfg_key_base;
-      active_gen         <= switch_at_start ? mz_gen : cfg_gen;
-      rows_per_list      <= pending_rows;
-      burst_bound        <= pending_bursts;
-      burst_bound_triple <= 5'd3 * {1'b0, pending_bursts};
-      row_limit          <= 7'd64 - pending_rows;
-      hit_limit          <= 10'd512 - {1'b0, cfg_cap};
-      bucket_mask        <= mask_for_b(cfg_b);
+      active_k        <= cfg_k;
+      active_b        <= cfg_b;
+      active_cap      <= cfg_cap;
+      active_map_base <= cfg_map_base;
+      active_key_base <= cfg_key_base;
+      active_gen      <= switch_at_start ? mz_gen : cfg_gen;
+      bucket_mask     <= mask_for_b(cfg_b);
     end
   end
 
   // Drive the cache arrays
 
-  logic        replay_go;
   logic        fill_go;
+  logic        fill_way;
   logic [1:0]  way_enable;
   logic [1:0]  way_write;
   logic [7:0]  way_address;
   logic [63:0] way_data0;
   logic [63:0] way_data1;
-  logic [2:0]  oldest_slot;
-  assign oldest_slot = miss_oldest[2:0];
 
   // Fill way 0 if invalid, then way 1, then the way the replacement bit names
-  logic fill_way;
   assign fill_way = way_valid0[fill_set] && (!way_valid1[fill_set] || replace_way[fill_set]);
 
-  // Lookups take the SRAMs first and a waiting fill uses a cycle without one.
+  // Lookups take the arrays first and a waiting fill uses a cycle without one.
   // A fill in the cycle of a cache clear is lost with its valid bit.
-  assign fill_go     = fill_pending && !admit;
-  assign way_enable  = {2{admit}} | ({fill_way, !fill_way} & {2{fill_go}});
+  assign fill_go     = fill_pending && !lookup_go;
+  assign way_enable  = {2{lookup_go}} | ({fill_way, !fill_way} & {2{fill_go}});
   assign way_write   = {fill_way, !fill_way} & {2{fill_go}};
-  assign way_address = admit ? mz_hash[7:0] : fill_set;
+  assign way_address = lookup_go ? mz_hash[7:0] : fill_set;
 
   sram_256x64 u_way0 (
     .clk        (clk),
@@ -474,99 +372,129 @@ module probe_unit #(
     end
   end
 
-  // Start a lookup or replay
+  // Register the token for the tag stage
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_valid  <= 1'b0;
-      capture_replay <= 1'b0;
+      tag_valid <= 1'b0;
     end else begin
-      capture_valid  <= admit || replay_go;
-      capture_replay <= replay_go;
+      tag_valid <= take && (token_start || token_minimizer || token_end);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (admit) begin
-      capture_bucket <= mz_hash[21:0] & bucket_mask;
-      capture_pos    <= mz_pos;
-      capture_strand <= mz_strand;
-      capture_row    <= next_row[5:0];
-      capture_stamp  <= cycle;
-    end else if (replay_go) begin
-      capture_bucket <= miss_bucket[oldest_slot];
-      capture_pos    <= miss_pos[oldest_slot];
-      capture_strand <= miss_strand[oldest_slot];
-      capture_row    <= miss_row[oldest_slot];
+    if (take) begin
+      tag_kind   <= mz_kind;
+      tag_ident  <= token_start ? mz_read_id : mz_pos;
+      tag_flag   <= token_start ? mz_gen : mz_strand;
+      tag_bucket <= mz_hash[21:0] & bucket_mask;
     end
   end
 
-  // Resolve tags and counts
+  // Compare tags as the words leave the arrays
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      resolve_valid  <= 1'b0;
-      resolve_replay <= 1'b0;
-    end else begin
-      resolve_valid  <= capture_valid;
-      resolve_replay <= capture_replay;
-    end
-  end
-
-  // Capture the SRAM words as they leave the macro; a replay brings its own head
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      resolve_bucket    <= capture_bucket;
-      resolve_pos       <= capture_pos;
-      resolve_strand    <= capture_strand;
-      resolve_row       <= capture_row;
-      resolve_stamp     <= capture_stamp;
-      resolve_way_valid <= {way_valid1[capture_bucket[7:0]], way_valid0[capture_bucket[7:0]]};
-      resolve_tag0      <= way_data0[13:0];
-      resolve_tag1      <= way_data1[13:0];
-      resolve_body0     <= capture_replay ? miss_body[oldest_slot] : way_data0[63:14];
-      resolve_body1     <= way_data1[63:14];
-      resolve_error     <= capture_replay && miss_error[oldest_slot];
-    end
-  end
-
-  logic [13:0] resolve_tag;
+  logic        tag_minimizer;
+  logic [7:0]  tag_set;
   logic        match0;
   logic        match1;
   logic        hit;
   logic        pick_way1;
-  assign resolve_tag = resolve_bucket[21:8];
-  assign match0      = resolve_way_valid[0] && (resolve_tag0 == resolve_tag);
-  assign match1      = resolve_way_valid[1] && (resolve_tag1 == resolve_tag);
-  assign hit         = match0 || match1;
-  assign pick_way1   = !resolve_replay && !match0 && match1;
+  logic [49:0] hit_body;
+  logic        lookup_hit;
+  logic        lookup_miss;
+  assign tag_minimizer = tag_valid && (tag_kind == KIND_MINIMIZER);
+  assign tag_set       = tag_bucket[7:0];
+  assign match0        = way_valid0[tag_set] && (way_data0[13:0] == tag_bucket[21:8]);
+  assign match1        = way_valid1[tag_set] && (way_data1[13:0] == tag_bucket[21:8]);
+  assign hit           = match0 || match1;
+  assign pick_way1     = !match0;
+  assign hit_body      = pick_way1 ? way_data1[63:14] : way_data0[63:14];
+  assign lookup_hit    = tag_minimizer && hit;
+  assign lookup_miss   = tag_minimizer && !hit;
 
-  logic [9:0] total0;
-  logic [9:0] total1;
-  logic [10:0] spare0;
-  logic [10:0] spare1;
-  logic       drop0;
-  logic       drop1;
-  logic [6:0] beats0;
-  logic [6:0] beats1;
-  assign total0 = run_total(resolve_body0[40:32], resolve_body0[49:41]);
-  assign total1 = run_total(resolve_body1[40:32], resolve_body1[49:41]);
-  assign spare0 = {2'b0, active_cap} - {2'b0, resolve_body0[40:32]} - {2'b0, resolve_body0[49:41]};
-  assign spare1 = {2'b0, active_cap} - {2'b0, resolve_body1[40:32]} - {2'b0, resolve_body1[49:41]};
-  assign drop0  = (total0 == 10'd0) || spare0[10];
-  assign drop1  = (total1 == 10'd0) || spare1[10];
-  assign beats0 = list_beats(resolve_body0[2:0], total0);
-  assign beats1 = list_beats(resolve_body1[2:0], total1);
+  // Point the set's victim at the other way after every hit and fill
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replace_way <= '0;
+    end else begin
+      if (lookup_hit) begin
+        replace_way[tag_set] <= !pick_way1;
+      end
+      if (fill_go) begin
+        replace_way[fill_set] <= !fill_way;
+      end
+    end
+  end
 
-  logic resolved;
-  logic survive;
-  assign resolved = resolve_replay || hit;
-  assign survive  = resolved && !(pick_way1 ? drop1 : drop0) && !resolve_error;
+  // Track miss-status entries
 
-  logic fill_load;
-  logic hit_update;
-  assign fill_load  = resolve_valid && resolve_replay && !resolve_error;
-  assign hit_update = resolve_valid && !resolve_replay && hit;
+  logic [2:0]  alloc_slot;
+  logic [2:0]  issue_slot;
+  logic [2:0]  answer_slot;
+  logic [2:0]  retire_slot;
+  logic        map_take;
+  logic [63:0] answer_word;
+  logic [49:0] answer_body;
+  logic        retire_ready;
+  logic        retire_go;
+  logic        fill_wanted;
+  logic        fill_load;
+  assign alloc_slot   = miss_alloc[2:0];
+  assign issue_slot   = miss_issue[2:0];
+  assign answer_slot  = miss_answer[2:0];
+  assign retire_slot  = miss_retire[2:0];
+  assign map_take     = map_valid && (miss_answer != miss_issue);
+  assign answer_word  = map_data[64 * miss_bucket[answer_slot][1:0] +: 64];
+  assign answer_body  = {saturate_count(answer_word[63:48]), saturate_count(answer_word[47:32]),
+                         answer_word[31:0]};
+  assign retire_ready = miss_retire != miss_answer;
+  assign retire_go    = retire_ready && (!fill_pending || fill_go);
+  // Fill only if neither a clear nor a new generation came since the lookup
+  assign fill_wanted  = !miss_error[retire_slot] && miss_clean[retire_slot]
+                     && (miss_gen[retire_slot] == active_gen);
+  assign fill_load    = retire_go && fill_wanted && !cache_clear;
+
+  always_ff @(posedge clk) begin
+    if (lookup_miss) begin
+      miss_bucket[alloc_slot] <= tag_bucket;
+      miss_slot[alloc_slot]   <= queue_write;
+      miss_gen[alloc_slot]    <= active_gen;
+    end
+    if (map_take) begin
+      miss_body[answer_slot]  <= answer_body;
+      miss_error[answer_slot] <= map_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cache_clear) begin
+      miss_clean <= '0;
+    end else if (lookup_miss) begin
+      miss_clean[alloc_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_alloc  <= 4'd0;
+      miss_answer <= 4'd0;
+      miss_retire <= 4'd0;
+      miss_count  <= 4'd0;
+    end else begin
+      if (lookup_miss) begin
+        miss_alloc <= miss_alloc + 4'd1;
+      end
+      if (map_take) begin
+        miss_answer <= miss_answer + 4'd1;
+      end
+      if (retire_go) begin
+        miss_retire <= miss_retire + 4'd1;
+      end
+      miss_count <= miss_count + {3'b0, lookup_miss} - {3'b0, retire_go};
+    end
+  end
+
+  // Stage fills
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -580,177 +508,255 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (fill_load) begin
-      fill_set  <= resolve_bucket[7:0];
-      fill_word <= {resolve_body0, resolve_tag};
+      fill_set  <= miss_bucket[retire_slot][7:0];
+      fill_word <= {miss_body[retire_slot], miss_bucket[retire_slot][21:8]};
     end
   end
 
-  // Point the set's victim at the other way after every hit and fill
+  // Write the head queue
+
+  logic queue_push;
+  logic queue_pop;
+  logic start_entry;
+  assign queue_push  = tag_valid;
+  assign start_entry = tag_kind == KIND_START;
+
+  logic [QUEUE_ENTRIES-1:0] push_here;
+  logic [QUEUE_ENTRIES-1:0] answer_here;
+  always_comb begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      push_here[i]   = queue_push && (queue_write == 4'(i));
+      answer_here[i] = map_take && (miss_slot[answer_slot] == 4'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (push_here[i]) begin
+        queue_kind[i]     <= tag_kind;
+        queue_ident[i]    <= tag_ident;
+        queue_flag[i]     <= tag_flag;
+        queue_measured[i] <= lookup_hit;
+      end
+    end
+  end
+
+  // A free entry counts as known, so the known bit alone tells a push from a
+  // map answer and the head fields need no select from the write pointers.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (push_here[i] || answer_here[i]) begin
+        if (queue_known[i]) begin
+          queue_error[i]   <= 1'b0;
+          queue_pointer[i] <= start_entry ? {10'b0, active_key_base} : hit_body[31:0];
+          queue_forward[i] <= start_entry ? active_cap : hit_body[40:32];
+          queue_reverse[i] <= hit_body[49:41];
+        end else begin
+          queue_error[i]   <= map_err;
+          queue_pointer[i] <= answer_body[31:0];
+          queue_forward[i] <= answer_body[40:32];
+          queue_reverse[i] <= answer_body[49:41];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replace_way <= '0;
+      queue_known <= '1;
     end else begin
-      if (commit_hit) begin
-        replace_way[commit_bucket[7:0]] <= !commit_way;
-      end
-      if (fill_go) begin
-        replace_way[fill_set] <= !fill_way;
+      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+        if (push_here[i]) begin
+          queue_known[i] <= !lookup_miss;
+        end else if (answer_here[i]) begin
+          queue_known[i] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      commit_valid   <= 1'b0;
-      commit_replay  <= 1'b0;
-      commit_survive <= 1'b0;
-      commit_drop    <= 1'b0;
-      commit_miss    <= 1'b0;
-      commit_error   <= 1'b0;
-      commit_hit     <= 1'b0;
+      queue_write <= 4'd0;
+      queue_read  <= 4'd0;
+      queue_count <= 5'd0;
     end else begin
-      commit_valid   <= resolve_valid;
-      commit_replay  <= resolve_valid && resolve_replay;
-      commit_survive <= resolve_valid && survive;
-      commit_drop    <= resolve_valid && resolved && !survive;
-      commit_miss    <= resolve_valid && !resolved;
-      commit_error   <= resolve_valid && resolve_error;
-      commit_hit     <= hit_update;
+      if (queue_push) begin
+        queue_write <= queue_write + 4'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 4'd1;
+      end
+      queue_count <= queue_count + {4'b0, queue_push} - {4'b0, queue_pop};
+    end
+  end
+
+  // Load the oldest entry, once its head is known, into the head register
+
+  // The drop rule and the key address are formed here with the cap and key
+  // base of the read. No entry loads in the cycle that a read start leaves, so
+  // both are already that read's own.
+  logic        head_take;
+  logic [8:0]  next_forward;
+  logic [8:0]  next_reverse;
+  logic [9:0]  next_total;
+  logic        next_drop;
+  // Only the sign of the spare is used, and rows only matter for a list
+  // within the cap, which needs at most 64
+  // verilator lint_off UNUSEDSIGNAL
+  logic [10:0] next_spare;
+  logic [10:0] next_span;
+  // verilator lint_on UNUSEDSIGNAL
+  assign queue_pop    = (queue_count != 5'd0) && queue_known[queue_read]
+                     && (!head_valid || (head_take && head_kind != KIND_START));
+  assign next_forward = queue_forward[queue_read];
+  assign next_reverse = queue_reverse[queue_read];
+  assign next_total   = {1'b0, next_forward} + {1'b0, next_reverse};
+  assign next_spare   = {2'b0, accept_cap} - {2'b0, next_forward} - {2'b0, next_reverse};
+  assign next_drop    = queue_error[queue_read] || ((next_forward == 9'd0) && (next_reverse == 9'd0))
+                     || next_spare[10];
+  assign next_span    = {8'b0, queue_pointer[queue_read][2:0]} + {1'b0, next_total} + 11'd7;
+
+  // Form the key beat address here, and keep a read start's key base as it is
+  logic [31:0] next_pointer;
+  logic [28:0] next_index_raw;
+  assign next_pointer   = queue_pointer[queue_read];
+  assign next_index_raw = (queue_kind[queue_read] == KIND_START) ? next_pointer[28:0]
+                        : {key_base + next_pointer[31:10], next_pointer[9:3]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (queue_pop) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (resolve_valid) begin
-      commit_pointer <= pick_way1 ? resolve_body1[31:0]  : resolve_body0[31:0];
-      commit_forward <= pick_way1 ? resolve_body1[40:32] : resolve_body0[40:32];
-      commit_reverse <= pick_way1 ? resolve_body1[49:41] : resolve_body0[49:41];
-      commit_beats   <= pick_way1 ? beats1 : beats0;
-      commit_total   <= pick_way1 ? total1 : total0;
-      commit_spare   <= pick_way1 ? spare1[9:0] : spare0[9:0];
-      commit_way     <= pick_way1;
-      commit_inputs  <= pick_way1 ? run_inputs(resolve_body1[40:32], resolve_body1[49:41])
-                                  : run_inputs(resolve_body0[40:32], resolve_body0[49:41]);
-      commit_bucket  <= resolve_bucket;
-      commit_pos     <= resolve_pos;
-      commit_strand  <= resolve_strand;
-      commit_row     <= resolve_row;
-      commit_stamp   <= resolve_stamp;
+    if (queue_pop) begin
+      head_kind     <= queue_kind[queue_read];
+      head_ident    <= queue_ident[queue_read];
+      head_flag     <= queue_flag[queue_read];
+      head_measured <= queue_measured[queue_read];
+      head_drop     <= next_drop;
+      head_index    <= next_index_raw;
+      head_offset   <= queue_pointer[queue_read][2:0];
+      head_forward  <= next_forward;
+      head_reverse  <= next_reverse;
+      head_total    <= next_total;
+      head_rows     <= next_span[9:3];
     end
   end
 
-  // Commit the result
+  // Decide on the head entry
 
-  logic        commit_list;
-  logic        commit_resolve;
-  logic        commit_alloc;
-  logic [28:0] commit_index;
-  logic [3:0]  commit_bursts;
-  logic        commit_youngest;
-  assign commit_list     = commit_valid && commit_survive;
-  assign commit_resolve  = commit_valid && (commit_survive || commit_drop);
-  assign commit_alloc    = commit_valid && commit_miss;
-  assign commit_index    = {active_key_base + commit_pointer[31:10], commit_pointer[9:3]};
-  assign commit_bursts   = burst_count(commit_beats, commit_pointer[9:3]);
-  assign commit_youngest = ({1'b0, commit_row} + rows_per_list) == next_row;
+  logic head_start;
+  logic head_minimizer;
+  logic head_end;
+  logic pd_free;
+  logic fits;
+  logic room_ahead;
+  assign head_start     = head_valid && (head_kind == KIND_START);
+  assign head_minimizer = head_valid && (head_kind == KIND_MINIMIZER);
+  assign head_end       = head_valid && (head_kind == KIND_END);
+  assign pd_free        = !pd_valid || pd_ready;
+  assign fits           = (head_rows <= rows_left) && (inputs_left[5:1] != 5'd0);
+  assign room_ahead     = (bursts_pending + {4'b0, ireq_valid} + {4'b0, skid_valid}) <= BURSTS_AHEAD;
+
+  logic window_close;
+  logic drop_go;
+  logic rows_close;
+  logic accept;
+  logic start_take;
+  logic end_take;
+  logic end_close;
+  assign window_close = head_minimizer && window_full && pd_free;
+  assign drop_go      = head_minimizer && !window_full && head_drop;
+  assign rows_close   = head_minimizer && !window_full && !head_drop && !fits && pd_free;
+  assign accept       = head_minimizer && !window_full && !head_drop && fits && acquired && room_ahead && pd_free;
+  assign start_take   = head_start && pd_free;
+  assign end_close    = head_end && has_lists && pd_free;
+  assign end_take     = head_end && (!has_lists || pd_free);
+  assign head_take    = start_take || end_take || drop_go || accept;
+
+  logic pass_close;
+  logic pass_window_end;
+  assign pass_close      = window_close || rows_close || end_close;
+  assign pass_window_end = window_close || end_close;
 
   // Keep pass and window counts
 
-  // Form the counts with and without an admission in this cycle, so that
-  // admit, which comes late, only selects between two finished sums.
-  logic [5:0] inputs_return;
-  logic [9:0] hits_return;
-  logic [5:0] inputs_kept;
-  logic [9:0] hits_kept;
-  logic [5:0] inputs_plain;
-  logic [5:0] inputs_admitted;
-  logic [9:0] hits_plain;
-  logic [9:0] hits_admitted;
-  logic [3:0] unresolved_plain;
-  logic [3:0] unresolved_admitted;
-  logic [6:0] row_plain;
-  logic [6:0] row_admitted;
-  assign inputs_return       = !commit_resolve ? 6'd0 : (commit_survive ? {5'b0, commit_inputs == 2'd1} : 6'd2);
-  assign hits_return         = !commit_resolve ? 10'd0 : (commit_survive ? commit_spare : {1'b0, active_cap});
-  assign inputs_kept         = commit_list ? {4'b0, commit_inputs} : 6'd0;
-  assign hits_kept           = commit_list ? commit_total : 10'd0;
-  assign inputs_plain        = inputs_used - inputs_return;
-  assign inputs_admitted     = inputs_used + (commit_resolve ? inputs_kept : 6'd2);
-  assign hits_plain          = hits_claimed - hits_return;
-  assign hits_admitted       = hits_claimed + (commit_resolve ? hits_kept : {1'b0, active_cap});
-  assign unresolved_plain    = unresolved - {3'b0, commit_resolve};
-  assign unresolved_admitted = unresolved + {3'b0, !commit_resolve};
-  assign row_plain           = (commit_resolve && commit_youngest)
-                             ? {1'b0, commit_row} + (commit_survive ? commit_beats : 7'd0) : next_row;
-  assign row_admitted        = next_row + rows_per_list;
+  logic [9:0] hits_after;
+  assign hits_after = window_hits + head_total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half            <= 1'b0;
-      carried         <= 1'b0;
-      has_lists       <= 1'b0;
-      next_row        <= 7'd0;
-      inputs_used     <= 6'd0;
-      hits_claimed    <= 10'd0;
-      window_number   <= 8'd0;
-      window_has_list <= 1'b0;
-      unresolved      <= 4'd0;
-      in_read         <= 1'b0;
-    end else if (pass_close) begin
-      half        <= !half;
-      carried     <= !pass_window_end;
-      has_lists   <= 1'b0;
-      next_row    <= 7'd0;
-      inputs_used <= 6'd0;
-      if (pass_window_end) begin
-        hits_claimed    <= 10'd0;
-        window_number   <= end_close ? 8'd0 : window_number + 8'd1;
-        window_has_list <= 1'b0;
+      half          <= 1'b0;
+      carried       <= 1'b0;
+      has_lists     <= 1'b0;
+      row_next      <= 7'd0;
+      rows_left     <= 7'd64;
+      inputs_left   <= INPUTS_FRESH;
+      window_hits   <= 10'd0;
+      window_full   <= 1'b0;
+      window_number <= 8'd0;
+      in_read       <= 1'b0;
+    end else begin
+      if (pass_close) begin
+        half        <= !half;
+        carried     <= !pass_window_end;
+        has_lists   <= 1'b0;
+        row_next    <= 7'd0;
+        rows_left   <= 7'd64;
+        inputs_left <= pass_window_end ? INPUTS_FRESH : INPUTS_CARRIED;
+        if (pass_window_end) begin
+          window_hits   <= 10'd0;
+          window_full   <= 1'b0;
+          window_number <= window_number + 8'd1;
+        end
+      end else if (accept) begin
+        has_lists   <= 1'b1;
+        row_next    <= row_next + head_rows;
+        rows_left   <= rows_left - head_rows;
+        inputs_left <= inputs_left - 6'd2;
+        window_hits <= hits_after;
+        window_full <= hits_after > hit_limit;
       end
-      if (end_close) begin
+      if (start_take) begin
+        window_number <= 8'd0;
+        in_read       <= 1'b1;
+      end
+      if (end_take) begin
         in_read <= 1'b0;
       end
-    end else if (end_go) begin
-      carried         <= 1'b0;
-      next_row        <= 7'd0;
-      inputs_used     <= 6'd0;
-      hits_claimed    <= 10'd0;
-      window_number   <= 8'd0;
-      window_has_list <= 1'b0;
-      in_read         <= 1'b0;
-    end else begin
-      if (start_go) begin
-        in_read <= 1'b1;
-      end
-      next_row     <= admit ? row_admitted : row_plain;
-      inputs_used  <= admit ? inputs_admitted : inputs_plain;
-      hits_claimed <= admit ? hits_admitted : hits_plain;
-      unresolved   <= admit ? unresolved_admitted : unresolved_plain;
-      if (commit_list) begin
-        has_lists       <= 1'b1;
-        window_has_list <= 1'b1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_go) begin
-      read_id <= mz_read_id;
+    if (start_take) begin
+      read_id    <= head_ident;
+      accept_cap <= head_forward;
+      hit_limit  <= 10'd512 - {1'b0, head_forward};
+      key_base   <= head_index[21:0];
     end
   end
 
-  // Track the first and last surviving read position; lists resolve out of order
   always_ff @(posedge clk) begin
-    if (commit_list) begin
-      if (!window_has_list || commit_pos < window_begin) begin
-        window_begin <= commit_pos;
+    if (accept) begin
+      if (window_hits == 10'd0) begin
+        window_begin <= head_ident;
       end
-      if (!window_has_list || commit_pos > window_last) begin
-        window_last <= commit_pos;
-      end
+      window_last <= head_ident;
     end
   end
 
   // Claim the next half once the hit buffer has seen the last pass end for it
+
+  logic pass_taken;
+  assign pass_taken = pd_valid && pd_ready && (pd_kind == KIND_PASS);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acquired <= 1'b0;
@@ -758,379 +764,6 @@ module probe_unit #(
       acquired <= 1'b0;
     end else if (!acquired && half_free[half] && !end_pending[half] && release_wait == 2'd0) begin
       acquired <= 1'b1;
-    end
-  end
-
-  // Track miss-status entries
-
-  logic [2:0] alloc_slot;
-  logic [2:0] issue_slot;
-  logic [2:0] answer_slot;
-  logic       map_outstanding;
-  logic       map_take;
-  logic [1:0] answer_head;
-  logic [63:0] answer_word;
-  assign alloc_slot      = miss_alloc[2:0];
-  assign issue_slot      = miss_issue[2:0];
-  assign answer_slot     = miss_answer[2:0];
-  assign map_outstanding = miss_answer != miss_issue;
-  assign map_take        = map_valid && map_outstanding;
-  assign answer_head     = miss_bucket[answer_slot][1:0];
-  assign answer_word     = map_data[64 * answer_head +: 64];
-
-  always_ff @(posedge clk) begin
-    if (commit_alloc) begin
-      miss_bucket[alloc_slot] <= commit_bucket;
-      miss_pos[alloc_slot]    <= commit_pos;
-      miss_strand[alloc_slot] <= commit_strand;
-      miss_row[alloc_slot]    <= commit_row;
-    end
-    if (map_take) begin
-      miss_body[answer_slot]  <= {saturate_count(answer_word[63:48]),
-                                  saturate_count(answer_word[47:32]),
-                                  answer_word[31:0]};
-      miss_error[answer_slot] <= map_err;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_arrived <= '0;
-    end else begin
-      if (commit_alloc) begin
-        miss_arrived[alloc_slot] <= 1'b0;
-      end
-      if (map_take) begin
-        miss_arrived[answer_slot] <= 1'b1;
-      end
-    end
-  end
-
-  // Replay the oldest answered miss through the pipeline, one at a time
-  logic replay_ready;
-  assign replay_ready = (miss_oldest != miss_alloc) && miss_arrived[oldest_slot]
-                     && !replay_busy && !fill_pending;
-  assign replay_go    = replay_ready && !admit && budget_ok && list_space_ok;
-
-  logic commit_free;
-  assign commit_free = commit_valid && commit_replay;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      miss_alloc  <= 4'd0;
-      miss_answer <= 4'd0;
-      miss_oldest <= 4'd0;
-      replay_busy <= 1'b0;
-    end else begin
-      if (commit_alloc) begin
-        miss_alloc <= miss_alloc + 4'd1;
-      end
-      if (map_take) begin
-        miss_answer <= miss_answer + 4'd1;
-      end
-      if (commit_free) begin
-        miss_oldest <= miss_oldest + 4'd1;
-      end
-      if (replay_go) begin
-        replay_busy <= 1'b1;
-      end else if (commit_free) begin
-        replay_busy <= 1'b0;
-      end
-    end
-  end
-
-  // Drive the request port
-
-  logic port_free;
-  logic send_key;
-  logic send_map;
-  assign port_free = !ireq_valid || ireq_ready;
-  assign send_key  = port_free && burst_valid;
-  assign send_map  = port_free && !burst_valid && map_request_valid;
-
-  // Stage the next map read; key bursts always go ahead of it
-  logic map_request_load;
-  assign map_request_load = (miss_issue != miss_alloc) && (!map_request_valid || send_map);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      map_request_valid <= 1'b0;
-      miss_issue        <= 4'd0;
-    end else if (map_request_load) begin
-      map_request_valid <= 1'b1;
-      miss_issue        <= miss_issue + 4'd1;
-    end else if (send_map) begin
-      map_request_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (map_request_load) begin
-      map_request_addr <= {active_map_base + {9'b0, miss_bucket[issue_slot][21:9]},
-                           miss_bucket[issue_slot][8:2], 5'b0};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ireq_valid <= 1'b0;
-    end else if (port_free) begin
-      ireq_valid <= send_key || send_map;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send_key) begin
-      ireq_addr  <= {burst_index, 5'b0};
-      ireq_len   <= 3'(burst_length - 4'd1);
-      ireq_array <= 1'b1;
-    end else if (send_map) begin
-      ireq_addr  <= map_request_addr;
-      ireq_len   <= 3'd0;
-      ireq_array <= 1'b0;
-    end
-  end
-
-  // Split key lists into bursts
-
-  logic       burst_last;
-  logic       burst_take;
-  logic       take_queued;
-  logic       take_commit;
-  logic       list_push;
-  logic       list_pop;
-  assign burst_last  = burst_remaining == {3'b0, burst_length};
-  assign burst_take  = !burst_valid || (send_key && burst_last);
-  assign take_queued = burst_take && (list_count != 3'd0);
-  assign take_commit = burst_take && (list_count == 3'd0) && commit_list;
-  assign list_push   = commit_list && !take_commit;
-  assign list_pop    = take_queued;
-
-  logic [28:0] next_index;
-  logic [6:0]  next_beats;
-  logic [15:0] next_stamp;
-  logic        next_measured;
-  logic        next_aged;
-  logic [7:0]  next_room;
-  always_comb begin
-    if (list_count != 3'd0) begin
-      next_index    = list_index[list_read];
-      next_beats    = list_beats_q[list_read];
-      next_stamp    = list_stamp[list_read];
-      next_measured = list_measured[list_read];
-      next_aged     = list_aged[list_read];
-    end else begin
-      next_index    = commit_index;
-      next_beats    = commit_beats;
-      next_stamp    = commit_stamp;
-      next_measured = !commit_replay;
-      next_aged     = 1'b0;
-    end
-  end
-  assign next_room = page_room(next_index[6:0]);
-
-  logic [6:0] advance_remaining;
-  logic [7:0] advance_room;
-  assign advance_remaining = burst_remaining - {3'b0, burst_length};
-  assign advance_room      = (burst_room == {4'b0, burst_length}) ? 8'd128 : burst_room - {4'b0, burst_length};
-
-  // A measured entry saturates its latency once 65534 cycles have gone by
-  logic [15:0] stamp_limit;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      burst_valid <= 1'b0;
-    end else if (burst_take) begin
-      burst_valid <= (list_count != 3'd0) || commit_list;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (burst_take) begin
-      burst_index     <= next_index;
-      burst_remaining <= next_beats;
-      burst_length    <= burst_limit(next_beats, next_room);
-      burst_room      <= next_room;
-      burst_first     <= 1'b1;
-      burst_measured  <= next_measured;
-      burst_stamp     <= next_stamp;
-      burst_aged      <= next_aged || (next_stamp == stamp_limit);
-    end else begin
-      if (send_key) begin
-        burst_index     <= burst_index + {25'b0, burst_length};
-        burst_remaining <= advance_remaining;
-        burst_length    <= burst_limit(advance_remaining, advance_room);
-        burst_room      <= advance_room;
-        burst_first     <= 1'b0;
-      end
-      burst_aged <= burst_aged || (burst_stamp == stamp_limit);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_read  <= 2'd0;
-      list_write <= 2'd0;
-      list_count <= 3'd0;
-    end else begin
-      if (list_push) begin
-        list_write <= list_write + 2'd1;
-      end
-      if (list_pop) begin
-        list_read <= list_read + 2'd1;
-      end
-      list_count <= list_count + {2'b0, list_push} - {2'b0, list_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LIST_ENTRIES; i++) begin
-      if (list_push && list_write == 2'(i)) begin
-        list_index[i]    <= commit_index;
-        list_beats_q[i]  <= commit_beats;
-        list_stamp[i]    <= commit_stamp;
-        list_measured[i] <= !commit_replay;
-        list_aged[i]     <= 1'b0;
-      end else begin
-        list_aged[i] <= list_aged[i] || (list_stamp[i] == stamp_limit);
-      end
-    end
-  end
-
-  logic [5:0] pending_added;
-  assign pending_added = bursts_pending + (commit_list ? {2'b0, commit_bursts} : 6'd0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bursts_pending <= 6'd0;
-    end else begin
-      bursts_pending <= send_key ? pending_added - 6'd1 : pending_added;
-    end
-  end
-
-  // Work out next cycle's room both ways; whether a lookup enters comes late
-  logic       stage_entering;
-  logic [4:0] bound_times [4];
-  logic [1:0] later_busy;
-  logic [4:0] held_stay;
-  logic [4:0] held_enter;
-  logic [4:0] early_stay;
-  logic [4:0] early_enter;
-  logic       shape_stay;
-  logic       shape_enter;
-  assign stage_entering = admit || replay_go;
-  assign bound_times[0] = 5'd0;
-  assign bound_times[1] = {1'b0, burst_bound};
-  assign bound_times[2] = {burst_bound, 1'b0};
-  assign bound_times[3] = burst_bound_triple;
-  assign later_busy     = {1'b0, capture_valid} + {1'b0, resolve_valid};
-  assign held_stay      = bound_times[later_busy];
-  assign held_enter     = bound_times[later_busy + 2'd1];
-  assign early_stay     = bound_times[{1'b0, capture_valid}];
-  assign early_enter    = bound_times[{1'b0, capture_valid} + 2'd1];
-  assign shape_stay     = (held_stay <= SLOTS_COMMIT) && (early_stay <= SLOTS_RESOLVE);
-  assign shape_enter    = (held_enter <= SLOTS_COMMIT) && (early_enter <= SLOTS_RESOLVE)
-                       && ({1'b0, burst_bound} <= SLOTS_CAPTURE);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      budget_room  <= SLOTS_COMMITTED;
-      budget_shape <= 1'b1;
-    end else begin
-      budget_room  <= SLOTS_COMMITTED - {1'b0, stage_entering ? held_enter : held_stay};
-      budget_shape <= stage_entering ? shape_enter : shape_stay;
-    end
-  end
-
-  // Measure hit latency
-
-  // Count only cycles in which the request port is not stalled
-  assign port_stalled = ireq_valid && !ireq_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cycle        <= 16'd0;
-      stamp_limit  <= 16'd2;
-      latency_show <= 1'b0;
-      max_latency  <= 16'd0;
-    end else begin
-      if (!port_stalled) begin
-        cycle       <= cycle + 16'd1;
-        stamp_limit <= stamp_limit + 16'd1;
-      end
-      latency_show <= send_key && burst_first && burst_measured;
-      if (latency_show && latency_value > max_latency) begin
-        max_latency <= latency_value;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send_key && burst_first) begin
-      latency_value <= burst_aged ? 16'hFFFF : cycle + 16'd1 - burst_stamp;
-    end
-  end
-
-  // Send descriptors
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_out_valid <= 1'b0;
-    end else begin
-      list_out_valid <= commit_list;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (commit_list) begin
-      list_out_half    <= half;
-      list_out_row     <= commit_row;
-      list_out_offset  <= commit_pointer[2:0];
-      list_out_forward <= commit_forward;
-      list_out_reverse <= commit_reverse;
-      list_out_pos     <= commit_pos;
-      list_out_strand  <= commit_strand;
-    end
-  end
-
-  // Pass ends and read marks wait in order; a list descriptor may go ahead of
-  // a waiting one because the hit buffer takes lists at once.
-  logic token_push;
-  logic token_pop;
-  logic token_head_pass;
-  assign token_push      = start_go || pass_close;
-  assign token_pop       = (token_count != 3'd0) && !list_out_valid && pd_ready;
-  assign token_head_pass = !token_mark[token_read];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      token_read  <= 2'd0;
-      token_write <= 2'd0;
-      token_count <= 3'd0;
-    end else begin
-      if (token_push) begin
-        token_write <= token_write + 2'd1;
-      end
-      if (token_pop) begin
-        token_read <= token_read + 2'd1;
-      end
-      token_count <= token_count + {2'b0, token_push} - {2'b0, token_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < TOKEN_ENTRIES; i++) begin
-      if (token_push && token_write == 2'(i)) begin
-        token_mark[i]       <= start_go;
-        token_half[i]       <= half;
-        token_carried[i]    <= carried;
-        token_window_end[i] <= pass_window_end;
-        token_read_id[i]    <= start_go ? mz_read_id : read_id;
-        token_window[i]     <= window_number;
-        token_begin[i]      <= window_begin;
-        token_end[i]        <= window_last;
-        token_gen[i]        <= mz_gen;
-      end
     end
   end
 
@@ -1144,11 +777,11 @@ module probe_unit #(
       for (int h = 0; h < 2; h++) begin
         if (pass_close && half == 1'(h)) begin
           end_pending[h] <= 1'b1;
-        end else if (token_pop && token_head_pass && token_half[token_read] == 1'(h)) begin
+        end else if (pass_taken && pd_half == 1'(h)) begin
           end_pending[h] <= 1'b0;
         end
       end
-      if (token_pop && token_head_pass) begin
+      if (pass_taken) begin
         release_wait <= 2'd2;
       end else if (release_wait != 2'd0) begin
         release_wait <= release_wait - 2'd1;
@@ -1156,22 +789,266 @@ module probe_unit #(
     end
   end
 
-  assign pd_valid      = list_out_valid || (token_count != 3'd0);
-  assign pd_kind       = list_out_valid ? KIND_LIST : (token_mark[token_read] ? KIND_MARK : KIND_PASS);
-  assign pd_half       = list_out_valid ? list_out_half : token_half[token_read];
-  assign pd_row        = list_out_row;
-  assign pd_offset     = list_out_offset;
-  assign pd_forward    = list_out_forward;
-  assign pd_reverse    = list_out_reverse;
-  assign pd_pos        = list_out_pos;
-  assign pd_strand     = list_out_strand;
-  assign pd_carried    = token_carried[token_read];
-  assign pd_window_end = token_window_end[token_read];
-  assign pd_read_id    = token_read_id[token_read];
-  assign pd_window     = token_window[token_read];
-  assign pd_begin      = token_begin[token_read];
-  assign pd_end        = token_end[token_read];
-  assign pd_gen        = token_gen[token_read];
+  // Send descriptors
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pd_valid <= 1'b0;
+    end else if (start_take || pass_close || accept) begin
+      pd_valid <= 1'b1;
+    end else if (pd_ready) begin
+      pd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pd_kind    <= KIND_LIST;
+      pd_half    <= half;
+      pd_row     <= row_next[5:0];
+      pd_offset  <= head_offset;
+      pd_forward <= head_forward;
+      pd_reverse <= head_reverse;
+      pd_pos     <= head_ident;
+      pd_strand  <= head_flag;
+    end else if (pass_close) begin
+      pd_kind       <= KIND_PASS;
+      pd_half       <= half;
+      pd_carried    <= carried;
+      pd_window_end <= pass_window_end;
+      pd_read_id    <= read_id;
+      pd_window     <= window_number;
+      pd_begin      <= window_begin;
+      pd_end        <= window_last;
+    end else if (start_take) begin
+      pd_kind    <= KIND_MARK;
+      pd_read_id <= head_ident;
+      pd_gen     <= head_flag;
+    end
+  end
+
+  // Queue accepted lists for their bursts
+
+  logic [28:0] accept_index;
+  logic [3:0]  accept_bursts;
+  logic [3:0]  accept_length;
+  assign accept_index  = head_index;
+  assign accept_bursts = burst_count(head_rows, head_index[6:0]);
+  assign accept_length = burst_limit(head_rows, page_room(head_index[6:0]));
+
+  logic key_push;
+  logic burst_last;
+  logic burst_take;
+  logic take_queued;
+  logic take_accept;
+  logic list_push;
+  assign burst_last  = burst_remaining == {3'b0, burst_length};
+  assign burst_take  = !burst_valid || (key_push && burst_last);
+  assign take_queued = burst_take && (list_count != 3'd0);
+  assign take_accept = burst_take && (list_count == 3'd0) && accept;
+  assign list_push   = accept && !take_accept;
+
+  // The first burst length is worked out at acceptance and kept with the list
+  logic [28:0] next_index;
+  logic [6:0]  next_beats;
+  logic [3:0]  next_length;
+  logic [7:0]  next_stamp;
+  logic        next_measured;
+  logic [7:0]  next_room;
+  always_comb begin
+    if (list_count != 3'd0) begin
+      next_index    = list_index[list_read];
+      next_beats    = list_beats[list_read];
+      next_length   = list_length[list_read];
+      next_stamp    = list_stamp[list_read];
+      next_measured = list_measured[list_read];
+    end else begin
+      next_index    = accept_index;
+      next_beats    = head_rows;
+      next_length   = accept_length;
+      next_stamp    = cycle;
+      next_measured = head_measured;
+    end
+  end
+  assign next_room = page_room(next_index[6:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_read  <= 2'd0;
+      list_write <= 2'd0;
+      list_count <= 3'd0;
+    end else begin
+      if (list_push) begin
+        list_write <= list_write + 2'd1;
+      end
+      if (take_queued) begin
+        list_read <= list_read + 2'd1;
+      end
+      list_count <= list_count + {2'b0, list_push} - {2'b0, take_queued};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      if (list_push && list_write == 2'(i)) begin
+        list_index[i]    <= accept_index;
+        list_beats[i]    <= head_rows;
+        list_length[i]   <= accept_length;
+        list_stamp[i]    <= cycle;
+        list_measured[i] <= head_measured;
+      end
+    end
+  end
+
+  // Split lists into bursts
+
+  logic [6:0] advance_remaining;
+  logic [7:0] advance_room;
+  assign advance_remaining = burst_remaining - {3'b0, burst_length};
+  assign advance_room      = (burst_room == {4'b0, burst_length}) ? 8'd128 : burst_room - {4'b0, burst_length};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_valid <= 1'b0;
+    end else if (burst_take) begin
+      burst_valid <= (list_count != 3'd0) || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_take) begin
+      burst_index     <= next_index;
+      burst_remaining <= next_beats;
+      burst_length    <= next_length;
+      burst_room      <= next_room;
+      burst_first     <= 1'b1;
+      burst_measured  <= next_measured;
+      burst_stamp     <= next_stamp;
+    end else if (key_push) begin
+      burst_index     <= burst_index + {25'b0, burst_length};
+      burst_remaining <= advance_remaining;
+      burst_length    <= burst_limit(advance_remaining, advance_room);
+      burst_room      <= advance_room;
+      burst_first     <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bursts_pending <= 5'd0;
+    end else begin
+      bursts_pending <= bursts_pending + (accept ? {1'b0, accept_bursts} : 5'd0) - {4'b0, key_push};
+    end
+  end
+
+  // Stage the next map read
+
+  logic map_push;
+  logic map_request_load;
+  assign map_request_load = (miss_issue != miss_alloc) && (!map_request_valid || map_push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_request_valid <= 1'b0;
+      miss_issue        <= 4'd0;
+    end else if (map_request_load) begin
+      map_request_valid <= 1'b1;
+      miss_issue        <= miss_issue + 4'd1;
+    end else if (map_push) begin
+      map_request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_request_load) begin
+      map_request_addr <= {active_map_base + {9'b0, miss_bucket[issue_slot][21:9]},
+                           miss_bucket[issue_slot][8:2], 5'b0};
+    end
+  end
+
+  // Drive the request port
+
+  // Key bursts go first and map reads take the cycles between them. Pushes
+  // depend only on the skid register, so ireq_ready reaches no more than the
+  // port registers' enables.
+  logic        push;
+  logic [33:0] push_addr;
+  logic [2:0]  push_len;
+  logic        push_first;
+  logic        port_load;
+  assign key_push   = burst_valid && !skid_valid;
+  assign map_push   = !burst_valid && map_request_valid && !skid_valid;
+  assign push       = key_push || map_push;
+  assign push_addr  = key_push ? {burst_index, 5'b0} : map_request_addr;
+  assign push_len   = key_push ? 3'(burst_length - 4'd1) : 3'd0;
+  assign push_first = key_push && burst_first;
+  assign port_load  = !ireq_valid || ireq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ireq_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_load) begin
+        ireq_valid <= skid_valid || push;
+      end
+      skid_valid <= skid_valid ? !port_load : (push && !port_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load && (skid_valid || push)) begin
+      ireq_addr  <= skid_valid ? skid_addr : push_addr;
+      ireq_len   <= skid_valid ? skid_len : push_len;
+      ireq_array <= skid_valid ? skid_array : key_push;
+    end
+  end
+
+  // Load the skid register on every push; it only counts when the port holds
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_addr     <= push_addr;
+      skid_len      <= push_len;
+      skid_array    <= key_push;
+      skid_first    <= push_first;
+      skid_measured <= burst_measured;
+      skid_stamp    <= burst_stamp;
+    end
+  end
+
+  // Measure the latency of each list's first burst
+
+  logic       port_stalled;
+  logic       first_shown;
+  logic [7:0] first_stamp;
+  logic       first_measured;
+  assign port_stalled   = ireq_valid && !ireq_ready;
+  assign first_shown    = port_load && (skid_valid ? skid_first : push_first);
+  assign first_stamp    = skid_valid ? skid_stamp : burst_stamp;
+  assign first_measured = skid_valid ? skid_measured : burst_measured;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle        <= 8'd0;
+      latency_show <= 1'b0;
+      max_latency  <= 16'd0;
+    end else begin
+      if (!port_stalled) begin
+        cycle <= cycle + 8'd1;
+      end
+      latency_show <= first_shown;
+      if (latency_show && latency_measured && {8'b0, latency_value} > max_latency) begin
+        max_latency <= {8'b0, latency_value};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_shown) begin
+      latency_value    <= cycle + 8'd1 - first_stamp;
+      latency_measured <= first_measured;
+    end
+  end
 
   // Pulse counters
 
@@ -1183,49 +1060,53 @@ module probe_unit #(
       count_dropped   <= 1'b0;
       count_map_error <= 1'b0;
     end else begin
-      count_minimizer <= admit;
-      count_hit       <= resolve_valid && !resolve_replay && hit;
-      count_miss      <= resolve_valid && !resolve_replay && !hit;
-      count_dropped   <= commit_valid && commit_drop;
-      count_map_error <= commit_valid && commit_error;
+      count_minimizer <= lookup_go;
+      count_hit       <= lookup_hit;
+      count_miss      <= lookup_miss;
+      count_dropped   <= drop_go;
+      count_map_error <= map_take && map_err;
     end
   end
 
-  assign idle = !in_read && settled
-             && !capture_valid && !resolve_valid && !commit_valid
-             && (miss_oldest == miss_alloc) && !fill_pending && !map_request_valid
-             && !burst_valid && (list_count == 3'd0) && !ireq_valid
-             && (token_count == 3'd0) && !list_out_valid;
+  assign idle = !in_read && !tag_valid && (queue_count == 5'd0) && !head_valid
+             && (miss_count == 4'd0) && !fill_pending && !map_request_valid
+             && !burst_valid && (list_count == 3'd0) && !ireq_valid && !pd_valid;
 
   // Check invariants
 
 `ifndef SYNTHESIS
-  hit_latency_bound : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    latency_show |-> latency_value <= 16'(LATENCY_BOUND));
+  first_burst_in_time : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    latency_show |-> latency_value <= 8'(LATENCY_BOUND));
 
   list_taken_at_once : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     pd_valid && pd_kind == KIND_LIST |-> pd_ready);
 
+  answer_to_waiting_entry : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    (push_here & ~queue_known) == '0 && (answer_here & queue_known) == '0);
+
+  queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    queue_push |-> queue_count < 5'(QUEUE_ENTRIES) || queue_pop);
+
   miss_entries_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    commit_alloc |-> 4'(miss_alloc - miss_oldest) < 4'(MISS_ENTRIES));
+    lookup_miss |-> miss_count < 4'(MISS_ENTRIES) || retire_go);
 
   map_beat_expected : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    map_valid |-> map_outstanding);
+    map_valid |-> miss_answer != miss_issue);
 
   list_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    list_push |-> list_count < 3'(LIST_ENTRIES) || list_pop);
+    list_push |-> list_count < 3'(LIST_ENTRIES) || take_queued);
 
-  token_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    token_push |-> token_count < 3'(TOKEN_ENTRIES));
-
-  burst_count_exact : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !burst_valid && list_count == 3'd0 |-> bursts_pending == 6'd0);
-
-  burst_count_positive : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    send_key |-> bursts_pending != 6'd0);
+  clear_after_allocation : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    cache_clear |-> !lookup_miss && miss_issue == miss_alloc);
 
   pass_not_empty : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    close_pass |-> has_lists || (carried && close_window));
+    pass_close |-> has_lists && acquired);
+
+  rows_in_region : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    accept |-> {1'b0, row_next} + {1'b0, head_rows} <= 8'd64);
+
+  burst_count_exact : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    !burst_valid && list_count == 3'd0 |-> bursts_pending == 5'd0);
 
   no_spare_kind : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     mz_valid |-> mz_kind != 2'd3);
