@@ -168,10 +168,18 @@ module ring_station #(
 
   assign ring_out_valid = out_valid;
 
+  // Reset the frame flag, so the east neighbor never sees it unknown
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_out_first <= 1'b0;
+    end else if (forward) begin
+      ring_out_first <= index == 3'd0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (forward) begin
-      ring_out_first <= index == 3'd0;
-      ring_out_data  <= out_byte;
+      ring_out_data <= out_byte;
     end
   end
 
