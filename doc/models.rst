@@ -3,14 +3,15 @@ Protocol models
 
 Two Murphi models check the ordering rules of the index ports and of the probe.
 ``model/index_ports.m`` holds the index-port messages between two lanes, one request chain
-node, the index memory and the response router. ``model/probe_pipeline.m`` holds the probe pipeline cycle by cycle, with its bucket cache,
+node, the index memory and the three stages of the response router. ``model/probe_pipeline.m`` holds the probe pipeline cycle by cycle, with its bucket cache,
 valid bits, miss-status entries, request queue and the row and window reservation. Both
 follow the specification in ``interface.rst`` and ``plan.rst``, not a particular RTL.
 
 Each model is one rule that advances a clock cycle. The rule's parameters are the
-choices that the surroundings make in that cycle (which request a lane issues, whether the
-memory takes a request or returns a beat, ``ireq_ready``, whether the merge finishes a
-pass), so the checker tries every sequence of them. Fields that a register does not hold
+choices that the surroundings make in that cycle (which request a lane issues, whether a
+lane takes a response beat, whether the memory takes a request or returns a beat,
+``ireq_ready``, whether the merge finishes a pass), so the checker tries every sequence of
+them. Fields that a register does not hold
 are left undefined, and reading one is an error.
 
 Running the models
@@ -26,27 +27,35 @@ its log lacks the verdict ``No error found``. Logs and error traces go to
 Results
 -------
 
-The figures below come from one ``make model`` run on the project machine (rumur
-2025.02.02, 4 threads). The time includes the liveness proof.
+The figures below come from ``make model-index_ports`` and ``make model-probe_pipeline``
+runs on the project machine (rumur 2025.02.02, 4 threads). The time includes the liveness
+proof.
 
 ============== ========= ============ ======== =======
 model          states    rules fired  time     verdict
 ============== ========= ============ ======== =======
-index_ports    194,560   2,614,080    46 s     no error
+index_ports    295,200   4,610,752    91 s     no error
 probe_pipeline 844,824   6,303,344    74 s     no error
 ============== ========= ============ ======== =======
 
 Index ports
 -----------
 
-Lanes 0 and 1 share a column, so one chain node merges their requests and one router
-stage delivers their beats. Each lane issues map reads (one beat) and key reads (one or
-two beats) at will, with up to two bursts outstanding for each array. The node takes one
-request a cycle, alternating between the lanes when both wait, and forms the ID from the
-lane and the array. The memory holds up to two bursts. In every cycle it may return one
-beat of any burst whose ID has no older burst waiting, so bursts of different IDs
-interleave beat by beat while each ID stays in order. The router keeps ``rready`` high and
-passes every beat on in the next cycle, and the lane takes it in that cycle.
+One chain node merges the requests of lanes 0 and 1. Each lane issues map reads (one beat)
+and key reads (two beats) at will, with up to two bursts outstanding over both arrays. The
+node takes one request a cycle, alternating between the lanes when both wait, and forms the
+ID from the lane and the array. The memory holds up to two bursts. In every cycle it may
+return one beat of any burst whose ID has no older burst waiting, so bursts of different
+IDs interleave beat by beat while each ID stays in order.
+
+The router takes every beat through the port stage, the near column stage and the far
+column stage. Lane 0 sits at the near column and lane 1 at the far column, so a beat for
+lane 1 passes the near stage and can hold up the beats behind it. Each stage has a head and
+a spare entry and is ready while its spare is empty (the RTL holds this ready in a flop). A
+head leaves when the lane or the stage below takes it, and the memory sends a beat only
+while the port stage is ready (``rready``). Each lane chooses its ``irsp_ready`` freely in
+every cycle and in any state, so the model covers every pattern of refusals that a lane's
+hit buffer can produce.
 
 The address of each burst names the lane, the array and a tag that alternates between a
 lane's bursts of one array, and every beat carries it with its beat number. The lane
@@ -60,12 +69,17 @@ data              a beat's tag differs from that of the lane's oldest burst on t
 order             a beat number is out of sequence within its burst
 beat count        ``rlast`` is not on the burst's last beat
 unexpected beat   a beat arrives for a lane and array with no outstanding burst
+stage room        a router stage takes a beat while its spare entry is full
+deadlock          every choice of the surroundings leaves the state as it is
 liveness          from some reachable state no path returns every outstanding burst
 ================= =================================================================
 
-The router never stalls in this model because each stage passes its beat on in every
-cycle and the lane has no ``irsp_ready``. What the model shows is that a lane that takes
-every beat at once can always match it to a request.
+A lost, repeated or reordered beat shows up at the lane as a data, order, beat count or
+unexpected-beat error, or as a liveness failure when it was the last beat of the lane's
+bursts. Liveness only asks that some sequence of choices answers every request. A lane that
+never raises ``irsp_ready`` stalls its master for ever, which the model reports as a
+deadlock (see "Checks seen to fail"), so every lane must take a waiting beat within a
+bounded time.
 
 Probe pipeline
 --------------
@@ -122,19 +136,24 @@ liveness          from some reachable state no path resolves every minimizer, em
 Sizes
 -----
 
-The sizes are the smallest at which requests collide. With room for three bursts in the
-memory, ``index_ports`` did not finish within 300 s (3.9 million states, with the liveness
-proof still running). With two bursts and a separate lane input register it took 204 s
-for 833,344 states. To leave a margin, the lane now takes each beat straight from the
-router stage, which only removes a cycle of delay.
+The sizes are the smallest at which requests collide. A memory with room for three bursts
+kept ``index_ports`` from finishing within 300 s even with a single router register in place
+of the stages. With the three stages, two bursts outstanding on each array of a lane and key
+reads of one or two beats, it did not finish within 300 s either (over 5.6 million states).
+Without the port stage it still did not finish (3.2 million states after 270 s). With two-beat
+key reads as well it explored 1.06 million states in 87 s, but the liveness proof then made
+too little progress to end. Two bursts outstanding for each lane over both arrays, with all
+three stages, give the figures above. A lane can still have two bursts of one array
+outstanding, so the order of bursts within an ID is checked.
 
 ============================== ========================== ============================
 item                           index_ports                probe_pipeline
 ============================== ========================== ============================
-lanes                          2, one column              1
-outstanding bursts             2 for each lane and array  2 miss-status entries
-key burst                      1 or 2 beats               one request for each list
+lanes                          2, near and far column     1
+outstanding bursts             2 for each lane            2 miss-status entries
+key burst                      2 beats                    one request for each list
 memory                         2 bursts, any ID order     map reads in order
+router stages                  3, two entries each
 cache                          none                       1 set, 2 ways, 3 buckets
 request queue                  one register a lane        2 slots
 list region and reservation                               5 rows, R = 2 rows
@@ -147,9 +166,13 @@ What the models leave out
 -------------------------
 
 ``index_ports`` leaves out the node's upstream chain input and the other columns, the
-second master, error responses, resets, and bursts longer than two beats. The memory never
-holds bursts of three IDs at once. It checks that
-the node alternates between two lanes, not the weighting along a chain.
+second master, error responses (and so the beat for the other half, which the router drops
+as an error), resets, one-beat key reads and bursts longer than two beats. The memory never
+holds bursts of three IDs at once. It checks that the node alternates between two lanes,
+not the weighting along a chain. Two lanes of one column are not modelled, but they wait
+behind a stage head in the same way as lane 0 waits behind a beat for lane 1. The lane's
+own two-entry response buffer and its split of map and key beats are left out, because
+the lane's ready is free in every cycle.
 
 ``probe_pipeline`` leaves out positions, strands, diagonals, the hit buffer's fill and
 write-back, the merge and the vote. Each list is one request, so lists of several bursts
@@ -305,10 +328,19 @@ change                                           error
 ================================================ =========================================
 memory reorders bursts of one ID                 beat payload does not match the oldest
                                                  request
-router steers by the array bit                   beat reached the wrong lane
+router steers by the array bit                   beat for a lane with no outstanding burst
 node drops the array bit from the ID             beat for a lane with no outstanding burst
 memory never returns a beat                      deadlock
 memory never serves lane 1, stuck check off      liveness "every request is answered"
+near stage passes a beat on without the far      router stage took a beat with no room for
+stage's ready                                    it
+every stage ready whatever its spare holds       router stage took a beat with no room for
+                                                 it
+memory sends a beat without ``rready``           router stage took a beat with no room for
+                                                 it
+stage drops its spare when the head leaves       beat out of order within its burst
+lane 1 never takes a beat                        deadlock
+lane 1 never takes a beat, stuck check off       liveness "every request is answered"
 fill ignores the generation                      stale head
 apply does not clear the valid bits              stale head
 rows returned after a later minimizer took rows  lists overlap

@@ -18,8 +18,8 @@ type
   slot_t : 0..POOL_SIZE - 1;
   send_t : 0..POOL_SIZE;
 
-  -- 0 idle, 1 map, 2 and 3 key of one and two beats
-  issue_t : 0..3;
+  -- 0 idle, 1 map, 2 key of two beats
+  issue_t : 0..2;
 
   -- The address of a burst names the lane and array that asked for it and a
   -- tag that alternates between a lane's bursts of one array, so that the
@@ -71,6 +71,13 @@ type
     last : boolean;
   end;
 
+  -- A router stage holds its head and a spare that catches the beat that
+  -- arrives while the head waits. Its ready is the spare being empty.
+  stage_t : record
+    head : r_beat_t;
+    spare : r_beat_t;
+  end;
+
 var
   track : array [lane_t] of array [array_t] of track_t;
   ireq : array [lane_t] of request_t;
@@ -78,7 +85,9 @@ var
   last_grant : lane_t;
   next_tag : array [lane_t] of array [array_t] of tag_t;
   pool : array [slot_t] of pool_entry_t;
-  column : r_beat_t;
+  port : stage_t;
+  near : stage_t;
+  far : stage_t;
 
 -- Clear helpers
 procedure clear_request(var request : request_t);
@@ -115,6 +124,39 @@ begin
   undefine beat.last;
 end;
 
+procedure clear_stage(var stage : stage_t);
+begin
+  clear_r_beat(stage.head);
+  clear_r_beat(stage.spare);
+end;
+
+function stage_ready(stage : stage_t) : boolean;
+begin
+  return !stage.spare.valid;
+end;
+
+-- Advance a stage by one cycle. The head is refilled when it is empty or
+-- leaves, from the spare first. A beat that arrives while the head stays
+-- goes to the spare, which the ready rule keeps empty for it.
+procedure stage_step(var stage : stage_t; pop : boolean; take : boolean; arriving : r_beat_t);
+begin
+  if take & stage.spare.valid then
+    error "router stage took a beat with no room for it";
+  end;
+  if !stage.head.valid | pop then
+    if stage.spare.valid then
+      stage.head := stage.spare;
+      clear_r_beat(stage.spare);
+    elsif take then
+      stage.head := arriving;
+    else
+      clear_r_beat(stage.head);
+    end;
+  elsif take then
+    stage.spare := arriving;
+  end;
+end;
+
 function issue_array(choice : issue_t) : array_t;
 begin
   if choice = 1 then
@@ -125,7 +167,7 @@ end;
 
 function issue_length(choice : issue_t) : length_t;
 begin
-  if choice = 3 then
+  if choice = 2 then
     return 2;
   end;
   return 1;
@@ -148,8 +190,8 @@ begin
   return LANE_COUNT;
 end;
 
--- A lane loads a new request only into a free port and only when its own
--- tracking has room for the burst.
+-- A lane loads a new request only into a free port and only while it has
+-- fewer than DEPTH bursts outstanding over both arrays.
 function can_issue(lane : lane_t; choice : issue_t; accept : boolean) : boolean;
 begin
   if choice = 0 then
@@ -158,7 +200,7 @@ begin
   if ireq[lane].valid & grant_of(accept) != lane then
     return false;
   end;
-  return track[lane][issue_array(choice)].count < DEPTH;
+  return track[lane][0].count + track[lane][1].count < DEPTH;
 end;
 
 -- A pool entry may send only when no older burst of its ID is still there.
@@ -235,18 +277,22 @@ begin
   for slot : slot_t do
     clear_pool_entry(pool[slot]);
   end;
-  clear_r_beat(column);
+  clear_stage(port);
+  clear_stage(near);
+  clear_stage(far);
 end;
 
--- One clock cycle. The lanes choose what to issue, and the memory chooses
--- whether it takes the node's request and which burst sends a beat. The
--- stages are updated from the lanes backwards, so each register sees the
--- value its source held before the edge.
-ruleset issue0 : issue_t; issue1 : issue_t; accept : boolean; send : send_t do
+-- One clock cycle. The lanes choose what to issue and whether they take a
+-- beat, and the memory chooses whether it takes the node's request and which
+-- burst sends a beat. Every ready comes from a register, so the handshakes of
+-- a cycle are decided from the state before the edge. Lane 0 sits at the near
+-- column and lane 1 at the far column, so beats for lane 1 pass the near stage.
+ruleset issue0 : issue_t; issue1 : issue_t; accept : boolean; send : send_t;
+        ready0 : boolean; ready1 : boolean do
   rule "cycle"
     can_issue(0, issue0, accept) & can_issue(1, issue1, accept)
     & (!accept | (node.valid & pool_count() < POOL_SIZE))
-    & (send = POOL_SIZE | eligible(send))
+    & (send = POOL_SIZE | (eligible(send) & stage_ready(port)))
   ==>
   var
     issue : array [lane_t] of issue_t;
@@ -254,24 +300,43 @@ ruleset issue0 : issue_t; issue1 : issue_t; accept : boolean; send : send_t do
     array_bit : array_t;
     count : count_t;
     free_slot : send_t;
+    sent : r_beat_t;
+    port_head : r_beat_t;
+    near_head : r_beat_t;
+    far_head : r_beat_t;
+    far_pop : boolean;
+    near_pop : boolean;
+    port_pop : boolean;
   begin
     issue[0] := issue0;
     issue[1] := issue1;
+    port_head := port.head;
+    near_head := near.head;
+    far_head := far.head;
 
-    -- Deliver the column stage to its lane
-    if column.valid then
-      lane_take(column.id / 2, column);
-      clear_r_beat(column);
+    -- Decide the handshakes of the router stages
+    far_pop := far_head.valid & ready1;
+    near_pop := near_head.valid
+                & ((near_head.id / 2 = 0 & ready0) | (near_head.id / 2 = 1 & stage_ready(far)));
+    port_pop := port_head.valid & stage_ready(near);
+
+    -- Deliver the heads that the lanes take
+    if far_pop then
+      lane_take(1, far_head);
+    end;
+    if near_pop & near_head.id / 2 = 0 then
+      lane_take(0, near_head);
     end;
 
     -- Drive a beat from the memory
+    clear_r_beat(sent);
     if send != POOL_SIZE then
-      column.valid := true;
-      column.id := pool[send].id;
-      column.address := pool[send].address;
-      column.index := pool[send].sent;
-      column.last := pool[send].sent + 1 = pool[send].length;
-      if column.last then
+      sent.valid := true;
+      sent.id := pool[send].id;
+      sent.address := pool[send].address;
+      sent.index := pool[send].sent;
+      sent.last := pool[send].sent + 1 = pool[send].length;
+      if sent.last then
         for slot : slot_t do
           if slot >= send & slot + 1 < POOL_SIZE then
             pool[slot] := pool[slot + 1];
@@ -282,6 +347,11 @@ ruleset issue0 : issue_t; issue1 : issue_t; accept : boolean; send : send_t do
         pool[send].sent := pool[send].sent + 1;
       end;
     end;
+
+    -- Move the router stages
+    stage_step(far, far_pop, near_pop & near_head.id / 2 = 1, near_head);
+    stage_step(near, near_pop, port_pop, port_head);
+    stage_step(port, port_pop, send != POOL_SIZE, sent);
 
     -- Accept the node's request
     if accept then

@@ -92,6 +92,7 @@ module dragonera (
   logic [3:0]        irsp_last;
   logic [3:0]        irsp_array;
   logic [3:0]        irsp_err;
+  logic [7:0]        irsp_ready;
 
   logic [7:0]        lane_cand_valid;
   logic [7:0]        lane_cand_ready;
@@ -230,6 +231,7 @@ module dragonera (
     .irsp_last   (irsp_last),
     .irsp_array  (irsp_array),
     .irsp_err    (irsp_err),
+    .irsp_ready  (irsp_ready),
     .count_beat  (count_beat),
     .count_error (count_error)
   );
@@ -301,6 +303,7 @@ module dragonera (
     .irsp_last      (irsp_last[0]),
     .irsp_array     (irsp_array[0]),
     .irsp_err       (irsp_err[0]),
+    .irsp_ready     (irsp_ready[0]),
     .cand_valid     (lane_cand_valid[0]),
     .cand_ready     (lane_cand_ready[0]),
     .cand_data      (lane_cand_data[0]),
@@ -337,6 +340,7 @@ module dragonera (
     .irsp_last      (irsp_last[0]),
     .irsp_array     (irsp_array[0]),
     .irsp_err       (irsp_err[0]),
+    .irsp_ready     (irsp_ready[1]),
     .cand_valid     (lane_cand_valid[1]),
     .cand_ready     (lane_cand_ready[1]),
     .cand_data      (lane_cand_data[1]),
@@ -373,6 +377,7 @@ module dragonera (
     .irsp_last      (irsp_last[1]),
     .irsp_array     (irsp_array[1]),
     .irsp_err       (irsp_err[1]),
+    .irsp_ready     (irsp_ready[2]),
     .cand_valid     (lane_cand_valid[2]),
     .cand_ready     (lane_cand_ready[2]),
     .cand_data      (lane_cand_data[2]),
@@ -409,6 +414,7 @@ module dragonera (
     .irsp_last      (irsp_last[1]),
     .irsp_array     (irsp_array[1]),
     .irsp_err       (irsp_err[1]),
+    .irsp_ready     (irsp_ready[3]),
     .cand_valid     (lane_cand_valid[3]),
     .cand_ready     (lane_cand_ready[3]),
     .cand_data      (lane_cand_data[3]),
@@ -445,6 +451,7 @@ module dragonera (
     .irsp_last      (irsp_last[2]),
     .irsp_array     (irsp_array[2]),
     .irsp_err       (irsp_err[2]),
+    .irsp_ready     (irsp_ready[4]),
     .cand_valid     (lane_cand_valid[4]),
     .cand_ready     (lane_cand_ready[4]),
     .cand_data      (lane_cand_data[4]),
@@ -481,6 +488,7 @@ module dragonera (
     .irsp_last      (irsp_last[2]),
     .irsp_array     (irsp_array[2]),
     .irsp_err       (irsp_err[2]),
+    .irsp_ready     (irsp_ready[5]),
     .cand_valid     (lane_cand_valid[5]),
     .cand_ready     (lane_cand_ready[5]),
     .cand_data      (lane_cand_data[5]),
@@ -517,6 +525,7 @@ module dragonera (
     .irsp_last      (irsp_last[3]),
     .irsp_array     (irsp_array[3]),
     .irsp_err       (irsp_err[3]),
+    .irsp_ready     (irsp_ready[6]),
     .cand_valid     (lane_cand_valid[6]),
     .cand_ready     (lane_cand_ready[6]),
     .cand_data      (lane_cand_data[6]),
@@ -553,6 +562,7 @@ module dragonera (
     .irsp_last      (irsp_last[3]),
     .irsp_array     (irsp_array[3]),
     .irsp_err       (irsp_err[3]),
+    .irsp_ready     (irsp_ready[7]),
     .cand_valid     (lane_cand_valid[7]),
     .cand_ready     (lane_cand_ready[7]),
     .cand_data      (lane_cand_data[7]),

@@ -28,6 +28,7 @@ module seed_lane #(
   input  logic         irsp_last,
   input  logic         irsp_array,
   input  logic         irsp_err,
+  output logic         irsp_ready,
 
   output logic         cand_valid,
   input  logic         cand_ready,
@@ -83,33 +84,80 @@ module seed_lane #(
     core_rst_n <= rst_n;
   end
 
-  // Register the index responses and split them by array
-  logic         response_valid;
-  logic [255:0] response_data;
-  logic         response_array;
-  logic         response_err;
+  // Buffer the index responses
+  // The buffer holds two beats, so that irsp_ready can come from a flop and still take a beat
+  // every cycle while nothing stalls. The head always sits in the head register and the spare
+  // register only catches the beat that arrives while the head waits.
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic         head_array;
+  logic         head_err;
+  logic         spare_valid;
+  logic [255:0] spare_data;
+  logic         spare_array;
+  logic         spare_err;
+  logic         response_take;
+  logic         response_pop;
+  logic         head_load;
+  logic         spare_next;
+  logic         key_ready;
+
+  assign response_take = irsp_valid && irsp_ready;
+  assign response_pop  = head_valid && (!head_array || key_ready);
+  assign head_load     = !head_valid || response_pop;
+  assign spare_next    = !head_load && (spare_valid || response_take);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      response_valid <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      irsp_ready  <= 1'b0;
     end else begin
-      response_valid <= irsp_valid;
+      if (head_load) begin
+        head_valid <= spare_valid || response_take;
+      end
+      spare_valid <= spare_next;
+      irsp_ready  <= !spare_next;
+    end
+  end
+
+  // Refill the head from the spare first
+  // The data registers load in every cycle in which they could take a beat, so that irsp_valid
+  // stays off their enables within the port budget and only sets the valid bits.
+  always_ff @(posedge clk) begin
+    if (head_load && spare_valid) begin
+      head_data  <= spare_data;
+      head_array <= spare_array;
+      head_err   <= spare_err;
+    end else if (head_load) begin
+      head_data  <= irsp_data;
+      head_array <= irsp_array;
+      head_err   <= irsp_err;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (irsp_valid) begin
-      response_data  <= irsp_data;
-      response_array <= irsp_array;
-      response_err   <= irsp_err;
+    if (!head_load && irsp_ready) begin
+      spare_data  <= irsp_data;
+      spare_array <= irsp_array;
+      spare_err   <= irsp_err;
     end
   end
 
+  // Check that a beat is taken only with room for it
+  // The reset reaches the lane through up to four flops from the top's pin, which may start in
+  // any state, so the first four cycles are not judged.
+  response_room: assert property (@(posedge clk)
+    disable iff (!core_rst_n || $past(core_rst_n, 4) !== 1'b1)
+    response_take |-> !spare_valid);
+
+  // Split the head by array
+  // Map beats go to the probe at once. A key beat leaves only when the hit buffer takes it.
   logic map_valid;
   logic key_valid;
 
-  assign map_valid = response_valid && !response_array;
-  assign key_valid = response_valid && response_array;
+  assign map_valid = head_valid && !head_array;
+  assign key_valid = head_valid && head_array;
 
   // Clamp the pending configuration to the supported ranges. Bits outside the fields are held
   // at 0 by the masks and left unused.
@@ -276,8 +324,8 @@ module seed_lane #(
     .ireq_len        (ireq_len),
     .ireq_array      (ireq_array),
     .map_valid       (map_valid),
-    .map_data        (response_data),
-    .map_err         (response_err),
+    .map_data        (head_data),
+    .map_err         (head_err),
     .pd_valid        (pd_valid),
     .pd_ready        (pd_ready),
     .pd_kind         (pd_kind),
@@ -361,8 +409,9 @@ module seed_lane #(
     .pd_gen           (pd_gen),
     .half_free        (half_free),
     .key_valid        (key_valid),
-    .key_data         (response_data),
-    .key_err          (response_err),
+    .key_ready        (key_ready),
+    .key_data         (head_data),
+    .key_err          (head_err),
     .read_valid       (buffer_read_valid),
     .read_leaf        (buffer_read_leaf),
     .read_mask        (buffer_read_mask),
