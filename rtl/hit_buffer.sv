@@ -27,6 +27,7 @@ module hit_buffer #(
   output logic [1:0]               half_free,
 
   input  logic                     key_valid,
+  output logic                     key_ready,
   input  logic [255:0]             key_data,
   input  logic                     key_err,
 
@@ -63,16 +64,20 @@ module hit_buffer #(
   output logic                     count_key_error
 );
 
+
   // Credits cover a leaf's read-ahead queue and the node queue above it,
-  // which holds only that leaf's entries. The depth is kept at 4 or more,
-  // because a shallower leaf cannot refill at one entry a cycle.
-  localparam int LEAF_DEPTH  = (12 - 2 * LEAF_BITS > 4) ? 12 - 2 * LEAF_BITS : 4;
+  // which holds only that leaf's entries. A read takes six cycles from grant
+  // to returned credit and may get only every other cycle during a key train,
+  // so 8 entries are needed for a run drained alone to give one a cycle.
+  localparam int LEAF_DEPTH  = 8;
   localparam int CREDITS     = LEAF_DEPTH + 2;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+  localparam int LOW_MARK    = CREDITS - 1;
   localparam int LIST_BITS   = LEAF_BITS + 1;
   localparam int FILL_DEPTH  = 2 * MERGE_FANIN;
   localparam int FILL_BITS   = $clog2(FILL_DEPTH + 1);
   localparam int ORDER_DEPTH = 4;
+  localparam int DEST_DEPTH  = 4;
 
   // List table
 
@@ -84,7 +89,6 @@ module hit_buffer #(
   logic [MERGE_FANIN-1:0] list_strand    [2];
   logic [MERGE_FANIN-1:0] list_error     [2];
   logic [LIST_BITS-1:0]   list_count     [2];
-  logic [LIST_BITS-1:0]   lists_filled   [2];
 
   logic                   list_accept;
   logic [LEAF_BITS-1:0]   list_index;
@@ -106,6 +110,24 @@ module hit_buffer #(
     end
   end
 
+  // Key beat admission
+  // A fill takes all four SRAMs, so a beat waits while a run is low on entries
+  // or a write-back is queued. A beat waits one cycle at most, so that the
+  // lane's ready falls only for single cycles. Every term is registered state.
+  logic fill_urgent;
+  logic wb_waiting;
+  logic key_refused;
+
+  assign key_ready = key_refused || (!fill_urgent && !wb_waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_refused <= 1'b0;
+    end else begin
+      key_refused <= key_valid && !key_ready;
+    end
+  end
+
   // Fill
 
   // Key beats follow the list descriptors in order, so keep that order
@@ -121,20 +143,27 @@ module hit_buffer #(
   logic                 fill_q;
   logic [7:0]           fill_row_q;
   logic [255:0]         key_data_q;
+  logic                 error_q;
+  logic                 error_half_q;
+  logic [LEAF_BITS-1:0] error_list_q;
+  logic [FILL_BITS-1:0] fill_pending [2];
 
   assign fill_head_half  = fill_slot[0][LEAF_BITS];
   assign fill_head_index = fill_slot[0][LEAF_BITS-1:0];
   assign fill_present    = fill_count != '0;
-  assign fill_step       = key_valid && fill_present;
+  assign fill_step       = key_valid && key_ready && fill_present;
   assign fill_pop        = fill_step &&
                            (list_last_beat[fill_head_half][fill_head_index] == fill_beat);
   assign fill_base       = fill_count - FILL_BITS'(fill_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_count <= '0;
-      fill_beat  <= '0;
-      fill_q     <= 1'b0;
+      fill_count      <= '0;
+      fill_beat       <= '0;
+      fill_q          <= 1'b0;
+      error_q         <= 1'b0;
+      fill_pending[0] <= '0;
+      fill_pending[1] <= '0;
     end else begin
       fill_count <= fill_count + FILL_BITS'(list_accept) - FILL_BITS'(fill_pop);
       if (fill_pop) begin
@@ -142,7 +171,13 @@ module hit_buffer #(
       end else if (fill_step) begin
         fill_beat <= fill_beat + 6'd1;
       end
-      fill_q <= fill_step;
+      fill_q  <= fill_step;
+      error_q <= fill_step && key_err;
+      for (int half = 0; half < 2; half++) begin
+        fill_pending[half] <= fill_pending[half] +
+                              FILL_BITS'(list_accept && (pd_half == half[0])) -
+                              FILL_BITS'(fill_pop && (fill_head_half == half[0]));
+      end
     end
   end
 
@@ -167,9 +202,11 @@ module hit_buffer #(
   // Register the beat and its row for the write in the next cycle
   always_ff @(posedge clk) begin
     if (fill_step) begin
-      fill_row_q <= {fill_head_half, 1'b1,
-                     list_start[fill_head_half][fill_head_index][8:3] + fill_beat};
-      key_data_q <= key_data;
+      fill_row_q   <= {fill_head_half, 1'b1,
+                       list_start[fill_head_half][fill_head_index][8:3] + fill_beat};
+      key_data_q   <= key_data;
+      error_half_q <= fill_head_half;
+      error_list_q <= fill_head_index;
     end
   end
 
@@ -192,8 +229,8 @@ module hit_buffer #(
       count_key_beat  <= 1'b0;
       count_key_error <= 1'b0;
     end else begin
-      count_key_beat  <= key_valid;
-      count_key_error <= key_valid && key_err;
+      count_key_beat  <= key_valid && key_ready;
+      count_key_error <= key_valid && key_ready && key_err;
     end
   end
 
@@ -256,30 +293,41 @@ module hit_buffer #(
 
   logic [9:0]             leaf_pointer   [MERGE_FANIN];
   logic [9:0]             leaf_remaining [MERGE_FANIN];
+  logic [LEAF_BITS-1:0]   leaf_list      [MERGE_FANIN];
   logic [CREDIT_BITS-1:0] leaf_credit    [MERGE_FANIN];
   logic [MERGE_FANIN-1:0] leaf_half;
   logic [MERGE_FANIN-1:0] leaf_active;
+  logic [MERGE_FANIN-1:0] leaf_open;
+  logic [MERGE_FANIN-1:0] leaf_known;
+  logic [MERGE_FANIN-1:0] leaf_settle;
+  logic [MERGE_FANIN-1:0] leaf_readable;
   logic [MERGE_FANIN-1:0] leaf_marker_due;
   logic [MERGE_FANIN-1:0] leaf_two;
+  logic [MERGE_FANIN-1:0] leaf_final;
   logic [MERGE_FANIN-1:0] leaf_request;
+  logic [MERGE_FANIN-1:0] leaf_urgent;
+  logic [MERGE_FANIN-1:0] leaf_loading;
+  logic [MERGE_FANIN-1:0] leaf_current;
+  logic                   current_half;
   logic [MERGE_FANIN-1:0] leaf_granted;
+  logic [MERGE_FANIN-1:0] leaf_closing;
   logic [MERGE_FANIN-1:0] marker_issue;
+  logic [MERGE_FANIN-1:0] marker_send;
   logic [MERGE_FANIN-1:0] leaf_free;
   logic [MERGE_FANIN-1:0] leaf_assign;
   logic [MERGE_FANIN-1:0] lone_marker;
   logic [9:0]             assign_pointer;
   logic [9:0]             assign_count;
   logic                   assign_carried;
+  logic                   assign_readable;
 
   logic                   launch_active;
   logic                   launch_half;
   logic [LIST_BITS-1:0]   launch_list;
   logic                   launch_reverse;
   logic                   launch_carry;
-  logic                   launch_window_end;
   logic [MERGE_FANIN-1:0] launch_used;
   logic                   launch_done;
-  logic                   head_ready;
   logic [LEAF_BITS-1:0]   current_list;
   logic [8:0]             run_count;
   logic [8:0]             run_start;
@@ -292,72 +340,72 @@ module hit_buffer #(
   logic                   target_found;
   logic [LEAF_BITS-1:0]   target_index;
 
+  // Written rows of each half's lists and words of its carried run
+  logic [6:0]             frontier      [2];
+  logic [8:0]             carried_words [2];
+  logic [9:0]             carried_total [2];
+  logic [1:0]             carried_known;
+
   // Write-back
 
   logic [73:0] wbq_slot [2];
   logic [1:0]  wbq_count;
+  logic [1:0]  wbq_count_next;
   logic        wbq_push;
   logic [73:0] wbq_entry;
   logic        wb_go;
   logic        wb_next;
+  logic        wb_has_next;
   logic [1:0]  wb_next_sram;
   logic        wb_accept;
   logic [31:0] wb_low;
   logic        wb_low_valid;
   logic [9:0]  wb_entry;
   logic        wb_half;
-  logic        wb_closing;
-  logic        wb_complete;
-  logic [9:0]  carried_count;
-  logic        wb_start;
-  logic        wb_start_half;
+  logic        wb_done;
+  logic        wb_hit;
 
-  assign wb_ready  = !wb_low_valid || (wbq_count != 2'd2);
+  // Destination halves of the write-backs to come, in pass order
+  logic [DEST_DEPTH-1:0] dest_slot;
+  logic [2:0]            dest_count;
+  logic                  dest_push;
+
+  assign wb_half   = dest_slot[0];
+  assign wb_ready  = (wbq_count != 2'd2) || wb_go || !(wb_low_valid || wb_last);
   assign wb_accept = wb_valid && wb_ready;
-  assign wbq_push  = wb_accept && wb_low_valid;
+  // The last hit of a pass comes with wb_last. A pass without hits ends with
+  // wb_last on a key of all ones, which no hit takes (diagonals of strand 1
+  // stay below 2^31 - 1).
+  assign wb_hit    = !(wb_last && (wb_key == '1));
+  assign wbq_push  = wb_accept && (wb_low_valid || (wb_last && wb_hit));
   assign wbq_entry = {wb_half, 1'b0, wb_entry[8:3], wb_entry[2:1],
-                      wb_last ? 32'd0 : wb_key, wb_low};
+                      (wb_low_valid && wb_hit) ? wb_key : 32'd0,
+                      wb_low_valid ? wb_low : wb_key};
+  assign wb_done   = wb_accept && wb_last;
+
+  assign wbq_count_next = wbq_count + {1'b0, wbq_push} - {1'b0, wb_go};
 
   // Decide one cycle ahead whether the queue head is written
-  assign wb_next      = !key_valid && (wb_go ? (wbq_count == 2'd2) : (wbq_count != 2'd0));
+  assign wb_has_next  = wb_go ? (wbq_count == 2'd2) : (wbq_count != 2'd0);
   assign wb_next_sram = wb_go ? wbq_slot[1][65:64] : wbq_slot[0][65:64];
+  assign wb_waiting   = wb_has_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wbq_count    <= 2'd0;
       wb_go        <= 1'b0;
       wb_low_valid <= 1'b0;
-      wb_closing   <= 1'b0;
-      wb_complete  <= 1'b0;
       wb_entry     <= '0;
-      wb_half      <= 1'b0;
-      carried_count <= '0;
     end else begin
-      wbq_count <= wbq_count + {1'b0, wbq_push} - {1'b0, wb_go};
+      wbq_count <= wbq_count_next;
       wb_go     <= wb_next;
-
-      if (wb_start) begin
+      if (wb_done) begin
         wb_entry <= '0;
-        wb_half  <= wb_start_half;
-      end else if (wb_accept && !wb_last) begin
+      end else if (wb_accept) begin
         wb_entry <= wb_entry + 10'd1;
       end
-
       if (wb_accept) begin
         wb_low_valid <= !wb_low_valid && !wb_last;
-      end
-
-      if (wb_accept && wb_last) begin
-        carried_count <= wb_entry;
-        wb_closing    <= 1'b1;
-      end else if (wb_closing && (wbq_count == 2'd0)) begin
-        wb_closing <= 1'b0;
-      end
-
-      if (wb_closing && (wbq_count == 2'd0)) begin
-        wb_complete <= 1'b1;
-      end else if (carry_step) begin
-        wb_complete <= 1'b0;
       end
     end
   end
@@ -374,16 +422,44 @@ module hit_buffer #(
     end else if (wbq_count == 2'd0) begin
       wbq_slot[0] <= wbq_entry;
     end
-    if (wbq_push && (wbq_count == 2'd1) && !wb_go) begin
+    if (wbq_push && (wbq_count_next == 2'd2)) begin
       wbq_slot[1] <= wbq_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dest_count <= 3'd0;
+    end else begin
+      dest_count <= dest_count + {2'd0, dest_push} - {2'd0, wb_done};
+    end
+  end
+
+  for (genvar index = 0; index < DEST_DEPTH; index++) begin : g_dest
+    logic shifted;
+
+    if (index < DEST_DEPTH - 1) begin : g_inner
+      assign shifted = wb_done ? dest_slot[index + 1] : dest_slot[index];
+    end else begin : g_last
+      assign shifted = dest_slot[index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (dest_push && (dest_count - {2'd0, wb_done} == 3'(index))) begin
+        dest_slot[index] <= !head_half;
+      end else begin
+        dest_slot[index] <= shifted;
+      end
     end
   end
 
   // Pass launch
 
-  assign head_ready  = head_mark || (lists_filled[head_half] == list_count[head_half]);
-  assign token_valid = (order_count != 3'd0) && !launch_active && head_ready;
+  // A pass is launched as soon as its pass end is at the head. Its runs wait
+  // for their rows in the leaves, so the pass starts as its first entries land.
+  assign token_valid = (order_count != 3'd0) && !launch_active;
   assign order_pop   = token_valid && token_ready;
+  assign dest_push   = order_pop && !head_mark && !head_window_end;
 
   assign token_mark       = head_mark;
   assign token_window_end = head_window_end;
@@ -420,16 +496,12 @@ module hit_buffer #(
   assign run_step     = launch_active && lists_left &&
                         (run_empty || target_found || (launch_used == '1));
 
-  // Place the carried run last, once the write-back of the pass before is in
-  assign carry_step = launch_active && !lists_left && launch_carry && wb_complete &&
-                      ((carried_count == 10'd0) || target_found);
+  // Place the carried run last. Its length is known only when the write-back
+  // of the pass before ends, so it is read as it is written until then.
+  assign carry_step = launch_active && !lists_left && launch_carry && target_found;
 
   assign launch_done = launch_active && !lists_left && !launch_carry &&
                        ((~launch_used & (leaf_active | leaf_marker_due)) == '0);
-
-  assign wb_start      = (order_pop && !head_mark && !head_carried && !head_window_end) ||
-                         (carry_step && !launch_window_end);
-  assign wb_start_half = carry_step ? !launch_half : !head_half;
 
   always_comb begin
     leaf_assign    = '0;
@@ -440,33 +512,32 @@ module hit_buffer #(
       leaf_assign    = target;
       assign_pointer = {1'b1, run_start};
       assign_count   = {1'b0, run_count};
-    end else if (carry_step && (carried_count != 10'd0)) begin
+    end else if (carry_step) begin
       leaf_assign    = target;
-      assign_pointer = 10'd0;
-      assign_count   = carried_count;
       assign_carried = 1'b1;
     end
   end
+
+  assign assign_readable = assign_carried ? (carried_words[launch_half] != 9'd0) :
+                           ({1'b0, run_start[8:3]} < frontier[launch_half]);
 
   assign lone_marker = launch_done ? ~launch_used : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      launch_active     <= 1'b0;
-      launch_half       <= 1'b0;
-      launch_list       <= '0;
-      launch_reverse    <= 1'b0;
-      launch_carry      <= 1'b0;
-      launch_window_end <= 1'b0;
-      launch_used       <= '0;
+      launch_active  <= 1'b0;
+      launch_half    <= 1'b0;
+      launch_list    <= '0;
+      launch_reverse <= 1'b0;
+      launch_carry   <= 1'b0;
+      launch_used    <= '0;
     end else if (order_pop && !head_mark) begin
-      launch_active     <= 1'b1;
-      launch_half       <= head_half;
-      launch_list       <= '0;
-      launch_reverse    <= 1'b0;
-      launch_carry      <= head_carried;
-      launch_window_end <= head_window_end;
-      launch_used       <= '0;
+      launch_active  <= 1'b1;
+      launch_half    <= head_half;
+      launch_list    <= '0;
+      launch_reverse <= 1'b0;
+      launch_carry   <= head_carried;
+      launch_used    <= '0;
     end else if (launch_done) begin
       launch_active <= 1'b0;
     end else begin
@@ -483,6 +554,37 @@ module hit_buffer #(
     end
   end
 
+  // Follow the write-back into each half
+  // Every read of the pass before in the other half has ended when a pass
+  // finishes its launch, so that half's carried-run state is cleared then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carried_words[0] <= '0;
+      carried_words[1] <= '0;
+      carried_known    <= 2'b00;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (launch_done && (launch_half != half[0])) begin
+          carried_words[half] <= '0;
+          carried_known[half] <= 1'b0;
+        end else begin
+          if (wb_go && (wbq_slot[0][73] == half[0])) begin
+            carried_words[half] <= carried_words[half] + 9'd1;
+          end
+          if (wb_done && (wb_half == half[0])) begin
+            carried_known[half] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_done) begin
+      carried_total[wb_half] <= wb_entry + 10'(wb_hit);
+    end
+  end
+
   // Half state
 
   // Offer a half only when the next pass end is due there. This keeps the
@@ -490,41 +592,52 @@ module hit_buffer #(
   logic       pass_parity;
   logic [1:0] half_busy;
   logic [1:0] half_launched;
+  logic [1:0] half_done;
   logic [1:0] half_read;
   logic [1:0] half_read_q;
   logic [1:0] half_read_qq;
+  logic [1:0] half_release;
 
   assign half_free[0] = !pass_parity && !half_busy[0];
   assign half_free[1] = pass_parity && !half_busy[1];
 
+  // The pass being read moves on once its leaves are idle. Its half is free
+  // only when every beat of its lists is in as well, also the late beats of a
+  // list that an error has cut short.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      half_read[half] = half_launched[half] &&
-                        ((leaf_active & (half[0] ? leaf_half : ~leaf_half)) == '0);
+      half_done[half]    = half_launched[half] &&
+                           ((leaf_active & (half[0] ? leaf_half : ~leaf_half)) == '0);
+      half_read[half]    = half_done[half] && (fill_pending[half] == '0);
+      half_release[half] = half_launched[half] && half_read_qq[half];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_parity   <= 1'b0;
+      current_half  <= 1'b0;
       half_busy     <= 2'b00;
       half_launched <= 2'b00;
       half_read_q   <= 2'b00;
       half_read_qq  <= 2'b00;
-      list_count[0]   <= '0;
-      list_count[1]   <= '0;
-      lists_filled[0] <= '0;
-      lists_filled[1] <= '0;
+      list_count[0] <= '0;
+      list_count[1] <= '0;
+      frontier[0]   <= '0;
+      frontier[1]   <= '0;
     end else begin
       if (pass_accept) begin
         pass_parity <= !pass_parity;
+      end
+      if (half_done[current_half]) begin
+        current_half <= !current_half;
       end
       half_read_q  <= half_read;
       half_read_qq <= half_read_q & half_read;
       for (int half = 0; half < 2; half++) begin
         if (pass_accept && (pd_half == half[0])) begin
           half_busy[half] <= 1'b1;
-        end else if (half_launched[half] && half_read_qq[half]) begin
+        end else if (half_release[half]) begin
           half_busy[half] <= 1'b0;
         end
         if (launch_done && (launch_half == half[0])) begin
@@ -533,15 +646,14 @@ module hit_buffer #(
           half_launched[half] <= 1'b0;
         end
         if (launch_done && (launch_half == half[0])) begin
-          list_count[half]   <= '0;
-          lists_filled[half] <= '0;
-        end else begin
-          if (list_accept && (pd_half == half[0])) begin
-            list_count[half] <= list_count[half] + 1'b1;
-          end
-          if (fill_pop && (fill_head_half == half[0])) begin
-            lists_filled[half] <= lists_filled[half] + 1'b1;
-          end
+          list_count[half] <= '0;
+        end else if (list_accept && (pd_half == half[0])) begin
+          list_count[half] <= list_count[half] + 1'b1;
+        end
+        if (half_release[half]) begin
+          frontier[half] <= '0;
+        end else if (fill_q && (fill_row_q[7] == half[0])) begin
+          frontier[half] <= {1'b0, fill_row_q[5:0]} + 7'd1;
         end
       end
     end
@@ -549,41 +661,89 @@ module hit_buffer #(
 
   // Merge reads
 
-  logic [MERGE_FANIN-1:0] sram_request [4];
+  logic [MERGE_FANIN-1:0] sram_urgent  [4];
+  logic [MERGE_FANIN-1:0] sram_loading [4];
+  logic [MERGE_FANIN-1:0] sram_normal  [4];
   logic [MERGE_FANIN-1:0] sram_grant   [4];
+  logic [3:0]             sram_has_urgent;
   logic [3:0]             sram_open;
+  logic                   fill_take;
   logic [3:0]             read_enable_q;
+  logic [3:0]             read_valid_q;
   logic [7:0]             read_address_q [4];
-  logic [LEAF_BITS-1:0]   tag_leaf_q [4];
-  logic [1:0]             tag_mask_q [4];
+  logic [LEAF_BITS-1:0]   tag_leaf_q  [4];
+  logic [1:0]             tag_mask_q  [4];
+  logic [LEAF_BITS-1:0]   tag_leaf_qq [4];
+  logic [1:0]             tag_mask_qq [4];
   logic [MERGE_FANIN-1:0] marker_q;
+  logic [MERGE_FANIN-1:0] marker_qq;
   logic                   header_valid_q;
+  logic                   header_valid_qq;
   logic [LEAF_BITS-1:0]   header_leaf_q;
   logic                   header_carried_q;
   logic                   header_strand_q;
   logic [15:0]            header_pos_q;
+  logic [LEAF_BITS-1:0]   header_leaf_qq;
+  logic                   header_carried_qq;
+  logic                   header_strand_qq;
+  logic [15:0]            header_pos_qq;
+  logic [255:0]           sram_data;
 
   for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_leaf_request
-    assign leaf_two[leaf]     = !leaf_pointer[leaf][0] && (leaf_remaining[leaf] != 10'd1);
-    assign leaf_request[leaf] = leaf_active[leaf] &&
-                                (leaf_credit[leaf] >= (leaf_two[leaf] ? CREDIT_BITS'(2) :
-                                                                        CREDIT_BITS'(1)));
+    // Read one entry when one credit is left, so that a run drained alone
+    // keeps pace with the root
+    assign leaf_two[leaf]     = !leaf_pointer[leaf][0] && (leaf_credit[leaf] >= CREDIT_BITS'(2)) &&
+                                (leaf_open[leaf] || (leaf_remaining[leaf] != 10'd1));
+    assign leaf_request[leaf] = leaf_active[leaf] && leaf_readable[leaf] && !leaf_known[leaf] &&
+                                !leaf_settle[leaf] && (leaf_credit[leaf] != '0);
+    assign leaf_current[leaf] = leaf_half[leaf] == current_half;
+    assign leaf_urgent[leaf]  = leaf_request[leaf] && leaf_current[leaf] &&
+                                (leaf_credit[leaf] > CREDIT_BITS'(CREDITS - LOW_MARK));
+    assign leaf_loading[leaf] = leaf_request[leaf] && !leaf_current[leaf];
+    assign leaf_final[leaf]   = !leaf_open[leaf] &&
+                                (leaf_remaining[leaf] == (leaf_two[leaf] ? 10'd2 : 10'd1));
     assign marker_issue[leaf] = !leaf_active[leaf] && leaf_marker_due[leaf] &&
                                 (leaf_credit[leaf] != '0);
     assign leaf_free[leaf]    = !leaf_active[leaf] && !leaf_marker_due[leaf] &&
                                 (leaf_credit[leaf] != '0);
   end
 
-  // Fills and write-backs take the SRAMs first
-  for (genvar sram = 0; sram < 4; sram++) begin : g_sram_grant
-    assign sram_open[sram] = !key_valid && !(wb_next && (wb_next_sram == 2'(sram)));
+  assign fill_urgent = (leaf_urgent | leaf_loading) != '0;
+  assign fill_take   = fill_step;
 
-    for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_request
-      assign sram_request[sram][leaf] = leaf_request[leaf] && sram_open[sram] &&
-                                        (leaf_pointer[leaf][2:1] == 2'(sram));
+  // A run of the pass being read that has fallen below its low mark goes
+  // first, then the write-back, then the runs of the next pass, then a fill,
+  // then the rest. The next pass ranks after the write-back, because its
+  // preload would otherwise hold the write-back until the root stalls.
+  always_comb begin
+    for (int sram = 0; sram < 4; sram++) begin
+      for (int leaf = 0; leaf < MERGE_FANIN; leaf++) begin
+        sram_urgent[sram][leaf]  = leaf_urgent[leaf] && (leaf_pointer[leaf][2:1] == 2'(sram));
+        sram_loading[sram][leaf] = leaf_loading[leaf] && (leaf_pointer[leaf][2:1] == 2'(sram));
+        sram_normal[sram][leaf]  = leaf_request[leaf] && (leaf_pointer[leaf][2:1] == 2'(sram));
+      end
+      sram_has_urgent[sram] = sram_urgent[sram] != '0;
     end
+  end
 
-    assign sram_grant[sram] = sram_request[sram] & (~sram_request[sram] + 1'b1);
+  // A full write-back queue goes ahead of urgent reads as well, because the
+  // root stalls behind it. Reads and write-backs both walk the SRAMs in turn
+  // and can otherwise meet on the same SRAM cycle after cycle.
+  assign wb_next = !fill_take && wb_has_next &&
+                   ((wbq_count_next == 2'd2) || !sram_has_urgent[wb_next_sram]);
+
+  for (genvar sram = 0; sram < 4; sram++) begin : g_sram_grant
+    logic [MERGE_FANIN-1:0] urgent_first;
+    logic [MERGE_FANIN-1:0] loading_first;
+    logic [MERGE_FANIN-1:0] normal_first;
+
+    assign sram_open[sram]  = !fill_take && !(wb_next && (wb_next_sram == 2'(sram)));
+    assign urgent_first     = sram_urgent[sram] & (~sram_urgent[sram] + 1'b1);
+    assign loading_first    = sram_loading[sram] & (~sram_loading[sram] + 1'b1);
+    assign normal_first     = sram_normal[sram] & (~sram_normal[sram] + 1'b1);
+    assign sram_grant[sram] = !sram_open[sram] ? '0 :
+                              sram_has_urgent[sram] ? urgent_first :
+                              (sram_loading[sram] != '0) ? loading_first : normal_first;
   end
 
   always_comb begin
@@ -592,6 +752,9 @@ module hit_buffer #(
       leaf_granted = leaf_granted | sram_grant[sram];
     end
   end
+
+  assign leaf_closing = leaf_granted & leaf_final;
+  assign marker_send  = marker_issue | leaf_closing;
 
   // Register the read requests and their tags
   logic [7:0]           grant_address [4];
@@ -618,65 +781,125 @@ module hit_buffer #(
     read_address_q <= grant_address;
     tag_leaf_q     <= grant_leaf;
     tag_mask_q     <= grant_mask;
+    tag_leaf_qq    <= tag_leaf_q;
+    tag_mask_qq    <= tag_mask_q;
   end
 
+  // The SRAM output arrives late in its cycle, so it is registered here and
+  // the markers and headers are delayed to stay in step with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_enable_q  <= 4'd0;
-      read_valid     <= 4'd0;
-      marker_q       <= '0;
-      leaf_marker    <= '0;
-      header_valid_q <= 1'b0;
-      header_valid   <= 1'b0;
+      read_enable_q   <= 4'd0;
+      read_valid_q    <= 4'd0;
+      read_valid      <= 4'd0;
+      marker_q        <= '0;
+      marker_qq       <= '0;
+      leaf_marker     <= '0;
+      header_valid_q  <= 1'b0;
+      header_valid_qq <= 1'b0;
+      header_valid    <= 1'b0;
     end else begin
       for (int sram = 0; sram < 4; sram++) begin
         read_enable_q[sram] <= sram_grant[sram] != '0;
       end
-      read_valid     <= read_enable_q;
-      marker_q       <= marker_issue;
-      leaf_marker    <= marker_q;
-      header_valid_q <= leaf_assign != '0;
-      header_valid   <= header_valid_q;
+      read_valid_q    <= read_enable_q;
+      read_valid      <= read_valid_q;
+      marker_q        <= marker_send;
+      marker_qq       <= marker_q;
+      leaf_marker     <= marker_qq;
+      header_valid_q  <= leaf_assign != '0;
+      header_valid_qq <= header_valid_q;
+      header_valid    <= header_valid_qq;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int sram = 0; sram < 4; sram++) begin
-      read_leaf[LEAF_BITS*sram +: LEAF_BITS] <= tag_leaf_q[sram];
-      read_mask[2*sram +: 2]                 <= tag_mask_q[sram];
+      if (read_valid_q[sram]) begin
+        read_data[64*sram +: 64] <= sram_data[64*sram +: 64];
+      end
+      read_leaf[LEAF_BITS*sram +: LEAF_BITS] <= tag_leaf_qq[sram];
+      read_mask[2*sram +: 2]                 <= tag_mask_qq[sram];
     end
-    header_leaf_q    <= target_index;
-    header_carried_q <= assign_carried;
-    header_strand_q  <= list_strand[launch_half][current_list] ^ launch_reverse;
-    header_pos_q     <= list_pos[launch_half][current_list];
-    header_leaf      <= header_leaf_q;
-    header_carried   <= header_carried_q;
-    header_strand    <= header_strand_q;
-    header_pos       <= header_pos_q;
+    header_leaf_q     <= target_index;
+    header_carried_q  <= assign_carried;
+    header_strand_q   <= list_strand[launch_half][current_list] ^ launch_reverse;
+    header_pos_q      <= list_pos[launch_half][current_list];
+    header_leaf_qq    <= header_leaf_q;
+    header_carried_qq <= header_carried_q;
+    header_strand_qq  <= header_strand_q;
+    header_pos_qq     <= header_pos_q;
+    header_leaf       <= header_leaf_qq;
+    header_carried    <= header_carried_qq;
+    header_strand     <= header_strand_qq;
+    header_pos        <= header_pos_qq;
   end
 
   // Advance each leaf's run and credit
   for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_leaf_state
     logic [9:0] step;
+    logic [9:0] advanced;
     logic [3:0] spend;
+    logic       stop;
+    logic       here_now;
+    logic       here_next;
 
-    assign step  = leaf_two[leaf] ? 10'd2 : 10'd1;
-    assign spend = (leaf_granted[leaf] ? 4'(step) : 4'd0) + 4'(marker_issue[leaf]) +
-                   4'(leaf_assign[leaf]);
+    assign step     = leaf_two[leaf] ? 10'd2 : 10'd1;
+    assign advanced = leaf_pointer[leaf] + step;
+    assign spend    = (leaf_granted[leaf] ? 4'(step) : 4'd0) + 4'(marker_issue[leaf]) +
+                      4'(leaf_assign[leaf]);
+
+    // Cut a run short when an error beat reaches its list
+    assign stop  = error_q && leaf_active[leaf] && leaf_pointer[leaf][9] &&
+                   (leaf_half[leaf] == error_half_q) && (leaf_list[leaf] == error_list_q) &&
+                   !leaf_closing[leaf];
+
+    // Decide whether the next entry is written, one cycle ahead
+    assign here_now  = leaf_pointer[leaf][9] ?
+                       ({1'b0, leaf_pointer[leaf][8:3]} < frontier[leaf_half[leaf]]) :
+                       ({1'b0, leaf_pointer[leaf][8:1]} < carried_words[leaf_half[leaf]]);
+    assign here_next = advanced[9] ?
+                       ({1'b0, advanced[8:3]} < frontier[leaf_half[leaf]]) :
+                       ({1'b0, advanced[8:1]} < carried_words[leaf_half[leaf]]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         leaf_active[leaf]     <= 1'b0;
+        leaf_open[leaf]       <= 1'b0;
+        leaf_known[leaf]      <= 1'b0;
+        leaf_settle[leaf]     <= 1'b0;
         leaf_marker_due[leaf] <= 1'b0;
+        leaf_readable[leaf]   <= 1'b0;
         leaf_credit[leaf]     <= CREDIT_BITS'(CREDITS);
       end else begin
         leaf_credit[leaf] <= CREDIT_BITS'(4'(leaf_credit[leaf]) - spend +
                                           4'(credit_head[leaf]) + 4'(credit_tree[leaf]));
         if (leaf_assign[leaf]) begin
+          leaf_readable[leaf] <= assign_readable;
+        end else if (leaf_granted[leaf]) begin
+          leaf_readable[leaf] <= here_next;
+        end else begin
+          leaf_readable[leaf] <= here_now;
+        end
+        // Take a carried run's length in two steps, total then remainder
+        leaf_known[leaf]  <= !leaf_assign[leaf] && !leaf_known[leaf] && !leaf_settle[leaf] &&
+                             leaf_open[leaf] && carried_known[leaf_half[leaf]];
+        leaf_settle[leaf] <= leaf_known[leaf];
+        if (leaf_assign[leaf]) begin
           leaf_active[leaf]     <= 1'b1;
+          leaf_open[leaf]       <= assign_carried;
+          leaf_marker_due[leaf] <= 1'b0;
+        end else if (leaf_settle[leaf]) begin
+          leaf_open[leaf] <= 1'b0;
+          if (leaf_remaining[leaf] == leaf_pointer[leaf]) begin
+            leaf_active[leaf]     <= 1'b0;
+            leaf_marker_due[leaf] <= 1'b1;
+          end
+        end else if (stop) begin
+          leaf_active[leaf]     <= 1'b0;
           leaf_marker_due[leaf] <= 1'b1;
         end else begin
-          if (leaf_granted[leaf] && (leaf_remaining[leaf] == step)) begin
+          if (leaf_closing[leaf]) begin
             leaf_active[leaf] <= 1'b0;
           end
           if (marker_issue[leaf]) begin
@@ -693,11 +916,21 @@ module hit_buffer #(
         leaf_pointer[leaf]   <= assign_pointer;
         leaf_remaining[leaf] <= assign_count;
         leaf_half[leaf]      <= launch_half;
+        leaf_list[leaf]      <= current_list;
+      end else if (leaf_known[leaf]) begin
+        leaf_remaining[leaf] <= carried_total[leaf_half[leaf]];
+      end else if (leaf_settle[leaf]) begin
+        leaf_remaining[leaf] <= leaf_remaining[leaf] - leaf_pointer[leaf];
       end else if (leaf_granted[leaf]) begin
-        leaf_pointer[leaf]   <= leaf_pointer[leaf] + step;
+        leaf_pointer[leaf]   <= advanced;
         leaf_remaining[leaf] <= leaf_remaining[leaf] - step;
       end
     end
+
+`ifndef SYNTHESIS
+    stop_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+      stop |-> !leaf_assign[leaf] && !leaf_known[leaf] && !leaf_settle[leaf]);
+`endif
   end
 
   // SRAMs
@@ -721,7 +954,7 @@ module hit_buffer #(
       .write      (write),
       .address    (address),
       .write_data (write_data),
-      .read_data  (read_data[64*sram +: 64])
+      .read_data  (sram_data[64*sram +: 64])
     );
 
 `ifndef SYNTHESIS
@@ -739,9 +972,10 @@ module hit_buffer #(
       idle <= (order_count == 3'd0) && (fill_count == '0) && !fill_q && !launch_active &&
               (leaf_active == '0) && (leaf_marker_due == '0) && (half_busy == 2'b00) &&
               (list_count[0] == '0) && (list_count[1] == '0) &&
-              (wbq_count == 2'd0) && !wb_low_valid && !wb_closing && !wb_go &&
-              (read_enable_q == 4'd0) && (read_valid == 4'd0) &&
-              (marker_q == '0) && (leaf_marker == '0) && !header_valid_q && !header_valid &&
+              (wbq_count == 2'd0) && !wb_low_valid && !wb_go && (dest_count == 3'd0) &&
+              (read_enable_q == 4'd0) && (read_valid_q == 4'd0) && (read_valid == 4'd0) &&
+              (marker_q == '0) && (marker_qq == '0) && (leaf_marker == '0) &&
+              !header_valid_q && !header_valid_qq && !header_valid &&
               !pd_valid && !key_valid;
     end
   end
@@ -755,6 +989,10 @@ module hit_buffer #(
     (launch_active && lists_left && !run_empty) |-> (launch_used != '1));
   list_fits: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     list_accept |-> (list_count[pd_half] != LIST_BITS'(MERGE_FANIN)));
+  dest_known: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    wb_accept |-> (dest_count != 3'd0));
+  dest_fits: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    dest_push |-> (dest_count != 3'(DEST_DEPTH)) || wb_done);
 `endif
 
 endmodule

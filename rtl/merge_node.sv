@@ -5,46 +5,93 @@ module merge_node (
   input  logic        rst_n,
 
   input  logic        left_push,
-  input  logic [32:0] left_entry,
+  input  logic [33:0] left_entry,
   output logic        left_space,
   output logic        left_pop,
 
   input  logic        right_push,
-  input  logic [32:0] right_entry,
+  input  logic [33:0] right_entry,
   output logic        right_space,
   output logic        right_pop,
 
   output logic        out_push,
-  output logic [32:0] out_entry,
+  output logic [33:0] out_entry,
   input  logic        out_space,
 
   output logic        idle
 );
 
-  // Entry bit 32 marks the end of a pass and sorts above every key.
-  logic [32:0] left_slot [2];
-  logic [32:0] right_slot [2];
+  // An entry is {last, marker, key}. A pass reaches the node on each input either as keys
+  // with the last one flagged, or as one marker when that side has no key in the pass. The
+  // node passes the pass on the same way, so that a pass change costs no cycle here.
+  logic [33:0] left_slot [2];
+  logic [33:0] right_slot [2];
   logic [1:0]  left_count;
   logic [1:0]  right_count;
+  logic        left_ended;
+  logic        right_ended;
 
-  logic        both_ready;
+  logic        left_marker;
+  logic        right_marker;
+  logic        left_done;
+  logic        right_done;
+  logic        left_key;
+  logic        right_key;
   logic        left_first;
-  logic        both_markers;
+  logic        take_left;
+  logic        take_right;
+  logic        take_marker;
+  logic        take_last;
+  logic        finish;
 
-  // Compare the registered heads
-  assign both_ready   = (left_count != 2'd0) && (right_count != 2'd0) && out_space;
-  assign left_first   = left_slot[0] <= right_slot[0];
-  assign both_markers = left_slot[0][32] && right_slot[0][32];
+  // Classify the registered heads
+  assign left_marker  = (left_count != 2'd0) && !left_ended && left_slot[0][32];
+  assign right_marker = (right_count != 2'd0) && !right_ended && right_slot[0][32];
+  assign left_done    = left_ended || left_marker;
+  assign right_done   = right_ended || right_marker;
+  assign left_key     = (left_count != 2'd0) && !left_ended && !left_slot[0][32];
+  assign right_key    = (right_count != 2'd0) && !right_ended && !right_slot[0][32];
+  assign left_first   = left_slot[0][31:0] <= right_slot[0][31:0];
 
-  assign left_pop  = both_ready && (left_first || both_markers);
-  assign right_pop = both_ready && (!left_first || both_markers);
-  assign out_push  = both_ready;
-  assign out_entry = left_first ? left_slot[0] : right_slot[0];
+  // Pick the output
+  assign take_left   = left_key && (right_done || (right_key && left_first));
+  assign take_right  = right_key && (left_done || (left_key && !left_first));
+  assign take_marker = left_done && right_done;
+  assign take_last   = take_left ? (left_slot[0][33] && right_done) :
+                                   (right_slot[0][33] && left_done);
 
-  // Space counts only registered state, so no decision crosses a level
+  assign out_push  = out_space && (take_left || take_right || take_marker);
+  assign finish    = out_push && (take_marker || take_last);
+  assign out_entry = take_marker ? {2'b01, 32'd0} :
+                     take_left   ? {take_last, 1'b0, left_slot[0][31:0]} :
+                                   {take_last, 1'b0, right_slot[0][31:0]};
+
+  // A marker is dropped when the pass finishes here
+  assign left_pop  = (out_push && take_left) || (finish && left_marker);
+  assign right_pop = (out_push && take_right) || (finish && right_marker);
+
   assign left_space  = left_count != 2'd2;
   assign right_space = right_count != 2'd2;
-  assign idle        = (left_count == 2'd0) && (right_count == 2'd0);
+  assign idle        = (left_count == 2'd0) && (right_count == 2'd0) && !left_ended &&
+                       !right_ended;
+
+  // Remember a side whose last key has gone ahead of the other side's
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_ended  <= 1'b0;
+      right_ended <= 1'b0;
+    end else if (finish) begin
+      left_ended  <= 1'b0;
+      right_ended <= 1'b0;
+    end else if (out_push) begin
+      if (take_left && left_slot[0][33]) begin
+        left_ended <= 1'b1;
+      end
+      if (take_right && right_slot[0][33]) begin
+        right_ended <= 1'b1;
+      end
+    end
+  end
 
   // Shift the left queue
   always_ff @(posedge clk) begin
@@ -91,6 +138,8 @@ module merge_node (
     !(left_push && left_count == 2'd2));
   right_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     !(right_push && right_count == 2'd2));
+  one_side_ended: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    !(left_ended && right_ended));
 `endif
 
 endmodule

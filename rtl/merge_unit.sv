@@ -50,7 +50,7 @@ module merge_unit #(
   output logic                     count_pass
 );
 
-  localparam int LEAF_DEPTH  = (12 - 2 * LEAF_BITS > 4) ? 12 - 2 * LEAF_BITS : 4;
+  localparam int LEAF_DEPTH  = 8;
   localparam int LEAF_COUNT  = $clog2(LEAF_DEPTH + 1);
   localparam int LINKS       = 2 * MERGE_FANIN;
   localparam int TOKEN_DEPTH = 4;
@@ -58,18 +58,21 @@ module merge_unit #(
   localparam logic [1:0] KIND_DATA   = 2'd0;
   localparam logic [1:0] KIND_MARKER = 2'd1;
   localparam logic [1:0] KIND_HEADER = 2'd2;
+  localparam logic [1:0] KIND_LAST   = 2'd3;
 
   // Link n is the output of node n (1 to F-1) or of leaf n-F (F to 2F-1)
   logic [LINKS-1:1] link_push;
   logic [LINKS-1:1] link_space;
   logic [LINKS-1:1] link_pop;
-  logic [32:0]      link_entry [LINKS];
+  logic [33:0]      link_entry [LINKS];
   logic [MERGE_FANIN-1:1] node_idle;
   logic [MERGE_FANIN-1:0] leaf_idle;
 
   assign link_entry[0] = '0;
 
   // Leaves
+  // A marker that comes with a read flags the read's last entry as the run's last. A marker
+  // alone stands for a run that ends without a key, and goes on as a marker entry.
   for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_leaf
     logic [33:0]           slot [LEAF_DEPTH];
     logic [LEAF_COUNT-1:0] count;
@@ -78,12 +81,14 @@ module merge_unit #(
     logic [1:0]            mask;
     logic                  header_hit;
     logic                  marker_hit;
+    logic [1:0]            data_kind;
     logic [33:0]           first_entry;
     logic [33:0]           second_entry;
     logic [1:0]            write_count;
     logic [LEAF_COUNT-1:0] base;
     logic                  head_valid;
     logic                  head_header;
+    logic                  head_marker;
     logic                  pop;
     logic                  conv_carried;
     logic                  conv_strand;
@@ -109,42 +114,44 @@ module merge_unit #(
 
     assign header_hit = header_valid && (header_leaf == LEAF_BITS'(leaf));
     assign marker_hit = leaf_marker[leaf];
+    assign data_kind  = marker_hit ? KIND_LAST : KIND_DATA;
 
     // Form the new entries
     always_comb begin
       if (header_hit) begin
         first_entry = {KIND_HEADER, 14'd0, header_carried, header_strand, header_pos};
-      end else if (marker_hit) begin
+      end else if (mask == 2'b00) begin
         first_entry = {KIND_MARKER, 32'd0};
       end else if (mask == 2'b10) begin
-        first_entry = {KIND_DATA, word[63:32]};
-      end else begin
-        first_entry = {KIND_DATA, word[31:0]};
-      end
-      second_entry = {KIND_DATA, word[63:32]};
-      if (header_hit || marker_hit) begin
-        write_count = 2'd1;
+        first_entry = {data_kind, word[63:32]};
       end else if (mask == 2'b11) begin
+        first_entry = {KIND_DATA, word[31:0]};
+      end else begin
+        first_entry = {data_kind, word[31:0]};
+      end
+      second_entry = {data_kind, word[63:32]};
+      if (mask == 2'b11) begin
         write_count = 2'd2;
-      end else if (mask != 2'b00) begin
+      end else if (header_hit || marker_hit || (mask != 2'b00)) begin
         write_count = 2'd1;
       end else begin
         write_count = 2'd0;
       end
     end
 
-    // Consume headers here, pass data and markers to the node
+    // Consume headers here, pass keys and markers to the node
     assign head_valid  = count != '0;
     assign head_header = slot[0][33:32] == KIND_HEADER;
+    assign head_marker = slot[0][33:32] == KIND_MARKER;
     assign pop         = head_valid && (head_header || link_space[MERGE_FANIN + leaf]);
     assign base        = count - LEAF_COUNT'(pop);
 
     assign diagonal = slot[0][30:0] + {14'd0, conv_addend};
 
     assign link_push[MERGE_FANIN + leaf]  = head_valid && !head_header && link_space[MERGE_FANIN + leaf];
-    assign link_entry[MERGE_FANIN + leaf] = (slot[0][33:32] == KIND_MARKER) ? {1'b1, 32'd0} :
-                                            conv_carried ? {1'b0, slot[0][31:0]} :
-                                            {1'b0, diagonal, conv_strand};
+    assign link_entry[MERGE_FANIN + leaf] = head_marker  ? {2'b01, 32'd0} :
+                                            conv_carried ? {slot[0][33], 1'b0, slot[0][31:0]} :
+                                            {slot[0][33], 1'b0, diagonal, conv_strand};
 
     assign credit_head[leaf] = head_valid && head_header;
     assign credit_tree[leaf] = link_pop[MERGE_FANIN + leaf];
@@ -192,7 +199,7 @@ module merge_unit #(
     no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
       32'(count) + 32'(write_count) - 32'(pop) <= LEAF_DEPTH);
     one_source: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-      $onehot0({header_hit, marker_hit, mask != 2'b00}));
+      $onehot0({header_hit, marker_hit || (mask != 2'b00)}));
 `endif
   end
 
@@ -217,7 +224,7 @@ module merge_unit #(
   end
 
   // Root queue
-  logic [32:0] root_slot [2];
+  logic [33:0] root_slot [2];
   logic [1:0]  root_count;
   logic        root_pop;
 
@@ -282,6 +289,8 @@ module merge_unit #(
   end
 
   // Route the root output
+  // The window end that follows a flagged last hit waits as a flag, so that the root goes on
+  // with the next pass when that pass is written back.
   logic        head_mark;
   logic        head_voted;
   logic [15:0] head_read_id;
@@ -292,10 +301,18 @@ module merge_unit #(
   logic        token_present;
   logic        root_present;
   logic        root_marker;
+  logic        root_last;
   logic        mh_free;
   logic        wb_free;
+  logic        mh_open;
+  logic        mh_end_due;
+  logic        mh_mark_due;
+  logic        mh_mark_gen;
+  logic        mh_end_go;
+  logic        mh_mark_go;
   logic        mh_load;
   logic        wb_load;
+  logic        mark_take;
   logic [1:0]  mh_kind_next;
 
   assign {head_mark, head_voted, head_read_id, head_window, head_begin, head_end, head_gen} =
@@ -303,28 +320,57 @@ module merge_unit #(
   assign token_present = token_count != 3'd0;
   assign root_present  = root_count != 2'd0;
   assign root_marker   = root_slot[0][32];
+  assign root_last     = root_slot[0][33];
   assign mh_free       = !mh_valid || mh_ready;
   assign wb_free       = !wb_valid || wb_ready;
+  assign mh_end_go     = mh_end_due && mh_free;
+  assign mh_mark_go    = mh_mark_due && !mh_end_due && mh_free;
+  assign mh_open       = mh_free && !mh_end_due && !mh_mark_due;
 
+  // A read mark also waits as a flag, so that write-back hits behind it go on
   always_comb begin
     mh_load      = 1'b0;
     wb_load      = 1'b0;
     root_pop     = 1'b0;
     token_pop    = 1'b0;
+    mark_take    = 1'b0;
     mh_kind_next = 2'd0;
     if (token_present && head_mark) begin
-      mh_load      = mh_free;
-      token_pop    = mh_free;
-      mh_kind_next = 2'd2;
+      mark_take = !mh_mark_due;
+      token_pop = !mh_mark_due;
     end else if (token_present && root_present && head_voted) begin
-      mh_load      = mh_free;
-      root_pop     = mh_free;
-      token_pop    = mh_free && root_marker;
+      mh_load      = mh_open;
+      root_pop     = mh_open;
+      token_pop    = mh_open && (root_marker || root_last);
       mh_kind_next = root_marker ? 2'd1 : 2'd0;
     end else if (token_present && root_present) begin
       wb_load   = wb_free;
       root_pop  = wb_free;
-      token_pop = wb_free && root_marker;
+      token_pop = wb_free && (root_marker || root_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mh_end_due  <= 1'b0;
+      mh_mark_due <= 1'b0;
+    end else begin
+      if (mh_load && root_last) begin
+        mh_end_due <= 1'b1;
+      end else if (mh_end_go) begin
+        mh_end_due <= 1'b0;
+      end
+      if (mark_take) begin
+        mh_mark_due <= 1'b1;
+      end else if (mh_mark_go) begin
+        mh_mark_due <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_take) begin
+      mh_mark_gen <= head_gen;
     end
   end
 
@@ -332,14 +378,20 @@ module merge_unit #(
     if (!rst_n) begin
       mh_valid <= 1'b0;
     end else if (mh_free) begin
-      mh_valid <= mh_load;
+      mh_valid <= mh_load || mh_end_go || mh_mark_go;
     end
   end
 
   // Send the window fields with every hit as well, because the vote unit
-  // closes segments before the window end arrives.
+  // closes segments before the window end arrives. A due window end keeps the
+  // fields of the hit before it.
   always_ff @(posedge clk) begin
-    if (mh_load) begin
+    if (mh_end_go) begin
+      mh_kind <= 2'd1;
+    end else if (mh_mark_go) begin
+      mh_kind <= 2'd2;
+      mh_gen  <= mh_mark_gen;
+    end else if (mh_load) begin
       mh_kind    <= mh_kind_next;
       mh_key     <= root_slot[0][31:0];
       mh_read_id <= head_read_id;
@@ -358,10 +410,11 @@ module merge_unit #(
     end
   end
 
+  // A pass without hits ends on a key of all ones, which no hit takes
   always_ff @(posedge clk) begin
     if (wb_load) begin
-      wb_key  <= root_slot[0][31:0];
-      wb_last <= root_marker;
+      wb_key  <= root_marker ? '1 : root_slot[0][31:0];
+      wb_last <= root_marker || root_last;
     end
   end
 
@@ -373,11 +426,17 @@ module merge_unit #(
       idle         <= 1'b1;
     end else begin
       count_merged <= root_pop && !root_marker;
-      count_pass   <= root_pop && root_marker;
+      count_pass   <= root_pop && (root_marker || root_last);
       idle         <= (token_count == 3'd0) && (root_count == 2'd0) && !mh_valid && !wb_valid &&
+                      !mh_end_due && !mh_mark_due &&
                       (&node_idle) && (&leaf_idle) && (read_valid == 4'd0) &&
                       (leaf_marker == '0) && !header_valid;
     end
   end
+
+`ifndef SYNTHESIS
+  end_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    !(mh_end_go && mh_load) && !(mh_mark_go && mh_load));
+`endif
 
 endmodule
