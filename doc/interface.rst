@@ -222,10 +222,10 @@ carries (see Configuration).
 4. The head of the minimizer's bucket is looked up. A minimizer whose head has a total
    count (forward plus reverse) of 0 or above the occurrence cap is dropped. The others
    survive, each with one list of positions.
-5. Surviving lists are grouped into voting windows in read order. Before each emitted
-   minimizer, if the hits of the read's current window plus the occurrence cap exceed
-   512, the window closes. A read's end closes its last window. A window therefore holds
-   at most 512 hits, and its lists depend only on the counts and the cap.
+5. Surviving lists are grouped into voting windows in read order. Before each surviving
+   list, if the hits of the read's current window plus the list's count exceed 512, the
+   window closes. A read's end closes its last window. A window therefore holds at most
+   512 hits, and its lists depend only on the counts.
 6. Each position r of a list becomes a hit. For the forward run the hit strand is the
    minimizer's strand, for the reverse run the opposite. A strand-0 hit has the diagonal
    ``r + 65536 - p`` and a strand-1 hit ``r + p``.
@@ -234,7 +234,8 @@ carries (see Configuration).
    segment's last diagonal plus the voting distance; otherwise the open segment closes and
    the hit opens a new one. At the end of the window the strand-0 segment closes, then the
    strand-1 segment.
-8. A closed segment whose votes reach the threshold becomes a candidate.
+8. A closed segment whose votes reach the threshold becomes a candidate, unless a key
+   beat of one of the window's lists had an error. Such a window gives no candidate.
 
 The merge takes at most ``MERGE_FANIN`` lists' runs in a pass. A window with more takes
 several passes, each merging the output of the pass before with new runs, and only the
@@ -293,8 +294,10 @@ two lanes' candidates at one chain node         as for requests; candidates of o
                                                 their order
 an AXI error response                           a map beat with an error drops its minimizer
                                                 and does not fill; a key beat with an error
-                                                drops its whole list from the window; each
-                                                error beat counts, and the error flag sets
+                                                keeps its place in the merge, whatever its
+                                                data, and its window gives no candidate;
+                                                each error beat counts, and the error flag
+                                                sets
 =============================================== ============================================
 
 Register ring

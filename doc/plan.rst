@@ -103,14 +103,19 @@ last entry of the pass in it.
 =============== ====== =========================================================
 signal          width  meaning
 =============== ====== =========================================================
-``kind``        2      0 hit, 1 window end, 2 read mark
+``mark``        1      1 for a read mark, 0 for a hit
 ``key``         32     hit: diagonal in bits 31:1, strand in bit 0
-``read_id``     16     window end
-``window``      8      window end
-``begin``       16     window end
-``end``         16     window end
+``last``        1      hit: the window ends after this hit
+``error``       1      last hit: a key beat of the window had an error
+``read_id``     16     last hit
+``window``      8      last hit
+``begin``       16     last hit
+``end``         16     last hit
 ``gen``         1      read mark
 =============== ====== =========================================================
+
+The window end rides on the window's last hit, so a change of window costs the merge no
+cycle. The vote unit closes both segments after that hit and queues their candidates.
 
 Probe
 ~~~~~
@@ -133,10 +138,10 @@ The probe's handshake is the cycle in which the acceptance stage takes the oldes
 the head queue, once its head is known. Acceptance keeps queue order, so windows and passes
 follow minimizer order whatever the cache holds:
 
-- Before each minimizer, dropped or not, the window closes (with its pass) when its hits plus
-  the cap exceed 512. A read end closes the read's last window.
 - A head with a total count of 0 or above the cap, or one whose map beat had an error, is
   dropped.
+- Before each surviving list, the window closes (with its pass) when its hits plus the
+  list's count exceed 512. A read end closes the read's last window.
 - A surviving list needs ``ceil((offset + count) / 8)`` rows, where the offset is the pointer
   modulo 8, and two merge inputs. When the pass being filled lacks either (64 list rows, and
   ``MERGE_FANIN`` inputs, less one when the pass carries), the pass closes and the list opens
@@ -158,8 +163,9 @@ the lists. A list's forward run starts at entry ``8 * row + offset`` of the list
 and its reverse run follows at once. The write-back of pass p goes to rows 0 to 63 of the
 other half, one entry a hit, as the key ``{diagonal, strand}``. The key carries the strand,
 and a candidate's read span comes from its window's first and last list, so a carried hit
-needs no read position. A key beat with an error marks its list, which the merge then
-treats as empty.
+needs no read position. A key beat with an error marks its window. The window's
+passes still merge every entry, because a pass may have started before the error beat
+arrived, and the vote unit sends no candidate of that window.
 
 A fill takes all four SRAMs for a cycle. The SRAMs serve, in order of priority, a merge read
 of a run whose entries held in the merge have fallen low, a write-back whose queue is at

@@ -187,8 +187,7 @@ class SeedList:
     error: bool
 
     def runs(self):
-        if self.error:
-            return [[], []]
+        # An error list keeps its place in the merge, whatever its data
         pos = self.minimizer.pos
         strand = self.minimizer.strand
         return [keys_of(self.forward, strand, pos), keys_of(self.reverse, 1 - strand, pos)]
@@ -201,7 +200,7 @@ def diagonal(position, strand, pos):
 
 
 def keys_of(positions, strand, pos):
-    return [diagonal(position, strand, pos) << 1 | strand for position in positions]
+    return [(diagonal(position, strand, pos) & 0x7FFFFFFF) << 1 | strand for position in positions]
 
 
 @dataclass
@@ -263,15 +262,16 @@ def group_windows(memory, config, found, counters):
     current = []
     hits = 0
     for minimizer in found:
-        if hits + config.cap > WINDOW_HITS:
-            windows.append(current)
-            current = []
-            hits = 0
         seed_list = look_up(memory, config, minimizer, counters)
         if seed_list is None:
             continue
+        count = len(seed_list.forward) + len(seed_list.reverse)
+        if current and hits + count > WINDOW_HITS:
+            windows.append(current)
+            current = []
+            hits = 0
         current.append(seed_list)
-        hits += len(seed_list.forward) + len(seed_list.reverse)
+        hits += count
     if current:
         windows.append(current)
     assert all(window for window in windows)
@@ -397,9 +397,13 @@ def process_read(read, config, memory, fanin):
     pass_count = 0
     for number, window in enumerate(windows):
         keys, passes = merge_window(window, fanin)
-        assert keys == sorted(key for seed_list in window for run in seed_list.runs() for key in run)
         merged += sum(record.hits for record in passes)
         pass_count += len(passes)
+
+        # Give no candidate from a window with a key error
+        if any(seed_list.error for seed_list in window):
+            continue
+        assert keys == sorted(key for seed_list in window for run in seed_list.runs() for key in run)
         begin = window[0].minimizer.pos
         end = window[-1].minimizer.pos
         for strand, segment in vote(keys, config.distance, config.threshold):

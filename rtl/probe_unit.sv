@@ -201,7 +201,6 @@ module probe_unit #(
   // Declare acceptance state
 
   logic [8:0]  accept_cap;
-  logic [9:0]  hit_limit;
   logic [21:0] key_base;
   logic        half;
   logic        acquired;
@@ -211,7 +210,6 @@ module probe_unit #(
   logic [6:0]  rows_left;
   logic [5:0]  inputs_left;
   logic [9:0]  window_hits;
-  logic        window_full;
   logic [7:0]  window_number;
   logic [15:0] window_begin;
   logic [15:0] window_last;
@@ -665,6 +663,12 @@ module probe_unit #(
   assign fits           = (head_rows <= rows_left) && (inputs_left[5:1] != 5'd0);
   assign room_ahead     = (bursts_pending + {4'b0, ireq_valid} + {4'b0, skid_valid}) <= BURSTS_AHEAD;
 
+  // Close the window before a list that would take it past 512 hits
+  logic [9:0] hits_after;
+  logic       window_over;
+  assign hits_after  = window_hits + head_total;
+  assign window_over = hits_after > 10'd512;
+
   logic window_close;
   logic drop_go;
   logic rows_close;
@@ -672,10 +676,10 @@ module probe_unit #(
   logic start_take;
   logic end_take;
   logic end_close;
-  assign window_close = head_minimizer && window_full && pd_free;
-  assign drop_go      = head_minimizer && !window_full && head_drop;
-  assign rows_close   = head_minimizer && !window_full && !head_drop && !fits && pd_free;
-  assign accept       = head_minimizer && !window_full && !head_drop && fits && acquired && room_ahead && pd_free;
+  assign window_close = head_minimizer && !head_drop && window_over && pd_free;
+  assign drop_go      = head_minimizer && head_drop;
+  assign rows_close   = head_minimizer && !head_drop && !window_over && !fits && pd_free;
+  assign accept       = head_minimizer && !head_drop && !window_over && fits && acquired && room_ahead && pd_free;
   assign start_take   = head_start && pd_free;
   assign end_close    = head_end && has_lists && pd_free;
   assign end_take     = head_end && (!has_lists || pd_free);
@@ -688,9 +692,6 @@ module probe_unit #(
 
   // Keep pass and window counts
 
-  logic [9:0] hits_after;
-  assign hits_after = window_hits + head_total;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half          <= 1'b0;
@@ -700,7 +701,6 @@ module probe_unit #(
       rows_left     <= 7'd64;
       inputs_left   <= INPUTS_FRESH;
       window_hits   <= 10'd0;
-      window_full   <= 1'b0;
       window_number <= 8'd0;
       in_read       <= 1'b0;
     end else begin
@@ -713,7 +713,6 @@ module probe_unit #(
         inputs_left <= pass_window_end ? INPUTS_FRESH : INPUTS_CARRIED;
         if (pass_window_end) begin
           window_hits   <= 10'd0;
-          window_full   <= 1'b0;
           window_number <= window_number + 8'd1;
         end
       end else if (accept) begin
@@ -722,7 +721,6 @@ module probe_unit #(
         rows_left   <= rows_left - head_rows;
         inputs_left <= inputs_left - 6'd2;
         window_hits <= hits_after;
-        window_full <= hits_after > hit_limit;
       end
       if (start_take) begin
         window_number <= 8'd0;
@@ -738,7 +736,6 @@ module probe_unit #(
     if (start_take) begin
       read_id    <= head_ident;
       accept_cap <= head_forward;
-      hit_limit  <= 10'd512 - {1'b0, head_forward};
       key_base   <= head_index[21:0];
     end
   end
