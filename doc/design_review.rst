@@ -151,6 +151,73 @@ review applies to that change:
        times that allowed in synthesis) holds.
      - ``runs/synth_first.rst``; floorplan check on the placed lane
 
+The same review of the probe, the hit buffer and the configuration rules gave five more
+cases. The plan and the interface now carry each fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R16
+     - A window that needs several passes writes its merged hits back to the other half
+       and merges them again. A read with nine surviving lists, each with a forward and a
+       reverse run, has 18 runs and takes three passes at a fan-in of 8 and two at 16. If
+       the written-back entries held only diagonals, or the read span came from the hits,
+       the carried hits would lose their strand and the span the read positions of the
+       earlier passes.
+     - serious
+     - A written-back entry is the key ``{diagonal, strand}``, and a candidate's read span
+       comes from its window's first and last list, which the probe sends with the pass end.
+     - lane bench run ``strands`` (nine-list read)
+   * - R17
+     - Lists taken in the order in which their heads become known depend on the cache. At
+       a cap of 300 and a threshold of 2, a read with lists A (300 hits), B (200) and C
+       (300) has the windows {A, B} and {C} when all three are cached, so a locus with one
+       vote in A and one in B is a candidate. When only A misses, B and C are taken first
+       and fill a window of 500 hits, A goes to the next one, and the candidate is lost.
+     - serious
+     - The probe looks minimizers up into a 16-entry head queue and takes them from it in
+       minimizer order once each head is known, so windows and passes follow the counts
+       alone.
+     - lane bench run ``cache`` (the read with A cached and with only A missing)
+   * - R18
+     - An apply completes when the vote unit switches, and a unit switches when the first
+       read of the new generation reaches it. After a core reset with no read sent, on a
+       lane whose traffic has ended, and at the top on a lane that the distributor deals no
+       further read (one that LANES leaves out), no such read arrives. The apply stays busy
+       and the next one is ignored.
+     - moderate
+     - Every unit also switches at once when the whole lane holds no read, so the apply
+       completes without a read. The interface states this under "Configuration".
+     - lane bench run ``apply_inflight`` (after reset and after traffic); top bench run
+       ``distribution`` (every lane after LANES 5A)
+   * - R19
+     - Rows held at the cap, ``ceil((cap + 7) / 8)`` for each minimizer, are 64 at a cap of
+       504, so a pass took one list however short it was. A read with 40 lists of 12 hits
+       in two runs each (480 hits, one window) took 40 passes instead of 6 at a fan-in of
+       16 and 13 at 8.
+     - moderate
+     - Each list is accepted with exactly ``ceil((offset + count) / 8)`` rows and two merge
+       inputs, and a pass closes only when it lacks either. This is the reference model's
+       grouping, so PASSES and MERGED equal the model's figures.
+     - lane bench run ``windows`` (the read at a cap of 504)
+   * - R20
+     - A fill takes all four hit-buffer SRAMs for a cycle and won over merge reads. Pacing a
+       list's bursts at the request port does not space them at the response port, because
+       the memory may return queued bursts without a gap. A 504-entry list arriving as 64
+       back-to-back beats into one half stopped the merge of the other half for as long as
+       the train lasted.
+     - serious
+     - A merge read of a run that is running low goes ahead of a fill. The key beat waits
+       in a two-entry response buffer with ``irsp_ready`` low, and the router stalls its
+       master's R channel for that cycle. Burst pacing is dropped.
+     - lane bench run ``drain`` (504-entry lists returned without a gap)
+
 One reported fault was not taken. It held that the index and link outputs fail because a
 top register is clocked 510 ps late. Port budgets count from the mean clock arrival at each
 level's registers, so insertion delay does not reduce them. Sign-off timing at both levels

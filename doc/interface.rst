@@ -345,7 +345,8 @@ address name         access fields                                              
 0x11    MINIMIZERS   R      minimizers looked up by the probe                      0
 0x12    HITS         R      lookups that hit the cache                             0
 0x13    MISSES       R      lookups that missed                                    0
-0x14    DROPPED      R      minimizers dropped (count 0, above the cap, or error)  0
+0x14    DROPPED      R      minimizers dropped (count 0, above the cap, or map     0
+                            error); a list with a key error is not dropped
 0x15    KEY_BEATS    R      key beats received                                     0
 0x16    MERGED       R      hits leaving the merge, all passes                     0
 0x17    CANDIDATES   R      candidates sent                                        0

@@ -98,20 +98,26 @@ class Index:
         else:
             pointer = self.next_entry + generator.randrange(8)
         for offset, position in enumerate(sorted(forward) + sorted(reverse)):
-            self.bench.memory.set_entry(self.config, pointer + offset, position)
+            self.store(pointer + offset, position)
         self.next_entry = pointer + count
         self.head(bucket, pointer, len(forward), len(reverse))
+
+    # Keep the key arrays of different indexes apart
+    def store(self, entry, position):
+        address = self.config.key_base + 4 * entry
+        owner = self.bench.entry_owner.setdefault(address, id(self))
+        assert owner == id(self), f"key entry at {address:09x} written by two indexes"
+        self.bench.memory.set_entry(self.config, entry, position)
 
     def head(self, bucket, pointer, forward, reverse):
         self.heads[bucket] = (pointer, forward, reverse)
         self.bench.memory.set_head(self.config, bucket, pointer, forward, reverse)
-        self.bench.list_starts.add((self.config.key_base + 4 * pointer) >> 5)
 
     # Lists of exactly count entries whose first entry sits at a given slot of its beat
     def place_aligned(self, bucket, forward, reverse, slot):
         pointer = (self.next_entry + 7) // 8 * 8 + slot
         for offset, position in enumerate(sorted(forward) + sorted(reverse)):
-            self.bench.memory.set_entry(self.config, pointer + offset, position)
+            self.store(pointer + offset, position)
         self.next_entry = pointer + len(forward) + len(reverse)
         self.head(bucket, pointer, len(forward), len(reverse))
 
@@ -156,7 +162,7 @@ class Index:
     def fill_pool(self, cases, values, low, high):
         first = self.next_entry
         for offset, position in enumerate(values):
-            self.bench.memory.set_entry(self.config, first + offset, position)
+            self.store(first + offset, position)
         self.next_entry = first + len(values)
         generator = self.bench.generator
         for bucket in self.used_buckets(cases):
@@ -232,6 +238,7 @@ class Case:
         table = []
         total = model.Counters()
         passes = {fanin: 0 for fanin in model.FANINS}
+        merged = {fanin: 0 for fanin in model.FANINS}
         touched_by = []
         for index, read in enumerate(self.reads):
             config = self.config_of(index)
@@ -242,6 +249,7 @@ class Case:
             counters = result.counters
             for fanin in model.FANINS:
                 passes[fanin] += result.passes[fanin]
+                merged[fanin] += result.merged[fanin]
             if self.error_free:
                 assert counters.map_errors == 0 and counters.key_errors == 0, self.name
             total.add(counters)
@@ -264,7 +272,10 @@ class Case:
                 | counters.lists << 256
                 | result.passes[8] << 272
                 | result.passes[16] << 288
-                | result.passes[32] << 304)
+                | result.passes[32] << 304
+                | result.merged[8] << 320
+                | result.merged[16] << 352
+                | result.merged[32] << 384)
             beats.extend(read_beats)
             candidates.extend(result.candidates)
         if self.owner_reads:
@@ -279,13 +290,14 @@ class Case:
                                             model.MAP_BASE, model.KEY_BASE)])
         write_hex(directory, f"{self.name}.reads.hex",
                   [len(beats)] + [data | int(last) << 128 for data, last in beats], 33)
-        write_hex(directory, f"{self.name}.table.hex", [len(table)] + table, 80)
+        write_hex(directory, f"{self.name}.table.hex", [len(table)] + table, 128)
         write_hex(directory, f"{self.name}.cands.hex", [len(candidates)] + candidates, 32)
         write_hex(directory, f"{self.name}.config.hex", config_words, 8)
         print(f"{self.bench.name}/{self.name}: {len(self.reads)} reads, {len(beats)} beats, "
               f"{total.minimizers} minimizers, {total.lists} lists, {total.hits} hits, "
               f"{len(candidates)} candidates, passes at fan-in 8, 16 and 32: "
-              f"{passes[8]}, {passes[16]}, {passes[32]}")
+              f"{passes[8]}, {passes[16]}, {passes[32]}, merged hits {merged[8]}, "
+              f"{merged[16]}, {merged[32]}")
 
 
 def key_error_lists(read, config, memory):
@@ -307,7 +319,7 @@ class Bench:
         self.memory = model.IndexMemory()
         self.cases = []
         self.touched = set()
-        self.list_starts = set()
+        self.entry_owner = {}
 
     def case(self, name):
         case = Case(self, name)
@@ -323,8 +335,7 @@ class Bench:
         for beat in sorted(set(self.memory.beats) | self.touched):
             owner = self.memory.owner.get(beat, -1) + 1
             error = 1 if beat in self.memory.errors else 0
-            start = 1 if beat in self.list_starts else 0
-            image.append(owner << 288 | error << 287 | start << 286 | beat << 256
+            image.append(owner << 288 | error << 287 | beat << 256
                          | self.memory.beats.get(beat, 0))
         write_hex(directory, "index.hex", [len(image)] + image, 76)
         print(f"{self.name}: {len(image)} index beats")
@@ -446,6 +457,119 @@ def both_ways_reads(generator):
             return first, second, partner, found[repeats[0]]
 
 
+# Position of a hit on a given diagonal and hit strand for a minimizer at read position pos
+def position_on(diagonal, strand, pos):
+    position = diagonal - 65536 + pos if strand == 0 else diagonal - pos
+    assert 65536 <= position < POSITION_LIMIT
+    return position
+
+
+# A run of count hits whose diagonals lie a few apart, so that they vote as one segment
+def clustered_run(generator, count, strand, pos):
+    diagonal = generator.randrange(300000, POSITION_LIMIT - 300000)
+    positions = []
+    for _ in range(count):
+        positions.append(position_on(diagonal, strand, pos))
+        diagonal += generator.randrange(1, 6)
+    return positions
+
+
+# Put a hit on a diagonal into the run of a list whose hit strand matches
+def add_hit(runs, found, diagonal, strand):
+    run = runs[0] if strand == found.strand else runs[1]
+    run.append(position_on(diagonal, strand, found.pos))
+
+
+# Fill the runs up with positions spread over the whole range, which seldom vote together
+def top_up(generator, runs, count):
+    taken = set(runs[0]) | set(runs[1])
+    while len(runs[0]) + len(runs[1]) < count:
+        position = generator.randrange(65536, POSITION_LIMIT)
+        if position not in taken:
+            taken.add(position)
+            runs[generator.randrange(2)].append(position)
+
+
+# Minimizers of a read whose bucket occurs once in it
+def single_minimizers(bases, bits, k=15, w=10):
+    found = model.minimizers(bases, k, w)
+    buckets = [m.hash & ((1 << bits) - 1) for m in found]
+    return found, [n for n in range(len(found)) if buckets.count(buckets[n]) == 1]
+
+
+# A forward and a reverse piece of the reference with nine surviving lists, none of them
+# the read's first or last minimizer, each with both runs
+def nine_list_read(case, index):
+    generator = case.generator
+    truth = REFERENCE.positions(15, 10, index.bucket_bits)
+    mask = (1 << index.bucket_bits) - 1
+    while True:
+        bases = case.sample(90) + case.sample(90, reverse=True)
+        found, single = single_minimizers(bases, index.bucket_bits)
+        single = [n for n in single if 0 < n < len(found) - 1]
+        if len(single) >= 9:
+            break
+    chosen = [single[n * len(single) // 9] for n in range(9)]
+    for n in chosen:
+        bucket = found[n].hash & mask
+        picked = truth_choice(generator, truth, bucket, generator.randrange(6, 17), 3000)
+        index.place(bucket, *exact_runs(generator, picked))
+    for n, minimizer in enumerate(found):
+        bucket = minimizer.hash & mask
+        if bucket not in index.heads:
+            total = 0 if n % 2 else generator.randrange(65, 200)
+            index.head(bucket, generator.randrange(1 << 20), total // 2, total - total // 2)
+    return bases
+
+
+# A read whose lists are A (300 hits), B (200) and C (300), A on its first minimizer, and
+# a second read that holds every other minimizer of the first but not A
+def split_reads(generator, index, copy):
+    mask = (1 << index.bucket_bits) - 1
+    while True:
+        bases = random_bases(generator, 72)
+        found, single = single_minimizers(bases, index.bucket_bits)
+        if not single or single[0] != 0 or len(single) < 4:
+            continue
+        warm = bases[found[0].pos + 1:]
+        warm_buckets = set(minimizer_buckets(warm, 15, 10, index.bucket_bits))
+        buckets = [m.hash & mask for m in found]
+        if buckets[0] not in warm_buckets and set(buckets[1:]) <= warm_buckets:
+            break
+    a, b, c = found[0], found[single[1]], found[single[-1]]
+    runs = {name: ([], []) for name in "ABC"}
+    near = generator.randrange(300000, POSITION_LIMIT - 700000)
+
+    # Two votes in A, one in A and one in B, and one in B and one in C
+    add_hit(runs["A"], a, near, 0)
+    add_hit(runs["A"], a, near + 10, 0)
+    add_hit(runs["A"], a, near + 200000, 1)
+    add_hit(runs["B"], b, near + 200007, 1)
+    add_hit(runs["B"], b, near + 400000, 0)
+    add_hit(runs["C"], c, near + 400003, 0)
+    for name, found_list, count in (("A", a, 300), ("B", b, 200), ("C", c, 300)):
+        top_up(generator, runs[name], count)
+        index.place(found_list.hash & mask, *runs[name])
+    copy_heads(index, copy, [found_list.hash & mask for found_list in (a, b, c)])
+    return bases, warm
+
+
+# A read with 40 surviving lists of 12 hits, six in each run, each run one segment
+def twelve_hit_read(generator, index):
+    mask = (1 << index.bucket_bits) - 1
+    while True:
+        bases = random_bases(generator, 400)
+        found, single = single_minimizers(bases, index.bucket_bits)
+        if len(single) >= 40:
+            break
+    for n in (single[m * len(single) // 40] for m in range(40)):
+        minimizer = found[n]
+        forward = clustered_run(generator, 6, minimizer.strand, minimizer.pos)
+        reverse = clustered_run(generator, 6, 1 - minimizer.strand, minimizer.pos)
+        index.place(minimizer.hash & mask, forward, reverse)
+    return bases
+
+
 # Lane cases
 
 def lane_bench():
@@ -491,6 +615,21 @@ def lane_bench():
     for number in range(12):
         case.read(case.sample(case.generator.randrange(60, 220), number % 3 == 1,
                               segment=number % 4 // 3))
+
+    # One read with A cached and with A missing, the cache cleared by a move of the map
+    split = Index(bench, 0x20A0, 0x2700, 9)
+    split_copy = Index(bench, 0x20A8, 0x2700, 9)
+    bases, warm = split_reads(case.generator, split, split_copy)
+    case.phase(**split.fields(15, 10, cap=300, threshold=2))
+    case.read(bases)
+    case.read(bases)
+    case.phase(**split_copy.fields(15, 10, cap=300, threshold=2))
+    case.read(warm)
+    case.read(bases)
+    result = model.run_read(case.reads[-1], case.config_of(len(case.reads) - 1), bench.memory)
+    windows = [model.decode_candidate(word)["window"] for word in result.candidates]
+    # Windows {A, B} and {C}: the pair in A and the pair across A and B
+    assert result.windows == 2 and windows == [0, 0], windows
     cases.append(case)
 
     case = bench.case("fanin")
@@ -504,7 +643,7 @@ def lane_bench():
     cases.append(case)
 
     case = bench.case("apply_inflight")
-    case.phase(**main.fields(15, 10))
+    case.phase(**main.fields(17, 9))
     case.read(case.sample(150))
     case.read(case.sample(150, reverse=True))
     case.read(case.sample(400))
@@ -512,6 +651,8 @@ def lane_bench():
     case.read(case.sample(150))
     case.read(case.sample(200, reverse=True))
     case.read(case.sample(150, segment=1))
+    case.phase(**main.fields(13, 8, cap=48, distance=80))
+    case.read(case.sample(150, reverse=True))
     cases.append(case)
 
     # Map base moved under traffic, then a stale fill from a map read held in the queue
@@ -606,17 +747,25 @@ def lane_bench():
         case.read(case.sample(150, number % 2 == 1, segment=number % 4 // 3))
     fill_mixed(mixed, [case], 15, 10, 4, 16)
 
-    # Lists placed apart, so that every burst after a list's first is known as such
+    # Nine lists of both runs in one window, so that hits are written back between passes
+    nine = Index(bench, 0x2090, 0x2600, 10)
+    case.phase(**nine.fields(15, 10, threshold=2))
+    case.read(nine_list_read(case, nine))
+    result = model.run_read(case.reads[-1], case.config_of(len(case.reads) - 1), bench.memory)
+    strands = {model.decode_candidate(word)["strand"] for word in result.candidates}
+    assert result.counters.lists == 9 and result.windows == 1 and strands == {0, 1}
+    assert result.passes[8] >= 3 and result.passes[16] >= 2, result.passes
+
+    # Every list at the cap of 504, so that each pass fills from 63 or 64 key beats
     case = bench.case("drain")
     rate = Index(bench, 0x2010, 0x2410, 10)
-    case.phase(**rate.fields(15, 10, cap=480, threshold=5))
+    case.phase(**rate.fields(15, 10, cap=504, threshold=5))
     unit = random_bases(case.generator, 50)
     case.read((unit * 7)[:330])
     values = pool(generator, 512, 30, 400)
     for bucket in rate.used_buckets([case]):
-        count = generator.randrange(300, 461)
-        chosen = sorted(generator.sample(values, count))
-        forward = generator.randrange(count + 1)
+        chosen = sorted(generator.sample(values, 504))
+        forward = generator.randrange(505)
         rate.place(bucket, chosen[:forward], chosen[forward:])
 
     case = bench.case("short_lists")
@@ -653,6 +802,13 @@ def lane_bench():
         return small(draw_from)
     wide.fill_truth([case], [(15, 10)], sizes)
 
+    # Forty lists of 12 hits in one window at a cap of 504
+    rows = Index(bench, 0x20B0, 0x2800, 10)
+    case.phase(**rows.fields(15, 10, cap=504, threshold=4))
+    case.read(twelve_hit_read(case.generator, rows))
+    result = model.run_read(case.reads[-1], case.config_of(len(case.reads) - 1), bench.memory)
+    assert result.counters.lists == 40 and result.windows == 1, result.windows
+
     bench.finish()
 
 
@@ -675,16 +831,18 @@ def top_bench():
     case.phase(**main.fields(15, 10))
     for number in range(24):
         case.read(case.sample(case.generator.randrange(40, 65), number % 3 == 2))
+    case.phase(**main.fields(17, 9, distance=72))
     case.read(case.sample(600))
     for number in range(3):
         case.read(case.sample(150, number == 1))
     cases.append(case)
 
-    case = bench.case("arbitration")
-    case.phase(**main.fields(15, 10))
-    for number in range(40):
-        case.read(case.sample(case.generator.randrange(180, 230), number % 2 == 1))
-    cases.append(case)
+    # Lists of about eight beats, so that every lane keeps bursts waiting at a slow master
+    arbitration_case = case = bench.case("arbitration")
+    heavy = Index(bench, 0x3090, 0x3800, 10)
+    case.phase(**heavy.fields(15, 10))
+    for number in range(24):
+        case.read(case.sample(case.generator.randrange(150, 200), number % 2 == 1))
 
     resets_case = case = bench.case("resets")
     case.phase(**main.fields(15, 10, distance=72))
@@ -707,13 +865,14 @@ def top_bench():
         case.read(bases)
     case.read(bad)
 
-    main.fill_truth(cases, [(15, 10)], sizes_between(2, 12, zero=0.05, above=0.05),
+    main.fill_truth(cases, [(15, 10), (17, 9)], sizes_between(2, 12, zero=0.05, above=0.05),
                     more_buckets=faulty.used_buckets([errors_case]))
     copy_heads(main, faulty, faulty.used_buckets([errors_case]))
     mark_errors(errors_case, faulty, main, 2, [0, 1, 3, 4])
 
     default = Index(bench, 0, 0, 20, first_entry=DEFAULT_KEY_ENTRY)
     default.fill_truth([resets_case], [(15, 10)], sizes_between(2, 10))
+    heavy.fill_truth([arbitration_case], [(15, 10)], sizes_between(56, 64))
 
     # Give each read its own buckets, so that a request names the read's lane
     case = bench.case("collection")

@@ -7,7 +7,7 @@ module dragonera_tb;
   localparam int MAX_BEATS = 2048;
   localparam int MAX_READS = 64;
   localparam int MAX_CANDIDATES = 2048;
-  localparam int MAX_IMAGE = 4096;
+  localparam int MAX_IMAGE = 8192;
   localparam int LANES = 8;
   localparam int STATIONS = 9;
 
@@ -32,6 +32,7 @@ module dragonera_tb;
   localparam int LANE_MERGED = 22;
   localparam int LANE_CANDIDATES = 23;
   localparam int LANE_ERRORS = 24;
+  localparam int LANE_PASSES = 25;
   localparam int LANE_LATENCY = 26;
   localparam int TOP_READS = 16;
   localparam int TOP_CANDIDATES = 17;
@@ -176,7 +177,7 @@ module dragonera_tb;
 
   // Case data
   logic [128:0] read_beats [0:MAX_BEATS];
-  logic [319:0] read_table [0:MAX_READS];
+  logic [511:0] read_table [0:MAX_READS];
   logic [127:0] expected [0:MAX_CANDIDATES];
   logic [31:0]  config_words [0:63];
   logic [303:0] image [0:MAX_IMAGE];
@@ -187,8 +188,15 @@ module dragonera_tb;
   int           read_of_id [int];
 
   function automatic longint table_field(int read, int low, int width);
-    logic [319:0] word = read_table[read + 1] >> low;
+    logic [511:0] word = read_table[read + 1] >> low;
     return longint'(word[63:0] & ((64'd1 << width) - 1));
+  endfunction
+
+  // Every lane is built with MERGE_FANIN 8, the model gives passes and merged hits at 8, 16 and 32
+  int merge_fanin = 8;
+
+  function automatic int fanin_slot();
+    return merge_fanin == 32 ? 2 : merge_fanin == 16 ? 1 : 0;
   endfunction
 
   int read_first_beat [0:MAX_READS];
@@ -242,6 +250,11 @@ module dragonera_tb;
       error_beats[master] = 0;
       throttle_count[master] = 0;
       address_held[master] = 1'b0;
+      rready_low_cycles[master] = 0;
+      rready_falls[master] = 0;
+      rready_held[master] = 0;
+      rready_longest[master] = 0;
+      rready_long_lows[master] = 0;
       for (int lane = 0; lane < LANES; lane++) begin
         grants[master][lane] = 0;
       end
@@ -466,8 +479,16 @@ module dragonera_tb;
     end
   endtask
 
+  int rready_low_cycles [2];
+  int rready_falls [2];
+  int rready_held [2];
+  int rready_longest [2];
+  int rready_long_lows [2];
+
   for (genvar master = 0; master < 2; master++) begin : memory
     int run_cycles = 0;
+    bit rready_seen = 1'b0;
+    int rready_low_run = 0;
 
     always @(posedge clk) begin
       int choices [$];
@@ -480,8 +501,31 @@ module dragonera_tb;
       if (core_reset_cycles > RESET_MARGIN && rready[master]) begin
         fail($sformatf("idx%0d_rready high in core reset", master));
       end
-      if (run_cycles >= 8 && !rready[master]) begin
-        fail($sformatf("idx%0d_rready low %0d cycles after rst_n rose", master, run_cycles));
+      if (!rst_n) begin
+        rready_seen = 1'b0;
+      end
+      if (rst_n && rready[master]) begin
+        rready_seen = 1'b1;
+      end
+      if (run_cycles == 8 && !rready_seen) begin
+        fail($sformatf("idx%0d_rready not high within 8 cycles after rst_n rose", master));
+      end
+
+      // Count the cycles in which rready fell once it had risen
+      if (rready_seen && !rready[master]) begin
+        rready_low_run++;
+        rready_low_cycles[master]++;
+        if (rvalid[master]) rready_held[master]++;
+        if (rready_low_run == 1) rready_falls[master]++;
+        if (rready_low_run > rready_longest[master]) rready_longest[master] = rready_low_run;
+        if (rready_low_run == 2) begin
+          rready_long_lows[master]++;
+          if (rready_long_lows[master] == 1) begin
+            miss($sformatf("idx%0d_rready low in two cycles in a row (cycle %0d)", master, cycle));
+          end
+        end
+      end else begin
+        rready_low_run = 0;
       end
       if (!rst_n) begin
         flush_memory(master);
@@ -757,20 +801,33 @@ module dragonera_tb;
     fail($sformatf("lane STATUS bit %0d stays set", bit_number));
   endtask
 
-  task automatic apply_phase(input int phase);
-    logic [7:0] addresses [0:4] = '{REG_KMER, REG_CAP, REG_VOTE, REG_MAP_BASE, REG_KEY_BASE};
+  // Write only the fields whose ring registers hold another value, to keep the ring short
+  logic [31:0] ring_fields [LANES][0:4];
+
+  task automatic ring_fields_default();
     logic [31:0] defaults [0:4] = '{32'h0014_0A0F, 32'd64, 32'h0003_0040, 32'd0, 32'd0};
     for (int lane = 0; lane < LANES; lane++) begin
+      ring_fields[lane] = defaults;
+    end
+  endtask
+
+  task automatic apply_phase(input int phase);
+    logic [7:0] addresses [0:4] = '{REG_KMER, REG_CAP, REG_VOTE, REG_MAP_BASE, REG_KEY_BASE};
+    longint written;
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int field = 0; field < 5; field++) begin
-        if (phase_word(phase, field + 1) != defaults[field]) begin
+        if (phase_word(phase, field + 1) != ring_fields[lane][field]) begin
           ring_post(lane + 1, 1'b1, addresses[field], phase_word(phase, field + 1));
+          ring_fields[lane][field] = phase_word(phase, field + 1);
         end
       end
       ring_post(lane + 1, 1'b1, REG_COMMAND, 32'd1);
     end
     ring_flush();
     ring_results.delete();
+    written = frame_end_cycle;
     wait_lanes_clear(0);
+    $display("apply complete in every lane %0d cycles after the last command", frame_end_cycle - written);
     $display("configuration %0d applied to every lane: KMER %08h CAP %0d VOTE %08h MAP_BASE %06h KEY_BASE %06h",
              phase, phase_word(phase, 1), phase_word(phase, 2), phase_word(phase, 3),
              phase_word(phase, 4), phase_word(phase, 5));
@@ -866,7 +923,8 @@ module dragonera_tb;
   task automatic wait_idle(input int limit = 400000);
     int quiet = 0;
     int waited = 0;
-    while (quiet < 600) begin
+    // Stay quiet longer than two passes of 512 hits, which a lane may merge after its last beat
+    while (quiet < 1100) begin
       @(posedge clk);
       waited++;
       quiet = block_idle() ? quiet + 1 : 0;
@@ -887,8 +945,9 @@ module dragonera_tb;
     longint key_beats = 0;
     longint errors = 0;
     longint error_lists = 0;
-    longint key_errors = 0;
     longint found = 0;
+    longint passes = 0;
+    longint merged = 0;
     for (int read = counted_from; read < read_count; read++) begin
       if (!read_sent[read] || read_dropped[read]) begin
         continue;
@@ -898,16 +957,19 @@ module dragonera_tb;
       dropped += table_field(read, 80, 16);
       key_beats += table_field(read, 96, 16);
       errors += table_field(read, 112, 16) + table_field(read, 128, 16);
-      key_errors += table_field(read, 128, 16);
       error_lists += table_field(read, 144, 16);
       found += candidates_of(read);
+      passes += table_field(read, 272 + 16 * fanin_slot(), 16);
+      merged += table_field(read, 320 + 32 * fanin_slot(), 32);
     end
     snapshot_lanes();
-    read_lane_counters('h5BB);
+    read_lane_counters('h7FB);
     read_top_counters();
     if (lane_sum(LANE_READS) != reads) fail($sformatf("lanes' READS %0d, model %0d", lane_sum(LANE_READS), reads));
     if (top_counters[TOP_READS] != reads) fail($sformatf("top READS %0d, model %0d", top_counters[TOP_READS], reads));
     if (lane_sum(LANE_MINIMIZERS) != minimizers) fail($sformatf("lanes' MINIMIZERS %0d, model %0d", lane_sum(LANE_MINIMIZERS), minimizers));
+    if (lane_sum(LANE_PASSES) != passes) miss($sformatf("lanes' PASSES %0d, model %0d at fan-in %0d", lane_sum(LANE_PASSES), passes, merge_fanin));
+    if (lane_sum(LANE_MERGED) != merged) miss($sformatf("lanes' MERGED %0d, model %0d at fan-in %0d", lane_sum(LANE_MERGED), merged, merge_fanin));
     if (lane_sum(LANE_CANDIDATES) != found) fail($sformatf("lanes' CANDIDATES %0d, model %0d", lane_sum(LANE_CANDIDATES), found));
     if (top_counters[TOP_CANDIDATES] != found) fail($sformatf("top CANDIDATES %0d, model %0d", top_counters[TOP_CANDIDATES], found));
     if (lane_sum(LANE_ERRORS) != errors) fail($sformatf("lanes' ERRORS %0d, model %0d", lane_sum(LANE_ERRORS), errors));
@@ -922,14 +984,14 @@ module dragonera_tb;
       if (lane_status[lane][1:0] != 2'b00) fail($sformatf("lane %0d STATUS %0h busy while idle", lane, lane_status[lane]));
       if (lane_counters[lane][LANE_LATENCY] > 8) fail($sformatf("lane %0d probe latency %0d cycles, limit 8", lane, lane_counters[lane][LANE_LATENCY]));
     end
+    // Accept a list with a key error counted as dropped or not, since it keeps its place in the merge
     if (errors_allowed) begin
       if (lane_sum(LANE_DROPPED) < dropped || lane_sum(LANE_DROPPED) > dropped + error_lists) fail("lanes' DROPPED outside the model's range");
-      if (lane_sum(LANE_KEY_BEATS) > key_beats || lane_sum(LANE_KEY_BEATS) < key_beats - key_errors) fail("lanes' KEY_BEATS outside the model's range");
     end else begin
       if (lane_sum(LANE_DROPPED) != dropped) fail($sformatf("lanes' DROPPED %0d, model %0d", lane_sum(LANE_DROPPED), dropped));
-      if (lane_sum(LANE_KEY_BEATS) != key_beats) fail($sformatf("lanes' KEY_BEATS %0d, model %0d", lane_sum(LANE_KEY_BEATS), key_beats));
-      if (lane_sum(LANE_KEY_BEATS) != key_beats_returned) fail($sformatf("lanes' KEY_BEATS %0d, key beats returned %0d", lane_sum(LANE_KEY_BEATS), key_beats_returned));
     end
+    if (lane_sum(LANE_KEY_BEATS) != key_beats) fail($sformatf("lanes' KEY_BEATS %0d, model %0d", lane_sum(LANE_KEY_BEATS), key_beats));
+    if (lane_sum(LANE_KEY_BEATS) != key_beats_returned) fail($sformatf("lanes' KEY_BEATS %0d, key beats returned %0d", lane_sum(LANE_KEY_BEATS), key_beats_returned));
     if (top_status[1:0] != 2'b00) fail($sformatf("top STATUS %0h busy while idle", top_status));
     $display("counters agree with the model and the ports for reads %0d to %0d", counted_from, read_count - 1);
   endtask
@@ -944,8 +1006,10 @@ module dragonera_tb;
       if (lane_counters[lane][LANE_LATENCY] > largest) begin
         largest = lane_counters[lane][LANE_LATENCY];
       end
-      if (lane_counters[lane][LANE_MINIMIZERS] > lane_counters[lane][LANE_MISSES] && lane_counters[lane][LANE_LATENCY] == 0) begin
-        fail($sformatf("lane %0d LATENCY reads 0 after cache hits", lane));
+      // A hit on a dropped head issues no request, so only hits beyond DROPPED must show
+      if (lane_counters[lane][LANE_MINIMIZERS] - lane_counters[lane][LANE_MISSES] > lane_counters[lane][LANE_DROPPED]
+          && lane_counters[lane][LANE_LATENCY] == 0) begin
+        fail($sformatf("lane %0d LATENCY reads 0 after cache hits with lists", lane));
       end
     end
     if (largest > 8) begin
@@ -997,6 +1061,7 @@ module dragonera_tb;
   task automatic ring_reset(input int length);
     #0.7;
     ring_rst_n = 1'b0;
+    ring_fields_default();
     repeat (length) @(posedge ring_clk);
     ring_bytes.delete();
     ring_expect.delete();
@@ -1008,6 +1073,7 @@ module dragonera_tb;
   // Tests
   task automatic start();
     load_case();
+    ring_fields_default();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (25) @(posedge ring_clk);
@@ -1018,10 +1084,19 @@ module dragonera_tb;
     expect_register(0, REG_ID, 32'h534C_0100);
   endtask
 
+  task automatic report_read_ports();
+    for (int master = 0; master < 2; master++) begin
+      $display("idx%0d: %0d beats, rready fell %0d times for %0d cycles (longest %0d), %0d of them with a beat waiting",
+               master, beats_returned[master], rready_falls[master], rready_low_cycles[master],
+               rready_longest[master], rready_held[master]);
+    end
+  endtask
+
   task automatic finish();
     wait_idle();
     check_counters();
     report_latency();
+    report_read_ports();
   endtask
 
   task automatic test_smoke();
@@ -1094,6 +1169,9 @@ module dragonera_tb;
     end
     $display("8 reads dealt two to each lane of LANES 5A");
 
+    // Reconfigure every lane, four of which are dealt no further read
+    apply_phase(1);
+
     // Send a read longer than the queue
     send_reads(read_count - 1);
     wait_idle();
@@ -1105,7 +1183,7 @@ module dragonera_tb;
     int lowest;
     int highest;
     apply_phase(0);
-    address_throttle = 6;
+    address_throttle = 20;
     send_reads(read_count - 1);
     while (bursts[0] < 64 || bursts[1] < 64) @(posedge clk);
     count_grants = 1'b1;
@@ -1217,6 +1295,7 @@ module dragonera_tb;
       if (flagged == 0) fail("no lane flagged its error responses");
     end
     report_latency();
+    report_read_ports();
   endtask
 
   task automatic test_workload();
@@ -1260,7 +1339,9 @@ module dragonera_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
-    fail("watchdog expired");
+    fail($sformatf("watchdog expired: %0d of %0d candidates, %0d of %0d beats sent, %0d and %0d beats returned, rready %0d %0d",
+                   candidates_total, candidate_count, next_beat - 1, send_limit, beats_returned[0],
+                   beats_returned[1], rready[0], rready[1]));
   end
 
   // Main sequence
@@ -1278,6 +1359,7 @@ module dragonera_tb;
     endcase
     void'($value$plusargs("round_trip=%d", round_trip));
     void'($value$plusargs("gap_percent=%d", gap_percent));
+    void'($value$plusargs("merge_fanin=%d", merge_fanin));
     ring_trace = $test$plusargs("ring_trace");
     $display("test %s: round trip %0d, address stalls %0d%%, gaps %0d%%, candidate stalls %0d%%",
              test, round_trip, address_stall_percent, gap_percent, candidate_stall_percent);

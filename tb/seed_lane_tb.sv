@@ -10,7 +10,6 @@ module seed_lane_tb;
   localparam int MAX_IMAGE = 8192;
   localparam int QUEUE_CREDITS = 9;
   localparam int STATIONS = 1;
-  localparam int BURST_SPACING = 16;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_COMMAND = 8'h01;
@@ -68,6 +67,7 @@ module seed_lane_tb;
   logic         irsp_last = 1'b0;
   logic         irsp_array = 1'b0;
   logic         irsp_err = 1'b0;
+  logic         irsp_ready;
   logic         cand_valid;
   logic         cand_ready = 1'b0;
   logic [127:0] cand_data;
@@ -104,6 +104,7 @@ module seed_lane_tb;
     .irsp_last      (irsp_last),
     .irsp_array     (irsp_array),
     .irsp_err       (irsp_err),
+    .irsp_ready     (irsp_ready),
     .cand_valid     (cand_valid),
     .cand_ready     (cand_ready),
     .cand_data      (cand_data),
@@ -137,7 +138,7 @@ module seed_lane_tb;
 
   // Case data
   logic [128:0] read_beats [0:MAX_BEATS];
-  logic [319:0] read_table [0:MAX_READS];
+  logic [511:0] read_table [0:MAX_READS];
   logic [127:0] expected [0:MAX_CANDIDATES];
   logic [31:0]  config_words [0:63];
   logic [303:0] image [0:MAX_IMAGE];
@@ -148,8 +149,23 @@ module seed_lane_tb;
   int           candidate_read [0:MAX_CANDIDATES];
 
   function automatic longint table_field(int read, int low, int width);
-    logic [319:0] word = read_table[read + 1] >> low;
+    logic [511:0] word = read_table[read + 1] >> low;
     return longint'(word[63:0] & ((64'd1 << width) - 1));
+  endfunction
+
+  // The lane is built with MERGE_FANIN 8, the model gives passes and merged hits at 8, 16 and 32
+  int merge_fanin = 8;
+
+  function automatic int fanin_slot();
+    return merge_fanin == 32 ? 2 : merge_fanin == 16 ? 1 : 0;
+  endfunction
+
+  function automatic longint model_passes(int read);
+    return table_field(read, 272 + 16 * fanin_slot(), 16);
+  endfunction
+
+  function automatic longint model_merged(int read);
+    return table_field(read, 320 + 32 * fanin_slot(), 32);
   endfunction
 
   int read_first_beat [0:MAX_READS];
@@ -293,6 +309,8 @@ module seed_lane_tb;
   // Candidate checker
   int next_candidate = 1;
   int candidates_received [0:MAX_READS];
+  longint first_candidate_cycle [0:MAX_READS];
+  longint last_candidate_cycle [0:MAX_READS];
 
   function automatic string describe(logic [127:0] word);
     return $sformatf("read %04h window %0d strand %0d diagonals %0d..%0d span %0d..%0d votes %0d",
@@ -315,6 +333,10 @@ module seed_lane_tb;
         $display("received %s", describe(cand_data));
         fail($sformatf("candidate %0d of read %0d differs from the model", next_candidate, read));
       end
+      if (candidates_received[read] == 0) begin
+        first_candidate_cycle[read] = cycle;
+      end
+      last_candidate_cycle[read] = cycle;
       candidates_received[read]++;
       next_candidate++;
     end
@@ -385,6 +407,9 @@ module seed_lane_tb;
     end
   endtask
 
+  // Hold an offered beat until the lane takes it
+  int key_beats_taken = 0;
+
   always @(posedge clk) begin
     bit map_due;
     bit key_due;
@@ -394,15 +419,22 @@ module seed_lane_tb;
       map_requests.delete();
       key_requests.delete();
       key_beat = 0;
+      key_beats_sent = 0;
+      key_beats_taken = 0;
       irsp_valid <= 1'b0;
       ireq_ready <= 1'b0;
     end else begin
       if (ireq_valid && ireq_ready) begin
         accept_request();
       end
+      if (irsp_valid && irsp_ready && irsp_array) begin
+        key_beats_taken++;
+      end
       map_due = map_requests.size() > 0 && longint'(map_requests[0].due) <= cycle;
       key_due = key_requests.size() > 0 && longint'(key_requests[0].due) <= cycle;
-      if ((map_due || key_due) && $urandom_range(0, 99) >= gap_percent) begin
+      if (irsp_valid && !irsp_ready) begin
+        irsp_valid <= 1'b1;
+      end else if ((map_due || key_due) && $urandom_range(0, 99) >= gap_percent) begin
         use_key = key_due && (!map_due || $urandom_range(0, 1) == 1);
         if (use_key) begin
           word = image_beat(key_requests[0].address + 34'(32 * key_beat));
@@ -433,6 +465,58 @@ module seed_lane_tb;
     end
   end
 
+  // Response port
+  // irsp_ready may fall only for single cycles, so a second low cycle in a row is a miss.
+  // Key trains count beats offered in consecutive cycles, held beats included.
+  int     ready_low_cycles = 0;
+  int     ready_falls = 0;
+  int     ready_long_lows = 0;
+  int     held_beats = 0;
+  int     low_run = 0;
+  int     longest_low = 0;
+  int     train = 0;
+  int     longest_train = 0;
+  int     offered_cycles = 0;
+
+  bit     ready_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || in_reset) begin
+      ready_seen = 1'b0;
+      low_run = 0;
+      train = 0;
+    end else begin
+      if (irsp_ready) begin
+        ready_seen = 1'b1;
+      end else if (cycle >= release_cycle + 3 && !ready_seen) begin
+        fail("irsp_ready still low three cycles after rst_n rose");
+      end
+      if (ready_seen && !irsp_ready) begin
+        low_run++;
+        ready_low_cycles++;
+        if (low_run == 1) ready_falls++;
+        if (low_run == 2) begin
+          ready_long_lows++;
+          if (ready_long_lows == 1) begin
+            miss($sformatf("irsp_ready low in two cycles in a row (cycle %0d)", cycle));
+          end
+        end
+        if (low_run > longest_low) longest_low = low_run;
+        if (irsp_valid) held_beats++;
+      end else begin
+        low_run = 0;
+      end
+      if (irsp_valid) offered_cycles++;
+      train = irsp_valid && irsp_array ? train + 1 : 0;
+      if (train > longest_train) longest_train = train;
+    end
+  end
+
+  task automatic report_response_port();
+    $display("response port: %0d cycles with a beat offered, irsp_ready fell %0d times for %0d cycles (longest %0d), %0d of them with a beat waiting, %0d lows longer than a cycle, longest key train %0d beats",
+             offered_cycles, ready_falls, ready_low_cycles, longest_low, held_beats, ready_long_lows, longest_train);
+  endtask
+
   // Port rules
   int     core_reset_cycles = 0;
   int     ring_reset_cycles = 0;
@@ -447,6 +531,7 @@ module seed_lane_tb;
       if (read_credit) fail("read_credit high in core reset");
       if (ireq_valid) fail("ireq_valid high in core reset");
       if (cand_valid) fail("cand_valid high in core reset");
+      if (irsp_ready) fail("irsp_ready high in core reset");
     end
     if (rst_n && ireq_held && (!ireq_valid || {ireq_addr, ireq_len, ireq_array} != ireq_word)) begin
       fail("index request dropped or changed before it was taken");
@@ -459,71 +544,6 @@ module seed_lane_tb;
     cand_held = rst_n && cand_valid && !cand_ready;
     cand_word = cand_data;
   end
-
-  // Burst pacing
-  logic [33:0] chain_next [$];
-  longint      chain_offered [$];
-  bit          ireq_waiting = 1'b0;
-  int          bursts_paced = 0;
-  int          bursts_unclear = 0;
-  int          bursts_early = 0;
-  int          closest_spacing = 1 << 30;
-
-  function automatic bit list_start(logic [33:0] address);
-    longint beat = longint'(address >> 5);
-    return image_slot.exists(beat) && image[image_slot[beat]][286];
-  endfunction
-
-  // A key burst that starts where a full burst ended continues that list, unless a list
-  // also starts there. The earliest such burst is taken, which errs towards passing. A
-  // burst offered too early is reported at the end, so that the rest of the run is checked.
-  always @(posedge clk) begin
-    int found;
-    if (!rst_n) begin
-      chain_next.delete();
-      chain_offered.delete();
-    end else if (ireq_valid && !ireq_waiting && ireq_array) begin
-      found = -1;
-      for (int n = 0; n < chain_next.size(); n++) begin
-        if (found < 0 && chain_next[n] == ireq_addr) begin
-          found = n;
-        end
-      end
-      if (found >= 0) begin
-        if (list_start(ireq_addr)) begin
-          bursts_unclear++;
-        end else begin
-          if (cycle - chain_offered[found] < BURST_SPACING) begin
-            if (bursts_early == 0) begin
-              miss($sformatf("key burst at %09h offered %0d cycles after the burst before it of its list",
-                             ireq_addr, cycle - chain_offered[found]));
-            end
-            bursts_early++;
-          end
-          if (int'(cycle - chain_offered[found]) < closest_spacing) begin
-            closest_spacing = int'(cycle - chain_offered[found]);
-          end
-          bursts_paced++;
-        end
-        chain_next.delete(found);
-        chain_offered.delete(found);
-      end
-      if (ireq_len == 3'd7 || int'(ireq_addr[11:0]) + 32 * (int'(ireq_len) + 1) == 4096) begin
-        chain_next.push_back(ireq_addr + 34'(32 * (int'(ireq_len) + 1)));
-        chain_offered.push_back(cycle);
-      end
-    end
-    while (chain_offered.size() > 0 && cycle - chain_offered[0] > 4000) begin
-      void'(chain_next.pop_front());
-      void'(chain_offered.pop_front());
-    end
-    ireq_waiting = rst_n && ireq_valid && !ireq_ready;
-  end
-
-  task automatic report_pacing();
-    $display("key bursts after a list's first: %0d checked, %0d closer than %0d cycles, closest %0d cycles apart, %0d unclear",
-             bursts_paced, bursts_early, BURST_SPACING, bursts_paced > 0 ? closest_spacing : 0, bursts_unclear);
-  endtask
 
   // Ring master
   typedef struct packed {
@@ -753,14 +773,15 @@ module seed_lane_tb;
         through = first_candidate(read) + candidates_of(read) - 1;
       end
     end
-    return next_candidate > through && map_requests.size() == 0 && key_requests.size() == 0
+    return next_candidate > through && map_requests.size() == 0 && key_requests.size() == 0 && !irsp_valid
            && credits == QUEUE_CREDITS && next_beat > send_limit && !ireq_valid && !cand_valid;
   endfunction
 
   task automatic wait_idle(input int limit = 200000);
     int quiet = 0;
     int waited = 0;
-    while (quiet < 600) begin
+    // Stay quiet longer than two passes of 512 hits, which a lane may merge after its last beat
+    while (quiet < 1100) begin
       @(posedge clk);
       waited++;
       quiet = lane_idle() ? quiet + 1 : 0;
@@ -784,9 +805,8 @@ module seed_lane_tb;
     longint key_errors = 0;
     longint error_lists = 0;
     longint found = 0;
-    longint windows = 0;
-    longint hits = 0;
-    longint lists = 0;
+    longint passes = 0;
+    longint merged = 0;
     for (int read = counted_from; read <= last_read; read++) begin
       if (read_dropped[read]) begin
         continue;
@@ -799,11 +819,8 @@ module seed_lane_tb;
       key_errors += table_field(read, 128, 16);
       error_lists += table_field(read, 144, 16);
       found += candidates_of(read);
-      windows += table_field(read, 176, 16);
-      lists += table_field(read, 256, 16);
-      if (table_field(read, 144, 16) == 0) begin
-        hits += table_field(read, 192, 32);
-      end
+      passes += model_passes(read);
+      merged += model_merged(read);
     end
     snapshot();
     if (counters[REG_READS] != reads) fail($sformatf("READS %0d, model %0d", counters[REG_READS], reads));
@@ -811,26 +828,29 @@ module seed_lane_tb;
     if (counters[REG_CANDIDATES] != found) fail($sformatf("CANDIDATES %0d, model %0d", counters[REG_CANDIDATES], found));
     if (counters[REG_ERRORS] != map_errors + key_errors) fail($sformatf("ERRORS %0d, model %0d", counters[REG_ERRORS], map_errors + key_errors));
     if (counters[REG_HITS] + counters[REG_MISSES] != counters[REG_MINIMIZERS]) fail("HITS + MISSES differs from MINIMIZERS");
-    if (counters[REG_MERGED] < hits) fail($sformatf("MERGED %0d below the %0d hits of the windows", counters[REG_MERGED], hits));
-    if (counters[REG_PASSES] < windows) fail($sformatf("PASSES %0d below the %0d windows", counters[REG_PASSES], windows));
-    if (counters[REG_PASSES] > lists) fail($sformatf("PASSES %0d above the %0d lists", counters[REG_PASSES], lists));
+    if (counters[REG_PASSES] != passes) miss($sformatf("PASSES %0d, model %0d at fan-in %0d", counters[REG_PASSES], passes, merge_fanin));
+    if (counters[REG_MERGED] != merged) miss($sformatf("MERGED %0d, model %0d at fan-in %0d", counters[REG_MERGED], merged, merge_fanin));
 
-    // Accept a key error list counted as dropped or not, and its error beat as a key beat or not
+    // Accept a list with a key error counted as dropped or not, since it keeps its place in the merge
     if (errors_allowed) begin
       if (counters[REG_DROPPED] < dropped || counters[REG_DROPPED] > dropped + error_lists) fail($sformatf("DROPPED %0d, model %0d to %0d", counters[REG_DROPPED], dropped, dropped + error_lists));
-      if (counters[REG_KEY_BEATS] > key_beats || counters[REG_KEY_BEATS] < key_beats - key_errors) fail($sformatf("KEY_BEATS %0d, model %0d to %0d", counters[REG_KEY_BEATS], key_beats - key_errors, key_beats));
     end else begin
       if (counters[REG_DROPPED] != dropped) fail($sformatf("DROPPED %0d, model %0d", counters[REG_DROPPED], dropped));
-      if (counters[REG_KEY_BEATS] != key_beats) fail($sformatf("KEY_BEATS %0d, model %0d", counters[REG_KEY_BEATS], key_beats));
     end
+    if (counters[REG_KEY_BEATS] != key_beats) fail($sformatf("KEY_BEATS %0d, model %0d", counters[REG_KEY_BEATS], key_beats));
+    if (counters[REG_KEY_BEATS] != key_beats_taken) begin
+      fail($sformatf("KEY_BEATS %0d, but the lane took %0d key beats", counters[REG_KEY_BEATS], key_beats_taken));
+    end
+    if (key_beats_taken != key_beats_sent) fail($sformatf("%0d key beats offered, %0d taken", key_beats_sent, key_beats_taken));
     if (status[1:0] != 2'b00) fail($sformatf("STATUS %0h busy while idle", status));
     check_latency();
     $display("counters agree with the model for reads %0d to %0d", counted_from, last_read);
   endtask
 
   task automatic check_latency();
-    if (counters[REG_HITS] > 0 && counters[REG_LATENCY] == 0) begin
-      fail("LATENCY reads 0 after cache hits");
+    // A hit on a dropped head issues no request, so only hits beyond DROPPED must show
+    if (counters[REG_HITS] > counters[REG_DROPPED] && counters[REG_LATENCY] == 0) begin
+      fail("LATENCY reads 0 after cache hits with lists");
     end
     if (counters[REG_LATENCY] > 8) begin
       miss($sformatf("probe latency %0d cycles, limit 8", counters[REG_LATENCY]));
@@ -913,6 +933,56 @@ module seed_lane_tb;
     @(posedge ring_clk);
   endtask
 
+  // Send reads, then compare their passes and merged hits with the model
+  logic [31:0] change [16:26];
+
+  task automatic run_counted(input int first, input int last, input string label);
+    logic [31:0] earlier [16:26];
+    longint passes = 0;
+    longint merged = 0;
+    snapshot();
+    earlier = counters;
+    send_reads(last);
+    wait_idle();
+    snapshot();
+    for (int address = 16; address <= 26; address++) begin
+      change[address] = counters[address] - earlier[address];
+    end
+    for (int read = first; read <= last; read++) begin
+      passes += model_passes(read);
+      merged += model_merged(read);
+    end
+    $display("%s: %0d passes, %0d merged hits, %0d misses, %0d hits; model %0d passes and %0d merged hits at fan-in %0d",
+             label, change[REG_PASSES], change[REG_MERGED], change[REG_MISSES], change[REG_HITS], passes, merged, merge_fanin);
+    if (change[REG_PASSES] != passes || change[REG_MERGED] != merged) begin
+      miss($sformatf("%s: %0d passes and %0d merged hits, model %0d and %0d", label,
+                     change[REG_PASSES], change[REG_MERGED], passes, merged));
+    end
+  endtask
+
+  // Apply with no read in the lane, which must complete without one
+  task automatic apply_idle(input int phase);
+    logic [31:0] data;
+    longint written;
+    write_phase(phase);
+    write_register(REG_COMMAND, 32'd1);
+    written = frame_end_cycle;
+    for (int poll = 1; poll <= 20; poll++) begin
+      read_register(REG_STATUS, data);
+      if (!data[0]) begin
+        $display("configuration %0d applied to the idle lane, STATUS clear at poll %0d, %0d cycles after the command",
+                 phase, poll, frame_end_cycle - written);
+        return;
+      end
+    end
+    fail($sformatf("apply of configuration %0d to the idle lane still busy after 20 polls (%0d cycles)", phase, cycle - written));
+  endtask
+
+  task automatic report_read_time(input int read);
+    $display("read %0d: %0d cycles from its header to its last candidate, %0d from its first candidate to its last",
+             read, last_candidate_cycle[read] - header_cycle[read], last_candidate_cycle[read] - first_candidate_cycle[read]);
+  endtask
+
   // Tests
   task automatic start();
     load_case();
@@ -931,7 +1001,7 @@ module seed_lane_tb;
     wait_idle();
     check_counters(read_count - 1, test == "errors");
     report_latency();
-    report_pacing();
+    report_response_port();
     if (credits != QUEUE_CREDITS) fail("credits not all returned");
   endtask
 
@@ -1042,8 +1112,39 @@ module seed_lane_tb;
     end
     $display("second pass hit on all %0d minimizers", counters[REG_HITS] - hits_before);
     apply_phase(3);
-    send_reads(read_count - 1);
+    send_reads(phase_first(4) - 1);
     wait_idle();
+    test_cache_order();
+  endtask
+
+  // One read with all its lists cached and with its first list missing
+  task automatic test_cache_order();
+    int first = phase_first(4);
+    apply_phase(4);
+    run_counted(first, first, "read with lists A, B and C, first sight");
+    run_counted(first + 1, first + 1, "the same read with A, B and C cached");
+    if (change[REG_MISSES] != 0) fail($sformatf("the cached read missed %0d times", change[REG_MISSES]));
+
+    // Move the map to a copy of the heads, which clears the cache, and warm B and C alone
+    apply_phase(5);
+    run_counted(first + 2, first + 2, "read holding B and C but not A");
+    run_counted(first + 3, first + 3, "the same read with only A missing");
+    if (change[REG_MISSES] != 1 || change[REG_HITS] != minimizers_of(first + 3) - 1) begin
+      fail($sformatf("the read with only A missing gave %0d misses and %0d hits", change[REG_MISSES], change[REG_HITS]));
+    end
+
+    // Compare the two sends of the read, which differ only in the read identifier
+    if (candidates_of(first + 1) != candidates_of(first + 3)) fail("the model gives the two sends different candidates");
+    for (int number = 0; number < candidates_of(first + 1); number++) begin
+      if (expected[first_candidate(first + 1) + number][127:16] != expected[first_candidate(first + 3) + number][127:16]) begin
+        fail("the model gives the two sends different candidates");
+      end
+    end
+    if (candidates_received[first + 1] != candidates_of(first + 1) || candidates_received[first + 3] != candidates_of(first + 3)) begin
+      fail("candidates of the two sends missing");
+    end
+    $display("%0d candidates with A cached and with A missing, equal to the model's and to each other", candidates_of(first + 1));
+    check_counters(first + 3);
   endtask
 
   // Two minimizers on one bucket fill both ways of its set and evict the other tag
@@ -1083,7 +1184,6 @@ module seed_lane_tb;
   task automatic test_full_queue();
     int first = phase_first(1);
     longint passes [0:1];
-    longint model_passes [0:2];
     apply_phase(1);
     for (int number = 0; number < 2; number++) begin
       snapshot();
@@ -1100,15 +1200,10 @@ module seed_lane_tb;
       snapshot();
       passes[number] = counters[REG_PASSES] - passes[number];
     end
-    for (int fanin = 0; fanin < 3; fanin++) begin
-      model_passes[fanin] = table_field(first, 272 + 16 * fanin, 16);
-    end
-    $display("%0d lists in %0d passes with the request port open and %0d with it held; model %0d, %0d and %0d at fan-ins 8, 16 and 32",
-             table_field(first, 256, 16), passes[0], passes[1], model_passes[0], model_passes[1], model_passes[2]);
+    $display("%0d lists in %0d passes with the request port open and %0d with it held; model %0d at fan-in %0d",
+             table_field(first, 256, 16), passes[0], passes[1], model_passes(first), merge_fanin);
     if (passes[1] != passes[0]) miss("a held request port changed the passes of a read");
-    if (passes[0] != model_passes[0] && passes[0] != model_passes[1] && passes[0] != model_passes[2]) begin
-      miss("passes differ from the model at every fan-in");
-    end
+    if (passes[0] != model_passes(first)) miss("passes of the read differ from the model");
     check_counters(first + 1);
   endtask
 
@@ -1117,23 +1212,33 @@ module seed_lane_tb;
     longint start_cycle;
     longint cycles;
     longint merged;
+    int falls;
+    int lows;
+    int offered;
+    int trains;
     apply_phase(0);
     send_reads(0);
     while (key_beats_sent < 900) @(posedge clk);
     snapshot();
     merged_before = counters[REG_MERGED];
     start_cycle = snapshot_cycle;
+    falls = ready_falls;
+    lows = ready_low_cycles;
+    offered = offered_cycles;
+    longest_train = 0;
     repeat (8000) @(posedge clk);
     snapshot();
     cycles = snapshot_cycle - start_cycle;
     merged = counters[REG_MERGED] - merged_before;
+    trains = longest_train;
     $display("FIGURE loaded_merged_per_kcycle %0d", merged * 1000 / cycles);
-    $display("%0d hits merged in %0d cycles with %0d key beats delivered", merged, cycles, key_beats_sent);
+    $display("%0d hits merged in %0d cycles; beats offered in %0d cycles, longest key train %0d beats, irsp_ready fell %0d times for %0d cycles",
+             merged, cycles, offered_cycles - offered, trains, ready_falls - falls, ready_low_cycles - lows);
+    if (trains < 63) fail("no list arrived as one train of 63 back-to-back key beats, so the case does not test it");
     if (merged + 2 < cycles || merged > cycles + 2) begin
       miss($sformatf("loaded merge gave %0d hits in %0d cycles, not one every cycle", merged, cycles));
     end
     wait_idle();
-    if (bursts_paced == 0) fail("no key burst after a list's first was seen, so pacing was not checked");
   endtask
 
   task automatic test_short_lists();
@@ -1174,8 +1279,7 @@ module seed_lane_tb;
 
   task automatic test_apply_inflight();
     int in_flight;
-    apply_phase(0);
-    $display("apply with the lane idle completed");
+    apply_idle(0);
     write_phase(1);
     send_reads(2);
     while (credits_returned < beat_total(0) + beat_total(1) + 1) @(posedge clk);
@@ -1193,9 +1297,14 @@ module seed_lane_tb;
       end
     end
     $display("apply written with %0d of the three old reads unfinished", in_flight);
-    send_reads(read_count - 1);
+    send_reads(phase_first(2) - 1);
     wait_idle();
     wait_status_clear(0);
+
+    // Reconfigure after traffic with no read following, then use it
+    apply_idle(2);
+    send_reads(read_count - 1);
+    wait_idle();
   endtask
 
   task automatic test_apply_map();
@@ -1264,7 +1373,20 @@ module seed_lane_tb;
 
   task automatic test_strands();
     int strand_candidates [0:1];
-    run_all_reads();
+    int nine = phase_first(1);
+    apply_phase(0);
+    send_reads(nine - 1);
+    wait_idle();
+    apply_phase(1);
+    run_counted(nine, nine, "read with nine lists of two runs each");
+    strand_candidates = '{0, 0};
+    for (int number = 0; number < candidates_of(nine); number++) begin
+      strand_candidates[expected[first_candidate(nine) + number][24]]++;
+    end
+    if (candidates_received[nine] != candidates_of(nine)) fail("candidates of the nine-list read missing");
+    if (strand_candidates[0] == 0 || strand_candidates[1] == 0) fail("the nine-list read gives candidates of one strand only");
+    $display("nine-list read: %0d forward and %0d reverse candidates after %0d passes",
+             strand_candidates[0], strand_candidates[1], change[REG_PASSES]);
     strand_candidates = '{0, 0};
     for (int number = 1; number <= candidate_count; number++) begin
       strand_candidates[expected[number][24]]++;
@@ -1317,8 +1439,13 @@ module seed_lane_tb;
     check_counters(2);
     $display("LATENCY %0d after the repeated read with the port held for 20 cycles", counters[REG_LATENCY]);
     apply_phase(1);
-    send_reads(read_count - 1);
+    send_reads(phase_first(2) - 1);
     wait_idle();
+
+    // Send forty lists of 12 hits in one window at a cap of 504
+    apply_phase(2);
+    run_counted(phase_first(2), phase_first(2), "forty lists of 12 hits at cap 504");
+    report_read_time(phase_first(2));
   endtask
 
   task automatic test_errors();
@@ -1339,7 +1466,7 @@ module seed_lane_tb;
     snapshot();
     if (!status[2]) fail("error flag not sticky");
     report_latency();
-    report_pacing();
+    report_response_port();
 
     // Clear the flag and the counters by a core reset
     core_reset(30);
@@ -1425,12 +1552,38 @@ module seed_lane_tb;
   endtask
 
   // Watchdog
+  function automatic string oldest_unfinished();
+    for (int read = 0; read < read_count; read++) begin
+      if (read_sent[read] && !read_dropped[read] && candidates_received[read] < candidates_of(read)) begin
+        return $sformatf("read %0d has %0d of %0d candidates", read, candidates_received[read], candidates_of(read));
+      end
+    end
+    return "no read unfinished";
+  endfunction
+
   initial begin
     int limit_us = 150;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
-    fail("watchdog expired");
+
+    // Snapshot the counters for the report when the ring is free
+    if (ring_expect.size() == 0 && ring_bytes.size() == 0) begin
+      longint passes = 0;
+      longint merged = 0;
+      longint minimizers = 0;
+      for (int read = counted_from; read <= last_read_sent(); read++) begin
+        passes += model_passes(read);
+        merged += model_merged(read);
+        minimizers += minimizers_of(read);
+      end
+      $display("watchdog: reads %0d to %0d sent, model %0d minimizers, %0d passes, %0d merged hits",
+               counted_from, last_read_sent(), minimizers, passes, merged);
+      snapshot();
+    end
+    fail($sformatf("watchdog expired: %s, candidate %0d of %0d, beat %0d of %0d sent, %0d credits, %0d key beats taken, %0d map and %0d key requests open, ireq_valid %0d, irsp_valid %0d, irsp_ready %0d",
+                   oldest_unfinished(), next_candidate, candidate_count, next_beat - 1, send_limit, credits, key_beats_taken,
+                   map_requests.size(), key_requests.size(), ireq_valid, irsp_valid, irsp_ready));
   end
 
   // Main sequence
@@ -1454,6 +1607,7 @@ module seed_lane_tb;
     void'($value$plusargs("gap_percent=%d", gap_percent));
     void'($value$plusargs("ready_stall_percent=%d", ready_stall_percent));
     void'($value$plusargs("candidate_stall_percent=%d", candidate_stall_percent));
+    void'($value$plusargs("merge_fanin=%d", merge_fanin));
     ring_trace = $test$plusargs("ring_trace");
     $display("test %s: round trip %0d, ready stalls %0d%%, gaps %0d%%, candidate stalls %0d%%",
              test, round_trip, ready_stall_percent, gap_percent, candidate_stall_percent);
