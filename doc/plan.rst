@@ -103,19 +103,22 @@ last entry of the pass in it.
 =============== ====== =========================================================
 signal          width  meaning
 =============== ====== =========================================================
-``mark``        1      1 for a read mark, 0 for a hit
+``kind``        2      0 hit, 1 last hit of a window, 2 read mark, 3 last hit of a
+                       window with a key error
 ``key``         32     hit: diagonal in bits 31:1, strand in bit 0
-``last``        1      hit: the window ends after this hit
-``error``       1      last hit: a key beat of the window had an error
-``read_id``     16     last hit
-``window``      8      last hit
-``begin``       16     last hit
-``end``         16     last hit
+``read_id``     16     hit
+``window``      8      hit
+``begin``       16     hit
+``end``         16     hit
 ``gen``         1      read mark
 =============== ====== =========================================================
 
 The window end rides on the window's last hit, so a change of window costs the merge no
-cycle. The vote unit closes both segments after that hit and queues their candidates.
+cycle. The vote unit closes both segments after that hit and queues their candidates in a
+four-entry queue. Because a segment can close before the last hit, the merge holds a voted
+pass's hits until every key beat of its window has arrived, so the vote unit never sends a
+candidate of a window that turns out to have an error. A read mark costs the merge one
+cycle.
 
 Probe
 ~~~~~
@@ -174,13 +177,14 @@ its cycle waits in the lane's two-entry response buffer, and the lane holds ``ir
 low. A train of back-to-back key beats, such as a 504-entry list whose bursts the memory
 returns without a gap, therefore never stops the merge.
 
-Each leaf of the merge tree turns entries into keys at its run's head: a raw position r
-of a run with hit strand s and minimizer position p becomes diagonal ``r + 65536 - p``
-for s = 0 and ``r + p`` for s = 1. A leaf keeps a read-ahead queue of
-``max(4, 12 - 2 * log2(MERGE_FANIN))`` entries (6 at a fan-in of 8), and every node a
-two-entry queue on each input, so that each list has at least 12 entries held in the
-merge. A read refills a leaf's queue against credits, which also count the bottom node's
-input queue, since that queue holds one leaf's entries only.
+The hit buffer turns positions into keys as a key beat is written: a raw position r of a
+run with hit strand s and minimizer position p becomes diagonal ``r + 65536 - p`` for
+s = 0 and ``r + p`` for s = 1. A leaf of the merge tree keeps a read-ahead queue of 8
+entries at every fan-in, and every node a two-entry queue on each input. A read takes six
+cycles from its grant to the returned credit, and while a key train takes every other SRAM
+cycle a run drained alone needs 8 entries to give one hit a cycle. A read refills a leaf's
+queue against credits, which also count the bottom node's input queue, since that queue
+holds one leaf's entries only.
 
 The hit buffer offers a half to the probe (``half_free``) in pass order: half h is free
 when the next pass end is due in h and no unmerged pass is there. After reset only half 0

@@ -28,7 +28,10 @@ module hit_buffer #(
 
   input  logic                     key_valid,
   output logic                     key_ready,
+  // Positions lie below 2^31, so bit 31 of each entry is not read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0]             key_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     key_err,
 
   output logic [3:0]               read_valid,
@@ -38,9 +41,6 @@ module hit_buffer #(
   output logic [MERGE_FANIN-1:0]   leaf_marker,
   output logic                     header_valid,
   output logic [LEAF_BITS-1:0]     header_leaf,
-  output logic                     header_carried,
-  output logic                     header_strand,
-  output logic [15:0]              header_pos,
   input  logic [MERGE_FANIN-1:0]   credit_head,
   input  logic [MERGE_FANIN-1:0]   credit_tree,
 
@@ -64,11 +64,10 @@ module hit_buffer #(
   output logic                     count_key_error
 );
 
-
-  // Credits cover a leaf's read-ahead queue and the node queue above it,
-  // which holds only that leaf's entries. A read takes six cycles from grant
-  // to returned credit and may get only every other cycle during a key train,
-  // so 8 entries are needed for a run drained alone to give one a cycle.
+  // Credits cover a leaf's read-ahead queue and the node queue above it, which holds only
+  // that leaf's entries. A read takes six cycles from grant to returned credit and may get
+  // only every other cycle during a key train, so 8 entries are needed for a run drained
+  // alone to give one a cycle.
   localparam int LEAF_DEPTH  = 8;
   localparam int CREDITS     = LEAF_DEPTH + 2;
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -87,7 +86,6 @@ module hit_buffer #(
   logic [15:0]            list_pos       [2][MERGE_FANIN];
   logic [5:0]             list_last_beat [2][MERGE_FANIN];
   logic [MERGE_FANIN-1:0] list_strand    [2];
-  logic [MERGE_FANIN-1:0] list_error     [2];
   logic [LIST_BITS-1:0]   list_count     [2];
 
   logic                   list_accept;
@@ -111,20 +109,18 @@ module hit_buffer #(
   end
 
   // Key beat admission
-  // A fill takes all four SRAMs, so a beat waits while a run is low on entries
-  // or a write-back is queued. A beat waits one cycle at most, so that the
-  // lane's ready falls only for single cycles. Every term is registered state.
+  // A fill takes all four SRAMs, so a beat waits while a run is low on entries or a
+  // write-back is due. key_ready is decided a cycle ahead from the state of this cycle, so
+  // an urgency that starts in the cycle itself waits one cycle. A refused beat is taken in
+  // the next cycle, so that the lane's ready falls only for single cycles.
   logic fill_urgent;
-  logic wb_waiting;
-  logic key_refused;
-
-  assign key_ready = key_refused || (!fill_urgent && !wb_waiting);
+  logic wb_waiting_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_refused <= 1'b0;
+      key_ready <= 1'b0;
     end else begin
-      key_refused <= key_valid && !key_ready;
+      key_ready <= (key_valid && !key_ready) || (!fill_urgent && !wb_waiting_next);
     end
   end
 
@@ -135,25 +131,26 @@ module hit_buffer #(
   logic [FILL_BITS-1:0] fill_count;
   logic [FILL_BITS-1:0] fill_base;
   logic [5:0]           fill_beat;
+  logic [5:0]           fill_last;
   logic                 fill_head_half;
   logic [LEAF_BITS-1:0] fill_head_index;
+  logic                 fill_next_half;
+  logic [LEAF_BITS-1:0] fill_next_index;
   logic                 fill_present;
   logic                 fill_step;
   logic                 fill_pop;
   logic                 fill_q;
   logic [7:0]           fill_row_q;
   logic [255:0]         key_data_q;
-  logic                 error_q;
-  logic                 error_half_q;
-  logic [LEAF_BITS-1:0] error_list_q;
   logic [FILL_BITS-1:0] fill_pending [2];
 
   assign fill_head_half  = fill_slot[0][LEAF_BITS];
   assign fill_head_index = fill_slot[0][LEAF_BITS-1:0];
+  assign fill_next_half  = fill_slot[1][LEAF_BITS];
+  assign fill_next_index = fill_slot[1][LEAF_BITS-1:0];
   assign fill_present    = fill_count != '0;
   assign fill_step       = key_valid && key_ready && fill_present;
-  assign fill_pop        = fill_step &&
-                           (list_last_beat[fill_head_half][fill_head_index] == fill_beat);
+  assign fill_pop        = fill_step && (fill_beat == fill_last);
   assign fill_base       = fill_count - FILL_BITS'(fill_pop);
 
   always_ff @(posedge clk) begin
@@ -161,7 +158,6 @@ module hit_buffer #(
       fill_count      <= '0;
       fill_beat       <= '0;
       fill_q          <= 1'b0;
-      error_q         <= 1'b0;
       fill_pending[0] <= '0;
       fill_pending[1] <= '0;
     end else begin
@@ -171,14 +167,99 @@ module hit_buffer #(
       end else if (fill_step) begin
         fill_beat <= fill_beat + 6'd1;
       end
-      fill_q  <= fill_step;
-      error_q <= fill_step && key_err;
+      fill_q <= fill_step;
       for (int half = 0; half < 2; half++) begin
         fill_pending[half] <= fill_pending[half] +
                               FILL_BITS'(list_accept && (pd_half == half[0])) -
                               FILL_BITS'(fill_pop && (fill_head_half == half[0]));
       end
     end
+  end
+
+  // Keep the head list's last beat and conversion at hand
+  // fill_ahead counts the forward entries from the first entry of the beat being filled on,
+  // and fill_forward marks them among the beat's eight.
+  logic        fill_strand;
+  logic [9:0]  fill_ahead;
+  logic [9:0]  ahead_next;
+  logic [7:0]  fill_forward;
+  logic [16:0] fill_forward_addend;
+  logic [16:0] fill_reverse_addend;
+  logic        head_load;
+  logic        load_strand;
+  logic [15:0] load_pos;
+  logic [16:0] pos_addend;
+  logic [16:0] negative_addend;
+
+  assign head_load = fill_pop && (fill_count > FILL_BITS'(1));
+
+  // Form the conversion of the next list and of a list that arrives first, then pick one
+  logic [16:0] table_forward_addend;
+  logic [16:0] table_reverse_addend;
+  logic [16:0] port_forward_addend;
+  logic [16:0] port_reverse_addend;
+  logic [9:0]  table_boundary;
+  logic [9:0]  port_boundary;
+
+  assign load_strand     = list_strand[fill_next_half][fill_next_index];
+  assign load_pos        = list_pos[fill_next_half][fill_next_index];
+  assign pos_addend      = {1'b0, load_pos};
+  assign negative_addend = 17'h10000 - {1'b0, load_pos};
+  assign table_boundary  = 10'(list_start[fill_next_half][fill_next_index][2:0]) +
+                           10'(list_forward[fill_next_half][fill_next_index]);
+  assign table_forward_addend = load_strand ? pos_addend : negative_addend;
+  assign table_reverse_addend = load_strand ? negative_addend : pos_addend;
+  assign port_boundary        = 10'(pd_offset) + 10'(pd_forward);
+  assign port_forward_addend  = pd_strand ? {1'b0, pd_pos} : 17'h10000 - {1'b0, pd_pos};
+  assign port_reverse_addend  = pd_strand ? 17'h10000 - {1'b0, pd_pos} : {1'b0, pd_pos};
+
+  always_comb begin
+    if (head_load) begin
+      ahead_next = table_boundary;
+    end else if (list_accept && (fill_base == '0)) begin
+      ahead_next = port_boundary;
+    end else if (fill_step) begin
+      ahead_next = (fill_ahead > 10'd8) ? fill_ahead - 10'd8 : 10'd0;
+    end else begin
+      ahead_next = fill_ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_ahead <= ahead_next;
+    for (int slot = 0; slot < 8; slot++) begin
+      fill_forward[slot] <= ahead_next > 10'(slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      fill_last           <= list_last_beat[fill_next_half][fill_next_index];
+      fill_strand         <= load_strand;
+      fill_forward_addend <= table_forward_addend;
+      fill_reverse_addend <= table_reverse_addend;
+    end else if (list_accept && (fill_base == '0)) begin
+      fill_last           <= list_last;
+      fill_strand         <= pd_strand;
+      fill_forward_addend <= port_forward_addend;
+      fill_reverse_addend <= port_reverse_addend;
+    end
+  end
+
+  // Turn the beat's positions into keys
+  // A strand-0 hit has the diagonal r + 65536 - p and a strand-1 hit r + p. Entries outside
+  // the list take a key too, which no read uses.
+  logic [255:0] key_converted;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_convert
+    logic        forward;
+    logic [16:0] addend;
+    logic [30:0] diagonal;
+
+    assign forward  = fill_forward[slot];
+    assign addend   = forward ? fill_forward_addend : fill_reverse_addend;
+    assign diagonal = key_data[32*slot +: 31] + {14'd0, addend};
+    assign key_converted[32*slot +: 32] = {diagonal, forward ? fill_strand : !fill_strand};
   end
 
   for (genvar index = 0; index < FILL_DEPTH; index++) begin : g_fill
@@ -202,25 +283,9 @@ module hit_buffer #(
   // Register the beat and its row for the write in the next cycle
   always_ff @(posedge clk) begin
     if (fill_step) begin
-      fill_row_q   <= {fill_head_half, 1'b1,
-                       list_start[fill_head_half][fill_head_index][8:3] + fill_beat};
-      key_data_q   <= key_data;
-      error_half_q <= fill_head_half;
-      error_list_q <= fill_head_index;
-    end
-  end
-
-  // Mark error lists and clear the mark of a new list
-  always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      for (int list = 0; list < MERGE_FANIN; list++) begin
-        if (list_accept && (pd_half == half[0]) && (list_index == LEAF_BITS'(list))) begin
-          list_error[half][list] <= 1'b0;
-        end else if (fill_step && key_err && (fill_head_half == half[0]) &&
-                     (fill_head_index == LEAF_BITS'(list))) begin
-          list_error[half][list] <= 1'b1;
-        end
-      end
+      fill_row_q <= {fill_head_half, 1'b1,
+                     list_start[fill_head_half][fill_head_index][8:3] + fill_beat};
+      key_data_q <= key_converted;
     end
   end
 
@@ -281,10 +346,54 @@ module hit_buffer #(
 
     always_ff @(posedge clk) begin
       if (order_accept && (order_base == 3'(index))) begin
-        order_slot[index] <= {pd_kind == 2'd2, pd_half, pd_carried, pd_window_end, pd_read_id,
+        order_slot[index] <= {pd_kind == 2'd2, pd_half, pd_carried, pd_window_end && (pd_kind == 2'd1), pd_read_id,
                               pd_window, pd_begin, pd_end, pd_gen};
       end else begin
         order_slot[index] <= shifted;
+      end
+    end
+  end
+
+  // Window errors
+  // Lists and pass ends arrive in read order, so a window ends with the pass end that carries
+  // window_end and the next list starts the next window. Windows take turns on two sticky
+  // flags. A flag is cleared by the first list of its next window, which is accepted only
+  // once the half of its previous user has been released, and so after its status was sent.
+  logic       fill_window;
+  logic       window_fresh;
+  logic [1:0] half_window;
+  logic [1:0] window_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_window  <= 1'b0;
+      window_fresh <= 1'b1;
+    end else if (pass_accept && pd_window_end) begin
+      fill_window  <= !fill_window;
+      window_fresh <= 1'b1;
+    end else if (list_accept) begin
+      window_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_window <= 2'b00;
+    end else if (list_accept) begin
+      half_window[pd_half] <= fill_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_error <= 2'b00;
+    end else begin
+      for (int window = 0; window < 2; window++) begin
+        if (fill_step && key_err && (half_window[fill_head_half] == window[0])) begin
+          window_error[window] <= 1'b1;
+        end else if (list_accept && window_fresh && (fill_window == window[0])) begin
+          window_error[window] <= 1'b0;
+        end
       end
     end
   end
@@ -293,7 +402,6 @@ module hit_buffer #(
 
   logic [9:0]             leaf_pointer   [MERGE_FANIN];
   logic [9:0]             leaf_remaining [MERGE_FANIN];
-  logic [LEAF_BITS-1:0]   leaf_list      [MERGE_FANIN];
   logic [CREDIT_BITS-1:0] leaf_credit    [MERGE_FANIN];
   logic [MERGE_FANIN-1:0] leaf_half;
   logic [MERGE_FANIN-1:0] leaf_active;
@@ -305,6 +413,8 @@ module hit_buffer #(
   logic [MERGE_FANIN-1:0] leaf_two;
   logic [MERGE_FANIN-1:0] leaf_final;
   logic [MERGE_FANIN-1:0] leaf_request;
+  logic [MERGE_FANIN-1:0] leaf_asking;
+  logic [MERGE_FANIN-1:0] leaf_ample;
   logic [MERGE_FANIN-1:0] leaf_urgent;
   logic [MERGE_FANIN-1:0] leaf_loading;
   logic [MERGE_FANIN-1:0] leaf_current;
@@ -321,6 +431,7 @@ module hit_buffer #(
   logic                   assign_carried;
   logic                   assign_readable;
 
+  // Pass launch state
   logic                   launch_active;
   logic                   launch_half;
   logic [LIST_BITS-1:0]   launch_list;
@@ -328,7 +439,10 @@ module hit_buffer #(
   logic                   launch_carry;
   logic [MERGE_FANIN-1:0] launch_used;
   logic                   launch_done;
-  logic [LEAF_BITS-1:0]   current_list;
+  logic [8:0]             launch_forward_start;
+  logic [8:0]             launch_reverse_start;
+  logic [8:0]             launch_forward_count;
+  logic [8:0]             launch_reverse_count;
   logic [8:0]             run_count;
   logic [8:0]             run_start;
   logic                   run_empty;
@@ -363,32 +477,28 @@ module hit_buffer #(
   logic [9:0]  wb_entry;
   logic        wb_half;
   logic        wb_done;
-  logic        wb_hit;
 
   // Destination halves of the write-backs to come, in pass order
   logic [DEST_DEPTH-1:0] dest_slot;
   logic [2:0]            dest_count;
   logic                  dest_push;
 
+  // Every pass that is written back holds at least one hit, so wb_last always comes on a key
   assign wb_half   = dest_slot[0];
   assign wb_ready  = (wbq_count != 2'd2) || wb_go || !(wb_low_valid || wb_last);
   assign wb_accept = wb_valid && wb_ready;
-  // The last hit of a pass comes with wb_last. A pass without hits ends with
-  // wb_last on a key of all ones, which no hit takes (diagonals of strand 1
-  // stay below 2^31 - 1).
-  assign wb_hit    = !(wb_last && (wb_key == '1));
-  assign wbq_push  = wb_accept && (wb_low_valid || (wb_last && wb_hit));
+  assign wbq_push  = wb_accept && (wb_low_valid || wb_last);
   assign wbq_entry = {wb_half, 1'b0, wb_entry[8:3], wb_entry[2:1],
-                      (wb_low_valid && wb_hit) ? wb_key : 32'd0,
+                      wb_low_valid ? wb_key : 32'd0,
                       wb_low_valid ? wb_low : wb_key};
   assign wb_done   = wb_accept && wb_last;
 
   assign wbq_count_next = wbq_count + {1'b0, wbq_push} - {1'b0, wb_go};
 
   // Decide one cycle ahead whether the queue head is written
-  assign wb_has_next  = wb_go ? (wbq_count == 2'd2) : (wbq_count != 2'd0);
-  assign wb_next_sram = wb_go ? wbq_slot[1][65:64] : wbq_slot[0][65:64];
-  assign wb_waiting   = wb_has_next;
+  assign wb_has_next     = wb_go ? (wbq_count == 2'd2) : (wbq_count != 2'd0);
+  assign wb_next_sram    = wb_go ? wbq_slot[1][65:64] : wbq_slot[0][65:64];
+  assign wb_waiting_next = wb_next ? (wbq_count_next == 2'd2) : (wbq_count_next != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -453,24 +563,59 @@ module hit_buffer #(
     end
   end
 
+  // Window status
+
+  // A voted pass owes the merge its window's status, which is known once every list of the
+  // pass has all its beats in, as the key beats arrive in list order. The oldest status due
+  // goes first, and a status goes ahead of the next pass end or read mark.
+  logic [1:0] status_due;
+  logic       status_first;
+  logic       status_half;
+  logic       status_go;
+  logic       status_set;
+
+  assign status_half = (status_due == 2'b11) ? status_first : status_due[1];
+  assign status_go   = status_due[status_half] && (fill_pending[status_half] == '0);
+  assign status_set  = order_pop && !head_mark && head_window_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_due <= 2'b00;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (status_set && (head_half == half[0])) begin
+          status_due[half] <= 1'b1;
+        end else if (status_go && (status_half == half[0])) begin
+          status_due[half] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_set && status_due[!head_half] && !(status_go && (status_half != head_half))) begin
+      status_first <= !head_half;
+    end
+  end
+
   // Pass launch
 
-  // A pass is launched as soon as its pass end is at the head. Its runs wait
-  // for their rows in the leaves, so the pass starts as its first entries land.
-  assign token_valid = (order_count != 3'd0) && !launch_active;
-  assign order_pop   = token_valid && token_ready;
+  // A pass is launched as soon as its pass end is at the head. Its runs wait for their rows
+  // in the leaves, so the pass starts as its first entries land.
+  assign token_valid = status_go || ((order_count != 3'd0) && !launch_active);
+  assign order_pop   = !status_go && (order_count != 3'd0) && !launch_active && token_ready;
   assign dest_push   = order_pop && !head_mark && !head_window_end;
 
-  assign token_mark       = head_mark;
-  assign token_window_end = head_window_end;
+  assign token_mark       = status_go || head_mark;
+  assign token_window_end = status_go || head_window_end;
   assign token_read_id    = head_read_id;
   assign token_window     = head_window;
   assign token_begin      = head_begin;
   assign token_end        = head_end;
-  assign token_gen        = head_gen;
+  assign token_gen        = status_go ? window_error[half_window[status_half]] : head_gen;
 
-  // Give each run the lowest free leaf, so that a pass loads while the last
-  // runs of the one before it are still being read.
+  // Give each run the lowest free leaf, so that a pass loads while the last runs of the one
+  // before it are still being read
   assign open_leaves  = leaf_free & ~launch_used;
   assign target       = open_leaves & (~open_leaves + 1'b1);
   assign target_found = open_leaves != '0;
@@ -485,19 +630,36 @@ module hit_buffer #(
   end
 
   // Walk the pass's lists, one run a cycle
-  assign current_list = launch_list[LEAF_BITS-1:0];
-  assign run_count    = launch_reverse ? list_reverse[launch_half][current_list] :
-                                         list_forward[launch_half][current_list];
-  assign run_start    = launch_reverse ?
-                        list_start[launch_half][current_list] + list_forward[launch_half][current_list] :
-                        list_start[launch_half][current_list];
-  assign run_empty    = (run_count == 9'd0) || list_error[launch_half][current_list];
-  assign lists_left   = launch_list != list_count[launch_half];
-  assign run_step     = launch_active && lists_left &&
-                        (run_empty || target_found || (launch_used == '1));
+  // The list under the walk is copied out of the table a cycle ahead, so that a run's leaf
+  // is assigned from registers.
+  logic                 table_half;
+  logic [LEAF_BITS-1:0] table_index;
+  logic                 table_load;
 
-  // Place the carried run last. Its length is known only when the write-back
-  // of the pass before ends, so it is read as it is written until then.
+  // An idle launch keeps copying the first list of the half at the head of the queue.
+  assign table_half  = launch_active ? launch_half : head_half;
+  assign table_index = launch_active ? LEAF_BITS'(launch_list + 1'b1) : '0;
+  assign table_load  = !launch_active || (run_step && launch_reverse);
+
+  always_ff @(posedge clk) begin
+    if (table_load) begin
+      launch_forward_start <= list_start[table_half][table_index];
+      launch_reverse_start <= list_start[table_half][table_index] +
+                              list_forward[table_half][table_index];
+      launch_forward_count <= list_forward[table_half][table_index];
+      launch_reverse_count <= list_reverse[table_half][table_index];
+    end
+  end
+
+  assign run_count  = launch_reverse ? launch_reverse_count : launch_forward_count;
+  assign run_start  = launch_reverse ? launch_reverse_start : launch_forward_start;
+  assign run_empty  = run_count == 9'd0;
+  assign lists_left = launch_list != list_count[launch_half];
+  assign run_step   = launch_active && lists_left &&
+                      (run_empty || target_found || (launch_used == '1));
+
+  // Place the carried run last. Its length is known only when the write-back of the pass
+  // before ends, so it is read as it is written until then.
   assign carry_step = launch_active && !lists_left && launch_carry && target_found;
 
   assign launch_done = launch_active && !lists_left && !launch_carry &&
@@ -555,8 +717,8 @@ module hit_buffer #(
   end
 
   // Follow the write-back into each half
-  // Every read of the pass before in the other half has ended when a pass
-  // finishes its launch, so that half's carried-run state is cleared then.
+  // Every read of the pass before in the other half has ended when a pass finishes its
+  // launch, so that half's carried-run state is cleared then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carried_words[0] <= '0;
@@ -581,14 +743,14 @@ module hit_buffer #(
 
   always_ff @(posedge clk) begin
     if (wb_done) begin
-      carried_total[wb_half] <= wb_entry + 10'(wb_hit);
+      carried_total[wb_half] <= wb_entry + 10'd1;
     end
   end
 
   // Half state
 
-  // Offer a half only when the next pass end is due there. This keeps the
-  // offer from going stale while the probe's pass end is still on its way.
+  // Offer a half only when the next pass end is due there. This keeps the offer from going
+  // stale while the probe's pass end is still on its way.
   logic       pass_parity;
   logic [1:0] half_busy;
   logic [1:0] half_launched;
@@ -601,14 +763,14 @@ module hit_buffer #(
   assign half_free[0] = !pass_parity && !half_busy[0];
   assign half_free[1] = pass_parity && !half_busy[1];
 
-  // The pass being read moves on once its leaves are idle. Its half is free
-  // only when every beat of its lists is in as well, also the late beats of a
-  // list that an error has cut short.
+  // The pass being read moves on once its leaves are idle. Its half is free only when every
+  // beat of its lists is in and its window status has gone, since the next user of the half
+  // may start a window whose error flag is the one that the status reads.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       half_done[half]    = half_launched[half] &&
                            ((leaf_active & (half[0] ? leaf_half : ~leaf_half)) == '0);
-      half_read[half]    = half_done[half] && (fill_pending[half] == '0);
+      half_read[half]    = half_done[half] && (fill_pending[half] == '0) && !status_due[half];
       half_release[half] = half_launched[half] && half_read_qq[half];
     end
   end
@@ -680,13 +842,7 @@ module hit_buffer #(
   logic                   header_valid_q;
   logic                   header_valid_qq;
   logic [LEAF_BITS-1:0]   header_leaf_q;
-  logic                   header_carried_q;
-  logic                   header_strand_q;
-  logic [15:0]            header_pos_q;
   logic [LEAF_BITS-1:0]   header_leaf_qq;
-  logic                   header_carried_qq;
-  logic                   header_strand_qq;
-  logic [15:0]            header_pos_qq;
   logic [255:0]           sram_data;
 
   for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_leaf_request
@@ -694,11 +850,9 @@ module hit_buffer #(
     // keeps pace with the root
     assign leaf_two[leaf]     = !leaf_pointer[leaf][0] && (leaf_credit[leaf] >= CREDIT_BITS'(2)) &&
                                 (leaf_open[leaf] || (leaf_remaining[leaf] != 10'd1));
-    assign leaf_request[leaf] = leaf_active[leaf] && leaf_readable[leaf] && !leaf_known[leaf] &&
-                                !leaf_settle[leaf] && (leaf_credit[leaf] != '0);
+    assign leaf_request[leaf] = leaf_asking[leaf];
     assign leaf_current[leaf] = leaf_half[leaf] == current_half;
-    assign leaf_urgent[leaf]  = leaf_request[leaf] && leaf_current[leaf] &&
-                                (leaf_credit[leaf] > CREDIT_BITS'(CREDITS - LOW_MARK));
+    assign leaf_urgent[leaf]  = leaf_request[leaf] && leaf_current[leaf] && leaf_ample[leaf];
     assign leaf_loading[leaf] = leaf_request[leaf] && !leaf_current[leaf];
     assign leaf_final[leaf]   = !leaf_open[leaf] &&
                                 (leaf_remaining[leaf] == (leaf_two[leaf] ? 10'd2 : 10'd1));
@@ -711,10 +865,10 @@ module hit_buffer #(
   assign fill_urgent = (leaf_urgent | leaf_loading) != '0;
   assign fill_take   = fill_step;
 
-  // A run of the pass being read that has fallen below its low mark goes
-  // first, then the write-back, then the runs of the next pass, then a fill,
-  // then the rest. The next pass ranks after the write-back, because its
-  // preload would otherwise hold the write-back until the root stalls.
+  // A run of the pass being read that has fallen below its low mark goes first, then the
+  // write-back, then the runs of the next pass, then a fill, then the rest. The next pass
+  // ranks after the write-back, because its preload would otherwise hold the write-back
+  // until the root stalls.
   always_comb begin
     for (int sram = 0; sram < 4; sram++) begin
       for (int leaf = 0; leaf < MERGE_FANIN; leaf++) begin
@@ -821,38 +975,53 @@ module hit_buffer #(
       read_leaf[LEAF_BITS*sram +: LEAF_BITS] <= tag_leaf_qq[sram];
       read_mask[2*sram +: 2]                 <= tag_mask_qq[sram];
     end
-    header_leaf_q     <= target_index;
-    header_carried_q  <= assign_carried;
-    header_strand_q   <= list_strand[launch_half][current_list] ^ launch_reverse;
-    header_pos_q      <= list_pos[launch_half][current_list];
-    header_leaf_qq    <= header_leaf_q;
-    header_carried_qq <= header_carried_q;
-    header_strand_qq  <= header_strand_q;
-    header_pos_qq     <= header_pos_q;
-    header_leaf       <= header_leaf_qq;
-    header_carried    <= header_carried_qq;
-    header_strand     <= header_strand_qq;
-    header_pos        <= header_pos_qq;
+    header_leaf_q  <= target_index;
+    header_leaf_qq <= header_leaf_q;
+    header_leaf    <= header_leaf_qq;
   end
 
   // Advance each leaf's run and credit
+  // Whether a leaf asks for a read, and whether it has more than the low mark of credits
+  // free, is decided with its next state and kept in flops, so that the reads are granted
+  // from flops. Each next state is formed for both outcomes of the grant, which only picks
+  // one at the end. The credits that the merge frees arrive late, so they join last.
   for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_leaf_state
-    logic [9:0] step;
-    logic [9:0] advanced;
-    logic [3:0] spend;
-    logic       stop;
-    logic       here_now;
-    logic       here_next;
+    logic [9:0]             step;
+    logic [9:0]             advanced;
+    logic [CREDIT_BITS-1:0] credit_spent;
+    logic [CREDIT_BITS-1:0] credit_read;
+    logic [1:0]             returned;
+    logic                   here_now;
+    logic                   here_next;
+    logic                   active_next;
+    logic                   open_next;
+    logic                   known_next;
+    logic                   settle_next;
+    logic                   marker_next;
+    logic                   readable_kept;
+    logic                   some_kept;
+    logic                   some_read;
+    logic                   ample_kept;
+    logic                   ample_read;
+    logic                   asking_kept;
+    logic                   asking_read;
 
     assign step     = leaf_two[leaf] ? 10'd2 : 10'd1;
     assign advanced = leaf_pointer[leaf] + step;
-    assign spend    = (leaf_granted[leaf] ? 4'(step) : 4'd0) + 4'(marker_issue[leaf]) +
-                      4'(leaf_assign[leaf]);
 
-    // Cut a run short when an error beat reaches its list
-    assign stop  = error_q && leaf_active[leaf] && leaf_pointer[leaf][9] &&
-                   (leaf_half[leaf] == error_half_q) && (leaf_list[leaf] == error_list_q) &&
-                   !leaf_closing[leaf];
+    // Settle the credit for both outcomes without the merge's returns, then add them
+    assign credit_spent = leaf_credit[leaf] - CREDIT_BITS'(marker_issue[leaf]) -
+                          CREDIT_BITS'(leaf_assign[leaf]);
+    assign credit_read  = leaf_credit[leaf] - CREDIT_BITS'(step);
+    assign returned     = 2'(credit_head[leaf]) + 2'(credit_tree[leaf]);
+    assign some_kept    = (credit_spent != '0) || (returned != 2'd0);
+    assign some_read    = (credit_read != '0) || (returned != 2'd0);
+    assign ample_kept   = (credit_spent > CREDIT_BITS'(CREDITS - LOW_MARK)) ||
+                          ((credit_spent == CREDIT_BITS'(CREDITS - LOW_MARK)) && (returned != 2'd0)) ||
+                          (returned == 2'd2);
+    assign ample_read   = (credit_read > CREDIT_BITS'(CREDITS - LOW_MARK)) ||
+                          ((credit_read == CREDIT_BITS'(CREDITS - LOW_MARK)) && (returned != 2'd0)) ||
+                          (returned == 2'd2);
 
     // Decide whether the next entry is written, one cycle ahead
     assign here_now  = leaf_pointer[leaf][9] ?
@@ -862,6 +1031,38 @@ module hit_buffer #(
                        ({1'b0, advanced[8:3]} < frontier[leaf_half[leaf]]) :
                        ({1'b0, advanced[8:1]} < carried_words[leaf_half[leaf]]);
 
+    // Take a carried run's length in two steps, total then remainder
+    // A granted leaf is active and neither assigned, known nor settling.
+    always_comb begin
+      active_next = leaf_active[leaf];
+      open_next   = leaf_open[leaf];
+      marker_next = leaf_marker_due[leaf];
+      known_next  = !leaf_assign[leaf] && !leaf_known[leaf] && !leaf_settle[leaf] &&
+                    leaf_open[leaf] && carried_known[leaf_half[leaf]];
+      settle_next = leaf_known[leaf];
+      if (leaf_assign[leaf]) begin
+        active_next = 1'b1;
+        open_next   = assign_carried;
+        marker_next = 1'b0;
+      end else if (leaf_settle[leaf]) begin
+        open_next = 1'b0;
+        if (leaf_remaining[leaf] == leaf_pointer[leaf]) begin
+          active_next = 1'b0;
+          marker_next = 1'b1;
+        end
+      end else begin
+        if (marker_issue[leaf]) begin
+          marker_next = 1'b0;
+        end else if (lone_marker[leaf]) begin
+          marker_next = 1'b1;
+        end
+      end
+      readable_kept = leaf_assign[leaf] ? assign_readable : here_now;
+    end
+
+    assign asking_kept = active_next && readable_kept && !known_next && !settle_next && some_kept;
+    assign asking_read = !leaf_final[leaf] && here_next && !known_next && some_read;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         leaf_active[leaf]     <= 1'b0;
@@ -870,44 +1071,27 @@ module hit_buffer #(
         leaf_settle[leaf]     <= 1'b0;
         leaf_marker_due[leaf] <= 1'b0;
         leaf_readable[leaf]   <= 1'b0;
+        leaf_asking[leaf]     <= 1'b0;
+        leaf_ample[leaf]      <= 1'b1;
         leaf_credit[leaf]     <= CREDIT_BITS'(CREDITS);
+      end else if (leaf_granted[leaf]) begin
+        leaf_credit[leaf]     <= credit_read + CREDIT_BITS'(returned);
+        leaf_active[leaf]     <= !leaf_final[leaf];
+        leaf_known[leaf]      <= known_next;
+        leaf_settle[leaf]     <= 1'b0;
+        leaf_readable[leaf]   <= here_next;
+        leaf_asking[leaf]     <= asking_read;
+        leaf_ample[leaf]      <= ample_read;
       end else begin
-        leaf_credit[leaf] <= CREDIT_BITS'(4'(leaf_credit[leaf]) - spend +
-                                          4'(credit_head[leaf]) + 4'(credit_tree[leaf]));
-        if (leaf_assign[leaf]) begin
-          leaf_readable[leaf] <= assign_readable;
-        end else if (leaf_granted[leaf]) begin
-          leaf_readable[leaf] <= here_next;
-        end else begin
-          leaf_readable[leaf] <= here_now;
-        end
-        // Take a carried run's length in two steps, total then remainder
-        leaf_known[leaf]  <= !leaf_assign[leaf] && !leaf_known[leaf] && !leaf_settle[leaf] &&
-                             leaf_open[leaf] && carried_known[leaf_half[leaf]];
-        leaf_settle[leaf] <= leaf_known[leaf];
-        if (leaf_assign[leaf]) begin
-          leaf_active[leaf]     <= 1'b1;
-          leaf_open[leaf]       <= assign_carried;
-          leaf_marker_due[leaf] <= 1'b0;
-        end else if (leaf_settle[leaf]) begin
-          leaf_open[leaf] <= 1'b0;
-          if (leaf_remaining[leaf] == leaf_pointer[leaf]) begin
-            leaf_active[leaf]     <= 1'b0;
-            leaf_marker_due[leaf] <= 1'b1;
-          end
-        end else if (stop) begin
-          leaf_active[leaf]     <= 1'b0;
-          leaf_marker_due[leaf] <= 1'b1;
-        end else begin
-          if (leaf_closing[leaf]) begin
-            leaf_active[leaf] <= 1'b0;
-          end
-          if (marker_issue[leaf]) begin
-            leaf_marker_due[leaf] <= 1'b0;
-          end else if (lone_marker[leaf]) begin
-            leaf_marker_due[leaf] <= 1'b1;
-          end
-        end
+        leaf_credit[leaf]     <= credit_spent + CREDIT_BITS'(returned);
+        leaf_active[leaf]     <= active_next;
+        leaf_open[leaf]       <= open_next;
+        leaf_known[leaf]      <= known_next;
+        leaf_settle[leaf]     <= settle_next;
+        leaf_marker_due[leaf] <= marker_next;
+        leaf_readable[leaf]   <= readable_kept;
+        leaf_asking[leaf]     <= asking_kept;
+        leaf_ample[leaf]      <= ample_kept;
       end
     end
 
@@ -916,7 +1100,6 @@ module hit_buffer #(
         leaf_pointer[leaf]   <= assign_pointer;
         leaf_remaining[leaf] <= assign_count;
         leaf_half[leaf]      <= launch_half;
-        leaf_list[leaf]      <= current_list;
       end else if (leaf_known[leaf]) begin
         leaf_remaining[leaf] <= carried_total[leaf_half[leaf]];
       end else if (leaf_settle[leaf]) begin
@@ -928,8 +1111,12 @@ module hit_buffer #(
     end
 
 `ifndef SYNTHESIS
-    stop_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-      stop |-> !leaf_assign[leaf] && !leaf_known[leaf] && !leaf_settle[leaf]);
+    no_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+      32'(leaf_credit[leaf]) <= CREDITS);
+    asking_matches: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+      (leaf_asking[leaf] == (leaf_active[leaf] && leaf_readable[leaf] && !leaf_known[leaf] &&
+                             !leaf_settle[leaf] && (leaf_credit[leaf] != '0))) &&
+      (leaf_ample[leaf] == (leaf_credit[leaf] > CREDIT_BITS'(CREDITS - LOW_MARK))));
 `endif
   end
 
@@ -970,6 +1157,7 @@ module hit_buffer #(
       idle <= 1'b1;
     end else begin
       idle <= (order_count == 3'd0) && (fill_count == '0) && !fill_q && !launch_active &&
+              (status_due == 2'b00) &&
               (leaf_active == '0) && (leaf_marker_due == '0) && (half_busy == 2'b00) &&
               (list_count[0] == '0) && (list_count[1] == '0) &&
               (wbq_count == 2'd0) && !wb_low_valid && !wb_go && (dest_count == 3'd0) &&
@@ -983,6 +1171,8 @@ module hit_buffer #(
 `ifndef SYNTHESIS
   beat_has_list: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     key_valid |-> fill_present);
+  status_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    status_set |-> !status_due[head_half]);
   pass_alternates: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     pass_accept |-> (pd_half == pass_parity));
   runs_fit: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)

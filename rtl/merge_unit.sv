@@ -14,9 +14,8 @@ module merge_unit #(
   input  logic [MERGE_FANIN-1:0]   leaf_marker,
   input  logic                     header_valid,
   input  logic [LEAF_BITS-1:0]     header_leaf,
-  input  logic                     header_carried,
-  input  logic                     header_strand,
-  input  logic [15:0]              header_pos,
+  /* verilator lint_off UNUSEDSIGNAL */
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [MERGE_FANIN-1:0]   credit_head,
   output logic [MERGE_FANIN-1:0]   credit_tree,
 
@@ -55,12 +54,8 @@ module merge_unit #(
   localparam int LINKS       = 2 * MERGE_FANIN;
   localparam int TOKEN_DEPTH = 4;
 
-  localparam logic [1:0] KIND_DATA   = 2'd0;
-  localparam logic [1:0] KIND_MARKER = 2'd1;
-  localparam logic [1:0] KIND_HEADER = 2'd2;
-  localparam logic [1:0] KIND_LAST   = 2'd3;
-
-  // Link n is the output of node n (1 to F-1) or of leaf n-F (F to 2F-1)
+  // Link n is the output of node n (1 to F-1) or of leaf n-F (F to 2F-1). An entry is
+  // {last, marker, key}.
   logic [LINKS-1:1] link_push;
   logic [LINKS-1:1] link_space;
   logic [LINKS-1:1] link_pop;
@@ -71,8 +66,10 @@ module merge_unit #(
   assign link_entry[0] = '0;
 
   // Leaves
-  // A marker that comes with a read flags the read's last entry as the run's last. A marker
-  // alone stands for a run that ends without a key, and goes on as a marker entry.
+  // The hit buffer writes keys, so a run's header carries no conversion and only frees the
+  // credit that its leaf assignment took. A marker that comes with a read flags the read's
+  // last entry as the run's last. A marker alone stands for a run that ends without a key,
+  // and goes on as a marker entry.
   for (genvar leaf = 0; leaf < MERGE_FANIN; leaf++) begin : g_leaf
     logic [33:0]           slot [LEAF_DEPTH];
     logic [LEAF_COUNT-1:0] count;
@@ -81,19 +78,14 @@ module merge_unit #(
     logic [1:0]            mask;
     logic                  header_hit;
     logic                  marker_hit;
-    logic [1:0]            data_kind;
+    logic [31:0]           low_key;
+    logic [31:0]           high_key;
     logic [33:0]           first_entry;
     logic [33:0]           second_entry;
     logic [1:0]            write_count;
     logic [LEAF_COUNT-1:0] base;
     logic                  head_valid;
-    logic                  head_header;
-    logic                  head_marker;
     logic                  pop;
-    logic                  conv_carried;
-    logic                  conv_strand;
-    logic [16:0]           conv_addend;
-    logic [30:0]           diagonal;
 
     // Pick the lane that carries this leaf
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -114,57 +106,43 @@ module merge_unit #(
 
     assign header_hit = header_valid && (header_leaf == LEAF_BITS'(leaf));
     assign marker_hit = leaf_marker[leaf];
-    assign data_kind  = marker_hit ? KIND_LAST : KIND_DATA;
+
+    assign low_key  = word[31:0];
+    assign high_key = word[63:32];
 
     // Form the new entries
     always_comb begin
-      if (header_hit) begin
-        first_entry = {KIND_HEADER, 14'd0, header_carried, header_strand, header_pos};
-      end else if (mask == 2'b00) begin
-        first_entry = {KIND_MARKER, 32'd0};
+      if (mask == 2'b00) begin
+        first_entry = {2'b01, 32'd0};
       end else if (mask == 2'b10) begin
-        first_entry = {data_kind, word[63:32]};
+        first_entry = {marker_hit, 1'b0, high_key};
       end else if (mask == 2'b11) begin
-        first_entry = {KIND_DATA, word[31:0]};
+        first_entry = {2'b00, low_key};
       end else begin
-        first_entry = {data_kind, word[31:0]};
+        first_entry = {marker_hit, 1'b0, low_key};
       end
-      second_entry = {data_kind, word[63:32]};
+      second_entry = {marker_hit, 1'b0, high_key};
       if (mask == 2'b11) begin
         write_count = 2'd2;
-      end else if (header_hit || marker_hit || (mask != 2'b00)) begin
+      end else if (marker_hit || (mask != 2'b00)) begin
         write_count = 2'd1;
       end else begin
         write_count = 2'd0;
       end
     end
 
-    // Consume headers here, pass keys and markers to the node
-    assign head_valid  = count != '0;
-    assign head_header = slot[0][33:32] == KIND_HEADER;
-    assign head_marker = slot[0][33:32] == KIND_MARKER;
-    assign pop         = head_valid && (head_header || link_space[MERGE_FANIN + leaf]);
-    assign base        = count - LEAF_COUNT'(pop);
+    // Pass entries to the node
+    assign head_valid = count != '0;
+    assign pop        = head_valid && link_space[MERGE_FANIN + leaf];
+    assign base       = count - LEAF_COUNT'(pop);
 
-    assign diagonal = slot[0][30:0] + {14'd0, conv_addend};
+    assign link_push[MERGE_FANIN + leaf]  = pop;
+    assign link_entry[MERGE_FANIN + leaf] = slot[0];
 
-    assign link_push[MERGE_FANIN + leaf]  = head_valid && !head_header && link_space[MERGE_FANIN + leaf];
-    assign link_entry[MERGE_FANIN + leaf] = head_marker  ? {2'b01, 32'd0} :
-                                            conv_carried ? {slot[0][33], 1'b0, slot[0][31:0]} :
-                                            {slot[0][33], 1'b0, diagonal, conv_strand};
-
-    assign credit_head[leaf] = head_valid && head_header;
+    // Free a header's credit at once, and an entry's as the node takes it from its queue
+    assign credit_head[leaf] = header_hit;
     assign credit_tree[leaf] = link_pop[MERGE_FANIN + leaf];
     assign leaf_idle[leaf]   = count == '0;
-
-    // Load the run's conversion
-    always_ff @(posedge clk) begin
-      if (head_valid && head_header) begin
-        conv_carried <= slot[0][17];
-        conv_strand  <= slot[0][16];
-        conv_addend  <= slot[0][16] ? {1'b0, slot[0][15:0]} : 17'h10000 - {1'b0, slot[0][15:0]};
-      end
-    end
 
     // Update the read-ahead queue
     always_ff @(posedge clk) begin
@@ -198,8 +176,8 @@ module merge_unit #(
 `ifndef SYNTHESIS
     no_overflow: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
       32'(count) + 32'(write_count) - 32'(pop) <= LEAF_DEPTH);
-    one_source: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-      $onehot0({header_hit, marker_hit || (mask != 2'b00)}));
+    header_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+      header_hit |-> !marker_hit && (mask == 2'b00));
 `endif
   end
 
@@ -251,15 +229,20 @@ module merge_unit #(
   end
 
   // Token queue
+  // A token with both mark and window_end set is a window status, whose gen bit says that a
+  // key beat of the window had an error. Statuses come in the order of the voted passes and
+  // wait apart, so that one is never held behind the pass tokens that follow its pass.
   logic [58:0] token_slot [TOKEN_DEPTH];
   logic [2:0]  token_count;
   logic        token_push;
   logic        token_pop;
   logic [2:0]  token_base;
+  logic        status_token;
 
-  assign token_ready = token_count != 3'(TOKEN_DEPTH);
-  assign token_push  = token_valid && token_ready;
-  assign token_base  = token_count - {2'd0, token_pop};
+  assign status_token = token_mark && token_window_end;
+  assign token_ready  = status_token || (token_count != 3'(TOKEN_DEPTH));
+  assign token_push   = token_valid && token_ready && !status_token;
+  assign token_base   = token_count - {2'd0, token_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,9 +271,52 @@ module merge_unit #(
     end
   end
 
+  // Window statuses
+  logic [TOKEN_DEPTH-1:0] status_error;
+  logic [2:0]             status_count;
+  logic                   status_push;
+  logic                   status_pop;
+  logic [2:0]             status_base;
+
+  assign status_push = token_valid && status_token;
+  assign status_base = status_count - {2'd0, status_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_count <= 3'd0;
+    end else begin
+      status_count <= status_count + {2'd0, status_push} - {2'd0, status_pop};
+    end
+  end
+
+  for (genvar index = 0; index < TOKEN_DEPTH; index++) begin : g_status
+    logic shifted;
+
+    if (index < TOKEN_DEPTH - 1) begin : g_inner
+      assign shifted = status_pop ? status_error[index + 1] : status_error[index];
+    end else begin : g_last
+      assign shifted = status_error[index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (status_push && (status_base == 3'(index))) begin
+        status_error[index] <= token_gen;
+      end else begin
+        status_error[index] <= shifted;
+      end
+    end
+  end
+
   // Route the root output
-  // The window end that follows a flagged last hit waits as a flag, so that the root goes on
-  // with the next pass when that pass is written back.
+  // A voted pass goes to the vote unit only once its window's status is in, because the vote
+  // unit may close segments and send candidates long before the window's last hit. A window
+  // with an error sends only its last hit, flagged, so that none of its segments reaches the
+  // candidate queue. The hits that it holds back are still merged and counted.
+  localparam logic [1:0] KIND_HIT        = 2'd0;
+  localparam logic [1:0] KIND_LAST       = 2'd1;
+  localparam logic [1:0] KIND_MARK       = 2'd2;
+  localparam logic [1:0] KIND_LAST_ERROR = 2'd3;
+
   logic        head_mark;
   logic        head_voted;
   logic [15:0] head_read_id;
@@ -302,69 +328,71 @@ module merge_unit #(
   logic        root_present;
   logic        root_marker;
   logic        root_last;
+  logic        root_done;
+  logic        status_present;
+  logic        window_error;
   logic        mh_free;
   logic        wb_free;
   logic        mh_open;
-  logic        mh_end_due;
   logic        mh_mark_due;
   logic        mh_mark_gen;
-  logic        mh_end_go;
   logic        mh_mark_go;
   logic        mh_load;
+  logic        mark_load;
   logic        wb_load;
   logic        mark_take;
-  logic [1:0]  mh_kind_next;
 
   assign {head_mark, head_voted, head_read_id, head_window, head_begin, head_end, head_gen} =
          token_slot[0];
-  assign token_present = token_count != 3'd0;
-  assign root_present  = root_count != 2'd0;
-  assign root_marker   = root_slot[0][32];
-  assign root_last     = root_slot[0][33];
-  assign mh_free       = !mh_valid || mh_ready;
-  assign wb_free       = !wb_valid || wb_ready;
-  assign mh_end_go     = mh_end_due && mh_free;
-  assign mh_mark_go    = mh_mark_due && !mh_end_due && mh_free;
-  assign mh_open       = mh_free && !mh_end_due && !mh_mark_due;
+  assign token_present  = token_count != 3'd0;
+  assign root_present   = root_count != 2'd0;
+  assign root_marker    = root_slot[0][32];
+  assign root_last      = root_slot[0][33];
+  assign root_done      = root_marker || root_last;
+  assign status_present = status_count != 3'd0;
+  assign window_error   = status_error[0];
+  assign mh_free        = !mh_valid || mh_ready;
+  assign wb_free        = !wb_valid || wb_ready;
+  assign mh_mark_go     = mh_mark_due && mh_free;
+  assign mh_open        = mh_free && !mh_mark_due;
 
-  // A read mark also waits as a flag, so that write-back hits behind it go on
+  // A read mark goes out at once when the vote unit can take it. Otherwise it waits as a
+  // flag, so that write-back hits behind it go on.
   always_comb begin
-    mh_load      = 1'b0;
-    wb_load      = 1'b0;
-    root_pop     = 1'b0;
-    token_pop    = 1'b0;
-    mark_take    = 1'b0;
-    mh_kind_next = 2'd0;
+    mh_load    = 1'b0;
+    mark_load  = 1'b0;
+    wb_load    = 1'b0;
+    root_pop   = 1'b0;
+    token_pop  = 1'b0;
+    status_pop = 1'b0;
+    mark_take  = 1'b0;
     if (token_present && head_mark) begin
-      mark_take = !mh_mark_due;
+      mark_load = mh_open;
+      mark_take = !mh_mark_due && !mh_open;
       token_pop = !mh_mark_due;
-    end else if (token_present && root_present && head_voted) begin
-      mh_load      = mh_open;
-      root_pop     = mh_open;
-      token_pop    = mh_open && (root_marker || root_last);
-      mh_kind_next = root_marker ? 2'd1 : 2'd0;
-    end else if (token_present && root_present) begin
+    end else if (token_present && root_present && head_voted && status_present) begin
+      if (root_marker || (window_error && !root_last)) begin
+        root_pop = 1'b1;
+      end else begin
+        mh_load  = mh_open;
+        root_pop = mh_open;
+      end
+      token_pop  = root_pop && root_done;
+      status_pop = root_pop && root_done;
+    end else if (token_present && root_present && !head_voted) begin
       wb_load   = wb_free;
       root_pop  = wb_free;
-      token_pop = wb_free && (root_marker || root_last);
+      token_pop = wb_free && root_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mh_end_due  <= 1'b0;
       mh_mark_due <= 1'b0;
-    end else begin
-      if (mh_load && root_last) begin
-        mh_end_due <= 1'b1;
-      end else if (mh_end_go) begin
-        mh_end_due <= 1'b0;
-      end
-      if (mark_take) begin
-        mh_mark_due <= 1'b1;
-      end else if (mh_mark_go) begin
-        mh_mark_due <= 1'b0;
-      end
+    end else if (mark_take) begin
+      mh_mark_due <= 1'b1;
+    end else if (mh_mark_go) begin
+      mh_mark_due <= 1'b0;
     end
   end
 
@@ -378,27 +406,26 @@ module merge_unit #(
     if (!rst_n) begin
       mh_valid <= 1'b0;
     end else if (mh_free) begin
-      mh_valid <= mh_load || mh_end_go || mh_mark_go;
+      mh_valid <= mh_load || mark_load || mh_mark_go;
     end
   end
 
-  // Send the window fields with every hit as well, because the vote unit
-  // closes segments before the window end arrives. A due window end keeps the
-  // fields of the hit before it.
+  // Send the window fields with every hit, because the vote unit closes segments before the
+  // window's last hit
   always_ff @(posedge clk) begin
-    if (mh_end_go) begin
-      mh_kind <= 2'd1;
-    end else if (mh_mark_go) begin
-      mh_kind <= 2'd2;
+    if (mh_mark_go) begin
+      mh_kind <= KIND_MARK;
       mh_gen  <= mh_mark_gen;
+    end else if (mark_load) begin
+      mh_kind <= KIND_MARK;
+      mh_gen  <= head_gen;
     end else if (mh_load) begin
-      mh_kind    <= mh_kind_next;
+      mh_kind    <= !root_last ? KIND_HIT : window_error ? KIND_LAST_ERROR : KIND_LAST;
       mh_key     <= root_slot[0][31:0];
       mh_read_id <= head_read_id;
       mh_window  <= head_window;
       mh_begin   <= head_begin;
       mh_end     <= head_end;
-      mh_gen     <= head_gen;
     end
   end
 
@@ -410,11 +437,10 @@ module merge_unit #(
     end
   end
 
-  // A pass without hits ends on a key of all ones, which no hit takes
   always_ff @(posedge clk) begin
     if (wb_load) begin
-      wb_key  <= root_marker ? '1 : root_slot[0][31:0];
-      wb_last <= root_marker || root_last;
+      wb_key  <= root_slot[0][31:0];
+      wb_last <= root_last;
     end
   end
 
@@ -426,17 +452,22 @@ module merge_unit #(
       idle         <= 1'b1;
     end else begin
       count_merged <= root_pop && !root_marker;
-      count_pass   <= root_pop && (root_marker || root_last);
-      idle         <= (token_count == 3'd0) && (root_count == 2'd0) && !mh_valid && !wb_valid &&
-                      !mh_end_due && !mh_mark_due &&
+      count_pass   <= root_pop && root_done;
+      idle         <= (token_count == 3'd0) && (status_count == 3'd0) && (root_count == 2'd0) &&
+                      !mh_valid && !wb_valid && !mh_mark_due &&
                       (&node_idle) && (&leaf_idle) && (read_valid == 4'd0) &&
                       (leaf_marker == '0) && !header_valid;
     end
   end
 
 `ifndef SYNTHESIS
-  end_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    !(mh_end_go && mh_load) && !(mh_mark_go && mh_load));
+  mark_alone: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    $onehot0({mh_mark_go, mark_load, mh_load}));
+  // Every pass that is written back carries at least one hit
+  no_empty_writeback: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    !(wb_load && root_marker));
+  status_fits: assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    !(status_push && status_count == 3'(TOKEN_DEPTH)));
 `endif
 
 endmodule

@@ -366,9 +366,6 @@ module seed_lane #(
   logic [MERGE_FANIN-1:0]       leaf_marker;
   logic                         header_valid;
   logic [LEAF_BITS-1:0]         header_leaf;
-  logic                         header_carried;
-  logic                         header_strand;
-  logic [15:0]                  header_pos;
   logic [MERGE_FANIN-1:0]       credit_head;
   logic [MERGE_FANIN-1:0]       credit_tree;
   logic                         token_valid;
@@ -419,9 +416,6 @@ module seed_lane #(
     .leaf_marker      (leaf_marker),
     .header_valid     (header_valid),
     .header_leaf      (header_leaf),
-    .header_carried   (header_carried),
-    .header_strand    (header_strand),
-    .header_pos       (header_pos),
     .credit_head      (credit_head),
     .credit_tree      (credit_tree),
     .token_valid      (token_valid),
@@ -468,9 +462,6 @@ module seed_lane #(
     .leaf_marker      (leaf_marker),
     .header_valid     (header_valid),
     .header_leaf      (header_leaf),
-    .header_carried   (header_carried),
-    .header_strand    (header_strand),
-    .header_pos       (header_pos),
     .credit_head      (credit_head),
     .credit_tree      (credit_tree),
     .token_valid      (token_valid),
