@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 
 SYNTH_THREADS ?= 8
 TOOL_THREADS ?= 4
@@ -16,10 +17,10 @@ comma := ,
 # Check that the tools are installed
 .PHONY: tools-check
 tools-check:
-	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do \
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
 		command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
-	@echo "tools: $(GATESYN), $(LAYPNR) and $(EQCHECK) found"
+	@echo "tools: $(GATESYN), $(LAYPNR), $(EQCHECK) and $(POPPY) found"
 
 # Liberty at the slow corner, as synthesis and the equivalence check read it
 SLOW_LIBS = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SIMPLE SEQ,\
@@ -92,4 +93,38 @@ define EQUIV
 		status=$$?; tail -5 run.log; \
 		if [ $$status -ne 0 ]; then echo "equivalence: eqcheck exit $$status, not proved"; exit 1; fi
 	@echo "equivalence: $(1) placed netlist proved equal to the RTL"
+endef
+
+# Write a layout database as a netlist without physical cells
+# Arguments: database, netlist, log file.
+define WRITE_NETLIST
+	DB='$(1)' NETLIST='$(2)' $(LAYPNR) -exit tools/netlist.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# Run a check script in the layout tool with a level's settings
+# Arguments: level, script, log file, more settings.
+CHECK_THREADS ?= 2
+
+define LAYOUT_CHECK
+	$(MAKE) --no-print-directory -f flow/$(1).mk -f tools/tools.mk layout-check \
+		CHECK_SCRIPT=$(2) CHECK_LOG=$(3) NUM_THREADS=$(CHECK_THREADS) \
+		RESULTS_DIR=$(BUILD)/$(1) LANE_RESULTS=$(BUILD)/seed_lane PLATFORM_DIR='$(PLATFORM_DIR)' $(4)
+endef
+
+ifdef CHECK_SCRIPT
+layout-check:
+	@$(LAYPNR) -exit $(CHECK_SCRIPT) > $(CHECK_LOG) 2>&1
+endif
+
+# Compile and run a testbench in four states
+# Arguments: file list, top, log file, more options and plusargs.
+# Netlists run from X on the kit's cell models with their timing blocks off. The time
+# limit is in seconds of the whole run, compile included.
+SIM_THREADS ?= 2
+SIM_TIMEOUT ?= 1200
+SIM_NETLIST_OPTIONS = -nospecify
+sim_define = -D$(1)
+
+define SIM
+	timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(3) 2>&1
 endef
