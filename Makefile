@@ -57,7 +57,7 @@ synth-dragonera: $(BUILD)/dragonera/synth/synth.v
 # $(BUILD)/LEVEL/STAGE/LEVEL.odb and saves its own beside it. A stage is stamped
 # with its own script and the scripts that it sources, so that a change reruns the
 # flow from that stage on.
-LAYOUT_STAGES := floorplan scan pdn place cts route final
+LAYOUT_STAGES := floorplan scan pdn place cts route eco final
 script_scan := scan_swap
 stage_script = $(or $(script_$(1)),$(1))
 before_floorplan := synth
@@ -66,12 +66,15 @@ before_pdn := scan
 before_place := pdn
 before_cts := place
 before_route := cts
-before_final := route
+before_eco := route
+before_final := eco
 stage_input = $(BUILD)/$(1)/$(before_$(2))/$(if $(filter floorplan,$(2)),synth.v,$(1).odb)
 sources_place := scan_stitch
 sources_dragonera_place := port_fence
+sources_dragonera_cts := clock_spine
 layout_scripts = $(wildcard $(foreach script,load $(call stage_script,$(2)) $(sources_$(2)) $(sources_$(1)_$(2)),flow/scripts/$(script).tcl))
-extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib
+extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib \
+	$(BUILD)/seed_lane/abstract/seed_lane_FF.lib
 
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) $(extra_$(1)) FORCE
@@ -86,14 +89,59 @@ endef
 
 $(foreach level,seed_lane dragonera,$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
+# GDS of a routed level
+# The kit's cell layouts and, at the top, the lane's GDS are merged into the final
+# DEF by KLayout. The SRAM has no drawn layout and stays an empty cell.
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_lefs_seed_lane :=
+gds_lefs_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef
+gds_blocks_seed_lane :=
+gds_blocks_dragonera := $(BUILD)/seed_lane/final/seed_lane.gds
+
+define gds_rule
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(gds_blocks_$(1)) flow/scripts/gds.py
+	@echo "gds: merging $(1)"
+	klayout -zz -r flow/scripts/gds.py -rd def=$(BUILD)/$(1)/final/$(1).def -rd out=$$@ \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(gds_lefs_$(1))" \
+		-rd gds="$(KIT_GDS) $(gds_blocks_$(1))" -rd empty='^fakeram' > $(BUILD)/$(1)/final/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/final/gds.log
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+endef
+
+$(foreach level,seed_lane dragonera,$(eval $(call gds_rule,$(level))))
+
+# Pictures of the routed levels
+# Both are cut to 32 colours, like the placed pictures, to keep them small.
+define routed_picture
+.PHONY: picture-routed-$(1)
+picture-routed-$(1): $(BUILD)/$(1)/final/$(1).odb
+	FLOW_SETTINGS=flow/$(1).mk RESULTS_DIR=$(BUILD)/$(1) LANE_RESULTS=$(BUILD)/seed_lane PICTURE_STAGE=final \
+	  PICTURE_WIDTH=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture.tcl \
+	  > $(BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+	@mkdir -p doc/images
+	convert $(BUILD)/$(1)/$(1)_final.png -colors 32 -set comment "routed $(1), drawn by make picture-routed-$(1)" \
+	  doc/images/$(1)_routed.png
+	@echo "pictures: doc/images/$(1)_routed.png, $$$$(stat -c %s doc/images/$(1)_routed.png) bytes"
+endef
+
+$(eval $(call routed_picture,seed_lane,1000))
+$(eval $(call routed_picture,dragonera,2000))
+
 # Lane views for the top
 # One session for each corner, so that every view keeps its own clock-to-output.
-ABSTRACT_SOURCE ?= place
+# The views come from the final lane, with its extracted wires.
+ABSTRACT_SOURCE ?= final
 
 $(BUILD)/seed_lane/abstract/inputs.sha: $(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb FORCE
 	$(call stamp,$(BUILD)/seed_lane/$(ABSTRACT_SOURCE)/seed_lane.odb $(call layout_scripts,seed_lane,abstract) flow/seed_lane.mk $(call constraints,seed_lane),$(ABSTRACT_SOURCE))
 
-$(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib &: $(BUILD)/seed_lane/abstract/inputs.sha
+$(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib \
+  $(BUILD)/seed_lane/abstract/seed_lane_FF.lib &: $(BUILD)/seed_lane/abstract/inputs.sha
 	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_SS.log,LIB_CORNER=SS ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_TT.log,LIB_CORNER=TT ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 	$(call PNR,seed_lane,abstract,$(BUILD)/seed_lane,$(@D)/abstract_FF.log,LIB_CORNER=FF ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
@@ -136,6 +184,7 @@ early-dragonera: synth-dragonera
 
 # Floorplan and scan checks and pictures of the placed levels
 include flow/check.mk
+include flow/checks.mk
 
 # Benches on the RTL
 # Every run of a level's bench must end on the line BENCH PASS, before the simulator's
@@ -183,7 +232,7 @@ endif
 
 # Whole sign-off of both levels
 .PHONY: signoff
-signoff: final-seed_lane abstract-seed_lane final-dragonera
+signoff: gds-seed_lane abstract-seed_lane gds-dragonera
 	$(call signoff_run,seed_lane) --out $(BUILD)/signoff/seed_lane
 	$(call signoff_run,dragonera) --out $(BUILD)/signoff/dragonera
 

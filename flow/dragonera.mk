@@ -24,7 +24,8 @@ export LANE_CHANNEL     = 12
 export SPINE_HEIGHT     = 40
 # Keep-outs of 20 sites beside and two rows above and below each block
 export MACRO_HALO       = 1.08 0.54
-export PIN_HOR_LAYERS   = M4 M6
+# Pins at the west and east ends stay on M4, because M6 pins there met the M6 straps
+export PIN_HOR_LAYERS   = M4
 export PIN_VER_LAYERS   = M7
 export TAP_CELL         = TAPCELL_ASAP7_75t_R
 # Taps every 25 um keep each cell within the kit's 30 um of a tap
@@ -50,3 +51,23 @@ export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
 # A target a little above the utilization spreads the cells evenly
 export PLACE_DENSITY    = 0.60
 export PLACE_SEED       = 1
+
+# Clock tree
+# The clk trunk and H-tree are laid by flow/scripts/clock_spine.tcl on M7 and M6, and
+# the trees below the column taps stay on M6 and M7 above their leaf nets. The skew
+# limit is the top's share to the lane pins.
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_MAX_SKEW   = 20
+export CLOCK_MAX_SLEW   = 50
+export HOLD_MARGIN      = 5
+# Lane clock pins that arrive this many ps after the earliest one move up a level
+export LANE_PIN_SPREAD  = 10
+
+# Routing
+# Detailed routing starts only within this many ps of closing at global route.
+export ROUTE_START_SLACK = 25
+
+# Final
+export FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -47,6 +47,9 @@ export MAX_ROUTING_LAYER = M6
 
 # Power grid
 export PDN_PIN_LAYER    = M6
+# Width, spacing, pitch and offset of the M5 strap pairs, in um. The pins keep clear
+# of them.
+export LANE_M5_STRAPS   = 0.12 0.072 5.4 0.3
 
 # Scan
 export SCAN_FLOP        = SDFHx1_ASAP7_75t_R
@@ -60,3 +63,23 @@ export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
 # A target a little above the utilization spreads the cells evenly
 export PLACE_DENSITY    = 0.60
 export PLACE_SEED       = 1
+
+# Clock tree
+# Trunks stay on M5 and M6 with only the leaf nets below. Skew and insertion delay
+# are the lane's shares of the budgets, and the slew aim leaves 10 ps of the 60 ps
+# clock limit for routing. With RVT buffers the tree reached 297 ps at SS and with
+# LVT 249 ps, against the lane's 250 ps. SLVT buffers reached 211 ps, and add some
+# 430 cells to the SLVT share.
+export CLOCK_TRUNK_LAYERS = M5-M6
+export CLOCK_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_MAX_SKEW   = 40
+export CLOCK_MAX_SLEW   = 50
+export HOLD_MARGIN      = 5
+
+# Routing
+# Detailed routing starts only within this many ps of closing at global route.
+export ROUTE_START_SLACK = 25
+
+# Final
+export FILL_CELLS       = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -36,6 +36,30 @@ output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# ring station handshakes between ring_clk and clk, each a flop into a two-stage sync_cell
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_request", "u_ring.snapshot_request", "u_ring.snapshot_acknowledge"]
+reason = "apply and snapshot request and acknowledge of the ring station, each through sync_cell"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.apply_state"]
+to = ["u_ring.u_apply_acknowledge_sync.stage1"]
+reason = "the apply acknowledge is decoded as apply_state == APPLY_DONE in front of its sync_cell. The state only steps 00 to 01, 01 to 00, 01 to 10 and 10 to 00, so the decode never pulses between states"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.apply_copy"]
+to = ["u_ring.cfg_pending"]
+reason = "configuration words that the ring domain holds while its apply request is up, taken by the pending clock gate once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold"]
+to = ["u_ring.snapshot"]
+reason = "counter words that the core holds while its snapshot acknowledge is up, taken by the snapshot clock gate once the synchronized acknowledge is seen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

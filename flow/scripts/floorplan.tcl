@@ -114,7 +114,10 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   if {[llength $cache] != 2 || [llength $hits] != 4} {
     error "expected 2 cache and 4 hit-buffer SRAMs, found [llength $cache] and [llength $hits]"
   }
-  set pair_x [list 0.0 [expr {$width - 2 * $pair_width}] [expr {$width - $pair_width}]]
+  # Leave one site between the back-to-back hit-buffer pairs. Their obstructions cover
+  # M1 to M4 in full, and the 20 nm that the slot rounding left between them broke the
+  # M4 spacing rule in the detailed route.
+  set pair_x [list 0.0 [expr {$width - 2 * $pair_width - $site_width}] [expr {$width - $pair_width}]]
   foreach {west east} [concat $cache $hits] x $pair_x {
     set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
     place_macro -macro_name [$west getName] -location [list $x $sram_y] -orientation MY
@@ -153,12 +156,42 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
       -region $::env(PIN_SIDE):[format %.3f [expr {$low * $width}]]-[format %.3f [expr {$high * $width}]]
   }
 
+  # Make the pins as long as the margin below the core
+  # The top reaches each pin from outside the lane. With the default lengths of 37 and
+  # 84 nm, the lane's own wires covered every pin in the abstract, and the top's router
+  # found no access to 2,650 of them (DRT-0073). The margin is kept free of M2 and M4
+  # below, so that the top can drop a via onto any part of a pin.
+  set pin_length 0.24
+  set_pin_length -ver_length $pin_length
+
   # Put the clock at the middle of the edge, on an M5 track (0.048 um pitch, 0.012
   # offset), with the pin length that the other pins get.
   set clock_x [expr {round($width / 2.0 / 0.048) * 0.048 + 0.012}]
-  place_pin -pin_name clk -layer [lindex $::env(PIN_VER_LAYERS) 0] -location [list $clock_x 0.042] \
-    -pin_size {0.024 0.084}
-  place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 1.0
+  place_pin -pin_name clk -layer [lindex $::env(PIN_VER_LAYERS) 0] -location [list $clock_x [expr {$pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length]
+
+  # Keep the pins out of the M5 strap columns
+  # A long pin under a strap pair ended 7 nm from the strap or from the via stack at
+  # the first rail, and with M2 and M4 closed in the margin its wire had no room to
+  # turn (71 router violations). Each interval covers the pair with 0.25 um to spare.
+  lassign $::env(LANE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+  set pair [expr {2 * $strap_width + $strap_spacing}]
+  set exclusions {}
+  for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    set low [expr {max(0.0, $x - $strap_width / 2 - 0.25)}]
+    set high [expr {min($width, $x + $pair + 0.25)}]
+    lappend exclusions -exclude bottom:[format %.3f-%.3f $low $high]
+  }
+  place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 1.0 \
+    {*}$exclusions
+
+  # Keep the lane's M2 and M4 wires out of the pin margin
+  # The first rails lie at the core edge, 21 nm above the obstructions. The abstract
+  # leaves these obstructions out.
+  foreach layer {M2 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 [expr {round($width * $dbu)}] \
+      [expr {round($pin_length * $dbu)}]
+  }
 
 } else {
 
@@ -178,6 +211,15 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   # Keep the lanes two rows off the north and south edges, so that the pins there
   # have slots in front of the lanes and the rows left beside them fall in the halo.
   set edge_margin [expr {2 * $row_height}]
+
+  # Round the column pitch down to the lanes' pin grid
+  # A lane's pins stand on its own M3 and M5 tracks, which meet the top's tracks only
+  # where the lane's west edge lies on both pitches (36 and 48 nm) and on a site, every
+  # 0.432 um. With the lanes off that grid the router left 2,005 violations at their
+  # pins.
+  set column_step 0.432
+  set column_pitch [expr {floor(($lane_width + $channel) / $column_step + 1e-6) * $column_step}]
+  set channel [expr {$column_pitch - $lane_width}]
   set width [expr {4 * $lane_width + 3 * $channel}]
   set height [expr {2 * $lane_height + $spine + 2 * $edge_margin}]
   puts [format "strip: %.3f x %.3f um, lanes %.3f x %.3f, channels %.3f, spine %.3f" \

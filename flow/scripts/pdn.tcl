@@ -22,7 +22,9 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
   add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  lassign $::env(LANE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

@@ -6,12 +6,15 @@ open_stage pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Fence the port registers of the centre groups
-# Registers within two cells of a host or index port, and the cells between, are
-# kept at the spine edge in front of their pins, so that the M7 wire across the lane
-# to the pin is the only long part of the port's path. The rest of their logic
+# Buffer the top's ports and fence the port registers of the centre groups
+# Sign-off wants a buffer at every port that switches. At the top the buffers go in
+# first, so that each one joins the fence of its port and drives the M7 wire across
+# the lane itself. Registers within three cells of a host or index port, and the
+# cells between, are kept at the spine edge in front of their pins, so that the M7
+# wire to the pin is the only long part of the port's path. The rest of their logic
 # stays free in the spine.
 if {$::env(FLOW_LEVEL) eq "top"} {
+  buffer_ports
   source [file dirname [info script]]/port_fence.tcl
 }
 
@@ -104,6 +107,13 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) 
 # Stitch chains and buffer scan_en
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Buffer the lane's ports
+# Sign-off wants a buffer at every port that switches. The top keeps its port nets
+# from repair instead, so that no buffer lands over a lane, and gets none here.
+if {$::env(FLOW_LEVEL) eq "lane"} {
+  buffer_ports
+}
+
 # Place with the chains and timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) \
   -skip_initial_place
@@ -115,8 +125,10 @@ if {$::env(FLOW_LEVEL) eq "top"} {
 join_fences
 
 # Repair and legalize
+# The scan enable tree is constant in both modes, and without -case_ports repair left
+# its nets alone, with slews up to 297 ps at sign-off.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 join_fences
 detailed_placement
 
@@ -133,7 +145,7 @@ detailed_placement
 # Buffers that repair left over the lanes were moved out to the spine edge, up to
 # 112 um from where their nets were repaired, and broke the slew limit.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 join_fences
 detailed_placement
 check_placement -verbose

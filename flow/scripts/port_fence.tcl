@@ -8,7 +8,7 @@ proc is_register {inst} {
 }
 
 # Walk from a port net through at most DEPTH cells to the registers that it meets,
-# and take the cells on the way too.
+# and take the cells on the way too. The port buffer counts as one of them.
 proc port_cells {bterm depth} {
   set found {}
   set nets [list [$bterm getNet]]
@@ -91,7 +91,7 @@ foreach {name patterns side} $groups {
         [$bterm getNet] setDoNotTouch 1
         incr held
       }
-      foreach inst [port_cells $bterm 2] {
+      foreach inst [port_cells $bterm 3] {
         dict set port_members($name) [$inst getName] $inst
         dict set owners [$inst getName] $name 1
       }

@@ -1,0 +1,311 @@
+# Own design checks
+
+# The checks read the databases that the layout stages left and never start a stage
+# themselves, so run the stages first. A missing database fails the check.
+CHECKS = $(BUILD)/checks
+CHECK_STAGES = place cts route eco final
+SLVT_LIMIT = 35
+LANE_SETTINGS = MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x64.lef MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: checks-seed_lane checks-dragonera checks-bad
+
+# Find the latest of the given stages that a level has reached
+latest_stage = $(patsubst $(BUILD)/$(1)/%/$(1).odb,%,$(lastword $(wildcard $(foreach stage,$(2),$(BUILD)/$(1)/$(stage)/$(1).odb))))
+
+# Fail unless a level has reached one of the given stages
+# Arguments: level, stage found, check, stages.
+define need_stage
+	@test -n "$(2)" || { echo "FAIL $(3): $(1) has no database of the stages $(4) in $(BUILD)/$(1)"; exit 1; }
+endef
+
+# Write a level's netlist at a stage, unless it is newer than the database
+define stage_netlist
+	@test -f $(BUILD)/$(1)/$(2)/$(1).odb || { echo "FAIL checks: no $(2) database of $(1)"; exit 1; }
+	@mkdir -p $(CHECKS)/$(1)
+	@if [ ! $(CHECKS)/$(1)/$(2).v -nt $(BUILD)/$(1)/$(2)/$(1).odb ]; then \
+	  echo "checks: writing the $(2) netlist of $(1)"; \
+	  $(call WRITE_NETLIST,$(BUILD)/$(1)/$(2)/$(1).odb,$(CHECKS)/$(1)/$(2).v,$(CHECKS)/$(1)/$(2)_netlist.log); \
+	fi
+endef
+
+# Run a testbench and show its summary
+# Arguments: what runs, file list, testbench, log file, options, and a file that
+# records a failure in place of stopping the recipe.
+define run_bench
+	@echo "checks: simulating $(1), log $(4)"
+	@$(call SIM,$(2),$(3),$(4),$(5)); status=$$?; \
+	  grep -E '^(scan|reset): (chain|rst_n|ring_rst_n|first|last)|(SCAN|RESET) (PASS|FAIL)' $(4) | sed 's/^ERROR: [^ ]* //'; \
+	  if [ $$status -eq 124 ]; then echo "FAIL $(1): the simulation passed its time limit"; \
+	  elif [ $$status -ne 0 ]; then \
+	    grep -qE '(SCAN|RESET) FAIL' $(4) || tail -20 $(4); echo "FAIL $(1): exit $$status"; \
+	  elif ! grep -qE '^(SCAN|RESET) PASS' $(4); then echo "FAIL $(1): no pass line in $(4)"; status=1; \
+	  fi; \
+	  if [ $$status -ne 0 ]; then $(if $(6),touch $(6),exit 1); fi
+endef
+
+# Copy the cell models for every flavor
+# The kit ships models of its RVT cells only. The LVT and SLVT cells have the same
+# functions, so their models are copies with the flavor's suffix.
+$(CHECKS)/cells/cells.f:
+	@mkdir -p $(@D)
+	@for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	  name=$$(basename $$model .v); \
+	  cp $$model $(@D)/$$name.v; \
+	  sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(@D)/$${name}_L.v; \
+	  sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(@D)/$${name}_SL.v; \
+	done
+	@ls $(@D)/*.v > $@
+	@echo "checks: $$(wc -l < $@) cell model files in $(@D)"
+
+# Shift through every chain
+# The netlist is the placed one, with its stitched chains, and the chain lengths come
+# from the stitch report in the placement log.
+define scan_check
+	@echo "check: scan shift of the placed $(1)"
+	$(call stage_netlist,$(1),place)
+	$(if $(2),$(call stage_netlist,seed_lane,place))
+	@python3 flow/checks/chain_lengths.py $(BUILD)/$(1)/place/place.log $(if $(2),--lane $(BUILD)/seed_lane/place/place.log --lanes 8) \
+	  > $(CHECKS)/$(1)/scan_lengths.txt
+	@{ cat $(CHECKS)/cells/cells.f; echo tb/models/fakeram_256x64.v; \
+	  $(if $(2),echo $(CHECKS)/seed_lane/place.v;) echo $(CHECKS)/$(1)/place.v; echo tb/scan_shift_tb.sv; } > $(CHECKS)/$(1)/scan.f
+	$(call run_bench,scan shift of $(1),$(CHECKS)/$(1)/scan.f,scan_shift_tb,$(CHECKS)/$(1)/scan.log,\
+	  $(SIM_NETLIST_OPTIONS) $(call sim_define,DUT=$(1)) $(call sim_define,CHAINS=$$(wc -w < $(CHECKS)/$(1)/scan_lengths.txt)) \
+	  $$(cat $(CHECKS)/$(1)/scan_lengths.txt))
+endef
+
+.PHONY: check-scan-seed_lane check-scan-dragonera check-scan-bad
+check-scan-seed_lane: $(CHECKS)/cells/cells.f
+	$(call scan_check,seed_lane,)
+
+check-scan-dragonera: $(CHECKS)/cells/cells.f
+	$(call scan_check,dragonera,lanes)
+
+# Shift through a copy of the placed lane with one link tied low. It must fail.
+check-scan-bad: $(CHECKS)/cells/cells.f
+	@echo "check: scan shift of a placed lane with a broken link, which must fail"
+	$(call stage_netlist,seed_lane,place)
+	@python3 flow/checks/break_chain.py $(CHECKS)/seed_lane/place.v $(CHECKS)/seed_lane/broken_chain.v 5000
+	@python3 flow/checks/chain_lengths.py $(BUILD)/seed_lane/place/place.log > $(CHECKS)/seed_lane/scan_lengths.txt
+	@{ cat $(CHECKS)/cells/cells.f; echo tb/models/fakeram_256x64.v; echo $(CHECKS)/seed_lane/broken_chain.v; \
+	  echo tb/scan_shift_tb.sv; } > $(CHECKS)/seed_lane/scan_bad.f
+	@if $(MAKE) --no-print-directory -f Makefile check-scan-run SCAN_LIST=$(CHECKS)/seed_lane/scan_bad.f \
+	  SCAN_LOG=$(CHECKS)/seed_lane/scan_bad.log SCAN_LENGTHS=$(CHECKS)/seed_lane/scan_lengths.txt; then \
+	  echo "check: the scan check passed a broken chain"; exit 1; fi
+	@grep -q 'SCAN FAIL: 1 of 4 chains broken' $(CHECKS)/seed_lane/scan_bad.log \
+	  || { echo "check: the scan check failed, but not on exactly one chain"; exit 1; }
+	@echo "check: the scan check failed on the broken chain, as it must"
+
+.PHONY: check-scan-run
+check-scan-run:
+	$(call run_bench,scan shift of $(SCAN_LIST),$(SCAN_LIST),scan_shift_tb,$(SCAN_LOG),\
+	  $(SIM_NETLIST_OPTIONS) $(call sim_define,DUT=seed_lane) $(call sim_define,CHAINS=$$(wc -w < $(SCAN_LENGTHS))) \
+	  $$(cat $(SCAN_LENGTHS)))
+
+# Reset the netlist and the RTL in four states
+# The netlist is the latest that the level has reached. The RTL runs without its
+# concurrent assertions, because the simulator cannot infer the clock of a $$past in
+# a disable iff. The benches run those assertions.
+define reset_check
+	$(eval reset_stage := $(call latest_stage,$(1),$(CHECK_STAGES)))
+	$(if $(2),$(eval lane_stage := $(call latest_stage,seed_lane,$(CHECK_STAGES))))
+	@echo "check: four-state reset of $(1), netlist at $(reset_stage) and RTL"
+	$(call need_stage,$(1),$(reset_stage),reset,$(CHECK_STAGES))
+	$(call stage_netlist,$(1),$(reset_stage))
+	$(if $(2),$(call need_stage,seed_lane,$(lane_stage),reset,$(CHECK_STAGES)))
+	$(if $(2),$(call stage_netlist,seed_lane,$(lane_stage)))
+	@rm -f $(CHECKS)/$(1)/reset.failed
+	@{ cat $(CHECKS)/cells/cells.f; echo tb/models/fakeram_256x64.v; \
+	  $(if $(2),echo $(CHECKS)/seed_lane/$(lane_stage).v;) echo $(CHECKS)/$(1)/$(reset_stage).v; echo tb/reset_sim_tb.sv; } \
+	  > $(CHECKS)/$(1)/reset_netlist.f
+	$(call run_bench,reset of the $(1) netlist,$(CHECKS)/$(1)/reset_netlist.f,reset_sim_tb,$(CHECKS)/$(1)/reset_netlist.log,\
+	  $(SIM_NETLIST_OPTIONS) $(if $(2),$(call sim_define,TOP_LEVEL)),$(CHECKS)/$(1)/reset.failed)
+	@python3 flow/checks/strip_assertions.py $(CHECKS)/$(1)/rtl $(3)
+	@{ for file in $(notdir $(3)); do echo $(CHECKS)/$(1)/rtl/$$file; done; ls tb/models/*.v; echo tb/reset_sim_tb.sv; } \
+	  > $(CHECKS)/$(1)/reset_rtl.f
+	$(call run_bench,reset of the $(1) RTL,$(CHECKS)/$(1)/reset_rtl.f,reset_sim_tb,$(CHECKS)/$(1)/reset_rtl.log,\
+	  $(if $(2),$(call sim_define,TOP_LEVEL)),$(CHECKS)/$(1)/reset.failed)
+	@test ! -f $(CHECKS)/$(1)/reset.failed || { echo "FAIL reset of $(1)"; exit 1; }
+endef
+
+.PHONY: check-reset-seed_lane check-reset-dragonera check-reset-bad
+check-reset-seed_lane: $(CHECKS)/cells/cells.f
+	$(call reset_check,seed_lane,,$(LANE_RTL))
+
+check-reset-dragonera: $(CHECKS)/cells/cells.f
+	$(call reset_check,dragonera,lanes,$(TOP_RTL))
+
+# Simulate a small lane whose ireq_valid flop has no reset. It must fail on that port.
+check-reset-bad:
+	@echo "check: reset of tests/cases/checks/lane_unreset_valid.sv, which must fail"
+	@mkdir -p $(CHECKS)/bad
+	@{ echo tests/cases/checks/lane_unreset_valid.sv; echo tb/reset_sim_tb.sv; } > $(CHECKS)/bad/reset.f
+	@if $(MAKE) --no-print-directory -f Makefile check-reset-run RESET_LIST=$(CHECKS)/bad/reset.f \
+	  RESET_LOG=$(CHECKS)/bad/reset.log; then \
+	  echo "check: the reset check passed a flop without reset"; exit 1; fi
+	@grep -q '^reset: first unknown ireq_valid' $(CHECKS)/bad/reset.log \
+	  || { echo "check: the reset check failed, but not on ireq_valid"; exit 1; }
+	@echo "check: the reset check failed on ireq_valid, as it must"
+
+.PHONY: check-reset-run
+check-reset-run:
+	$(call run_bench,reset of $(RESET_LIST),$(RESET_LIST),reset_sim_tb,$(RESET_LOG),)
+
+# Report clock wires above the leaf level that run below the trunk layers
+# The report is a hand-off item. It is written from the routed layout, or from the
+# latest layout with wires, and the check passes only when it is empty.
+define clock_layers_check
+	$(eval layers_stage := $(call latest_stage,$(1),route eco final))
+	@echo "check: clock layers of $(1) at $(layers_stage)"
+	$(call need_stage,$(1),$(layers_stage),clock layers,route eco final)
+	@mkdir -p $(CHECKS)/$(1)
+	@$(call LAYOUT_CHECK,$(1),flow/checks/clock_layers.tcl,$(CHECKS)/$(1)/clock_layers.log,\
+	  DEF=$(BUILD)/$(1)/$(layers_stage)/$(1).def REPORT=$(CHECKS)/$(1)/clock_layers.rpt) > /dev/null; \
+	  status=$$?; grep -E '^(clock layers|PASS|FAIL)|^  ' $(CHECKS)/$(1)/clock_layers.log; exit $$status
+endef
+
+.PHONY: check-clock-layers-seed_lane check-clock-layers-dragonera check-clock-layers-bad
+check-clock-layers-seed_lane:
+	$(call clock_layers_check,seed_lane)
+
+check-clock-layers-dragonera:
+	$(call clock_layers_check,dragonera)
+
+# Read a small lane layout with its trunk on M3. It must fail on that wire.
+check-clock-layers-bad:
+	@echo "check: clock layers of tests/cases/checks/clock_trunk_m3.def, which must fail"
+	@mkdir -p $(CHECKS)/bad
+	@if $(call LAYOUT_CHECK,seed_lane,flow/checks/clock_layers.tcl,$(CHECKS)/bad/clock_layers.log,\
+	  DEF=tests/cases/checks/clock_trunk_m3.def REPORT=$(CHECKS)/bad/clock_layers.rpt CLOCK_PORTS=clk) \
+	  > /dev/null 2>&1; then \
+	  grep -E '^(clock layers|PASS|FAIL)' $(CHECKS)/bad/clock_layers.log; echo "check: the clock layer check passed an M3 trunk"; exit 1; \
+	fi
+	@grep -E '^(clock layers|PASS|FAIL)' $(CHECKS)/bad/clock_layers.log
+	@grep -q '^trunk M3 ' $(CHECKS)/bad/clock_layers.rpt \
+	  || { echo "check: the clock layer check failed, but did not report the M3 trunk"; exit 1; }
+	@echo "check: the clock layer report holds the M3 trunk, as it must"
+
+# Measure clock insertion delay and skew in the lane and through the top
+# Each level is read after its clock tree, with extracted parasitics where the stage
+# wrote them and estimated ones otherwise.
+define insertion_check
+	$(eval tree_stage := $(call latest_stage,$(1),cts route eco final))
+	@echo "check: clock insertion and skew of $(1) at $(tree_stage)"
+	$(call need_stage,$(1),$(tree_stage),insertion,cts route eco final)
+	@mkdir -p $(CHECKS)/$(1)
+	@$(call LAYOUT_CHECK,$(1),flow/checks/clock_insertion.tcl,$(CHECKS)/$(1)/insertion.log,\
+	  LAYOUT=$(BUILD)/$(1)/$(tree_stage)/$(1).odb SPEF=$(wildcard $(BUILD)/$(1)/$(tree_stage)/$(1).spef) \
+	  FIGURES=$(CHECKS)/$(1)/insertion.txt LANE_FIGURES=$(CHECKS)/seed_lane/insertion.txt) > /dev/null; \
+	  status=$$?; grep -E '^(insertion|PASS|FAIL)' $(CHECKS)/$(1)/insertion.log; exit $$status
+endef
+
+.PHONY: check-insertion-seed_lane check-insertion-dragonera check-insertion-bad
+check-insertion-seed_lane:
+	$(call insertion_check,seed_lane)
+
+check-insertion-dragonera: check-insertion-seed_lane
+	$(call insertion_check,dragonera)
+
+# Time a small tree whose two flops are clocked eight buffers apart. It must fail on skew.
+check-insertion-bad:
+	@echo "check: clock insertion of tests/cases/checks/skewed_tree.def, which must fail"
+	@mkdir -p $(CHECKS)/bad
+	@if $(call LAYOUT_CHECK,seed_lane,flow/checks/clock_insertion.tcl,$(CHECKS)/bad/insertion.log,\
+	  LAYOUT=tests/cases/checks/skewed_tree.def SDC_FILE=tests/cases/checks/skewed_tree.sdc \
+	  FIGURES=$(CHECKS)/bad/insertion.txt) > /dev/null 2>&1; then \
+	  grep -E '^(insertion|PASS|FAIL)' $(CHECKS)/bad/insertion.log; echo "check: the insertion check passed a skewed tree"; exit 1; \
+	fi
+	@grep -E '^(insertion|PASS|FAIL)' $(CHECKS)/bad/insertion.log
+	@grep -q '^FAIL clk skew' $(CHECKS)/bad/insertion.log \
+	  || { echo "check: the insertion check failed, but not on skew"; exit 1; }
+	@echo "check: the insertion check failed on skew, as it must"
+
+# Count the SLVT share of the latest netlist of a level
+define slvt_check
+	$(eval slvt_stage := $(call latest_stage,$(1),$(CHECK_STAGES)))
+	@echo "check: SLVT share of $(1) at $(slvt_stage)"
+	$(call need_stage,$(1),$(slvt_stage),slvt,$(CHECK_STAGES))
+	$(call stage_netlist,$(1),$(slvt_stage))
+	@python3 flow/checks/slvt_share.py $(CHECKS)/$(1)/$(slvt_stage).v --limit $(SLVT_LIMIT) --macros fakeram_256x64 seed_lane
+endef
+
+.PHONY: check-slvt-seed_lane check-slvt-dragonera check-slvt-bad
+check-slvt-seed_lane:
+	$(call slvt_check,seed_lane)
+
+check-slvt-dragonera:
+	$(call slvt_check,dragonera)
+
+# Count a netlist with four SLVT cells in ten. It must fail.
+check-slvt-bad:
+	@echo "check: SLVT share of tests/cases/checks/slvt_heavy.v, which must fail"
+	@if python3 flow/checks/slvt_share.py tests/cases/checks/slvt_heavy.v --limit $(SLVT_LIMIT); then \
+	  echo "check: the SLVT check passed 40%"; exit 1; fi
+	@echo "check: the SLVT check failed, as it must"
+
+# Time the top flat with all eight lanes
+# Each level is timed from its latest netlist, with the parasitics that its stage
+# extracted, or with estimates from its placement, which leave out some nets and so
+# fail the annotation count. Clocks are ideal while either level is only placed.
+FLAT_RUNS = func:SS func:FF shift:SS shift:FF
+
+define level_parasitics
+	@if [ -f $(BUILD)/$(1)/$(2)/$(1).spef ]; then \
+	  echo "checks: $(1) parasitics extracted at $(2)"; ln -sf $(abspath $(BUILD)/$(1)/$(2)/$(1).spef) $(CHECKS)/$(1)/flat.spef; \
+	else \
+	  echo "checks: $(1) parasitics estimated from its $(2) placement"; \
+	  $(call LAYOUT_CHECK,$(1),flow/checks/estimate_spef.tcl,$(CHECKS)/$(1)/estimate.log,\
+	    LAYOUT=$(BUILD)/$(1)/$(2)/$(1).odb SPEF=$(CHECKS)/$(1)/flat.spef) > /dev/null \
+	    || { tail -5 $(CHECKS)/$(1)/estimate.log; exit 1; }; \
+	fi
+endef
+
+.PHONY: check-flat-dragonera check-flat-bad
+check-flat-dragonera:
+	$(eval top_stage := $(call latest_stage,dragonera,$(CHECK_STAGES)))
+	$(eval lane_stage := $(call latest_stage,seed_lane,$(CHECK_STAGES)))
+	@echo "check: flat timing of dragonera at $(top_stage) with seed_lane at $(lane_stage)"
+	$(call need_stage,dragonera,$(top_stage),flat,$(CHECK_STAGES))
+	$(call need_stage,seed_lane,$(lane_stage),flat,$(CHECK_STAGES))
+	$(call stage_netlist,dragonera,$(top_stage))
+	$(call stage_netlist,seed_lane,$(lane_stage))
+	$(call level_parasitics,dragonera,$(top_stage))
+	$(call level_parasitics,seed_lane,$(lane_stage))
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(call LAYOUT_CHECK,dragonera,flow/checks/flat_timing.tcl,$(CHECKS)/dragonera/flat_$${mode}_$${corner}.log,\
+	    $(LANE_SETTINGS) MODE=$$mode LIB_CORNER=$$corner CLOCKS=$(if $(filter place,$(top_stage) $(lane_stage)),ideal,propagated) \
+	    TOP_NETLIST=$(CHECKS)/dragonera/$(top_stage).v LANE_NETLIST=$(CHECKS)/seed_lane/$(lane_stage).v \
+	    TOP_SPEF=$(CHECKS)/dragonera/flat.spef LANE_SPEF=$(CHECKS)/seed_lane/flat.spef \
+	    REPORT=$(CHECKS)/dragonera/flat_$${mode}_$${corner}.rpt) > /dev/null || failed=1; \
+	  grep -E '^(flat|PASS|FAIL)' $(CHECKS)/dragonera/flat_$${mode}_$${corner}.log; \
+	done; \
+	exit $$failed
+
+# Time the placed top and lanes with a core clock of 300 ps. It must fail on setup.
+check-flat-bad:
+	@echo "check: flat timing with tests/cases/checks/flat_fast_clock.sdc, which must fail"
+	@test -f $(CHECKS)/dragonera/flat.spef -a -f $(CHECKS)/seed_lane/flat.spef \
+	  || { echo "FAIL checks: run make check-flat-dragonera first, for its netlists and parasitics"; exit 1; }
+	@mkdir -p $(CHECKS)/bad
+	@if $(call LAYOUT_CHECK,dragonera,flow/checks/flat_timing.tcl,$(CHECKS)/bad/flat.log,\
+	  $(LANE_SETTINGS) MODE=func LIB_CORNER=SS CLOCKS=ideal SDC_FILE=tests/cases/checks/flat_fast_clock.sdc \
+	  TOP_NETLIST=$(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(CHECKS)/dragonera/$(stage).v))) \
+	  LANE_NETLIST=$(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(CHECKS)/seed_lane/$(stage).v))) \
+	  TOP_SPEF=$(CHECKS)/dragonera/flat.spef LANE_SPEF=$(CHECKS)/seed_lane/flat.spef \
+	  REPORT=$(CHECKS)/bad/flat.rpt) > /dev/null 2>&1; then \
+	  grep -E '^(flat|PASS|FAIL)' $(CHECKS)/bad/flat.log; echo "check: the flat check passed a 300 ps clock"; exit 1; \
+	fi
+	@grep -E '^(flat|PASS|FAIL)' $(CHECKS)/bad/flat.log
+	@grep -q '^FAIL flat func SS: setup slack' $(CHECKS)/bad/flat.log \
+	  || { echo "check: the flat check failed, but not on setup slack"; exit 1; }
+	@echo "check: the flat check failed on setup slack, as it must"
+
+# Run every check of a level, and every check on its bad input
+checks-seed_lane: check-scan-seed_lane check-reset-seed_lane check-clock-layers-seed_lane check-insertion-seed_lane \
+	check-slvt-seed_lane
+
+checks-dragonera: check-scan-dragonera check-reset-dragonera check-clock-layers-dragonera check-insertion-dragonera \
+	check-slvt-dragonera check-flat-dragonera
+
+checks-bad: check-scan-bad check-reset-bad check-clock-layers-bad check-insertion-bad check-slvt-bad check-flat-bad

@@ -1,0 +1,182 @@
+# Top clock trunk and H-tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Find the spine and the lane columns
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "seed_lane"} {
+    lappend lanes $inst
+  }
+}
+if {[llength $lanes] != 8} {
+  error "clock: expected 8 lanes, found [llength $lanes]"
+}
+set spine_low [$die yMin]
+set spine_high [$die yMax]
+set column_x {}
+foreach inst $lanes {
+  set box [$inst getBBox]
+  if {[$box yMin] > [$die yCenter]} {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+  }
+  lappend column_x [$box xCenter]
+}
+set column_x [lsort -integer -unique $column_x]
+if {[llength $column_x] != 4} {
+  error "clock: expected 4 lane columns, found [llength $column_x]"
+}
+set spine_y [expr {($spine_low + $spine_high) / 2}]
+set middle [$die xCenter]
+set pitch [expr {([lindex $column_x 3] - [lindex $column_x 0]) / 3}]
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Place a trunk buffer driven by a net and return the net that it drives
+proc trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [clock_net ${name}_out]
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+# Take every sink off the port net
+set port [$block findBTerm clk]
+set entry_net [$port getNet]
+set sinks {}
+foreach iterm [$entry_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+# Build the trunk and the H-tree
+# A buffer in the centre channel just inside the north edge drives the M7 trunk down
+# to the root buffer at the spine centre. Driven from the port alone, the trunk cost
+# 55 ps more. The root drives a buffer of its own for each H-tree half, because one
+# buffer for both halves gave 61 ps of slew at the repeaters, and the M7 trunk into
+# two of them 63 ps. Each half drives one buffer over its pair of columns, through a
+# repeater halfway, and each of these drives the taps of its two columns, so every
+# tap is the same six stages and about 515 um of wire from the port.
+set ::trunk_cells {}
+set entry [trunk_buffer clk_entry $middle [expr {[$die yMax] - 2 * $dbu}] $entry_net]
+set root [trunk_buffer clk_root $middle $spine_y $entry]
+set taps {}
+foreach {side sign columns} {west -1 {0 1} east 1 {2 3}} {
+  lassign $columns first second
+  set half [trunk_buffer clk_${side}_half [expr {$middle + $sign * $dbu}] $spine_y $root]
+  set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
+  set repeater [trunk_buffer clk_${side}_repeater [expr {($middle + $branch_x) / 2}] $spine_y $half]
+  set branch [trunk_buffer clk_${side}_branch $branch_x $spine_y $repeater]
+  foreach column $columns {
+    dict set taps $column [trunk_buffer clk_tap_$column [lindex $column_x $column] $spine_y $branch]
+  }
+}
+puts "clock: trunk of [llength $::trunk_cells] buffers, column pitch [expr {$pitch / double($dbu)}] um"
+
+# Hang each sink on the tap of its column
+set counts [dict create]
+foreach iterm $sinks {
+  set box [[$iterm getInst] getBBox]
+  set nearest 0
+  set distance ""
+  for {set column 0} {$column < 4} {incr column} {
+    set gap [expr {abs([$box xCenter] - [lindex $column_x $column])}]
+    if {$distance eq "" || $gap < $distance} {
+      set distance $gap
+      set nearest $column
+    }
+  }
+  $iterm connect [dict get $taps $nearest]
+  dict incr counts $nearest
+}
+dict for {column count} [lsort -stride 2 -integer -index 0 $counts] {
+  puts "clock: tap $column drives $count sinks"
+}
+
+# Hold the trunk on its layers
+# The trunk runs down the centre channel on M7 and the H-tree along the spine on M6,
+# both at twice the width and spacing, which took another 10 ps off each stage. The
+# tree builder and the repairs leave these cells and nets as they are.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set_net_routing -layers M7 [get_nets [$entry getName]]
+foreach inst $::trunk_cells {
+  set output [[$inst findITerm Y] getNet]
+  if {[lsearch -exact [dict values $taps] $output] < 0 && $output ne $entry} {
+    set_net_routing -layers M6 [get_nets [$output getName]]
+  }
+  assign_ndr -ndr clock_trunk -net [$output getName]
+  set_dont_touch [get_cells [$inst getName]]
+}
+set tap_nets [lmap net [dict values $taps] {$net getName}]
+
+# Bring the lanes' clock pins to one arrival
+# The tree builder hangs each lane pin on a leaf of its tap's tree, and a column with
+# a deeper tree put its lanes one buffer, about 25 ps, later than the others. A lane
+# pin that arrives more than LANE_PIN_SPREAD after the earliest one moves up to the
+# input of its leaf buffer, and a leaf left without loads is removed.
+proc level_lane_pins {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "seed_lane"} {
+      dict set arrivals $inst [late_arrival [$inst getName]/clk]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set moved 0
+  dict for {inst arrival} $arrivals {
+    if {$arrival - $earliest <= $::env(LANE_PIN_SPREAD)} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set leaf_net [$iterm getNet]
+    set leaf ""
+    foreach term [$leaf_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set leaf [$term getInst]
+      }
+    }
+    if {$leaf eq "" || [lsearch -exact $::trunk_cells $leaf] >= 0} {
+      continue
+    }
+    set upper_net [[$leaf findITerm A] getNet]
+    if {[late_arrival [$leaf getName]/A] < $earliest - $::env(LANE_PIN_SPREAD)} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $upper_net
+    incr moved
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+  puts "clock: $moved lane clock pins moved up one level"
+}
+
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene func_SS -digits 1 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "clock: no arrival at $pin"
+  }
+  return $late
+}

@@ -1,0 +1,86 @@
+# Clock tree
+
+source [file dirname [info script]]/load.tcl
+
+open_scenes place
+
+# Keep trunks on the upper pair
+# Nets that reach no register or macro clock pin take the clock range, so only the
+# leaf nets come down to the signal layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_TRUNK_LAYERS)
+
+# Build the trees of clk and ring_clk
+# The skew limit is the level's own budget. Left open, the builder spends skew on
+# timing.
+estimate_parasitics -placement
+set tree_options [list -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) \
+  -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER)]
+if {$::env(FLOW_LEVEL) eq "top"} {
+
+  # Lay the clk trunk and H-tree by hand
+  source [file dirname [info script]]/clock_spine.tcl
+
+  # Build trees below the taps, behind the clock gates and of ring_clk
+  # A gated net gets a tree only if it is listed. The lanes' clock pins stand on
+  # the taps, and the builder balances the top's registers against the insertion
+  # delay that the lane's timing view gives.
+  set clock_nets $tap_nets
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  lappend clock_nets [[[[ord::get_db_block] findBTerm ring_clk] getNet] getName]
+  puts "clock: trees on [llength $clock_nets] nets"
+  clock_tree_synthesis -clk_nets $clock_nets {*}$tree_options
+
+} else {
+  clock_tree_synthesis {*}$tree_options
+}
+
+# Legalize the new clock cells
+detailed_placement
+global_connect
+
+# Read the port delays against the built tree
+set ::clock_tree_built 1
+read_scene_constraints
+estimate_parasitics -placement
+
+# Bring the top's lane pins to one arrival
+if {$::env(FLOW_LEVEL) eq "top"} {
+  level_lane_pins
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set reports $::env(RESULTS_DIR)/cts
+file mkdir $reports
+report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
+report_scenes $reports/slack_before_repair.rpt
+
+# Repair setup at SS, then hold at FF
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+with_port_nets_free {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+}
+strengthen_port_tree scan_en
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the tree and the slack of every scene
+estimate_parasitics -placement
+report_clock_latency -digits 1 > $reports/latency.rpt
+report_clock_skew -digits 1 > $reports/skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+report_checks -path_delay max -scenes func_SS -group_path_count 10 -sort_by_slack -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -scenes func_FF -group_path_count 10 -sort_by_slack -digits 1 > $reports/hold.rpt
+report_scenes $reports/slack.rpt
+puts [read [open $reports/latency.rpt]]
+report_block_clocks clk $reports/block_clocks.rpt
+
+save_stage cts
