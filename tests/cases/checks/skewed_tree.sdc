@@ -1,0 +1,3 @@
+# Clock of the skewed tree
+
+create_clock -name clk -period 1000 [get_ports clk]
