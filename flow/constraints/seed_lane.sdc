@@ -70,6 +70,8 @@ set_input_delay {*}$core_arrival -min 0 [get_ports ireq_ready]
 set response_in [get_ports {irsp_valid irsp_data[*] irsp_last irsp_array irsp_err}]
 set_input_delay {*}$core_arrival -max $lane_budget $response_in
 set_input_delay {*}$core_arrival -min 0 $response_in
+set_output_delay {*}$core_arrival -max $lane_budget [get_ports irsp_ready]
+set_output_delay {*}$core_arrival -min 0 [get_ports irsp_ready]
 
 # Candidates to the collector
 set candidate_out [get_ports {cand_valid cand_data[*]}]
