@@ -3,14 +3,16 @@ Protocol models
 
 Two Murphi models check the ordering rules of the index ports and of the probe.
 ``model/index_ports.m`` holds the index-port messages between two lanes, one request chain
-node, the index memory and the three stages of the response router. ``model/probe_pipeline.m`` holds the probe pipeline cycle by cycle, with its bucket cache,
-valid bits, miss-status entries, request queue and the row and window reservation. Both
+node, the index memory and the three stages of the response router.
+``model/probe_pipeline.m`` holds the probe pipeline cycle by cycle, with its bucket cache,
+valid bits, miss-status entries, head queue, acceptance stage and request port. Both
 follow the specification in ``interface.rst`` and ``plan.rst``, not a particular RTL.
 
 Each model is one rule that advances a clock cycle. The rule's parameters are the
 choices that the surroundings make in that cycle (which request a lane issues, whether a
 lane takes a response beat, whether the memory takes a request or returns a beat,
-``ireq_ready``, whether the merge finishes a pass), so the checker tries every sequence of
+``ireq_ready``, whether the merge finishes a pass, whether the minimizer unit offers its
+next token), so the checker tries every sequence of
 them. Fields that a register does not hold
 are left undefined, and reading one is an error.
 
@@ -35,7 +37,7 @@ proof.
 model          states    rules fired  time     verdict
 ============== ========= ============ ======== =======
 index_ports    295,200   4,610,752    91 s     no error
-probe_pipeline 844,824   6,303,344    74 s     no error
+probe_pipeline 624,672   4,158,940    70 s     no error
 ============== ========= ============ ======== =======
 
 Index ports
@@ -84,54 +86,98 @@ bounded time.
 Probe pipeline
 --------------
 
-A minimizer is taken at the handshake, reads both cache SRAMs in the next cycle and
-compares the tags in the cycle after, with the valid bits of that cycle. A hit queues its
-key request at the end of the compare cycle. A miss takes a miss-status entry and queues a
-map read. Map and key requests share one request queue, whose head is ``ireq_valid``. Map
-responses return in issue order after any delay. A response resolves its minimizer at once
-and then waits in its entry until a cycle in which no lookup reads the SRAMs, when it is
-written into the cache.
+A minimizer reads both ways of the bucket cache at its handshake, and the tag compare in
+the next cycle uses the valid bits of that cycle. Read starts and read ends pass the same
+stage. Every token then enters the head queue in stream order: a hit with its head, a miss
+without one. A miss takes a miss-status entry, which holds its map read until the request
+port has room and no key burst waits. The read's address is formed as it enters the port,
+with the map base of the configuration active then. All map reads of a lane carry one ID,
+so their beats return in issue order, after any delay and in any interleaving with key
+beats. A beat hands its head to the waiting queue entry at once. The entry then waits for
+a cycle in which no lookup reads the SRAMs, and writes the cache only if no clear came
+since its lookup.
 
-The minimizer stream sends read starts, minimizers and read ends in any order that forms
-whole reads. A read start may begin a new configuration generation, which the probe
-takes at its handshake. It clears the valid bits, and every entry of the older
-generation is dropped when its fill comes due. Each generation is a different index, so
-every bucket has a different head in each.
+The acceptance stage looks at the oldest queue entry once its head is known and, in one
+cycle, does one of the following:
 
-Counts are kept in units of eight entries. The index holds three buckets in one set, each
-with a head in each generation. Some lists fill two rows because their first entry is not
-at the start of a beat. One bucket in each generation is dropped (count 0 or above the
-cap).
+- It takes a read start, or a read end, which closes the last pass of the read (as a
+  window end) when that pass has lists.
+- It drops a minimizer whose count is 0 or above the cap.
+- It closes the pass and the window when the window's hits plus the list's count exceed the
+  window limit, or the pass alone when the list lacks rows or two merge inputs. The list
+  stays at the head.
+- It accepts the list with exactly its rows, once the half being filled holds no unmerged
+  pass (``half_free``) and at most 4 requests wait ahead of it. The list then waits in
+  order for the port.
 
-The probe takes a minimizer only when all of the following hold, with U the number of
-minimizers taken whose count is not yet known:
+The request port is ``ireq`` with one skid register behind it. In every cycle in which the
+skid register is empty, the oldest accepted list pushes one burst, or, when no list waits,
+the oldest miss-status entry pushes its map read. ``ireq_ready`` is free in every cycle. The
+hit buffer keeps a closed pass in its half until the merge finishes it, which the merge may
+do, oldest pass first, at any time after every key request of that pass has left the port.
 
-- The pass has R free rows and two free merge inputs (the fan-in is one fewer when the
-  pass carries).
-- The window's known hits plus the cap times U + 1 stay within the window limit.
-- U + 1 miss-status entries and U + 1 request-queue slots are free.
+The minimizer unit sends two reads over and over: the first with minimizers on buckets 1,
+0, 1 and 2, the second with none. It may hold any token back for any number of cycles, and
+any read start may bring a configuration with a new map base. That read start switches the
+map version and clears the valid bits at its handshake. The index holds the following heads,
+with counts in units of the window limit (4 units) and a cap of 3 units:
 
-When the row or input limit fails with nothing unresolved, the probe closes the pass. When
-the hit limit fails with nothing unresolved, it closes the window too. The next pass
-opens once the merge has finished the pass in the other half, which the merge may do at
-any time after that pass has closed and all its key requests have left the queue.
+====== ========================= =========================
+bucket map version 0             map version 1
+====== ========================= =========================
+0      1 unit, 1 row             4 units, dropped
+1      3 units, 2 rows           1 unit, 2 rows
+2      0, dropped                1 unit, 2 rows
+====== ========================= =========================
+
+A pass has 3 rows and 4 merge inputs, so under version 0 the first read fills a window with
+two lists and closes it before the third, and under version 1 it closes two passes on rows
+and inputs and carries between them. The three buckets share one set of two ways, so fills
+evict each other, and a second miss on bucket 1 can overtake the first one's fill.
+
+Each minimizer is also given, at its handshake, the map version of its read and the
+window, pass and first row that the rules on the counts give it, computed in stream order
+from the index contents. The pipeline never reads these fields. The checks compare with
+them:
 
 ================= ====================================================================
 check             fails when
 ================= ====================================================================
-stale head        a hit or a map response gives a head of another generation
-wrong bucket      a hit gives the head of a bucket other than the one looked up
-one outcome       a miss finds no free entry, a map response arrives for an entry with
-                  no read, or the request queue overflows
-rows              a list's rows overlap another list of the pass or pass the list region
-fan-in            a pass holds more runs than the merge takes
-window limit      a window's hits pass the window limit
-cap rule          the window of a minimizer differs from that of step 5 of "Lookup and
-                  voting", computed in read order from the true counts
-cache ways        two valid ways hold one bucket with different heads
-liveness          from some reachable state no path resolves every minimizer, empties
-                  the request queue and takes the offered token
+ownership         a miss finds no free miss-status entry, the head queue or the list
+                  queue overflows, a waiting queue entry is not owned by exactly one
+                  miss-status entry, entries retire out of order, or the memory holds a
+                  map read that no issued entry owns
+unexpected beat   a map beat arrives with no map read outstanding, for another bucket,
+                  or for a queue entry that does not wait on one
+unexpected token  a read start is taken inside a read, or a minimizer or read end outside
+                  one
+data              a hit or a map beat gives a head of another bucket, or of a map
+                  version other than that of the minimizer's read
+stale fill        a valid way holds a head of another bucket or of an older map version
+order             a minimizer leaves the head queue out of stream order, or a list's first
+                  request reaches ``ireq`` out of acceptance order
+grouping          a list's window, pass or first row differs from the rules on the
+                  counts, or a list passes the rows, fan-in or window limit
+pass end          a pass closes without a list, or into a half that holds an unmerged
+                  pass
+latency           a list's first request reaches ``ireq_valid`` more than 8 cycles after
+                  its acceptance, not counting cycles with ``ireq_valid`` high and
+                  ``ireq_ready`` low
+deadlock          every choice of the surroundings leaves the state as it is
+liveness          from some reachable state no path takes every token, issues every
+                  request and frees every miss-status entry
 ================= ====================================================================
+
+Latency is timed for one list at a time. At every acceptance the checker may choose to
+time that list, so every list is timed on some path. Each order check uses a bit that
+alternates between minimizers, and between lists, so two of them swapped show up at once.
+
+Separate runs, each with one invariant added that fails in a chosen situation, showed that
+the model reaches all of the following: a window closed on the count, a pass closed on rows
+while it carries, a read end with no list, three miss-status entries in use, two miss-
+status entries on one bucket, both ways holding one bucket, a hit waiting behind a miss in
+the head queue, a map read issued before a clear and its fill dropped, and an acceptance
+with 4 requests ahead. The longest latency reached is 5 cycles, and no path reaches 6.
 
 Sizes
 -----
@@ -146,20 +192,30 @@ too little progress to end. Two bursts outstanding for each lane over both array
 three stages, give the figures above. A lane can still have two bursts of one array
 outstanding, so the order of bursts within an ID is checked.
 
+``probe_pipeline`` first let the minimizer unit offer any token in every cycle (a minimizer
+on any bucket, a read end or a read start). With a head queue of 3 and 2 miss-status
+entries it passed 13.6 million states in 300 s with 4 threads without finishing. With the
+sizes in the table below, one fixed read that could end early at any minimizer passed 5.2
+million states in 300 s with 2 threads. Two fixed reads, the second with one minimizer, gave
+1.99 million states in 243 s with 4 threads, most of it in the liveness proof. The second
+read without a minimizer gives the figures above.
+
 ============================== ========================== ============================
 item                           index_ports                probe_pipeline
 ============================== ========================== ============================
 lanes                          2, near and far column     1
-outstanding bursts             2 for each lane            2 miss-status entries
-key burst                      2 beats                    one request for each list
+outstanding bursts             2 for each lane            3 miss-status entries
+key burst                      2 beats                    one a row, 1 or 2 a list
 memory                         2 bursts, any ID order     map reads in order
 router stages                  3, two entries each
 cache                          none                       1 set, 2 ways, 3 buckets
-request queue                  one register a lane        2 slots
-list region and reservation                               5 rows, R = 2 rows
-cap and window limit                                      1 unit and 4 units
-merge fan-in                                              6 runs
-configuration generations                                 2
+head queue                                                4 entries
+request port                                              ``ireq`` and a skid register
+list region                                               3 rows
+cap and window limit                                      3 units and 4 units
+merge fan-in                                              4 inputs
+minimizer stream                                          two reads, 4 minimizers
+map versions                                              2
 ============================== ========================== ============================
 
 What the models leave out
@@ -175,10 +231,19 @@ own two-entry response buffer and its split of map and key beats are left out, b
 the lane's ready is free in every cycle.
 
 ``probe_pipeline`` leaves out positions, strands, diagonals, the hit buffer's fill and
-write-back, the merge and the vote. Each list is one request, so lists of several bursts
-and the 4 KB split are not modelled. It leaves out error responses, configuration changes
-that keep the map base, count saturation and a second cache set. It does not check the
-8-cycle probe latency, which is discussed under the counterexamples below.
+write-back, the merge and the vote. Key beats are not modelled, because the probe sees
+them only through ``half_free``, and the merge already finishes a pass at a free time. A
+row is one burst, so lists of more than two bursts and the 4 KB split are not modelled. It
+leaves out error responses, count saturation, a change of the cap or key base, the switch
+of an idle lane, the core reset and the descriptor stream's ``ready``. A new map base
+stands for every change that clears the cache (map base, B or k). One cache set holds all
+three buckets, so two sets are not modelled. The minimizer unit sends one fixed pair of
+reads, so other orders of buckets within a read are not covered.
+
+At this size no list is ever held back by the limit of 4 requests ahead alone. A run
+without that limit explored the same 624,672 states, so the model shows that the 8-cycle
+bound holds here but not that the limit is needed for it. A pass of 64 rows with lists of
+up to 8 bursts, where the limit matters, is not covered.
 
 Decisions
 ---------
@@ -191,22 +256,31 @@ The specification leaves the following open. The models take the choice given he
   ``ireq_ready`` must reach the lane's ``ireq_valid`` register in that cycle. A flop on
   ``ireq_ready`` alone would let the lane offer the same request again in the next cycle.
 - The probe has two stages between the handshake and the tag compare. The valid bits are
-  sampled at the compare.
+  sampled at the compare. Read starts and read ends pass the same two stages.
+- The handshake counts a token in the compare stage against the head queue's room. A
+  minimizer also waits while every miss-status entry is taken, counting one in the compare
+  stage, whether it would hit or miss, because a hit is not known at the handshake.
+- A miss-status entry is the map read's request slot. It holds the read until the port
+  takes it, and the address is formed then, with the active map base.
+- A read start that brings a new map base waits until the compare stage is empty and
+  every miss-status entry has its map read in the port. Without this wait a map read takes
+  the new map base (see "Map read addressed after the switch").
+- Key bursts go before map reads at the port (see "Map reads ahead of a list").
+- The acceptance stage takes a list only while at most 4 requests wait ahead of it: the
+  bursts of accepted lists not yet in the port, plus ``ireq`` and the skid register.
+- A waiting fill writes the cache in a cycle with no lookup, the oldest first and one a
+  cycle. A fill that may not write (a clear came since its lookup) frees its entry at
+  once. A fill in the cycle of a clear is lost with the valid bits.
 - A lookup that hits both ways takes way 0. A fill takes way 0 if it is invalid, then way
   1, then the way that the replacement bit names.
-- The probe switches generation at the handshake of the read start. A miss-status entry
-  fills only if its minimizer's generation is still the probe's own when the fill is due.
-  The rule does not depend on the number of stages before the compare.
-- The probe takes a read end at once and closes the read's last window when nothing is
-  unresolved. Minimizers of the next read wait for that close. A window with no list
-  sends no pass end.
-- R rows and two merge inputs are reserved for each minimizer at its handshake. Rows, and
-  the inputs of a dropped list, return to the pass only if no later minimizer has taken
-  rows since.
-- A failed miss-status or request-queue limit only stalls the probe. It never closes a
-  pass.
-- A new apply reaches the probe only after nothing of the generation before it is left,
-  because an apply stays busy until the vote unit has switched.
+- A pass closes only on the window limit, on rows or inputs, or at a read end. The half
+  wait and the limit of requests ahead only stall the acceptance stage. A read end with
+  no list in the pass closes nothing.
+- The merge finishes passes in the order in which they closed.
+
+Two of these go beyond the plan, which lets a lookup stall only for a full head queue or,
+on a miss, for a missing miss-status entry or request slot. They are the wait of a read
+start with a new map base and the wait of a hit while every miss-status entry is taken.
 
 Counterexamples
 ---------------
@@ -214,108 +288,64 @@ Counterexamples
 Each counterexample below came from a run of ``probe_pipeline`` with one rule changed back
 to the reading named in its heading. ``index_ports`` found none under the specified rules.
 
-Stale fill from a map read that waited in the queue
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Reading: a map read issued before the clear does not fill. The trace runs as follows.
-Read 1 (generation 0) misses on buckets 0 and 2. Both map reads wait in the request queue
-because ``ireq_ready`` is low. Read 1 ends and read 2 starts in generation 1, which clears
-the cache. The read for bucket 0 left the port before the clear, but the read for bucket
-2 left at the clear, so its generation-0 head was written into the cache. Read 2's lookup
-of bucket 2 then hit that head (error "stale head"). Marking every entry in use at the
-clear also passed at the modelled depth. With three or more stages between the handshake
-and the compare, a minimizer of read 1 could still miss after the clear and take an entry
-that the clear did not mark. This follows from the pipeline's timing and was not run. The
-generation test above passes.
-
-Bench case for the lane:
-
-1. Load index A at one map base and index B at another. Bucket X must have different
-   pointers and counts in A and B. Configure map base A and apply.
-2. Hold ``ireq_ready`` low. Send read 1, whose only minimizer is on bucket X.
-3. Write map base B and apply, wait 20 ring cycles after the COMMAND write, then send
-   read 2, which is too short to give a minimizer.
-4. Raise ``ireq_ready`` 50 cycles after read 2's last beat and keep it high. Let all
-   traffic finish.
-5. Send read 3 with a minimizer on X.
-
-Expected: read 1 uses A's head of X and read 3 uses B's head of X (key reads at B's
-pointer, B's counts in the candidates). A design with the fault issues read 3's key reads
-from A's pointer without a map read.
-
-Two fills of one bucket use both ways
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Reading: both fills write the same head into one way ("Where requests meet"). In the
-trace, read 1 (generation 1) has two minimizers on bucket 2 in consecutive cycles. The
-second lookup happens before the first fill, so both miss and both map reads return. The
-first fill takes invalid way 0, and the second takes invalid way 1, as the plan's fill
-rule says (error on the invariant "one way per bucket"). The heads are equal, so no
-lookup gets a wrong head, and the model keeps the plan's rule and checks only that two
-ways of one bucket hold the same head. The cost is a way. With bucket W already in way 0,
-the second fill evicts W.
-
-Bench case for the lane:
-
-1. After a core reset, send read 1 with one minimizer on bucket W, and let it finish.
-2. Send read 2 with two minimizers on bucket X, in the same cache set as W, within a few
-   cycles of each other.
-3. After read 2 finishes, send read 3 with a minimizer on W, then snapshot the counters.
-
-Expected: every list is correct, and both minimizers on X get the same list and their own
-map reads. With the plan's fill rule MISSES is 4 and read 3 issues a map read for W.
-With one way for each bucket MISSES is 3. The bench checks the lists, and checks MISSES
-against whichever rule the specification states.
-
-Pass closed on a full request queue
+Map read addressed after the switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Reading: when any limit fails and nothing is unresolved, the probe closes the pass. In the
-trace two lists are resolved and their key requests wait in the full request queue
-because ``ireq_ready`` is low. The next minimizer fits in rows, inputs and window hits,
-but no queue slot is free, so the pass closes early (error "pass closed while its rows and
-inputs fit"). The candidates do not change, but PASSES and the time at which a pass ends
-then depend on ``ireq_ready`` and not on the counts alone, and the probe waits for the
-other half without need.
+Reading: a lookup stalls only for a full head queue or a missing miss-status entry, as the
+plan lists, so a read start with a new map base never waits. In the trace, read 1 misses on
+buckets 1, 0, 1 and 2. The first list is accepted and its two bursts take the port, so
+bucket 2's map read still waits in its entry when read 1 ends and read 2 starts with a new
+map base. That read then enters the port with the new base and returns bucket 2's head from
+the new map to read 1 (error "head from another map version"). Forming the address when the
+miss takes its entry, with the map base of its read, would avoid the wait instead.
 
 Bench case for the lane:
 
-1. Send read 1 with more surviving minimizers than the request queue has slots, all on
-   distinct buckets and in one window, and let it finish, so that every bucket is cached.
-2. Hold ``ireq_ready`` low and send read 1's bases again as read 2.
-3. Raise ``ireq_ready`` 100 cycles after read 2's last beat and let read 2 finish.
-   Snapshot the counters.
+1. Load index A at one map base and index B at another. Buckets X and Y must have
+   different pointers and counts in A and B, and Y's list in A must take at least three
+   bursts. Configure map base A and apply, then warm Y with one read.
+2. Hold ``ireq_ready`` low. Send read 1 with a minimizer on Y (a hit, whose bursts fill the
+   port) and then one on X (a miss).
+3. Write map base B and apply, wait 20 ring cycles after the COMMAND write, then send
+   read 2, which is too short to give a minimizer.
+4. Raise ``ireq_ready`` 50 cycles after read 2's last beat and let all traffic finish.
 
-Expected: read 2 gives the same candidates as read 1, and its passes (the increase of
-PASSES) equal read 1's, as the reference model computes them from counts, cap and fan-in.
+Expected: read 1's list for X has A's pointer and counts, and its map read went to map
+base A. A design with the fault issues X's map read to base B.
 
-Cache hit behind a waiting request
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Map reads ahead of a list
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This counterexample came from a run with a latency check added, which the committed model
-does not have. Eight cycles after its handshake, a hit's key request had still not reached
-the head of the request queue (``ireq_valid``), because a key request of an earlier list
-waited at the head while ``ireq_ready`` was low. The request chain holds ``ireq_ready``
-low whenever other lanes of the master win the node. By the same timing, though not in a
-run, a hit waits with ``ireq_ready`` high behind a list at the cap, which takes 8 or 9
-bursts. So LATENCY, measured to ``ireq_valid``, can exceed 8 in normal traffic. The
-specification must state either where the 8 cycles end (for example, when the request
-enters the lane's request queue) or the conditions under which the bound holds.
+Reading: the port takes map reads and key bursts in the order in which they are ready, or
+map reads first. In the trace a list is accepted while an earlier list's burst waits at
+the port. The next read then misses on buckets 1, 0, 1 and 2, and their map reads take the
+port ahead of the list's first burst, which has not reached ``ireq_valid`` 8 unstalled
+cycles after acceptance (error "first request more than 8 cycles after acceptance"). At
+full size, 8 map reads can stand ahead of a list.
 
 Bench case for the lane:
 
-1. Set the cap to 504. Warm the cache with read 1, whose first two minimizers are on
-   bucket P, with a list of 504 entries, and bucket Q, with a short list.
-2. Send read 2 with the same bases and ``ireq_ready`` high.
-3. Send read 3 with the same bases, holding ``ireq_ready`` low for 20 cycles from the
-   first ``ireq_valid`` of read 3.
-4. Snapshot LATENCY after each read.
+1. Warm the cache with one read whose only minimizer is on bucket H.
+2. With ``ireq_ready`` high, send a read whose first minimizer is on H, followed at once by
+   8 minimizers on distinct buckets that are not cached.
+3. Snapshot LATENCY.
 
-Expected: as the specification stands, LATENCY stays at most 8. A design with one
-in-order request queue exceeds 8 in read 2, because Q's first request reaches
-``ireq_valid`` only after the 8 or 9 bursts of P's list, and in read 3, because it waits
-for ``ireq_ready``. The bench records both figures until the specification fixes the
-measuring point.
+Expected: LATENCY is at most 8. A port that lets map reads go first gives up to 8 more.
+
+Stale fill from a map read in flight at the clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reading: a map beat fills the cache whenever it returns. In the trace, read 1's map read for
+bucket 2 is at the memory when read 2 starts with a new map base and clears the valid bits.
+The beat returns after the clear, and its fill writes the old head into way 0 (error "a
+valid way holds a head of another bucket or an older map"). Keeping the miss-status entry
+clean across the clear fails the same way. The lane bench's ``apply_map`` run holds a map
+read at the port across such a clear and checks that it does not fill.
+
+The earlier model of the probe, with rows reserved at the cap, also found that two fills of
+one bucket take both ways and that a full request queue closed a pass early. The lane
+bench's ``cache`` run keeps both cases. The present model reaches both ways holding one
+bucket and checks that they hold the same head.
 
 Checks seen to fail
 -------------------
@@ -341,12 +371,19 @@ memory sends a beat without ``rready``           router stage took a beat with n
 stage drops its spare when the head leaves       beat out of order within its burst
 lane 1 never takes a beat                        deadlock
 lane 1 never takes a beat, stuck check off       liveness "every request is answered"
-fill ignores the generation                      stale head
-apply does not clear the valid bits              stale head
-rows returned after a later minimizer took rows  lists overlap
-hit limit leaves out the new minimizer           window does not follow the cap rule
-queue reserved only for the new minimizer        request queue overflow
+read start with a new map base does not wait     head from another map version
+map beat fills after a clear                     a valid way holds a head of another bucket
+                                                 or an older map
+clear keeps the miss-status entries clean        a valid way holds a head of another bucket
+                                                 or an older map
+map reads go before key bursts                   first request more than 8 cycles after
+                                                 acceptance
+known minimizer taken ahead of an unknown one    minimizer taken out of order
+window closes on the cap                         window differs from the rule on the counts
+minimizer taken while every entry is in use      miss without a free miss-status entry
+queue room ignores the compare stage             head queue overflow
+memory returns the newest map read first         map beat for another miss-status entry
+list accepted while its half is unmerged         pass end for a half that holds an unmerged
+                                                 pass
 merge never finishes a pass                      deadlock
-map reads of one bucket never return, stuck      liveness "every minimizer is resolved
-check off                                        and the stream moves"
 ================================================ =========================================

@@ -134,8 +134,11 @@ The probe looks each minimizer up as it arrives, one a cycle. A cache hit has it
 once. A miss takes one of 8 miss-status entries and issues a map read, and its head arrives
 one round trip later. Read starts, minimizers and read ends then wait in order in a head
 queue of 16 entries, of which at most 8 can wait on a map read. A lookup stalls only when the
-head queue is full, or, for a miss, when no miss-status entry or request slot is free. A map
-read fills the cache only if the cache was not cleared since the lookup that missed.
+head queue is full or every miss-status entry is taken, since a hit is not known until its
+tags are compared. A map read fills the cache only if the cache was not cleared since the
+lookup that missed. A read start of a new configuration generation waits until every
+earlier miss has sent its map read, so that no older read fetches a head from the new map
+base.
 
 The probe's handshake is the cycle in which the acceptance stage takes the oldest entry of
 the head queue, once its head is known. Acceptance keeps queue order, so windows and passes
@@ -153,9 +156,11 @@ follow minimizer order whatever the cache holds:
   hit buffer and its key requests go out, in bursts of at most 8 beats back to back.
 
 No rows are held at the cap, so a pass fills with as many lists as its rows and inputs take.
-The grouping into passes is the reference model's. Every accepted list issues its first
-request at most 8 cycles after the handshake, not counting cycles in which the request port
-is stalled. Key requests keep acceptance order, so the key beats arrive in list order.
+The grouping into passes is the reference model's. At the request port key bursts go first,
+and map reads take the cycles in which no key burst waits. A list is accepted only while at
+most 4 requests wait ahead of it, so every accepted list issues its first request at most 8
+cycles after the handshake, not counting cycles in which the request port is stalled. Key
+requests keep acceptance order, so the key beats arrive in list order.
 
 Hit buffer and merge
 ~~~~~~~~~~~~~~~~~~~~
