@@ -167,12 +167,12 @@ signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_CORES
 
 .PHONY: function-seed_lane function-dragonera early-seed_lane early-dragonera
 function-seed_lane:
-	@echo "sign-off: lock, design and bench of seed_lane"
-	$(call signoff_run,seed_lane) --only lock,design,bench --out $(BUILD)/signoff/seed_lane.function
+	@echo "sign-off: lock, design, bench, coverage and mutants of seed_lane"
+	$(call signoff_run,seed_lane) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/seed_lane.function
 
 function-dragonera:
-	@echo "sign-off: lock, design and bench of dragonera"
-	$(call signoff_run,dragonera) --only lock,design,bench --out $(BUILD)/signoff/dragonera.function
+	@echo "sign-off: lock, design, bench, coverage and mutants of dragonera"
+	$(call signoff_run,dragonera) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dragonera.function
 
 early-seed_lane: place-seed_lane
 	@echo "sign-off: early constraints and taps of the placed seed_lane"

@@ -217,6 +217,15 @@ cases. The plan and the interface now carry each fix:
        in a two-entry response buffer with ``irsp_ready`` low, and the router stalls its
        master's R channel for that cycle. Burst pacing is dropped.
      - lane bench run ``drain`` (504-entry lists returned without a gap)
+   * - R21
+     - Reads that give no list still send a read mark, which waits for the merge in the hit
+       buffer's four-entry queue ahead of the next list's descriptor. With seven or more
+       such reads behind a 504-hit pass, the next 504-hit pass started about 220 cycles late
+       (740 cycles between the two reads' last candidates instead of about 520).
+     - minor
+     - Not changed. Runs of seven reads without a list are rare in mapping, and each queue
+       entry costs about 60 flops. The plan states the bound (six reads cost nothing).
+     - lane bench run ``drain`` (pairs with two, six and eight empty reads)
 
 One reported fault was not taken. It held that the index and link outputs fail because a
 top register is clocked 510 ps late. Port budgets count from the mean clock arrival at each

@@ -195,6 +195,14 @@ The hit buffer offers a half to the probe (``half_free``) in pass order: half h 
 when the next pass end is due in h and no unmerged pass is there. After reset only half 0
 is free, and half 1 frees when the first pass end arrives.
 
+Pass ends and read marks wait for the merge in a four-entry queue in the hit buffer, and
+the probe sends a list's descriptor only behind them. Reads that give no list each leave a
+read mark there. Up to six such reads in a row behind a long pass cost the next pass
+nothing. From seven on, the next list's key requests leave only when the merge reaches the
+marks, so the next pass starts up to one round trip and its beats late. Such runs of
+reads without a list are rare in mapping, and a deeper queue costs about 60 flops an
+entry, so the bound is stated rather than removed.
+
 A pass starts to merge once every run of it has its first entries in its half, without
 waiting for the rest of its beats, and a merge read waits for its row to be written. The
 next pass is preloaded while the last hits of the current pass drain, so the first hit of the
@@ -304,19 +312,24 @@ and the merge tree with its leaf queues about 3,200. The outline therefore follo
 synthesized area, at the same 52%:
 
 ================================ =========================================================
-item                             placed lane, ``MERGE_FANIN`` 8 (run P10)
+item                             frozen outline, RTL of commit ``6dc090f`` (run Z1)
 ================================ =========================================================
-standard cells                   10,260 um2 after scan swap and repair
+standard cells                   12,244 um2 after scan swap and repair (67,358 cells from
+                                 synthesis, 16,360 of them flops)
 SRAMs                            4,213 um2
-lane core at 52%                 (10,260 + 4,213) / 0.52 = 27,800 um2; placed at 28,098 um2,
-                                 51.5%
-lane die                         253.2 x 111.5 um, with a row of margin at each edge
-strip                            4 x 253.2 + 3 x 12 = 1,048.8 um wide, 2 x 111.5 + 40 =
-                                 264.3 um high (with two rows at each long edge)
+lane core at 52%                 (12,244 + 4,213) / 0.52 = 31,650 um2; placed on a core of
+                                 267.786 x 118.260 um = 31,668 um2, 52.0%
+lane die                         267.786 x 118.800 um = 31,813 um2, with a row of margin at
+                                 the long edges
+strip                            1,106.298 x 278.910 um = 308,558 um2: four lanes and three
+                                 channels under 12 um across, two lanes and a 41.3 um spine
+                                 high, with lane columns on a 0.432 um grid so that the
+                                 top's router reaches the lane pins
 ================================ =========================================================
 
-The lane's aspect is chosen so that the strip stays at 4:1 (1,048.8 / 264.3 = 3.97). These
-figures are estimates until the RTL freeze fixes the outline.
+The lane's aspect is chosen so that the strip stays at 4:1 (1,106.3 / 278.9 = 3.97). The
+lane grew from 253.2 x 111.5 um (run P10, commit ``994e914``) when the head queue, the
+response buffer and the deeper merge queues were added.
 
 The plan's strip is 796 / 200 = 3.98, the 4:1 outline between the two neighbors. The lanes stand
 in two rows of four with the spine between them. The north row uses orientation R0 and the

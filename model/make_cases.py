@@ -570,6 +570,65 @@ def twelve_hit_read(generator, index):
     return bases
 
 
+# Runs of short repeats, each ending two bases after a beat boundary, so that a gap between
+# beats stops the sliding minimum while it is full. Equal hashes all stay in the sliding minimum,
+# so a run fills every entry with the run's hash H, and the homopolymer runs last until the
+# entries of every slot have reached the front. The bases after a run are chosen so that the
+# first k-mer below H lies less than 2^b below it, so that an entry that lost a set bit of H
+# from b up is kept where a correct one is dropped.
+REPEAT_UNITS = ([0], [1], [0, 1], [0, 3], [1, 2], [0, 1, 2], [0, 0, 1], [2, 3, 1, 0])
+
+
+def kmer_hashes(bases, k):
+    return [found.hash for found in model.kmers(bases, k)]
+
+
+def close_below(generator, bases, k, target, bit, depth=10):
+    # Breadth-first over the next bases, keeping k-mers at or above target until one lands
+    # in [target - 2^bit, target)
+    paths = [[]]
+    for _ in range(depth):
+        grown = []
+        for path in paths:
+            for base in generator.sample(range(4), 4):
+                value = kmer_hashes((bases + path + [base])[-k:], k)[0]
+                if target - (1 << bit) <= value < target:
+                    return path + [base]
+                if value >= target:
+                    grown.append(path + [base])
+        paths = grown[:512]
+        if not paths:
+            return None
+    return None
+
+
+def repeat_read(generator, k, w):
+    bases = []
+    for unit in REPEAT_UNITS:
+        length = k + 2 * w + 2 if len(unit) == 1 else k + w + 8
+        start = (len(bases) + length - 2 + 63) // 64 * 64 - length + 2
+        bases += random_bases(generator, start - len(bases)) + (unit * length)[:length]
+        target = min(kmer_hashes(bases[-(k + w - 1):], k))
+        # Follow a run whose hash is near the top at once by the closest k-mer below it
+        below = [(kmer_hashes((bases + [base])[-k:], k)[0], base) for base in range(4)]
+        below = [(value, base) for value, base in below if value < target]
+        if target >> (2 * k - 1) and below:
+            bases.append(max(below)[1])
+        else:
+            bases += close_below(generator, bases, k, target, max(16, 2 * k - 10)) or []
+    return bases + random_bases(generator, 20)
+
+
+# A read with one minimizer, on a bucket that no list of the index holds yet
+def single_list_read(generator, index, k=15, w=10):
+    mask = (1 << index.bucket_bits) - 1
+    while True:
+        bases = random_bases(generator, k + w - 1)
+        found = model.minimizers(bases, k, w)
+        if len(found) == 1 and found[0].hash & mask not in index.heads:
+            return bases, found[0]
+
+
 # Lane cases
 
 def lane_bench():
@@ -642,6 +701,13 @@ def lane_bench():
     case.read(case.sample(250, reverse=True))
     cases.append(case)
 
+    # Repeats at w 19 and B 22, so that every hash bit below 22 picks the bucket
+    fanin_case = case
+    deep = Index(bench, 0x100000, 0x102000, 22)
+    for k in (12, 13, 14, 16, 17, 18):
+        case.phase(**deep.fields(k, 19, threshold=4))
+        case.read(repeat_read(case.generator, k, 19))
+
     case = bench.case("apply_inflight")
     case.phase(**main.fields(17, 9))
     case.read(case.sample(150))
@@ -704,6 +770,16 @@ def lane_bench():
     case.read(case.sample(600, segment=1))
     case.read(case.sample(64))
     cases.append(case)
+
+    # Read positions above 4095 and 8191, with few lists so that the read merges quickly
+    long_case = case
+    sparse = Index(bench, 0x20C0, 0x2900, 12)
+    case.phase(**sparse.fields(15, 10, cap=200, threshold=3))
+    # Keep the long read out of the positions that the other indexes prefer
+    sampled = set(REFERENCE.sampled)
+    case.read(case.sample(10500))
+    long_sampled = REFERENCE.sampled - sampled
+    REFERENCE.sampled = sampled
 
     # Fill the main index for every (k, w) above
     main.fill_truth(cases, [(15, 10), (21, 11), (19, 19), (13, 8), (17, 9)],
@@ -768,6 +844,19 @@ def lane_bench():
         forward = generator.randrange(505)
         rate.place(bucket, chosen[:forward], chosen[forward:])
 
+    # Pairs of single-list reads with two, six and eight reads between that give no minimizer
+    singles = []
+    for between in (2, 6, 8):
+        bases, found = single_list_read(case.generator, rate)
+        case.read(bases)
+        singles.append(found)
+        for number in range(between):
+            case.read(random_bases(case.generator, 10 * (number % 2)))
+        bases, found = single_list_read(case.generator, rate)
+        case.read(bases)
+        singles.append(found)
+    assert len({found.hash & 0x3FF for found in singles}) == len(singles)
+
     case = bench.case("short_lists")
     short = Index(bench, 0x2020, 0x2420, 10)
     case.phase(**short.fields(15, 10))
@@ -809,6 +898,27 @@ def lane_bench():
     result = model.run_read(case.reads[-1], case.config_of(len(case.reads) - 1), bench.memory)
     assert result.counters.lists == 40 and result.windows == 1, result.windows
 
+    # Fill the later indexes last, so that the cases above keep their data
+    deep.fill_truth([fanin_case], [], sizes_between(1, 3, zero=0.5))
+    REFERENCE.sampled |= long_sampled
+    sparse.fill_truth([long_case], [(15, 10)], sizes_between(50, 100, zero=0.94))
+    begins = [model.decode_candidate(word)["begin"] for word in
+              model.run_read(long_case.reads[-1], long_case.config_of(len(long_case.reads) - 1),
+                             bench.memory).candidates]
+    assert max(begins) >= 8192 and any(4096 <= begin < 8192 for begin in begins), begins
+
+    # Reads at the core defaults for core resets at several points of a pass
+    resets_case.phase()
+    for number in range(6):
+        resets_case.read(resets_case.sample(150, number % 2 == 1))
+    default.fill_truth([resets_case], [(15, 10)], sizes_between(2, 14))
+
+    # Each single list is one segment a strand, so its last candidate leaves at the pass end
+    for found in singles:
+        forward = clustered_run(generator, 500, found.strand, found.pos)
+        reverse = clustered_run(generator, 4, 1 - found.strand, found.pos)
+        rate.place_aligned(found.hash & 0x3FF, forward, reverse, 4)
+
     bench.finish()
 
 
@@ -826,6 +936,16 @@ def top_bench():
         case.read(case.sample(case.generator.randrange(100, 250), number % 2 == 1,
                               segment=number % 5 // 4))
     cases.append(case)
+
+    # Repeats at w 19 for every lane, under two configurations applied with reads in flight
+    smoke_case = case
+    deep = Index(bench, 0x100000, 0x101000, 20)
+    case.phase(**deep.fields(13, 19, cap=32, distance=200, threshold=4))
+    for number in range(8):
+        case.read(repeat_read(case.generator, 13, 19))
+    case.phase(**deep.fields(14, 19, cap=64, distance=64, threshold=3))
+    for number in range(8):
+        case.read(repeat_read(case.generator, 14, 19))
 
     case = bench.case("distribution")
     case.phase(**main.fields(15, 10))
@@ -897,6 +1017,8 @@ def top_bench():
     for number in range(48):
         case.read(random_bases(case.generator, case.generator.randrange(150, 201)))
     load.fill_pool([case], pool(bench.generator, 2048, 60, 900), 24, 64)
+
+    deep.fill_truth([smoke_case], [], sizes_between(1, 3, zero=0.5))
 
     bench.finish()
 

@@ -5,45 +5,67 @@ Each row is one run and the stage that it reached. Slack is in picoseconds, setu
 slow corner and hold at the fast one, and area is that of cells and macros in square
 micrometres. For synthesis runs the slack is the synthesis tool's own timing with ideal clocks and
 wires by fanout, before any repair, and for placement runs the layout tool's timing with
-ideal clocks and placement parasitics. Columns of later stages are empty. The record
-named in the first column gives the details.
+ideal clocks and placement parasitics. From the clock tree on, slack is the layout
+tool's timing with propagated clocks, setup at SS with the long-life grade and hold at FF,
+on placement parasitics at the clock tree, on the global routes at global route and on
+extracted wires from route on. DRC is the count of router violations. Columns of later
+stages are empty. The record named in the first column gives the details.
 
-================== ========================= =========== ======== ========== ========= ======== ===== ==========
-record             level                     stage       WNS (ps) TNS (ps)   hold (ps) overflow DRC   area (um2)
-================== ========================= =========== ======== ========== ========= ======== ===== ==========
-synth_first.rst    seed_lane, MERGE_FANIN 8  synthesis   -207     -83,822                               12,519
-synth_first.rst    seed_lane, MERGE_FANIN 16 synthesis   -216     -102,116                              14,596
-synth_first.rst    seed_lane, MERGE_FANIN 32 synthesis   -261     -211,389                              19,681
-synth_first.rst    dragonera, lanes as boxes synthesis   -32      -1,631                                3,627
-synth_first.rst    seed_lane, MERGE_FANIN 16 placement   7        0                                     16,951
-place_first.rst    seed_lane, P1             placement   9        0                                   14,447
-place_first.rst    dragonera, P1             placement   -16      -101                                230,554
-place_first.rst    seed_lane, P2             placement   32       0                                   14,460
-place_first.rst    dragonera, P2             placement   75       0                                   230,482
-place_first.rst    dragonera, P3             placement   141      0                                   230,425
-place_first.rst    dragonera, P5             placement   79       0                                   230,520
-place_first.rst    seed_lane, P6             placement   22       0                                   14,490
-place_first.rst    dragonera, P6             placement   91       0                    65,282         230,556
-place_first.rst    dragonera, P7             placement   100      0                    57,648         230,558
-place_first.rst    seed_lane, P8             placement   32       0                                   14,482
-place_first.rst    dragonera, P8             placement   107      0                                   231,692
-place_first.rst    seed_lane, P9             placement   26       0                                   14,458
-place_first.rst    dragonera, P9             placement   87       0                    62,078         230,524
-place_first.rst    seed_lane, P10            placement   24       0                    0              14,472
-place_first.rst    dragonera, P10            placement   108      0                    62,305         231,630
-congestion_top.rst seed_lane, G1             placement   24       0                    0              14,529
-congestion_top.rst dragonera, G1             placement   77       0                    34,900         232,071
-congestion_top.rst dragonera, G2             placement   -4       -6                   35,539         231,654
-congestion_top.rst dragonera, G3             placement   168      0                    5              231,403
-congestion_top.rst dragonera, G4             placement   102      0                    0              231,440
-congestion_top.rst dragonera, G5             placement   -2       -2                   8              231,404
-congestion_top.rst dragonera, G6             placement   121      0                    0              231,439
-congestion_top.rst dragonera, G7             placement   88       0                    0              231,433
-congestion_top.rst dragonera, G8             placement   109      0                    0              231,459
-congestion_top.rst seed_lane, G9             placement   48       0                    0              14,751
-congestion_top.rst dragonera, G9             placement   92       0                    1              234,429
-congestion_top.rst dragonera, G10            placement   125      0                    0              234,536
-congestion_top.rst dragonera, H1             placement   84       0                    34,339         234,828
-probe_pacing.rst   seed_lane, CI at 425f806  placement   24       0                                   14,529
-probe_pacing.rst   dragonera, F1 at 425f806  placement   158      0                    0              231,432
-================== ========================= =========== ======== ========== ========= ======== ===== ==========
+================== ========================= ============ ======== ========== ========= ======== ===== ==========
+record             level                     stage        WNS (ps) TNS (ps)   hold (ps) overflow DRC   area (um2)
+================== ========================= ============ ======== ========== ========= ======== ===== ==========
+synth_first.rst    seed_lane, MERGE_FANIN 8  synthesis    -207     -83,822                               12,519
+synth_first.rst    seed_lane, MERGE_FANIN 16 synthesis    -216     -102,116                              14,596
+synth_first.rst    seed_lane, MERGE_FANIN 32 synthesis    -261     -211,389                              19,681
+synth_first.rst    dragonera, lanes as boxes synthesis    -32      -1,631                                3,627
+synth_first.rst    seed_lane, MERGE_FANIN 16 placement    7        0                                     16,951
+place_first.rst    seed_lane, P1             placement    9        0                                   14,447
+place_first.rst    dragonera, P1             placement    -16      -101                                230,554
+place_first.rst    seed_lane, P2             placement    32       0                                   14,460
+place_first.rst    dragonera, P2             placement    75       0                                   230,482
+place_first.rst    dragonera, P3             placement    141      0                                   230,425
+place_first.rst    dragonera, P5             placement    79       0                                   230,520
+place_first.rst    seed_lane, P6             placement    22       0                                   14,490
+place_first.rst    dragonera, P6             placement    91       0                    65,282         230,556
+place_first.rst    dragonera, P7             placement    100      0                    57,648         230,558
+place_first.rst    seed_lane, P8             placement    32       0                                   14,482
+place_first.rst    dragonera, P8             placement    107      0                                   231,692
+place_first.rst    seed_lane, P9             placement    26       0                                   14,458
+place_first.rst    dragonera, P9             placement    87       0                    62,078         230,524
+place_first.rst    seed_lane, P10            placement    24       0                    0              14,472
+place_first.rst    dragonera, P10            placement    108      0                    62,305         231,630
+congestion_top.rst seed_lane, G1             placement    24       0                    0              14,529
+congestion_top.rst dragonera, G1             placement    77       0                    34,900         232,071
+congestion_top.rst dragonera, G2             placement    -4       -6                   35,539         231,654
+congestion_top.rst dragonera, G3             placement    168      0                    5              231,403
+congestion_top.rst dragonera, G4             placement    102      0                    0              231,440
+congestion_top.rst dragonera, G5             placement    -2       -2                   8              231,404
+congestion_top.rst dragonera, G6             placement    121      0                    0              231,439
+congestion_top.rst dragonera, G7             placement    88       0                    0              231,433
+congestion_top.rst dragonera, G8             placement    109      0                    0              231,459
+congestion_top.rst seed_lane, G9             placement    48       0                    0              14,751
+congestion_top.rst dragonera, G9             placement    92       0                    1              234,429
+congestion_top.rst dragonera, G10            placement    125      0                    0              234,536
+congestion_top.rst dragonera, H1             placement    84       0                    34,339         234,828
+probe_pacing.rst   seed_lane, CI at 425f806  placement    24       0                                   14,529
+probe_pacing.rst   dragonera, F1 at 425f806  placement    158      0                    0              231,432
+route_first.rst    seed_lane, R0             route        24.6     0          5.8       0        1     14,791
+route_first.rst    seed_lane, R1             final        10.1     0          5.3       0        0
+route_first.rst    seed_lane, R3             route        14.5     0          6.3       0        71
+route_first.rst    seed_lane, R4             final        18.2     0          7.7       0        0     14,809
+route_first.rst    seed_lane, R5             final        16.7     0          7.7       0        0     14,907
+route_first.rst    dragonera, T1             clock tree   62.7     0          -7.9
+route_first.rst    dragonera, T2             global route -33.1               5.9       0
+route_first.rst    dragonera, T3             global route 86.5     0          5.9       0
+route_first.rst    dragonera, T4             global route 99.9     0          7.0       0
+route_first.rst    dragonera, T5             final        72.6     0          7.3       0        2,005
+route_first.rst    dragonera, T6             final        27.7     0          5.1       0        7     232,049
+route_first.rst    dragonera, T7             final        93.2     0          5.5       0        0     232,061
+route_first.rst    dragonera, T8             final        36.4     0          5.1       0        0
+route_first.rst    dragonera, T9             final        101.3    0          5.1       0        0     232,183
+lane_rework.rst    seed_lane, N1 at 6ea564c  placement    37.3     0
+lane_rework.rst    seed_lane, N2 at 6dc090f  final        20.7     0          6.2       0        0     16,815
+lane_rework.rst    dragonera, N3 at 6dc090f  final        101.6    0          5.7       1        0     262,112
+lane_rework.rst    seed_lane, Z1 at 7993c36  final        20.9     0          10.1      0        0     16,839
+lane_rework.rst    dragonera, Z2 at 7993c36  final        92.6     0          5.1       1        0     262,125
+================== ========================= ============ ======== ========== ========= ======== ===== ==========

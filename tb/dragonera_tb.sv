@@ -287,6 +287,7 @@ module dragonera_tb;
   int address_throttle = 1;
   int gap_percent = 0;
   int candidate_stall_percent = 0;
+  int candidate_hold_period = 0;
   int ring_stall_percent = 0;
   bit offer_stream_in_reset = 1'b0;
   bit ring_trace = 1'b0;
@@ -393,7 +394,10 @@ module dragonera_tb;
       candidates_received[read]++;
       candidates_total++;
     end
-    cand_ready <= $urandom_range(0, 99) >= candidate_stall_percent;
+
+    // Hold the link for the first 300 cycles of every hold period, so that the chains fill
+    cand_ready <= $urandom_range(0, 99) >= candidate_stall_percent
+                  && (candidate_hold_period == 0 || cycle % candidate_hold_period >= 300);
   end
 
   // Index memories
@@ -938,13 +942,12 @@ module dragonera_tb;
   // Counters against the model
   int counted_from = 0;
 
-  task automatic check_counters(input bit errors_allowed = 1'b0);
+  task automatic check_counters();
     longint reads = 0;
     longint minimizers = 0;
     longint dropped = 0;
     longint key_beats = 0;
     longint errors = 0;
-    longint error_lists = 0;
     longint found = 0;
     longint passes = 0;
     longint merged = 0;
@@ -957,7 +960,6 @@ module dragonera_tb;
       dropped += table_field(read, 80, 16);
       key_beats += table_field(read, 96, 16);
       errors += table_field(read, 112, 16) + table_field(read, 128, 16);
-      error_lists += table_field(read, 144, 16);
       found += candidates_of(read);
       passes += table_field(read, 272 + 16 * fanin_slot(), 16);
       merged += table_field(read, 320 + 32 * fanin_slot(), 32);
@@ -984,12 +986,7 @@ module dragonera_tb;
       if (lane_status[lane][1:0] != 2'b00) fail($sformatf("lane %0d STATUS %0h busy while idle", lane, lane_status[lane]));
       if (lane_counters[lane][LANE_LATENCY] > 8) fail($sformatf("lane %0d probe latency %0d cycles, limit 8", lane, lane_counters[lane][LANE_LATENCY]));
     end
-    // Accept a list with a key error counted as dropped or not, since it keeps its place in the merge
-    if (errors_allowed) begin
-      if (lane_sum(LANE_DROPPED) < dropped || lane_sum(LANE_DROPPED) > dropped + error_lists) fail("lanes' DROPPED outside the model's range");
-    end else begin
-      if (lane_sum(LANE_DROPPED) != dropped) fail($sformatf("lanes' DROPPED %0d, model %0d", lane_sum(LANE_DROPPED), dropped));
-    end
+    if (lane_sum(LANE_DROPPED) != dropped) fail($sformatf("lanes' DROPPED %0d, model %0d", lane_sum(LANE_DROPPED), dropped));
     if (lane_sum(LANE_KEY_BEATS) != key_beats) fail($sformatf("lanes' KEY_BEATS %0d, model %0d", lane_sum(LANE_KEY_BEATS), key_beats));
     if (lane_sum(LANE_KEY_BEATS) != key_beats_returned) fail($sformatf("lanes' KEY_BEATS %0d, key beats returned %0d", lane_sum(LANE_KEY_BEATS), key_beats_returned));
     if (top_status[1:0] != 2'b00) fail($sformatf("top STATUS %0h busy while idle", top_status));
@@ -1136,8 +1133,41 @@ module dragonera_tb;
     $display("station IDs read, frames past the last station untouched");
 
     apply_phase(0);
+    for (int phase = 1; phase < int'(config_words[0]); phase++) begin
+      send_reads(phase_first(phase) - 1);
+      while (next_beat <= send_limit) @(posedge clk);
+      wait_lanes_clear(0);
+      // Let every lane take the headers queued in it, which would otherwise join the new generation
+      repeat (600) @(posedge clk);
+      apply_inflight(phase);
+    end
     send_reads(read_count - 1);
     wait_idle();
+    wait_lanes_clear(0);
+  endtask
+
+  function automatic int phase_first(int phase);
+    return int'(phase_word(phase, 0));
+  endfunction
+
+  // Apply a configuration to every lane while its reads are in flight
+  task automatic apply_inflight(input int phase);
+    logic [7:0] addresses [0:4] = '{REG_KMER, REG_CAP, REG_VOTE, REG_MAP_BASE, REG_KEY_BASE};
+    int unfinished = unfinished_reads();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int field = 0; field < 5; field++) begin
+        if (phase_word(phase, field + 1) != ring_fields[lane][field]) begin
+          ring_post(lane + 1, 1'b1, addresses[field], phase_word(phase, field + 1));
+          ring_fields[lane][field] = phase_word(phase, field + 1);
+        end
+      end
+      ring_post(lane + 1, 1'b1, REG_COMMAND, 32'd1);
+    end
+    ring_flush();
+    ring_results.delete();
+    repeat (40) @(posedge ring_clk);
+    if (unfinished == 0) fail($sformatf("no read in flight at the apply of configuration %0d, so the case does not test it", phase));
+    $display("configuration %0d applied with %0d reads unfinished", phase, unfinished);
   endtask
 
   task automatic test_distribution();
@@ -1280,7 +1310,7 @@ module dragonera_tb;
     if (top_status[2]) fail("top error flag set before any error");
     send_reads(read_count - 1);
     wait_idle();
-    check_counters(1'b1);
+    check_counters();
     if (!top_status[2]) fail("top error flag not set after error responses");
     if (top_counters[TOP_ERRORS] != error_beats[0] + error_beats[1]) fail("top ERRORS differs from the error beats returned");
     begin
@@ -1348,13 +1378,19 @@ module dragonera_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     case (test)
-      "collection": candidate_stall_percent = 50;
+      "collection": begin
+        candidate_stall_percent = 50;
+        candidate_hold_period = 1500;
+      end
       "arbitration": gap_percent = 10;
       "errors": begin
         candidate_stall_percent = 20;
         ring_stall_percent = 20;
       end
-      "smoke": address_stall_percent = 20;
+      "smoke": begin
+        address_stall_percent = 20;
+        candidate_stall_percent = 80;
+      end
       default: ;
     endcase
     void'($value$plusargs("round_trip=%d", round_trip));

@@ -7,7 +7,7 @@ module seed_lane_tb;
   localparam int MAX_BEATS = 2048;
   localparam int MAX_READS = 64;
   localparam int MAX_CANDIDATES = 2048;
-  localparam int MAX_IMAGE = 8192;
+  localparam int MAX_IMAGE = 16384;
   localparam int QUEUE_CREDITS = 9;
   localparam int STATIONS = 1;
 
@@ -241,6 +241,7 @@ module seed_lane_tb;
   int gap_percent = 0;
   int candidate_stall_percent = 0;
   int ring_stall_percent = 0;
+  int beat_gap = 0;
   bit ring_trace = 1'b0;
 
   // Read sender
@@ -254,6 +255,7 @@ module seed_lane_tb;
   bit  read_dropped [0:MAX_READS];
   longint header_cycle [0:MAX_READS];
   longint beat_cycle [0:MAX_BEATS];
+  longint next_send_cycle = 0;
 
   always @(posedge clk) begin
     int available;
@@ -271,8 +273,9 @@ module seed_lane_tb;
         available++;
         credits_returned++;
       end
-      if (next_beat <= send_limit && available > 0) begin
+      if (next_beat <= send_limit && available > 0 && cycle >= next_send_cycle) begin
         read_valid <= 1'b1;
+        next_send_cycle = cycle + beat_gap;
         read_data <= read_beats[next_beat][127:0];
         read_last <= read_beats[next_beat][128];
         beat_cycle[next_beat] = cycle;
@@ -796,14 +799,13 @@ module seed_lane_tb;
   // Counters against the model
   int counted_from = 0;
 
-  task automatic check_counters(input int last_read, input bit errors_allowed = 1'b0);
+  task automatic check_counters(input int last_read);
     longint reads = 0;
     longint minimizers = 0;
     longint dropped = 0;
     longint key_beats = 0;
     longint map_errors = 0;
     longint key_errors = 0;
-    longint error_lists = 0;
     longint found = 0;
     longint passes = 0;
     longint merged = 0;
@@ -817,7 +819,6 @@ module seed_lane_tb;
       key_beats += table_field(read, 96, 16);
       map_errors += table_field(read, 112, 16);
       key_errors += table_field(read, 128, 16);
-      error_lists += table_field(read, 144, 16);
       found += candidates_of(read);
       passes += model_passes(read);
       merged += model_merged(read);
@@ -830,13 +831,7 @@ module seed_lane_tb;
     if (counters[REG_HITS] + counters[REG_MISSES] != counters[REG_MINIMIZERS]) fail("HITS + MISSES differs from MINIMIZERS");
     if (counters[REG_PASSES] != passes) miss($sformatf("PASSES %0d, model %0d at fan-in %0d", counters[REG_PASSES], passes, merge_fanin));
     if (counters[REG_MERGED] != merged) miss($sformatf("MERGED %0d, model %0d at fan-in %0d", counters[REG_MERGED], merged, merge_fanin));
-
-    // Accept a list with a key error counted as dropped or not, since it keeps its place in the merge
-    if (errors_allowed) begin
-      if (counters[REG_DROPPED] < dropped || counters[REG_DROPPED] > dropped + error_lists) fail($sformatf("DROPPED %0d, model %0d to %0d", counters[REG_DROPPED], dropped, dropped + error_lists));
-    end else begin
-      if (counters[REG_DROPPED] != dropped) fail($sformatf("DROPPED %0d, model %0d", counters[REG_DROPPED], dropped));
-    end
+    if (counters[REG_DROPPED] != dropped) fail($sformatf("DROPPED %0d, model %0d", counters[REG_DROPPED], dropped));
     if (counters[REG_KEY_BEATS] != key_beats) fail($sformatf("KEY_BEATS %0d, model %0d", counters[REG_KEY_BEATS], key_beats));
     if (counters[REG_KEY_BEATS] != key_beats_taken) begin
       fail($sformatf("KEY_BEATS %0d, but the lane took %0d key beats", counters[REG_KEY_BEATS], key_beats_taken));
@@ -851,6 +846,9 @@ module seed_lane_tb;
     // A hit on a dropped head issues no request, so only hits beyond DROPPED must show
     if (counters[REG_HITS] > counters[REG_DROPPED] && counters[REG_LATENCY] == 0) begin
       fail("LATENCY reads 0 after cache hits with lists");
+    end
+    if (counters[REG_HITS] == 0 && counters[REG_LATENCY] != 0) begin
+      fail($sformatf("LATENCY reads %0d with no cache hit since the core reset", counters[REG_LATENCY]));
     end
     if (counters[REG_LATENCY] > 8) begin
       miss($sformatf("probe latency %0d cycles, limit 8", counters[REG_LATENCY]));
@@ -999,7 +997,7 @@ module seed_lane_tb;
 
   task automatic finish();
     wait_idle();
-    check_counters(read_count - 1, test == "errors");
+    check_counters(read_count - 1);
     report_latency();
     report_response_port();
     if (credits != QUEUE_CREDITS) fail("credits not all returned");
@@ -1239,6 +1237,35 @@ module seed_lane_tb;
       miss($sformatf("loaded merge gave %0d hits in %0d cycles, not one every cycle", merged, cycles));
     end
     wait_idle();
+    test_pass_after_marks();
+  endtask
+
+  // A single-list pass, reads without a minimizer, then another single-list pass. Up to six
+  // reads between cost the second pass at most a few cycles. From seven on, their read marks
+  // fill the hit buffer's queue, and the second list's requests may wait for the merge, so the
+  // pass may start up to one round trip and its beats late.
+  task automatic test_pass_after_marks();
+    int first = 1;
+    int second;
+    longint gap;
+    longint allowed;
+    while (first < read_count) begin
+      second = first + 1;
+      while (minimizers_of(second) == 0) second++;
+      send_reads(second);
+      wait_idle();
+      if (candidates_received[first] == 0 || candidates_received[second] == 0) fail("a single-list read gave no candidate");
+      gap = last_candidate_cycle[second] - last_candidate_cycle[first];
+      $display("single-list passes of reads %0d and %0d with %0d empty reads between: last candidates %0d cycles apart, %0d hits in the second",
+               first, second, second - first - 1, gap, model_merged(second));
+      allowed = model_merged(second) + 64;
+      if (second - first - 1 > 6) allowed += round_trip + (model_merged(second) + 15) / 8;
+      if (gap > allowed) begin
+        miss($sformatf("%0d cycles between two single-list passes of %0d hits with %0d empty reads between, %0d allowed",
+                       gap, model_merged(second), second - first - 1, allowed));
+      end
+      first = second + 1;
+    end
   endtask
 
   task automatic test_short_lists();
@@ -1301,7 +1328,8 @@ module seed_lane_tb;
     wait_idle();
     wait_status_clear(0);
 
-    // Reconfigure after traffic with no read following, then use it
+    // Reconfigure twice after traffic with no read between, then use the second
+    apply_idle(0);
     apply_idle(2);
     send_reads(read_count - 1);
     wait_idle();
@@ -1408,8 +1436,21 @@ module seed_lane_tb;
       end
       $display("read %0d of 512 bases sent as nine beats in consecutive cycles", read);
     end
+    send_reads(phase_first(1) - 1);
+    wait_idle();
+
+    // Send a read whose later windows begin above read position 8191
+    apply_phase(1);
     send_reads(read_count - 1);
     wait_idle();
+    for (int number = 0; number < candidates_of(read_count - 1); number++) begin
+      if (expected[first_candidate(read_count - 1) + number][102:87] >= 16'd8192) begin
+        $display("candidates of read %0d begin up to read position %0d", read_count - 1,
+                 expected[first_candidate(read_count - 1) + candidates_of(read_count - 1) - 1][102:87]);
+        return;
+      end
+    end
+    fail("no candidate of the long read begins above read position 8191, so the case does not test it");
   endtask
 
   // A list at the cap ahead of a short list, with the request port open and then held
@@ -1458,7 +1499,7 @@ module seed_lane_tb;
     if (status[2]) fail("error flag set by a clean read");
     send_reads(read_count - 1);
     wait_idle();
-    check_counters(read_count - 1, 1'b1);
+    check_counters(read_count - 1);
     if (!status[2]) fail("error flag not set after error responses");
     if (error_beats_sent != int'(counters[REG_ERRORS])) begin
       fail($sformatf("%0d error beats sent, ERRORS %0d", error_beats_sent, counters[REG_ERRORS]));
@@ -1543,12 +1584,31 @@ module seed_lane_tb;
     $display("read 7 offered in the second cycle after the core reset, the first that the lane takes");
     wait_idle();
     check_counters(8);
-    $display("core reset dropped the traffic, defaults in use after it");
+    if (counters[REG_HITS] != 0 || counters[REG_MISSES] == 0) begin
+      fail("reads after the core reset hit the cache, so LATENCY is not checked at 0");
+    end
+    $display("core reset dropped the traffic, defaults in use after it, LATENCY 0 after %0d misses", counters[REG_MISSES]);
 
     // Configure again through the ring
     apply_phase(2);
-    send_reads(9);
+    send_reads(phase_first(3) - 1);
     wait_idle();
+
+    // Reset the core at three points of the merge of a read, back at the defaults
+    core_reset(30);
+    core_release();
+    for (int round = 0; round < 3; round++) begin
+      int second = phase_first(3) + 2 * round + 1;
+      send_reads(second);
+      while (!read_sent[second]) @(posedge clk);
+      repeat (320 + 100 * round) @(posedge clk);
+      core_reset(30);
+      core_release();
+    end
+    send_reads(read_count - 1);
+    wait_idle();
+    check_counters(read_count - 1);
+    $display("core resets in mid-merge left no state behind");
   endtask
 
   // Watchdog
@@ -1599,6 +1659,9 @@ module seed_lane_tb;
         ring_stall_percent = 30;
       end
       "apply_map": gap_percent = 10;
+      "apply_inflight": candidate_stall_percent = 95;
+      "fanin": beat_gap = 80;
+      "resets": ready_stall_percent = 30;
       "errors": candidate_stall_percent = 20;
       "strands": candidate_stall_percent = 20;
       default: ;
@@ -1608,9 +1671,10 @@ module seed_lane_tb;
     void'($value$plusargs("ready_stall_percent=%d", ready_stall_percent));
     void'($value$plusargs("candidate_stall_percent=%d", candidate_stall_percent));
     void'($value$plusargs("merge_fanin=%d", merge_fanin));
+    void'($value$plusargs("beat_gap=%d", beat_gap));
     ring_trace = $test$plusargs("ring_trace");
-    $display("test %s: round trip %0d, ready stalls %0d%%, gaps %0d%%, candidate stalls %0d%%",
-             test, round_trip, ready_stall_percent, gap_percent, candidate_stall_percent);
+    $display("test %s: round trip %0d, ready stalls %0d%%, gaps %0d%%, candidate stalls %0d%%, %0d cycles between read beats",
+             test, round_trip, ready_stall_percent, gap_percent, candidate_stall_percent, beat_gap);
     start();
     case (test)
       "smoke": test_smoke();
