@@ -112,6 +112,16 @@ the rows of ``signoff/pending`` that they made stale. One real miss came out of 
    fail output_delay/func: 1 outputs have no set_output_delay: irsp_ready
    fail endpoints/func: 1 endpoints are unconstrained: irsp_ready
 
+The DRC passed too. The gate-level simulation of the final netlist failed one run from every
+start, while the synthesized netlist passed all of them:
+
+::
+
+   fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL resets: ring byte
+   offered after ring reset not taken in the second ring cycle
+
+Its cause was not traced; it stands in ``signoff/pending``.
+
 The new port had no output delay. Commit ``7993c36`` adds it at the lane budget, and runs
 Z1 and Z2 rebuilt both levels from it with the same scripts:
 

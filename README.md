@@ -56,7 +56,7 @@ sign-off run is recorded in `runs/lane_rework.rst`. "Bench" is `make bench` on `
 | index-port and link budgets | 400 ps and 450 ps | met in the top's timing | Z2 |
 | coverage | 90% of lines and branches | lane 99.1% and 98.8%; top passes | `signoff --only coverage` on `6dc090f` |
 | mutants | 26 of 30 and 14 of 20 | lane 28 and 18 (bench without its eight-empty-read pair); top 24 (open) and 14 | `signoff --only mutants` on `6dc090f` |
-| derated sign-off at both levels | SIGNOFF PASS | not yet: lane N2 passes every layout, timing and deck item it reached; top open | N2, T9 |
+| derated sign-off at both levels | SIGNOFF PASS | not yet: the whole run of N2 passed every layout, timing, DRC, LVS and IR item, and failed on the unconstrained `irsp_ready` (fixed since) and on one gate-level run of the final netlist; top open | N2, T9 |
 
 ## Using the repository
 
