@@ -54,8 +54,8 @@ sign-off run is recorded in `runs/lane_rework.rst`. "Bench" is `make bench` on `
 | routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | Z1, Z2 (floorplan check) |
 | static IR drop | at most 2% per rail (1% lane, 1% top) | lane passes; top not judged (open) | N2 sign-off |
 | index-port and link budgets | 400 ps and 450 ps | met in the top's timing | Z2 |
-| coverage | 90% of lines and branches | lane 99.1% and 98.8%; top passes | `signoff --only coverage` on `6dc090f` |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 18 (bench without its eight-empty-read pair); top 24 (open) and 14 | `signoff --only mutants` on `6dc090f` |
+| coverage | 90% of lines and branches | lane 99.1% and 98.8%; top passes | `signoff --only coverage` on `6dc090f`; CI trial on `ccb8c95` |
+| mutants | 26 of 30 and 14 of 20 | lane 28 and 18; top 24 (open) and 14 | CI trial on `ccb8c95` |
 | derated sign-off at both levels | SIGNOFF PASS | not yet: the whole run of N2 passed every layout, timing, DRC, LVS and IR item, and failed on the unconstrained `irsp_ready` (fixed since) and on one gate-level run of the final netlist; top open | N2, T9 |
 
 ## Using the repository
@@ -68,7 +68,7 @@ it must fail).
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks above, about 30 minutes |
+| `make ci` | the checks above, 18 minutes in a trial on a fresh clone |
 | `make bench` | both testbenches in Verilator |
 | `make model` | the two protocol models (needs Debian's `rumur`) |
 | `make place-seed_lane`, `make place-dragonera` | synthesis to placement of a level |
