@@ -68,4 +68,5 @@ lane_rework.rst    seed_lane, N2 at 6dc090f  final        20.7     0          6.
 lane_rework.rst    dragonera, N3 at 6dc090f  final        101.6    0          5.7       1        0     262,112
 lane_rework.rst    seed_lane, Z1 at 7993c36  final        20.9     0          10.1      0        0     16,839
 lane_rework.rst    dragonera, Z2 at 7993c36  final        92.6     0          5.1       1        0     262,125
+lane_rework.rst    seed_lane, CI at ccb8c95  placement    36.4     0
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========
