@@ -41,7 +41,8 @@ specification was written, because they change the architecture.
      - The probe takes a minimizer only with rows, inputs and window hits at the cap
        reserved for it and every unresolved minimizer, and a free miss-status entry and
        request slot. Rows are allocated at the handshake, so a hit never waits for an
-       older miss.
+       older miss. Since R19 the probe looks minimizers up into a head queue and its
+       handshake takes a list with its head known and exactly the rows it needs.
      - ``FIGURE probe_latency_cycles`` in both benches, including ``workload``
    * - R4
      - One key master carries 8c/(c + 7) positions a cycle for lists of c entries at random

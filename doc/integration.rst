@@ -32,8 +32,9 @@ Index memory
 ------------
 
 The block needs two AXI4 read ports on the HBM controller. Each must keep the order of
-beats within one ID and may interleave bursts of different IDs. ``rready`` stays high
-whenever the block is out of reset, so the controller never waits on it. Place the map and
+beats within one ID and may interleave bursts of different IDs. ``rready`` is low in
+reset and falls for single cycles when a lane's hit buffer gives an SRAM cycle to its merge,
+so the controller must hold a beat until it is taken. Place the map and
 key arrays at 4 KB-aligned bases and build them in the format of ``interface.rst``. The
 round trip that the performance figures assume is 150 cycles. Shorter round trips only
 help. Passes that hold fewer than about 171 hits show the round trip, which matters for
