@@ -41,7 +41,7 @@ endef
 # Arguments: level, stage script, results folder, log file, more settings.
 define PNR
 	$(MAKE) --no-print-directory -f flow/$(1).mk -f tools/tools.mk pnr-stage \
-		PNR_SCRIPT=flow/scripts/$(2).tcl PNR_LOG=$(4) NUM_THREADS=$(TOOL_THREADS) \
+		PNR_SCRIPT=flow/scripts/$(2).tcl PNR_LOG=$(4) NUM_THREADS=$(TOOL_THREADS) HOOK_DIR=tools/hooks \
 		RESULTS_DIR=$(3) SYNTH_NETLIST=$(3)/synth/synth.v LANE_RESULTS=$(BUILD)/seed_lane \
 		PLATFORM_DIR='$(PLATFORM_DIR)' $(5)
 endef
