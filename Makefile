@@ -70,9 +70,16 @@ before_eco := route
 before_final := eco
 stage_input = $(BUILD)/$(1)/$(before_$(2))/$(if $(filter floorplan,$(2)),synth.v,$(1).odb)
 sources_place := scan_stitch
+sources_cts := clock_trunks hooks
+sources_route := clock_trunks hooks
+sources_eco := hooks
+hooks_cts := net_layers
+hooks_route := net_layers
+hooks_eco := routed_repair route_closing
 sources_dragonera_place := port_fence
 sources_dragonera_cts := clock_spine
-layout_scripts = $(wildcard $(foreach script,load $(call stage_script,$(2)) $(sources_$(2)) $(sources_$(1)_$(2)),flow/scripts/$(script).tcl))
+layout_scripts = $(wildcard $(foreach script,load $(call stage_script,$(2)) $(sources_$(2)) $(sources_$(1)_$(2)),flow/scripts/$(script).tcl)) \
+	$(foreach hook,$(hooks_$(2)),tools/hooks/$(hook).tcl)
 extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib \
 	$(BUILD)/seed_lane/abstract/seed_lane_FF.lib
 

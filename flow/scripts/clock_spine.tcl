@@ -114,13 +114,14 @@ dict for {column count} [lsort -stride 2 -integer -index 0 $counts] {
 # Hold the trunk on its layers
 # The trunk runs down the centre channel on M7 and the H-tree along the spine on M6,
 # both at twice the width and spacing, which took another 10 ps off each stage. The
-# tree builder and the repairs leave these cells and nets as they are.
+# tree builder and the repairs leave these cells and nets as they are. The layer of
+# each net is kept as a property for the stages that hold the trunks on their layers.
 create_ndr -name clock_trunk -width *2 -spacing *2
-set_net_routing -layers M7 [get_nets [$entry getName]]
+odb::dbStringProperty_create $entry trunk_layers M7
 foreach inst $::trunk_cells {
   set output [[$inst findITerm Y] getNet]
   if {[lsearch -exact [dict values $taps] $output] < 0 && $output ne $entry} {
-    set_net_routing -layers M6 [get_nets [$output getName]]
+    odb::dbStringProperty_create $output trunk_layers M6
   }
   assign_ndr -ndr clock_trunk -net [$output getName]
   set_dont_touch [get_cells [$inst getName]]

@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock_trunks.tcl
 
 open_scenes place
 
@@ -39,9 +40,10 @@ if {$::env(FLOW_LEVEL) eq "top"} {
   clock_tree_synthesis {*}$tree_options
 }
 
-# Legalize the new clock cells
+# Legalize the new clock cells and hold the trunks on their layers
 detailed_placement
 global_connect
+hold_clock_trunks
 
 # Read the port delays against the built tree
 set ::clock_tree_built 1

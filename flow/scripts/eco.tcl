@@ -1,6 +1,7 @@
 # Routed timing repair
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hooks.tcl
 
 open_scenes route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -26,13 +27,11 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew and load violatio
 # the database is saved before the last extraction, and copied unchanged when
 # nothing needs repair.
 if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $limits > 0} {
+  set ::eco_rules $rules
   with_port_nets_free {
-    repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_MARGIN) \
-      -extract_args [list -ext_model_file $rules] \
-      -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
+    run_hook routed_repair
   }
-  set markers [finish_route]
-  puts "eco: $markers router markers left after the repair"
+  run_hook route_closing
   save_stage eco
   extract_parasitics -for_timing -ext_model_file $rules
   report_scenes $reports/slack.rpt

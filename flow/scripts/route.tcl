@@ -1,6 +1,7 @@
 # Routing
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock_trunks.tcl
 
 open_scenes cts
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -8,6 +9,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 set reports $::env(RESULTS_DIR)/route
 file mkdir $reports
+
+# Hold the clock trunks on their layers
+# The trunk layers above catch only nets that reach no clock pin. A net that feeds a
+# clock gate, or a lane's clock pin at the top, also belongs to a trunk.
+hold_clock_trunks
 
 # Route globally
 # Without -allow_congestion the router stops with an error on any overflow.
