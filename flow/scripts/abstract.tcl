@@ -41,11 +41,12 @@ puts "wrote $out/$::env(DESIGN_NAME)_$corner.lib"
 # Shapes within 1 um of the edge are kept as drawn and the rest of each layer is
 # closed. A lane closed in full, or with its edge shapes merged, left the top's router
 # no access to 2,858 of the lanes' pins (DRT-0073). The pin margin's obstructions
-# only keep the lane's own wires out, so they are left out of the abstract, and so is
-# each wire that lies on a pin, which is the pin's own net.
+# only keep the lane's own wires out, so they are left out of the abstract. Each
+# obstruction is cut back to PIN_GAP around a signal pin, since a wire there is the
+# pin's own net. Supply pins cut nothing: the obstruction over a strap pin is the
+# lane's wiring below it, and without it the top's straps short to that wiring.
 if {$corner eq "SS"} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box yMin] == 0 && [[$box getTechLayer] getName] in {M2 M4}} {
@@ -55,45 +56,81 @@ if {$corner eq "SS"} {
   set lef $out/$::env(DESIGN_NAME).lef
   write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $lef.full
 
-  # Collect the pin shapes by layer
+  # Collect the signal pin shapes by layer
   set channel [open $lef.full]
   set lines [split [read $channel] \n]
   close $channel
   set pins [dict create]
   set section ""
+  set signal 1
   foreach line $lines {
     if {[regexp {^\s*PIN\s} $line]} {
       set section pin
+      set signal 1
     } elseif {[regexp {^\s*OBS\s*$} $line]} {
       set section obs
+    } elseif {$section eq "pin" && [regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+      set signal 0
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set current $layer
-    } elseif {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+    } elseif {$section eq "pin" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
       dict lappend pins $current [list $x0 $y0 $x1 $y1]
     }
   }
 
-  # Drop the obstruction shapes that lie on a pin
+  # Cut a rectangle out of a list of rectangles
+  proc cut_rects {rects hole} {
+    lassign $hole hx0 hy0 hx1 hy1
+    set result {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 >= $hx1 || $x1 <= $hx0 || $y0 >= $hy1 || $y1 <= $hy0} {
+        lappend result $rect
+        continue
+      }
+      if {$y0 < $hy0} {
+        lappend result [list $x0 $y0 $x1 $hy0]
+      }
+      if {$y1 > $hy1} {
+        lappend result [list $x0 $hy1 $x1 $y1]
+      }
+      set my0 [expr {max($y0, $hy0)}]
+      set my1 [expr {min($y1, $hy1)}]
+      if {$x0 < $hx0} {
+        lappend result [list $x0 $my0 $hx0 $my1]
+      }
+      if {$x1 > $hx1} {
+        lappend result [list $hx1 $my0 $x1 $my1]
+      }
+    }
+    return $result
+  }
+
+  # Cut the obstructions back around the signal pins
+  set gap [env_or PIN_GAP 0.1]
   set kept {}
-  set dropped 0
+  set cut 0
   set section ""
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set section obs
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set current $layer
-    } elseif {$section eq "obs" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]
+    } elseif {$section eq "obs" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x0 y0 x1 y1]
         && [dict exists $pins $current]} {
-      set on_pin 0
+      set rects [list [list $x0 $y0 $x1 $y1]]
       foreach pin [dict get $pins $current] {
         lassign $pin px0 py0 px1 py1
-        if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
-          set on_pin 1
-          break
-        }
+        set rects [cut_rects $rects [list [expr {$px0 - $gap}] [expr {$py0 - $gap}] [expr {$px1 + $gap}] [expr {$py1 + $gap}]]]
       }
-      if {$on_pin} {
-        incr dropped
+      if {$rects ne [list [list $x0 $y0 $x1 $y1]]} {
+        incr cut
+        foreach rect $rects {
+          lassign $rect rx0 ry0 rx1 ry1
+          if {$rx1 - $rx0 > 1e-6 && $ry1 - $ry0 > 1e-6} {
+            lappend kept [format "%sRECT %.4f %.4f %.4f %.4f ;" $indent $rx0 $ry0 $rx1 $ry1]
+          }
+        }
         continue
       }
     }
@@ -103,5 +140,5 @@ if {$corner eq "SS"} {
   puts -nonewline $channel [join $kept \n]
   close $channel
   file delete $lef.full
-  puts "wrote $lef, $dropped obstruction shapes on pins left out"
+  puts "wrote $lef, $cut obstruction shapes cut back around signal pins"
 }
