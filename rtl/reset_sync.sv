@@ -22,6 +22,19 @@ module reset_sync (
   end
 
   // Bypass in test so that scan controls the reset directly
-  assign reset_out_n = test_mode ? reset_in_n : stage2;
+  // The bypass is a kit cell, because synthesis maps a multiplexer here with a
+  // consensus term, through which the raw reset would still reach the registers
+  // with test_mode at 0.
+  logic functional_mode;
+
+  assign functional_mode = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (reset_out_n)
+  );
 
 endmodule

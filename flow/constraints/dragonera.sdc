@@ -101,9 +101,8 @@ set_output_delay {*}$ring_arrival -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs
 
 # Both resets are asynchronous in functional mode and enter through reset_sync, whose
-# second stage absorbs a late release. Each is bounded to one period of its own clock.
-# The bound also covers the bypass multiplexer, which is mapped glitch-free with a
-# consensus term, so the timer sees a path from the raw reset even with test_mode at 0.
+# second stage absorbs a late release. Each is bounded to one period of its own clock
+# at the synchronizer's asynchronous pins.
 # In scan shift test_mode passes the resets straight through, and they are timed like
 # the test controls.
 if {$top_mode eq "func"} {
