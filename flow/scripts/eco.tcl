@@ -38,7 +38,10 @@ if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $limits > 0} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 } else {
   puts "eco: nothing to repair, the routed database is kept"
+  # Date the copies now, since a copy keeps the routed files' dates and make would
+  # then take the stage for out of date on every call
   foreach suffix {odb def} {
     file copy -force [stage_file route $suffix] [stage_file eco $suffix]
+    file mtime [stage_file eco $suffix] [clock seconds]
   }
 }
