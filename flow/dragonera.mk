@@ -48,6 +48,8 @@ export SCAN_EN_BUFFER   = BUFx4_ASAP7_75t_R
 export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_R
 
 # Placement
+# Constant outputs drive their M7 wire across a lane, like the other outputs
+export CONSTANT_PORT_BUFFER = BUFx6f_ASAP7_75t_R
 # A target a little above the utilization spreads the cells evenly
 export PLACE_DENSITY    = 0.60
 export PLACE_SEED       = 1
@@ -62,6 +64,9 @@ export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 20
 export CLOCK_MAX_SLEW   = 50
 export HOLD_MARGIN      = 5
+# Share of the 120 ps data slew limit that repairs after the tree keep in hand. The
+# layout tool's extraction put a lane net at 120 ps that sign-off read at 141 ps.
+export SLEW_MARGIN      = 20
 # Lane clock pins that arrive this many ps after the earliest one move up a level
 export LANE_PIN_SPREAD  = 10
 

@@ -76,6 +76,9 @@ export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 40
 export CLOCK_MAX_SLEW   = 50
 export HOLD_MARGIN      = 5
+# Share of the 120 ps data slew limit that repairs after the tree keep in hand. The
+# layout tool's extraction put a lane net at 120 ps that sign-off read at 141 ps.
+export SLEW_MARGIN      = 20
 
 # Routing
 # Detailed routing starts only within this many ps of closing at global route.

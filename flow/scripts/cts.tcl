@@ -63,11 +63,12 @@ report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 report_scenes $reports/slack_before_repair.rpt
 
 # Repair setup at SS, then hold at FF
-repair_design -case_ports
+# The nets are repaired again after timing, because setup repair builds buffer trees
+# of its own and leaves their slew to the limit without the margin.
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap
-with_port_nets_free {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
-}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 strengthen_port_tree scan_en
 detailed_placement
 check_placement -verbose

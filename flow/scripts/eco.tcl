@@ -28,9 +28,7 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew and load violatio
 # nothing needs repair.
 if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $limits > 0} {
   set ::eco_rules $rules
-  with_port_nets_free {
-    run_hook routed_repair
-  }
+  run_hook routed_repair
   run_hook route_closing
   save_stage eco
   extract_parasitics -for_timing -ext_model_file $rules

@@ -123,28 +123,6 @@ proc report_scenes {file} {
   puts [read [open $file]]
 }
 
-# Run a hold repair that may also buffer the held input port nets
-# The top keeps its port nets from repair, so that no slew buffer lands over a lane.
-# A hold buffer goes in front of the register, in the spine, and the top's long
-# insertion delay puts about 35 ps of derate between a port register and the mean
-# arrival that the input delays count from, so hold repair must reach these nets.
-# Output nets stay held. Hold repair put a BUFx2 at the driver of an output's 113 um
-# net, whose slew then reached 408 ps.
-proc with_port_nets_free {script} {
-  set held {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch] && [$bterm getIoType] eq "INPUT"} {
-      $net setDoNotTouch 0
-      lappend held $net
-    }
-  }
-  uplevel 1 $script
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-}
-
 # Size up the buffers and inverters of a constant port's tree
 # Case analysis holds scan_en constant in both modes, so the repairs see no slew on
 # its tree, and sign-off found 304 scan-enable pins over the slew limit at SS, behind

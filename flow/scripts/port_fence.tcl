@@ -46,6 +46,71 @@ proc port_cells {bterm depth} {
   return [dict values $found]
 }
 
+# Buffer each output that a tie cell drives
+# Port buffering passes over constant outputs, so the tie cell or the small buffer
+# behind it drove the port's M7 wire across the lane, and 16 index outputs reached
+# 129 ps at SS. Each such port gets a strong buffer of its own, which joins the fence
+# of its port like the other port buffers.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_constant_outputs {buffer_name} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  if {$buffer_master eq "NULL"} {
+    error "no cell $buffer_name for the constant outputs"
+  }
+  set added 0
+  set sized 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+
+    # Size up a buffer that a tie cell drives
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+      if {$input ne "NULL" && [tie_driven $input]} {
+        $driver swapMaster $buffer_master
+        incr sized
+      }
+      continue
+    }
+
+    # Put a buffer after a tie cell
+    if {![tie_driven $net]} {
+      continue
+    }
+    set port_net [odb::dbNet_create $block constant_port_$added]
+    $bterm disconnect
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master constant_port_buffer_$added]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    incr added
+  }
+  puts "ports: constant outputs buffered with $buffer_name, $added buffers added and $sized sized up"
+}
+
+# Buffer the constant outputs
+buffer_constant_outputs $::env(CONSTANT_PORT_BUFFER)
+
 # Find the spine between the lane rows
 set die [$block getDieArea]
 set spine_low [$die yMin]
@@ -69,8 +134,11 @@ set spine_high [expr {$spine_high - round($halo_y * $dbu)}]
 # port nets themselves
 # A buffer that repair puts near such a pin stands over a lane, where the legalizer
 # cannot keep it. It was moved into the channel, and about 600 index nets then turned
-# along the die edge to reach it.
-set groups {host {reads_* cand_*} top idx0 {idx0_*} bottom idx1 {idx1_*} bottom}
+# along the die edge to reach it. Hold repair stays off them too. Freed for it, they
+# took 3,224 hold buffers, some at the pin, where a BUFx4 drove the M7 wire across the
+# lane in 196 ps at SS, and setup at global route fell from +65.9 to -55.3 ps. Held,
+# the buffers go between the port buffer and the register.
+set groups {host {reads_* cand_* rst_n} top idx0 {idx0_*} bottom idx1 {idx1_*} bottom}
 set owners [dict create]
 set held 0
 foreach {name patterns side} $groups {

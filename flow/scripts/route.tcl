@@ -23,12 +23,12 @@ estimate_parasitics -global_routing
 report_scenes $reports/slack_groute_before_repair.rpt
 
 # Repair on the global routes
+# The nets are repaired again after timing, as after the clock tree.
 global_route -start_incremental
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap
-with_port_nets_free {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
-}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 strengthen_port_tree scan_en
 detailed_placement
 check_placement -verbose
