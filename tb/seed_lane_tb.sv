@@ -877,9 +877,14 @@ module seed_lane_tb;
     return count;
   endfunction
 
+  // Reset and release
+  // The resets change on the falling edge. Changed at the rising edge, a run on the
+  // routed netlist let the monitors at that edge see the new value a cycle before
+  // the design did.
   task automatic core_reset(input int length);
     int last;
     @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     repeat (2) @(posedge clk);
     last = last_read_sent();
@@ -911,12 +916,14 @@ module seed_lane_tb;
   endtask
 
   task automatic core_release();
+    @(negedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
   endtask
 
   task automatic ring_reset(input int length);
     @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n <= 1'b0;
     repeat (length) @(posedge ring_clk);
     ring_bytes.delete();
@@ -927,6 +934,7 @@ module seed_lane_tb;
   endtask
 
   task automatic ring_release();
+    @(negedge ring_clk);
     ring_rst_n <= 1'b1;
     @(posedge ring_clk);
   endtask
@@ -988,8 +996,10 @@ module seed_lane_tb;
     ring_rst_n = 1'b0;
     repeat (25) @(posedge ring_clk);
     @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n <= 1'b1;
     repeat (2) @(posedge ring_clk);
     expect_register(REG_ID, 32'h534C_0001);
@@ -1578,6 +1588,9 @@ module seed_lane_tb;
     if (dropped_by_reset == 0) fail("no read in flight at the core reset, so the case does not test it");
     send_reads(8);
     core_release();
+
+    // Look once the sender has run at this edge
+    @(negedge clk);
     if (!read_sent[7] || header_cycle[7] != release_cycle) begin
       fail("read 7 was not offered in the second cycle after the core reset");
     end
