@@ -70,23 +70,26 @@ foreach iterm $sinks {
 # Build the trunk and the H-tree
 # A buffer in the centre channel just inside the north edge drives the M7 trunk down
 # to the root buffer at the spine centre. Driven from the port alone, the trunk cost
-# 55 ps more. The root drives a buffer of its own for each H-tree half, because one
-# buffer for both halves gave 61 ps of slew at the repeaters, and the M7 trunk into
-# two of them 63 ps. Each half drives one buffer over its pair of columns, through a
-# repeater halfway, and each of these drives the taps of its two columns, so every
-# tap is the same six stages and about 515 um of wire from the port.
+# 55 ps more. The wires are resistive enough that slew grows with the square of a
+# leg's length, so no leg is longer than about 90 um. On each side the root drives two
+# repeaters in turn, at a third and two thirds of the way to the middle of that side's
+# pair of columns, and there a branch buffer drives a repeater halfway to each of the
+# two taps. Legs of 137 to 140 um had given 60 to 71 ps of slew against 60. Every
+# tap is the same seven stages and about 515 um of wire from the port.
 set ::trunk_cells {}
 set entry [trunk_buffer clk_entry $middle [expr {[$die yMax] - 2 * $dbu}] $entry_net]
 set root [trunk_buffer clk_root $middle $spine_y $entry]
 set taps {}
-foreach {side sign columns} {west -1 {0 1} east 1 {2 3}} {
+foreach {side columns} {west {0 1} east {2 3}} {
   lassign $columns first second
-  set half [trunk_buffer clk_${side}_half [expr {$middle + $sign * $dbu}] $spine_y $root]
   set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
-  set repeater [trunk_buffer clk_${side}_repeater [expr {($middle + $branch_x) / 2}] $spine_y $half]
-  set branch [trunk_buffer clk_${side}_branch $branch_x $spine_y $repeater]
+  set near [trunk_buffer clk_${side}_near [expr {$middle + ($branch_x - $middle) / 3}] $spine_y $root]
+  set far [trunk_buffer clk_${side}_far [expr {$middle + 2 * ($branch_x - $middle) / 3}] $spine_y $near]
+  set branch [trunk_buffer clk_${side}_branch $branch_x $spine_y $far]
   foreach column $columns {
-    dict set taps $column [trunk_buffer clk_tap_$column [lindex $column_x $column] $spine_y $branch]
+    set tap_x [lindex $column_x $column]
+    set leg [trunk_buffer clk_leg_$column [expr {($branch_x + $tap_x) / 2}] $spine_y $branch]
+    dict set taps $column [trunk_buffer clk_tap_$column $tap_x $spine_y $leg]
   }
 }
 puts "clock: trunk of [llength $::trunk_cells] buffers, column pitch [expr {$pitch / double($dbu)}] um"
@@ -180,4 +183,127 @@ proc late_arrival {pin} {
     error "clock: no arrival at $pin"
   }
   return $late
+}
+
+# Bring the registers behind each clock gate to the arrival of the others
+# The tree builder does not balance a gated branch against the rest of its clock. The
+# ring station's hold register, behind a gate that stood at the leaf level, was
+# clocked 136 ps after the other registers, and hold repair padded every counter
+# path into it. A gate moves up one level of its clock's tree at a time while that
+# brings the mean arrival of its registers closer to the mean of the ungated ones,
+# and a leaf buffer left without loads is removed.
+proc gated_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master findMTerm CLK] ne "NULL" && [$term getMTerm] eq [$master findMTerm CLK]} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins clock} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $clock]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene func_SS -digits 1 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    error "clock: no $clock arrival at $pin"
+  }
+  return $late
+}
+
+proc level_clock_gates {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  foreach clock {clk ring_clk} {
+
+    # Find the gates of the clock and the mean arrival of its other registers
+    set gates {}
+    set gated [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      with_output_to_variable text {report_arrival -scene func_SS [get_pins [$inst getName]/CLK]}
+      if {![regexp "\\($clock \\^\\) r" $text]} {
+        continue
+      }
+      set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      lappend gates $inst
+      foreach pin $pins {
+        dict set gated $pin 1
+      }
+      dict set members [$inst getName] $pins
+    }
+    set others {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[get_property $pin is_clock] == 1 && ![dict exists $gated $name] && [string match */CLK $name]} {
+        lappend others $name
+      }
+    }
+    if {[llength $others] == 0} {
+      continue
+    }
+    set target [mean_arrival $others $clock]
+
+    # Move each late gate up while that helps
+    foreach inst $gates {
+      set pins [dict get $members [$inst getName]]
+      set arrival [mean_arrival $pins $clock]
+      set start $arrival
+      set moves 0
+      while {1} {
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        set driver ""
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+        set step [expr {[clock_arrival [$driver getName]/A $clock] - [clock_arrival [$inst getName]/CLK $clock]}]
+        if {abs($arrival + $step - $target) >= abs($arrival - $target)} {
+          break
+        }
+        $iterm disconnect
+        $iterm connect $upper
+        set arrival [expr {$arrival + $step}]
+        incr moves
+        if {[llength [$net getITerms]] == 1} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+        }
+        estimate_parasitics -placement
+      }
+      if {$moves > 0} {
+        puts [format "clock: gate %s moved up %d levels, its registers from %.1f to %.1f ps against %.1f" \
+          [$inst getName] $moves $start [mean_arrival $pins $clock] $target]
+      }
+    }
+  }
 }

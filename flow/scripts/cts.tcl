@@ -50,9 +50,10 @@ set ::clock_tree_built 1
 read_scene_constraints
 estimate_parasitics -placement
 
-# Bring the top's lane pins to one arrival
+# Bring the top's lane pins and gated registers to one arrival
 if {$::env(FLOW_LEVEL) eq "top"} {
   level_lane_pins
+  level_clock_gates
   detailed_placement
   estimate_parasitics -placement
 }
