@@ -42,7 +42,8 @@
       "+test=collection",
       "+test=resets",
       "+test=errors",
-      "+test=workload"
+      "+test=workload",
+      "+test=lanes"
     ]
   },
   "spec": "doc/interface.rst",

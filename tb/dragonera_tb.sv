@@ -5,7 +5,7 @@
 module dragonera_tb;
 
   localparam int MAX_BEATS = 2048;
-  localparam int MAX_READS = 64;
+  localparam int MAX_READS = 160;
   localparam int MAX_CANDIDATES = 2048;
   localparam int MAX_IMAGE = 8192;
   localparam int LANES = 8;
@@ -222,6 +222,7 @@ module dragonera_tb;
 
   task automatic load_case();
     string directory = {"tests/cases/top/", test};
+    int handle;
     read_beats[0] = '1;
     read_table[0] = '1;
     expected[0] = '1;
@@ -231,7 +232,14 @@ module dragonera_tb;
     $readmemh({directory, ".table.hex"}, read_table);
     $readmemh({directory, ".cands.hex"}, expected);
     $readmemh({directory, ".config.hex"}, config_words);
-    $readmemh("tests/cases/top/index.hex", image);
+    // Take the case's own index image where it has one
+    handle = $fopen({directory, ".index.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh({directory, ".index.hex"}, image);
+    end else begin
+      $readmemh("tests/cases/top/index.hex", image);
+    end
     if (read_beats[0] > MAX_BEATS || read_table[0] > MAX_READS || expected[0] > MAX_CANDIDATES
         || image[0] > MAX_IMAGE || config_words[0] > 8) begin
       fail($sformatf("case files of %s missing or too large", test));
@@ -285,9 +293,12 @@ module dragonera_tb;
   int round_trip = 150;
   int address_stall_percent = 0;
   int address_throttle = 1;
+  bit address_hold = 1'b0;
   int gap_percent = 0;
   int candidate_stall_percent = 0;
   int candidate_hold_period = 0;
+  bit link_hold = 1'b0;
+  bit link_alternate = 1'b0;
   int ring_stall_percent = 0;
   bit offer_stream_in_reset = 1'b0;
   bit ring_trace = 1'b0;
@@ -349,6 +360,7 @@ module dragonera_tb;
   int read_lane [0:MAX_READS];
   int candidates_total = 0;
   bit lane_order_check = 1'b0;
+  int link_order [$];
 
   function automatic string describe(logic [127:0] word);
     return $sformatf("read %04h window %0d strand %0d diagonals %0d..%0d span %0d..%0d votes %0d",
@@ -393,11 +405,15 @@ module dragonera_tb;
       end
       candidates_received[read]++;
       candidates_total++;
+      if (link_alternate) begin
+        link_order.push_back(read);
+      end
     end
 
     // Hold the link for the first 300 cycles of every hold period, so that the chains fill
     cand_ready <= $urandom_range(0, 99) >= candidate_stall_percent
-                  && (candidate_hold_period == 0 || cycle % candidate_hold_period >= 300);
+                  && (candidate_hold_period == 0 || cycle % candidate_hold_period >= 300)
+                  && !link_hold && (!link_alternate || cycle % 2 == 0);
   end
 
   // Index memories
@@ -572,7 +588,8 @@ module dragonera_tb;
           end
         end
         throttle_count[master] = (throttle_count[master] + 1) % address_throttle;
-        arready[master] <= throttle_count[master] == 0 && $urandom_range(0, 99) >= address_stall_percent;
+        arready[master] <= throttle_count[master] == 0 && $urandom_range(0, 99) >= address_stall_percent
+                           && !address_hold;
       end
     end
   end
@@ -924,11 +941,12 @@ module dragonera_tb;
     return memory_idle() && next_beat > send_limit && !reads_tvalid && !cand_valid;
   endfunction
 
-  task automatic wait_idle(input int limit = 400000);
+  // The default quiet time is longer than two passes of 512 hits, which a lane may merge after
+  // its last beat
+  task automatic wait_idle(input int limit = 400000, input int quiet_cycles = 1100);
     int quiet = 0;
     int waited = 0;
-    // Stay quiet longer than two passes of 512 hits, which a lane may merge after its last beat
-    while (quiet < 1100) begin
+    while (quiet < quiet_cycles) begin
       @(posedge clk);
       waited++;
       quiet = block_idle() ? quiet + 1 : 0;
@@ -1363,6 +1381,103 @@ module dragonera_tb;
     wait_idle();
   endtask
 
+  // Send one read to each lane and let the block go idle
+  task automatic send_batch(input int first);
+    send_reads(first + LANES - 1);
+    wait_idle(400000, 200);
+  endtask
+
+  // Apply a configuration while the reads of a batch wait on their map reads, then send the
+  // next batch at once, so that each lane takes a read of the new generation behind one of the
+  // old
+  task automatic apply_under_load(input int first, input int phase);
+    address_hold = 1'b1;
+    send_reads(first + LANES - 1);
+    while (next_beat <= send_limit) @(posedge clk);
+    repeat (300) @(posedge clk);
+    apply_inflight(phase);
+    send_reads(phase_first(phase) + LANES - 1);
+    while (next_beat <= send_limit) @(posedge clk);
+    repeat (300) @(posedge clk);
+    address_hold = 1'b0;
+    wait_idle(400000, 200);
+    wait_lanes_clear(0);
+    $display("reads %0d to %0d took configuration %0d behind configuration %0d", phase_first(phase),
+             phase_first(phase) + LANES - 1, phase, phase - 1);
+  endtask
+
+  task automatic test_lanes();
+    longint misses = 0;
+    int batches = phase_first(1) / LANES;
+
+    // Walk one cache set through its ways, one lookup at a time
+    apply_phase(0);
+    address_stall_percent = 20;
+    for (int first = 0; first < phase_first(1); first += LANES) begin
+      send_batch(first);
+    end
+    address_stall_percent = 0;
+    for (int read = 0; read < phase_first(1); read += LANES) begin
+      misses += table_field(read, 416, 16);
+    end
+    snapshot_lanes();
+    read_lane_counters('h40B);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_counters[lane][LANE_READS] != batches) begin
+        fail($sformatf("lane %0d took %0d reads of %0d batches", lane, lane_counters[lane][LANE_READS], batches));
+      end
+      if (lane_counters[lane][LANE_MISSES] != misses) begin
+        fail($sformatf("lane %0d missed the cache %0d times, model %0d", lane, lane_counters[lane][LANE_MISSES], misses));
+      end
+    end
+    $display("every lane took one read of each of %0d batches and missed the cache %0d times", batches, misses);
+
+    // Switch generations under load, once each way
+    apply_phase(1);
+    apply_under_load(phase_first(1), 2);
+    apply_under_load(phase_first(2) + LANES, 3);
+
+    // Send the sliding-minimum reads, each batch behind the one before it
+    apply_phase(4);
+    for (int first = phase_first(4); first < phase_first(5); first += LANES) begin
+      send_batch(first);
+    end
+
+    // Fill the link from lanes 0 and 4, then take a candidate every other cycle
+    apply_phase(5);
+    set_lanes(8'h11);
+    lane_mask_check = 1'b1;
+    link_hold = 1'b1;
+    send_reads(read_count - 1);
+    while (next_beat <= send_limit) @(posedge clk);
+    repeat (3000) @(posedge clk);
+    link_hold = 1'b0;
+    link_alternate = 1'b1;
+    wait_idle(400000, 200);
+    link_alternate = 1'b0;
+    check_link_share(12);
+  endtask
+
+  // Both lanes hold candidates for far longer than the first takes, so each must get every
+  // other one of them
+  task automatic check_link_share(input int count);
+    int run = 0;
+    int longest = 0;
+    string line = "";
+    if (link_order.size() < count) begin
+      fail($sformatf("only %0d candidates taken after the link hold", link_order.size()));
+    end
+    for (int index = 0; index < count; index++) begin
+      run = (index > 0 && link_order[index] == link_order[index - 1]) ? run + 1 : 1;
+      if (run > longest) longest = run;
+      line = {line, $sformatf(" %0d", link_order[index])};
+    end
+    $display("first %0d candidates after the link hold came from reads%s", count, line);
+    if (longest > 3) begin
+      fail($sformatf("one lane took %0d candidates in a row of the link that two lanes share", longest));
+    end
+  endtask
+
   // Watchdog
   initial begin
     int limit_us = 120;
@@ -1408,6 +1523,7 @@ module dragonera_tb;
       "resets": test_resets();
       "errors": test_errors();
       "workload": test_workload();
+      "lanes": test_lanes();
       default: fail({"unknown test ", test});
     endcase
     if (test != "errors") begin
