@@ -79,6 +79,10 @@ export HOLD_MARGIN      = 5
 # Share of the 120 ps data slew limit that repairs after the tree keep in hand. The
 # layout tool's extraction put a lane net at 120 ps that sign-off read at 141 ps.
 export SLEW_MARGIN      = 20
+# Loads a net may keep in the repairs after the tree. Setup repair built trees of a
+# BUFx8 into 12 or 13 INVx8 over up to 40 um of M2 and M3, whose far loads sign-off
+# read at up to 142 ps, where the layout tool's own delay model gave 41 ps.
+export MAX_FANOUT       = 10
 
 # Routing
 # Detailed routing starts only within this many ps of closing at global route.

@@ -66,6 +66,7 @@ report_scenes $reports/slack_before_repair.rpt
 # Repair setup at SS, then hold at FF
 # The nets are repaired again after timing, because setup repair builds buffer trees
 # of its own and leaves their slew to the limit without the margin.
+run_hook fanout_limit
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap

@@ -25,6 +25,7 @@ report_scenes $reports/slack_groute_before_repair.rpt
 # Repair on the global routes
 # The nets are repaired again after timing, as after the clock tree.
 global_route -start_incremental
+run_hook fanout_limit
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
