@@ -356,6 +356,20 @@ centre, and then as an H-tree on M6 to four column taps, which feed the clock pi
 middle of each lane's spine edge. Lane trunks run on M5 and M6 with only the leaf level
 below. ``ring_clk`` enters from the west and runs along the spine on M6.
 
+The trunk wires are resistive enough that slew grows with the square of a leg's length.
+At twice the default width a 140 um leg of M6 reached 64 to 71 ps of slew at SS against
+the 60 ps limit, so no leg of the H-tree is longer than about 90 um: from the root, two
+repeaters on each side lead to a branch buffer between two columns, and a repeater
+halfway to each tap follows. Every tap is then seven buffers from the port. Registers
+behind a clock gate form a branch of their own, which the tree builder does not balance
+against the rest, so each gate is moved up its tree until its registers arrive close to
+the mean of the others.
+
+The port budgets below count from the mean clock arrival, but not its on-chip variation.
+With about 500 ps of insertion at the top, the 5% early and 9.2% late derates put some
+70 ps between the reference arrival of an input and the early arrival at its register at
+SS, which the port paths must absorb, and hold buffers on inputs at FF take more.
+
 =========================== =============================================
 budget                      split
 =========================== =============================================

@@ -69,4 +69,16 @@ lane_rework.rst    dragonera, N3 at 6dc090f  final        101.6    0          5.
 lane_rework.rst    seed_lane, Z1 at 7993c36  final        20.9     0          10.1      0        0     16,839
 lane_rework.rst    dragonera, Z2 at 7993c36  final        92.6     0          5.1       1        0     262,125
 lane_rework.rst    seed_lane, CI at ccb8c95  placement    36.4     0
+route_second.rst   seed_lane, L1 at f4c4d29  final        21.9     0          7.7       0        0     16,838
+route_second.rst   dragonera, A1 on L1       global route -55.3               7.1
+route_second.rst   dragonera, A2 on L1       final        112.0    0          5.2                0     262,086
+route_second.rst   dragonera, B on L1        final        115.1    0          5.0                0
+route_second.rst   seed_lane, L2 at 28d84ad  final        20.9     0          7.2       0        0     16,838
+route_second.rst   dragonera, C1 on L2       final        99.3     0          5.0                0
+route_second.rst   dragonera, C2 on L2       final        32.5     0          5.6                0
+route_second.rst   dragonera, E1 at a5bed3a  final        28.2     0          5.0                3     261,851
+route_second.rst   dragonera, E2 on L2       final        37.2     0          5.0                0
+route_second.rst   dragonera, E3 at a5bed3a  final        28.2     0          5.0                3     261,851
+route_second.rst   seed_lane, L3 at e2c5cea  final        13.8     0          8.3       0        0     17,230
+route_second.rst   dragonera, F1 at e2c5cea  final        88.8     0          5.1                0     261,891
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========
