@@ -42,9 +42,12 @@ puts "wrote $out/$::env(DESIGN_NAME)_$corner.lib"
 # closed. A lane closed in full, or with its edge shapes merged, left the top's router
 # no access to 2,858 of the lanes' pins (DRT-0073). The pin margin's obstructions
 # only keep the lane's own wires out, so they are left out of the abstract. Each
-# obstruction is cut back to PIN_GAP around a signal pin, since a wire there is the
-# pin's own net. Supply pins cut nothing: the obstruction over a strap pin is the
-# lane's wiring below it, and without it the top's straps short to that wiring.
+# obstruction is cut back to the shape of a signal pin, since a wire there is the
+# pin's own net. Cut back a further 0.1 um, neighbouring pins left a free strip along
+# the lane's edge over their own wires, and the top's router ran other nets there,
+# five shorts in LVS of the merged GDS. Supply pins cut nothing: the obstruction over a
+# strap pin is the lane's wiring below it, and without it the top's straps short to
+# that wiring.
 if {$corner eq "SS"} {
   set block [ord::get_db_block]
   foreach obstruction [$block getObstructions] {
@@ -106,8 +109,7 @@ if {$corner eq "SS"} {
     return $result
   }
 
-  # Cut the obstructions back around the signal pins
-  set gap [env_or PIN_GAP 0.1]
+  # Cut the signal pins out of the obstructions
   set kept {}
   set cut 0
   set section ""
@@ -120,8 +122,7 @@ if {$corner eq "SS"} {
         && [dict exists $pins $current]} {
       set rects [list [list $x0 $y0 $x1 $y1]]
       foreach pin [dict get $pins $current] {
-        lassign $pin px0 py0 px1 py1
-        set rects [cut_rects $rects [list [expr {$px0 - $gap}] [expr {$py0 - $gap}] [expr {$px1 + $gap}] [expr {$py1 + $gap}]]]
+        set rects [cut_rects $rects $pin]
       }
       if {$rects ne [list [list $x0 $y0 $x1 $y1]]} {
         incr cut
