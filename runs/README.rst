@@ -81,4 +81,5 @@ route_second.rst   dragonera, E2 on L2       final        37.2     0          5.
 route_second.rst   dragonera, E3 at a5bed3a  final        28.2     0          5.0                3     261,851
 route_second.rst   seed_lane, L3 at e2c5cea  final        13.8     0          8.3       0        0     17,230
 route_second.rst   dragonera, F1 at e2c5cea  final        88.8     0          5.1                0     261,891
+route_second.rst   dragonera, F2 at e440f0f  final        83.1     0          6.2                13    261,944
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

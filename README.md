@@ -9,54 +9,65 @@ buffer, and votes on the diagonals to emit candidate loci on a 128-bit link. The
 targets ASAP7 at 1.0 GHz at the slow corner under a ten-year long-life grade, with 48
 SRAM macros.
 
-![Routed top level (run T9): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
+![Routed top level (run F2): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
 
 ## Status
 
-Nothing is signed off yet. Both levels are routed at full size to GDS, with every unit and
-all 48 SRAMs, and meet the clock with propagated clocks on extracted wires. Both benches
-pass every run, and the lane's mutants and both levels' coverage meet their bars. The open
-items stand in `signoff/pending` with their figures. The main ones are the top's LVS (six
-shorts from the lane abstract, whose cause is found), the top's DRC, which no run has
-finished, the top's mutant bar (24 of 30 against 26), clock wires below M5 in the lane,
-and the top's insertion delay and skew, and hold at FF in the flat timing of the top with its
-lanes (-11.6 ps). The lane is 2.5 times and the top's own logic 1.7
-times the planned cell count (`doc/design_review.rst`, R15).
+The lane is signed off at its level: its whole sign-off run W3 gives SIGNOFF PASS and its
+own checks pass. The top is not signed off. Both levels are routed at full size to GDS,
+with every unit and all 48 SRAMs, and meet the clock with propagated clocks on extracted
+wires. Both benches pass every run, and both levels meet their coverage and mutant bars.
 
-RTL freeze: the RTL is frozen at commit `6dc090f`. The frozen lane die is 267.786 x
-118.800 um (31,813 um2, core 31,668 um2 at 52.0% utilization), and the top's strip is
-1,106.298 x 278.910 um (3.97:1), derived in `doc/plan.rst` under "Sizes and floorplan".
-Later RTL changes need a reason from a report, a review or a failing test.
+The top's whole run W4 on F2 passed 22 checks, DRC on 622 windows and LVS among them, and
+left two open: 3,024 end-of-line keep-out markers on M5 between the top's wires and the
+lane abstract at the lane pins, and the levels check, which wanted a run of the lane on
+the GDS that the top stands on and passed in a run of that check alone after W3. The
+project's own checks still miss at the top: clock wires hop below M6 under the strap via
+stacks, the trunks reach the lane pins after the plan's 300 ps share, and the flat timing
+of the top with its lanes misses hold at FF on input ports and on clock-crossing paths in
+scan shift. The open items stand in `signoff/pending` with their figures. The lane is 2.5
+times and the top's own logic 1.7 times the planned cell count
+(`doc/design_review.rst`, R15).
 
-The figures below name their runs, which are rows of `runs/README.rst`. Z1 and Z2 are
-`make gds-seed_lane abstract-seed_lane gds-dragonera` on commit `7993c36` (the RTL of
-`6dc090f` with the lane's `irsp_ready` constrained). N2 is the lane on `6dc090f`, whose whole
-sign-off run is recorded in `runs/lane_rework.rst`. "Bench" is `make bench` on `6dc090f`.
+RTL freeze: the RTL is frozen at commit `6dc090f`. One change followed, with its reason
+from a report: `reset_sync`'s bypass became a kit AND-OR cell in `01b52b8`, because
+synthesis mapped the multiplexer with a consensus term through which the raw reset
+reached the registers, and the crossing check failed the top's reset entry. The frozen
+lane die is 267.786 x 118.800 um (31,813 um2, core 31,668 um2 at 52.0% utilization), and
+the top's strip is 1,106.298 x 278.910 um (3.97:1), derived in `doc/plan.rst` under
+"Sizes and floorplan".
+
+The figures below name their runs, which are rows of `runs/README.rst` with their records
+in `runs/route_second.rst`. L3 and F2 are `make gds-dragonera` on commit `e440f0f` (the
+lane of L3 was first built on `e2c5cea` and is the same to the byte); W2 is the whole
+sign-off run of the lane on L2 (commit `28d84ad`, the same flow without the fanout limit),
+W3 that of the lane on L3, and W4 that of the top on F2. "CI trial" is `.ci/run` on a
+fresh clone of `d6d205b`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +20.9 ps, top +92.6 ps, propagated clocks, extracted wires | Z1, Z2 |
-| hold | at FF on fresh silicon | lane +10.1 ps, top +5.1 ps | Z1, Z2 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +14.1 ps, top +79.1 ps, at sign-off | W3, W4 |
+| hold | at FF on fresh silicon | lane +7.8 ps, top +5.8 ps, at sign-off | W3, W4 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels | early sign-off in CI |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,765 | bench, top `workload` |
-| probe latency | at most 8 cycles | at most 4 | bench, both levels |
-| loaded merge | one merged hit every cycle | 9,070 hits in 9,070 cycles | bench, lane `drain` |
-| lane size | about 26,000 cells | 67,358 cells, 16,360 flops, at `MERGE_FANIN` 8 | Z1 (synthesis) |
-| top's own logic | about 16,000 cells | 27,280 cells | Z2 (synthesis) |
-| whole block | about 224,000 cells | about 566,000 | Z1, Z2 (synthesis) |
-| lane utilization | 52% | 52.0% (core 31,668 um2) | Z1 (floorplan check) |
-| channels between lanes | at most 12 um | under 12 um, lane columns on a 0.432 um grid | Z2 |
-| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | Z2 |
-| SLVT share | at most 35% of cells | 3.3% in the lane, 3.4% at the top | Z1, Z2 (own check) |
-| data and clock transition | 120 ps and 60 ps at SS | lane passes; top: 16 constant index outputs at up to 129 ps (open) | N2 sign-off; T9 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | lane 211.7 ps and 26.7 ps; through the top 672.7 ps and 176.4 ps (open) | Z1, Z2 (own check) |
-| clock wires below M5 in a lane or M6 at the top | none | 13 shapes on 7 nets in the lane, 397 on 23 nets at the top (open) | Z1, Z2 (own check) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | Z1, Z2 (floorplan check) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane passes; top not judged (open) | N2 sign-off |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | Z2 |
-| coverage | 90% of lines and branches | lane 99.1% and 98.8%; top passes | `signoff --only coverage` on `6dc090f`; CI trial on `ccb8c95` |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 18; top 24 (open) and 14 | CI trial on `ccb8c95` |
-| derated sign-off at both levels | SIGNOFF PASS | not yet: the whole run of N2 passed every layout, timing, DRC, LVS and IR item, and failed on the unconstrained `irsp_ready` (fixed since) and on one gate-level run of the final netlist; top open | N2, T9 |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W4, top `workload` |
+| probe latency | at most 8 cycles | lane at most 2, top at most 4 | W3, W4 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W3, lane `drain` |
+| lane size | about 26,000 cells | 67,352 cells, 16,360 flops, at `MERGE_FANIN` 8 | W3 (synthesis) |
+| top's own logic | about 16,000 cells | 27,354 cells | W4 (synthesis) |
+| whole block | about 224,000 cells | about 566,000 | W3, W4 (synthesis) |
+| lane utilization | 52% | 52.0% (core 31,668 um2) | L3 (floorplan check) |
+| channels between lanes | at most 12 um | under 12 um, lane columns on a 0.432 um grid | F2 |
+| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | F2 |
+| SLVT share | at most 35% of cells | 5.4% in the lane, 3.2% at the top | L3, F2 (own check) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W3, W4 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 542.4 ps and 37.8 ps, ring_clk 589.6 ps and 86.4 ps; the trunks take 329.5 and 354.3 ps of the plan's 300 ps share (open) | L3, F2 (own check) |
+| clock wires below M5 in a lane or M6 at the top | none | lane none; top 151 shapes on 11 nets (open) | L3, F2 (own check) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L3, F2 (floorplan check) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | both levels pass | W3, W4 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W4 |
+| coverage | 90% of lines and branches | both levels pass | W3, W4, CI trial |
+| mutants | 26 of 30 and 14 of 20 | lane 28 and 18; top 29 and 17 | CI trial |
+| derated sign-off at both levels | SIGNOFF PASS | lane: SIGNOFF PASS; top: not yet, open on routing markers at the lane pins | W3, W4 |
 
 ## Using the repository
 
