@@ -42,7 +42,7 @@ in `runs/route_second.rst`. L3 and F2 are `make gds-dragonera` on commit `e440f0
 lane of L3 was first built on `e2c5cea` and is the same to the byte); W2 is the whole
 sign-off run of the lane on L2 (commit `28d84ad`, the same flow without the fanout limit),
 W3 that of the lane on L3, and W4 that of the top on F2. "CI trial" is `.ci/run` on a
-fresh clone of `d6d205b`.
+fresh clone of `fc980b9` with an empty HOME, which passed in 991 s.
 
 | target | specification | measured | run |
 |---|---|---|---|
