@@ -87,3 +87,9 @@ min = 7600
 [[goal]]
 figure = "bench_probe_latency_cycles"
 max = 8
+
+# the frozen strip, 1,106.298 x 278.910 um: four lane columns with channels of at most
+# 12 um, two lane rows and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 308558

@@ -44,3 +44,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_probe_latency_cycles"
 max = 8
+
+# the frozen lane outline, 267.786 x 118.800 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31813
