@@ -246,6 +246,9 @@ check-slvt-bad:
 # Each level is timed from its latest netlist, with the parasitics that its stage
 # extracted, or with estimates from its placement, which leave out some nets and so
 # fail the annotation count. Clocks are ideal while either level is only placed.
+# The constraints are first resolved in a session of the top with the lanes' views
+# of the same corner, as the top's sign-off reads them, and the flat run reads them
+# as written there.
 FLAT_RUNS = func:SS func:FF shift:SS shift:FF
 
 define level_parasitics
@@ -273,8 +276,16 @@ check-flat-dragonera:
 	@failed=0; \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(call LAYOUT_CHECK,dragonera,flow/checks/top_constraints.tcl,$(CHECKS)/dragonera/flat_$${mode}_$${corner}_sdc.log,\
+	    MODE=$$mode LIB_CORNER=$$corner CLOCKS=$(if $(filter place,$(top_stage) $(lane_stage)),ideal,propagated) \
+	    TOP_NETLIST=$(CHECKS)/dragonera/$(top_stage).v TOP_SPEF=$(CHECKS)/dragonera/flat.spef \
+	    OUTPUT=$(CHECKS)/dragonera/flat_$${mode}_$${corner}.sdc) > /dev/null \
+	    || { grep -E '^FAIL' $(CHECKS)/dragonera/flat_$${mode}_$${corner}_sdc.log || tail -5 $(CHECKS)/dragonera/flat_$${mode}_$${corner}_sdc.log; \
+	      failed=1; continue; }; \
+	  grep -E '^constraints' $(CHECKS)/dragonera/flat_$${mode}_$${corner}_sdc.log; \
 	  $(call LAYOUT_CHECK,dragonera,flow/checks/flat_timing.tcl,$(CHECKS)/dragonera/flat_$${mode}_$${corner}.log,\
 	    $(LANE_SETTINGS) MODE=$$mode LIB_CORNER=$$corner CLOCKS=$(if $(filter place,$(top_stage) $(lane_stage)),ideal,propagated) \
+	    SDC_FILE=$(CHECKS)/dragonera/flat_$${mode}_$${corner}.sdc \
 	    TOP_NETLIST=$(CHECKS)/dragonera/$(top_stage).v LANE_NETLIST=$(CHECKS)/seed_lane/$(lane_stage).v \
 	    TOP_SPEF=$(CHECKS)/dragonera/flat.spef LANE_SPEF=$(CHECKS)/seed_lane/flat.spef \
 	    REPORT=$(CHECKS)/dragonera/flat_$${mode}_$${corner}.rpt) > /dev/null || failed=1; \
