@@ -105,7 +105,7 @@ port               dir   width  meaning
 ``idxM_arsize``    out   3      always 5 (32 bytes)
 ``idxM_arburst``   out   2      always 1 (INCR)
 ``idxM_rvalid``    in    1      RVALID
-``idxM_rready``    out   1      RREADY, from a flop, 0 in reset
+``idxM_rready``    out   1      RREADY, from flops only, 0 in reset
 ``idxM_rdata``     in    256    RDATA
 ``idxM_rid``       in    4      RID
 ``idxM_rresp``     in    2      RRESP; anything but OKAY is an error
@@ -115,7 +115,9 @@ port               dir   width  meaning
 A burst never crosses a 4 KB boundary. The memory may interleave bursts of different IDs
 and must return those of one ID in order. ``rready`` falls for a cycle when the beat at the
 head of the router's stage for a lane cannot be taken by that lane, which happens only while
-the lane's merge takes its SRAMs ahead of a fill.
+the lane's merge or a write-back takes its SRAMs ahead of a fill.
+``rready``, ``arvalid``, ``reads_tready`` and ``cand_valid`` are each the AND
+of the port's own flop and the reset pipeline's flops, so no input reaches them.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -112,7 +112,7 @@ F1     top on L3                                 +88.8     +5.1     no slew miss
 F2     pins cut exactly from the abstract        +83.1     +6.2     no slew miss, 13 router markers
 =====  ========================================  ========  =======  ===================================
 
-Pin cut-back (F2). W3, the whole run of the top on F1, found five shorts in LVS of the
+Pin cut-back (F2). T1, the whole run of the top on F1, found five shorts in LVS of the
 merged GDS, each between the nets of two lane pins, such as ``irsp_data[12]`` and
 ``irsp_data[182]`` of lanes 0 and 1::
 
@@ -141,114 +141,10 @@ checks passed, among them DRC on 65 of 324 windows, LVS, IR drop, electrical, sl
    SIGNOFF PASS seed_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
    faults, record
 
-A whole run of the top on E3 was stopped in its DRC, after it had passed crossings,
+T0, a whole run of the top on E3, was stopped in its DRC, after it had passed crossings,
 equivalence, the RTL check and gate-level simulation of both netlists.
 
-W3, the whole run of the top on F1 at ``-j 4``, passed size, structure, design,
-equivalence, the RTL check, bench, placement, crossings, grid, gate-level simulation
-(16 of 16), coverage, electrical, parasitics, slack (45 of 45 items, both modes at every
-corner), corners and macros, and found the five shorts above. Its DRC draws 622 windows
-of the strip, which at about 2.7 windows a minute would have taken four hours, so it was
-stopped after 33 of them.
-
-W4 is ``signoff run signoff/dragonera.toml --record -j 12`` on F2, 62 minutes. Every
-check of its own passed but two, among them DRC on 622 of 3,108 windows, LVS of the
-merged GDS, IR drop, power, slack (45 of 45 items, setup +79.1 ps, hold +5.8 ps),
-electrical, clocks, crossings, gate-level simulation (16 of 16) and mutants. Power, IR,
-DRC and LVS show as failed only because their pending rows had nothing left to fail
-under, and the rows were removed. Its last lines::
-
-   OPEN  routing      5 of 6 items passed, 3721 s
-           fail rules/Lef58EolKeepOut/M5: 3024 in .../routing/violations.txt: _08162_ and
-           inst:u_lane4 at 644.736 159.810 um, ...
-   OPEN  levels       0 of 1 items passed, 0 s
-           fail seed_lane: no run of its own has judged this GDS
-   SIGNOFF FAIL dragonera (not signed off): 22 passed; failed: power, ir, drc, lvs; open:
-   routing, levels
-
-The routing markers lie where the top's M5 wires end on the lane pins, against the
-obstruction that now abuts each pin. The levels check wanted a whole run of the lane on
-the GDS of L3, which W2 (on L2) is not. After W3, ``--only levels`` on the top passed
-that item. The dragonera rows of ``runs/signoff.csv`` are W4's.
-
-The own checks on F2: scan shift of 36 chains and the four-state reset pass; 151 clock
-shapes on 11 nets below M6; clk 329.5 ps and ring_clk 354.3 ps at the lane pins; clk
-542.4 ps and 37.8 ps, ring_clk 589.6 ps and 86.4 ps to the last register; level offsets
-11.3 and 33.2 ps; SLVT 3.2%; flat func SS setup +34.1 ps, func FF hold -5.2 ps, shift
-FF hold -24.0 ps.
-
-Own checks (``make checks-seed_lane checks-dragonera``), on L2 and E1 and then on L3 and F1:
-
-============================  ===============  ===============  ===============  ===============
-check                         lane L2          top E1           lane L3          top F1
-============================  ===============  ===============  ===============  ===============
-scan shift                    4 chains pass    36 chains pass   4 chains pass    36 chains pass
-four-state reset              pass             pass             pass             pass
-clock layers below the trunk  empty            131 shapes,      empty            105 shapes,
-                                               10 nets                           8 nets
-clk at the lane pins          --               326.8 ps         --               328.7 ps
-clk last register, skew       213.1, 28.3 ps   560.9, 56.8 ps   212.9, 28.7 ps   549.3, 43.4 ps
-ring_clk at the lane pins     --               411.6 ps         --               347.4 ps
-ring_clk last register, skew  180.5, 4.8 ps    678.0, 100.4 ps  181.7, 4.9 ps    594.4, 83.3 ps
-ring_clk level offset         --               56.8 ps          --               40.7 ps
-SLVT share                    3.3%             3.4%             5.4%             3.2%
-flat func SS setup            --               +31.5 ps         --               +34.1 ps
-flat func FF hold             --               -3.9 ps          --               -10.3 ps
-flat shift FF hold            --               not reached      --               -19.4 ps
-============================  ===============  ===============  ===============  ===============
-
-The budgets are 300 ps from the port to the lane pins (the plan's share), 600 ps and
-100 ps to the last register through the hierarchy, 40 ps between the mean arrivals of
-the two levels, and 250 ps and 40 ps inside a lane.
-
-The top's remaining clock-layer shapes are hops of 0.02 to 0.2 um down to M5 and M4,
-where an M6 trunk passes under the via stacks of an M7 strap pair.
-
-Flat hold at FF misses in two places. In functional mode the worst paths are index
-and read inputs into their port registers. The top's own timing meets them with 5.1 ps
-and the flat run, with the lanes' netlists in place of their timing views, reads them
-some 15 ps worse; the cause is not traced. In scan shift the worst are clock-crossing paths inside the lanes (for
-example ``u_lane0/u_ring.snapshot_acknowledge`` into its synchronizer), which shift
-mode times because both clocks then come from the tester in phase: at the top,
-ring_clk reaches the lane pins 18.7 ps after clk.
-
-ring_clk misses its budgets in E1. The tree builder takes it from the west port across
-the strip to the lane pins in 402 to 412 ps, and balances the top's ring registers
-against the lane pins plus the lane's own 180 ps. Run E2 brought it to the spine centre
-first, by a buffer at the port and seven repeaters about 79 um apart, and let the
-tree builder start there. That was worse: the lane pins at 532.3 to 542.7 ps and the
-last register at 813.3 ps. E2 was dropped, and E3 is E1 built again.
-
-==========  =================  ======================  ==========  ===========
-run         ring_clk at lanes  last ring_clk register  spread      level offset
-==========  =================  ======================  ==========  ===========
-E1          401.9 to 411.6 ps  678.0 ps                100.4 ps    56.8 ps
-E2          532.3 to 542.7 ps  813.3 ps                105.2 ps    63.1 ps
-budget      300 ps             600 ps                  100 ps      40 ps
-==========  =================  ======================  ==========  ===========router then left 17 violations, 13 of them end-of-line spacing on M3 between top
-wires and the obstruction next to the pins they reach, and four on M6 between the top's
-VSS and lanes 5 and 7. The ECO stage's closing pass left 13 markers.
-
-Sign-off runs
--------------
-
-W2 is ``signoff run signoff/seed_lane.toml --record`` on L2. It passed 27 checks, among
-them DRC (65 of 324 windows), LVS, IR drop, gate-level simulation of both netlists (24 of
-24 runs), equivalence, crossings, coverage and mutants (28 of 30, 18 of 20), and failed
-electrical as above. L3 then passed ``--only electrical,slack``.
-
-W3 is the whole run of the lane on L3, ``-j 12``, 28 minutes. It gives SIGNOFF PASS: 28
-checks passed, among them DRC on 65 of 324 windows, LVS, IR drop, electrical, slack
-(setup +14.1 ps, hold +7.8 ps), gate-level simulation (24 of 24) and mutants (28 of 30,
-18 of 20). Its figures are the seed_lane rows of ``runs/signoff.csv``::
-
-   SIGNOFF PASS seed_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-   faults, record
-
-A whole run of the top on E3 was stopped in its DRC, after it had passed crossings,
-equivalence, the RTL check and gate-level simulation of both netlists.
-
-W3, the whole run of the top on F1 at ``-j 4``, passed size, structure, design,
+T1, the whole run of the top on F1 at ``-j 4``, passed size, structure, design,
 equivalence, the RTL check, bench, placement, crossings, grid, gate-level simulation
 (16 of 16), coverage, electrical, parasitics, slack (45 of 45 items, both modes at every
 corner), corners and macros, and found the five shorts above. Its DRC draws 622 windows
