@@ -192,6 +192,7 @@ early-dragonera: synth-dragonera
 # Floorplan and scan checks and pictures of the placed levels
 include flow/check.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Benches on the RTL
 # Every run of a level's bench must end on the line BENCH PASS, before the simulator's
@@ -228,20 +229,29 @@ bench-dragonera:
 	$(call bench_level,dragonera,$(TOP_RTL))
 
 # Reference and protocol models
-ifneq ($(wildcard model/model.mk),)
 include model/model.mk
-else
-.PHONY: model
-model:
-	@echo "model: model/model.mk is not written yet"
-	@exit 1
-endif
 
 # Whole sign-off of both levels
-.PHONY: signoff
+# The lane's run comes first, since the top's levels check reads that run on the same
+# GDS and RTL. The own checks of both levels follow, each run to its end whatever
+# failed before it, and the last line says whether every run and check passed.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS = signoff-run-seed_lane signoff-run-dragonera checks-seed_lane checks-dragonera \
+	check-seed_lane check-dragonera
+
+.PHONY: signoff signoff-run-seed_lane signoff-run-dragonera
 signoff: gds-seed_lane abstract-seed_lane gds-dragonera
-	$(call signoff_run,seed_lane) --out $(BUILD)/signoff/seed_lane
-	$(call signoff_run,dragonera) --out $(BUILD)/signoff/dragonera
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED in$$failed"; exit 1; fi; \
+	echo "signoff: both sign-off runs and every own check of both levels passed"
+
+signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
+	$(call signoff_run,$*) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
 
 # Checks on every landing
 .PHONY: ci
