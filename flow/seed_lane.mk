@@ -39,6 +39,17 @@ export MACRO_HALO       = 1.08 0.54
 export PIN_SIDE         = bottom
 export PIN_HOR_LAYERS   = M4
 export PIN_VER_LAYERS   = M5 M3
+# Depth of the band along the pin edge that holds only the pins and their own wires.
+# Each pin stops 0.05 um short of the band's inner edge, past M5's end-of-line keep-out
+# (0.048 um beyond a line end). Each pin layer's channel through the band is open to
+# the layer's spacing from a wide shape on each side (M5 0.072 um, M3 0.018 rounded
+# up), and on M5 a strip 0.025 um beside the pin, just past the keep-out's 0.02425 um,
+# closes the neighbouring tracks.
+export PIN_BAND         = 0.24
+export PIN_END_KEEPOUT  = 0.05
+# Each channel is given as its open side, the strip's gap from the pin and the strip's
+# width.
+export PIN_CHANNEL      = M3 {0.019 0 0} M5 {0.072 0.025 0.023}
 export TAP_CELL         = TAPCELL_ASAP7_75t_R
 # Taps every 25 um keep each cell within the kit's 30 um of a tap
 export TAP_DISTANCE     = 25

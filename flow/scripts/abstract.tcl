@@ -40,26 +40,22 @@ puts "wrote $out/$::env(DESIGN_NAME)_$corner.lib"
 # Write the abstract once, from the slow session
 # Shapes within 1 um of the edge are kept as drawn and the rest of each layer is
 # closed. A lane closed in full, or with its edge shapes merged, left the top's router
-# no access to 2,858 of the lanes' pins (DRT-0073). The pin margin's obstructions
-# only keep the lane's own wires out, so they are left out of the abstract. Each
-# obstruction is cut back to the shape of a signal pin, since a wire there is the
-# pin's own net. Cut back a further 0.1 um, neighbouring pins left a free strip along
-# the lane's edge over their own wires, and the top's router ran other nets there,
-# five shorts in LVS of the merged GDS. Supply pins cut nothing: the obstruction over a
-# strap pin is the lane's wiring below it, and without it the top's straps short to
-# that wiring.
+# no access to 2,858 of the lanes' pins (DRT-0073).
 if {$corner eq "SS"} {
-  set block [ord::get_db_block]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box yMin] == 0 && [[$box getTechLayer] getName] in {M2 M4}} {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
   set lef $out/$::env(DESIGN_NAME).lef
   write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $lef.full
 
-  # Collect the signal pin shapes by layer
+  # Collect each signal pin's channel through the band by layer
+  # The band along the pin edge holds only the pins and the lane's wire into each
+  # pin's inner end, so the obstructions there are cut back over each pin's channel,
+  # which reaches past the pin's end-of-line keep-out sideways and beyond its inner
+  # end, and no further than the band. What the cut opens is either empty in the lane
+  # or the pin's own wire, which the top can reach only through the pin, since the band
+  # is closed on the layers above and below.
+  # Supply pins cut nothing: the obstruction over a strap pin is the lane's wiring
+  # below it, and without it the top's straps short to that wiring.
+  set band $::env(PIN_BAND)
+  set channels $::env(PIN_CHANNEL)
   set channel [open $lef.full]
   set lines [split [read $channel] \n]
   close $channel
@@ -76,8 +72,10 @@ if {$corner eq "SS"} {
       set signal 0
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set current $layer
-    } elseif {$section eq "pin" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
-      dict lappend pins $current [list $x0 $y0 $x1 $y1]
+    } elseif {$section eq "pin" && $signal && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]
+        && [dict exists $channels $current]} {
+      set side [lindex [dict get $channels $current] 0]
+      dict lappend pins $current [list [expr {$x0 - $side}] $y0 [expr {$x1 + $side}] $band]
     }
   }
 
@@ -109,7 +107,7 @@ if {$corner eq "SS"} {
     return $result
   }
 
-  # Cut the signal pins out of the obstructions
+  # Cut the pins' channels out of the obstructions
   set kept {}
   set cut 0
   set section ""
@@ -141,5 +139,5 @@ if {$corner eq "SS"} {
   puts -nonewline $channel [join $kept \n]
   close $channel
   file delete $lef.full
-  puts "wrote $lef, $cut obstruction shapes cut back around signal pins"
+  puts "wrote $lef, $cut obstruction shapes cut back around the signal pins"
 }

@@ -156,12 +156,14 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
       -region $::env(PIN_SIDE):[format %.3f [expr {$low * $width}]]-[format %.3f [expr {$high * $width}]]
   }
 
-  # Make the pins as long as the margin below the core
-  # The top reaches each pin from outside the lane. With the default lengths of 37 and
-  # 84 nm, the lane's own wires covered every pin in the abstract, and the top's router
-  # found no access to 2,650 of them (DRT-0073). The margin is kept free of M2 and M4
-  # below, so that the top can drop a via onto any part of a pin.
-  set pin_length 0.24
+  # Size the pins for a band along the pin edge
+  # The band holds nothing but the pins and the lane's own wire into each of them
+  # (see the power grid stage), so that the lane's abstract is true there. Each pin
+  # stops short of the band's inner edge by the end-of-line keep-out of M5, the larger
+  # of the two pin layers, and the lane's wire joins it at that inner end along the
+  # pin's own track. Pins that ended where their lane wires went on gave the top's
+  # wires 3,024 end-of-line markers against the abstract.
+  set pin_length [expr {$::env(PIN_BAND) - $::env(PIN_END_KEEPOUT)}]
   set_pin_length -ver_length $pin_length
 
   # Put the clock at the middle of the edge, on an M5 track (0.048 um pitch, 0.012
@@ -184,14 +186,6 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   }
   place_pins -hor_layers $::env(PIN_HOR_LAYERS) -ver_layers $::env(PIN_VER_LAYERS) -corner_avoidance 1.0 \
     {*}$exclusions
-
-  # Keep the lane's M2 and M4 wires out of the pin margin
-  # The first rails lie at the core edge, 21 nm above the obstructions. The abstract
-  # leaves these obstructions out.
-  foreach layer {M2 M4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 [expr {round($width * $dbu)}] \
-      [expr {round($pin_length * $dbu)}]
-  }
 
 } else {
 

@@ -80,4 +80,72 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
+# Close the lane's pin band to every other wire
+# M2 to M6 are closed over the band, after the grid so that the straps keep their
+# length. Each pin keeps an open channel of the band's depth on its own layer, as wide
+# as the layer's spacing to a wide shape on either side (PIN_CHANNEL), and on M5 a
+# narrow strip beside the pin closes the neighbouring tracks inside that channel. The
+# lane's wire can then reach a pin only along the pin's own track. M3 to M5 leave the
+# M5 strap columns open, where the straps' via stacks come down to the first rail.
+if {$::env(FLOW_LEVEL) eq "lane"} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set band $::env(PIN_BAND)
+  set channels $::env(PIN_CHANNEL)
+  lassign $::env(LANE_M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+  set strap_columns {}
+  for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+    lappend strap_columns [list [expr {$x - $strap_width / 2 - 0.048}] \
+      [expr {$x + $strap_width * 1.5 + $strap_spacing + 0.048}]]
+  }
+  proc band_obstruction {layer low high} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] [expr {round($low * $dbu)}] 0 \
+      [expr {round($high * $dbu)}] [expr {round($::env(PIN_BAND) * $dbu)}]
+  }
+  set closed 0
+  foreach layer {M2 M3 M4 M5 M6} {
+    set openings {}
+    if {$layer in {M3 M4 M5}} {
+      set openings $strap_columns
+    }
+    if {[dict exists $channels $layer]} {
+      lassign [dict get $channels $layer] side gap strip
+      foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $layer} {
+              continue
+            }
+            set x0 [expr {[$box xMin] / double($dbu)}]
+            set x1 [expr {[$box xMax] / double($dbu)}]
+            lappend openings [list [expr {$x0 - $side}] [expr {$x1 + $side}]]
+            if {$strip > 0} {
+              band_obstruction $layer [expr {$x0 - $gap - $strip}] [expr {$x0 - $gap}]
+              band_obstruction $layer [expr {$x1 + $gap}] [expr {$x1 + $gap + $strip}]
+              incr closed 2
+            }
+          }
+        }
+      }
+    }
+    set x 0.0
+    foreach opening [lsort -real -index 0 $openings] {
+      lassign $opening low high
+      if {$low > $x} {
+        band_obstruction $layer $x $low
+        incr closed
+      }
+      set x [expr {max($x, $high)}]
+    }
+    if {$x < $width} {
+      band_obstruction $layer $x $width
+      incr closed
+    }
+  }
+  puts [format "pdn: pin band of %.3f um closed by %d obstructions" $band $closed]
+}
+
 save_stage pdn
