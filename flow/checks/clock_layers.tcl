@@ -5,8 +5,12 @@ set lowest_trunk_layer [dict create lane 5 top 6]
 set hardened_blocks {seed_lane}
 set tree_cell_pattern {^(BUF|INV|CKINV|ICG|HB)\w*_ASAP7}
 # Wires and vias that lie within this distance of one of the net's own pins are the
-# pin's access, which the router may take on any layer.
-set pin_access_um 1.0
+# pin's access, which the router may take on any layer. A tree cell's pin on M1, or a
+# lane's pin on M5, is reached by a via stack from the trunk layer, which the router may
+# set a few tracks off the pin to reach a free access point. On the routed levels such
+# access reached at most 0.48 um beyond its pin (top G1, lane L3), so 0.5 um takes
+# every stack and leaves any longer low wire in the report.
+set pin_access_um 0.5
 
 proc give_up {message} {
   puts "FAIL cannot check: $message"
@@ -170,11 +174,25 @@ proc inside_any {x0 y0 x1 y1 boxes} {
   return 0
 }
 
+# Measure how far a shape reaches beyond the nearest of the pins
+proc pin_offset {x0 y0 x1 y1 boxes} {
+  set nearest ""
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set reach [expr {max(0, $bx0 - $x0, $by0 - $y0, $x1 - $bx1, $y1 - $by1)}]
+    if {$nearest eq "" || $reach < $nearest} {
+      set nearest $reach
+    }
+  }
+  return $nearest
+}
+
 # Judge every wire and via of the nets above the leaf level
 set lines {}
 set unrouted {}
 set shapes_checked 0
 set pin_access 0
+set farthest 0
 set low_nets [dict create]
 foreach net $above_leaf {
   set boxes [pin_boxes $net $margin]
@@ -230,6 +248,7 @@ foreach net $above_leaf {
     }
     if {[inside_any $x0 $y0 $x1 $y1 $boxes]} {
       incr pin_access
+      set farthest [expr {max($farthest, [pin_offset $x0 $y0 $x1 $y1 [pin_boxes $net 0]])}]
       continue
     }
     dict incr low_nets [$net getName]
@@ -246,7 +265,8 @@ foreach line $lines {
   puts $channel $line
 }
 close $channel
-puts "clock layers: $shapes_checked shapes on [llength $above_leaf] nets, $pin_access taken as pin access within $pin_access_um um"
+puts [format "clock layers: %d shapes on %d nets, %d taken as pin access within %.1f um, reaching at most %.3f um beyond the pin" \
+  $shapes_checked [llength $above_leaf] $pin_access $pin_access_um [expr {$farthest / double($dbu)}]]
 foreach line [lrange $lines 0 9] {
   puts "  $line"
 }

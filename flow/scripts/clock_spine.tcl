@@ -114,18 +114,16 @@ dict for {column count} [lsort -stride 2 -integer -index 0 $counts] {
   puts "clock: tap $column drives $count sinks"
 }
 
-# Hold the trunk on its layers
+# Widen the trunk and keep it as built
 # The trunk runs down the centre channel on M7 and the H-tree along the spine on M6,
 # both at twice the width and spacing, which took another 10 ps off each stage. The
-# tree builder and the repairs leave these cells and nets as they are. The layer of
-# each net is kept as a property for the stages that hold the trunks on their layers.
+# tree builder and the repairs leave these cells and nets as they are. Each trunk net
+# is held on M6 and M7 together, so that the router can step a horizontal run to
+# another track on M7. Held on M6 alone, the runs stepped on M5 and M4 where signal
+# wires took their track, 151 shapes below the trunk layers.
 create_ndr -name clock_trunk -width *2 -spacing *2
-odb::dbStringProperty_create $entry trunk_layers M7
 foreach inst $::trunk_cells {
   set output [[$inst findITerm Y] getNet]
-  if {[lsearch -exact [dict values $taps] $output] < 0 && $output ne $entry} {
-    odb::dbStringProperty_create $output trunk_layers M6
-  }
   assign_ndr -ndr clock_trunk -net [$output getName]
   set_dont_touch [get_cells [$inst getName]]
 }

@@ -82,19 +82,13 @@ proc clock_trunk_nets {} {
 }
 
 # Keep the clock trunks on their layers
-# Each trunk net goes on the level's trunk layers, or on the layer that the top's
-# spine gave it, kept as the net property trunk_layers. Only the leaf nets come down
-# to the signal layers.
+# Each trunk net goes on the level's trunk layers. Only the leaf nets come down to the
+# signal layers.
 proc hold_clock_trunks {} {
   set ::hook_net_layers {}
   set held 0
   foreach net [clock_trunk_nets] {
-    set layers $::env(CLOCK_TRUNK_LAYERS)
-    set property [odb::dbStringProperty_find $net trunk_layers]
-    if {$property ne "NULL"} {
-      set layers [$property getValue]
-    }
-    dict lappend ::hook_net_layers $layers [$net getName]
+    dict lappend ::hook_net_layers $::env(CLOCK_TRUNK_LAYERS) [$net getName]
     incr held
   }
   puts "clock: $held trunk nets to hold on their layers"
