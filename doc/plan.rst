@@ -363,21 +363,44 @@ repeaters on each side lead to a branch buffer between two columns, and a repeat
 halfway to each tap follows. Every tap is then seven buffers from the port. Registers
 behind a clock gate form a branch of their own, which the tree builder does not balance
 against the rest, so each gate is moved up its tree until its registers arrive close to
-the mean of the others.
+the mean of the others. Every net above the leaf level is held on M6 and M7, so
+that it can step to another track on M7.
 
 The port budgets below count from the mean clock arrival, but not its on-chip variation.
 With about 500 ps of insertion at the top, the 5% early and 9.2% late derates put some
 70 ps between the reference arrival of an input and the early arrival at its register at
 SS, which the port paths must absorb, and hold buffers on inputs at FF take more.
 
-=========================== =============================================
-budget                      split
-=========================== =============================================
-insertion delay, 600 ps     top trunk to lane pin 300 ps, lane pin to registers 250 ps,
-                            margin 50 ps
-skew, 100 ps                inside a lane 40 ps, top to the lane pins 20 ps, top registers
-                            against lane registers 40 ps
-=========================== =============================================
+The split of the 600 ps of insertion and the 100 ps of skew starts from the lane's own
+tree, measured on the routed lane L6, and gives the top what is left less a margin of
+20 ps on each clock. ``ring_clk`` comes in at the west edge and crosses up to 850 um of
+the spine to the far lanes, where ``clk`` comes down from the middle of the north edge,
+so its trunk takes a larger share. Inside the lane the ring station's 716 registers sit
+together, so the ring clock needs less of the lane's share.
+
+=============================== ===================== =====================
+budget                          ``clk``               ``ring_clk``
+=============================== ===================== =====================
+lane pin to last register       240 ps (233.6, L6)    190 ps (177.4, L6)
+port to last lane pin           340 ps (328.3, G3)    390 ps (338.3, G3)
+margin to 600 ps                20 ps                 20 ps
+skew inside a lane              40 ps (31.3, L6)      10 ps (6.7, L6)
+skew across the lane pins       20 ps (7.5, G3)       20 ps (11.4, G3)
+top against lane registers      40 ps (24.0, G3)      70 ps (45.0, G3)
+=============================== ===================== =====================
+
+The margin covers the spread of the top's trees from one build to the next: the trunk of
+``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in G1 and 338.3 ps in G3.
+
+In scan shift both clocks come from the tester in phase, and every lane times its paths
+between them, so the lag of ``ring_clk`` behind ``clk`` at the lane pins adds to their
+hold. It was 24 ps in F2 and 2.7 to 15.6 ps in G3. Buffers ahead of the ``clk`` root
+brought the two to within a picosecond (G1), but pushed ``clk`` to 617.1 ps and took
+80 ps from the port paths through the derates, so the lanes take the lag instead. In shift
+their constraints give hold from ``clk`` to ``ring_clk`` 60 ps on top of the 8 ps of
+uncertainty and hold the other way 20 ps, and the top must bring ``ring_clk`` to every
+lane between 20 ps before and 60 ps after ``clk``. Flat timing of G3 holds with 5.6 ps in
+both modes at FF, which the lane's own hold margin (+7.4 ps on L6) covers.
 
 Port budgets
 ------------

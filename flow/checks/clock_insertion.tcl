@@ -1,13 +1,18 @@
 # Clock insertion delay and skew through the hierarchy
 
 # Set the budgets of the clock distribution, in ps
-set lane_insertion_limit 250
-set lane_skew_limit 40
-set pin_insertion_limit 300
+# The split of each clock's insertion and skew between the lane and the top is the
+# plan's, with 20 ps of the 600 ps of insertion left over. In scan shift ring_clk may
+# reach a lane's pins from 20 ps before to 60 ps after clk, which the lane's
+# constraints allow for.
+set lane_insertion_limit [dict create clk 240 ring_clk 190]
+set lane_skew_limit [dict create clk 40 ring_clk 10]
+set pin_insertion_limit [dict create clk 340 ring_clk 390]
 set pin_skew_limit 20
 set total_insertion_limit 600
 set total_skew_limit 100
-set level_offset_limit 40
+set level_offset_limit [dict create clk 40 ring_clk 70]
+set ring_lag_limits {-20 60}
 
 set failures 0
 
@@ -78,6 +83,7 @@ if {[llength [all_clocks]] == 0} {
 
 # Collect the late arrivals of each clock at the registers and the lane pins
 set figures {}
+set pin_arrivals [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set registers {}
@@ -96,6 +102,7 @@ foreach clock [all_clocks] {
       give_up "lane [get_full_name $lane] has no pin $name"
     }
     lappend lane_pins [late_arrival $pin]
+    dict set pin_arrivals [get_full_name $lane] $name [late_arrival $pin]
   }
   if {[llength $registers] == 0} {
     give_up "no registers on clock $name"
@@ -108,10 +115,12 @@ foreach clock [all_clocks] {
 
   # Judge the lane on its own
   if {$level eq "lane"} {
-    result [expr {$high <= $lane_insertion_limit}] "$name insertion" \
-      [format "%.1f ps from the pin to the registers against %d" $high $lane_insertion_limit]
-    result [expr {$high - $low <= $lane_skew_limit}] "$name skew" \
-      [format "%.1f ps across the registers against %d" [expr {$high - $low}] $lane_skew_limit]
+    set limit [dict get $lane_insertion_limit $name]
+    result [expr {$high <= $limit}] "$name insertion" \
+      [format "%.1f ps from the pin to the registers against %d" $high $limit]
+    set limit [dict get $lane_skew_limit $name]
+    result [expr {$high - $low <= $limit}] "$name skew" \
+      [format "%.1f ps across the registers against %d" [expr {$high - $low}] $limit]
     continue
   }
 
@@ -137,8 +146,9 @@ foreach clock [all_clocks] {
   lassign [dict get $lane_figures $name] lane_registers lane_low lane_high lane_mean
   lassign [spread $lane_pins] pin_low pin_high pin_mean
   puts [format "insertion: %s at the %d lane pins %.1f to %.1f ps" $name [llength $lane_pins] $pin_low $pin_high]
-  result [expr {$pin_high <= $pin_insertion_limit}] "$name trunk" \
-    [format "%.1f ps from the port to the lane pins against %d" $pin_high $pin_insertion_limit]
+  set limit [dict get $pin_insertion_limit $name]
+  result [expr {$pin_high <= $limit}] "$name trunk" \
+    [format "%.1f ps from the port to the lane pins against %d" $pin_high $limit]
   result [expr {$pin_high - $pin_low <= $pin_skew_limit}] "$name lane pin skew" \
     [format "%.1f ps across the lane pins against %d" [expr {$pin_high - $pin_low}] $pin_skew_limit]
   set total [expr {max($pin_high + $lane_high, $high)}]
@@ -148,8 +158,24 @@ foreach clock [all_clocks] {
   result [expr {$total - $earliest <= $total_skew_limit}] "$name total skew" \
     [format "%.1f ps across top and lane registers against %d" [expr {$total - $earliest}] $total_skew_limit]
   set offset [expr {abs($mean - ($pin_mean + $lane_mean))}]
-  result [expr {$offset <= $level_offset_limit}] "$name level offset" \
-    [format "%.1f ps between the mean arrivals of top and lane registers against %d" $offset $level_offset_limit]
+  set limit [dict get $level_offset_limit $name]
+  result [expr {$offset <= $limit}] "$name level offset" \
+    [format "%.1f ps between the mean arrivals of top and lane registers against %d" $offset $limit]
+}
+
+# Judge the lag of ring_clk behind clk at each lane's pins
+if {$level ne "lane"} {
+  lassign $ring_lag_limits lag_low lag_high
+  set lags {}
+  dict for {lane clocks} $pin_arrivals {
+    if {![dict exists $clocks clk] || ![dict exists $clocks ring_clk]} {
+      give_up "lane $lane lacks an arrival of clk or ring_clk"
+    }
+    lappend lags [expr {[dict get $clocks ring_clk] - [dict get $clocks clk]}]
+  }
+  lassign [spread $lags] low high mean
+  result [expr {$low >= $lag_low && $high <= $lag_high}] "ring_clk lag at the lane pins" \
+    [format "%.1f to %.1f ps behind clk against %d to %d" $low $high $lag_low $lag_high]
 }
 
 # Keep the figures for the level above

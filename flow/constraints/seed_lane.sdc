@@ -102,4 +102,13 @@ if {$lane_mode eq "func"} {
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     # Drop hold on the core to ring crossing, whose capture clock is asynchronous
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+} else {
+    # Allow for the top's lag of ring_clk behind clk at the pins
+    # In scan shift both clocks come from the tester in phase. ring_clk crosses the top
+    # from the west edge and reaches the lane pins up to 60 ps after clk, where the
+    # top's clk trunk comes from the middle of the north edge. Hold from clk to ring_clk
+    # takes that lag on top of the 8 ps of uncertainty, and hold the other way allows
+    # ring_clk to arrive up to 20 ps before clk.
+    set_clock_uncertainty -hold 68 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_clock_uncertainty -hold 28 -from [get_clocks ring_clk] -to [get_clocks clk]
 }
