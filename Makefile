@@ -78,6 +78,7 @@ hooks_route := net_layers fanout_limit
 hooks_eco := routed_repair route_closing
 sources_dragonera_place := port_fence
 sources_dragonera_cts := clock_spine
+sources_dragonera_eco := clock_trunks
 layout_scripts = $(wildcard $(foreach script,load $(call stage_script,$(2)) $(sources_$(2)) $(sources_$(1)_$(2)),flow/scripts/$(script).tcl)) \
 	$(foreach hook,$(hooks_$(2)),tools/hooks/$(hook).tcl)
 extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib \
@@ -235,8 +236,9 @@ include model/model.mk
 # The lane's run comes first, since the top's levels check reads that run on the same
 # GDS and RTL. The own checks of both levels follow, each run to its end whatever
 # failed before it, and the last line says whether every run and check passed.
-# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_RECORD ?=
+# SIGNOFF_FLAGS passes more options to both runs, such as --record, which writes their
+# figures to runs/signoff.csv, and --release.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = signoff-run-seed_lane signoff-run-dragonera checks-seed_lane checks-dragonera \
 	check-seed_lane check-dragonera
 
@@ -251,7 +253,7 @@ signoff: gds-seed_lane abstract-seed_lane gds-dragonera
 	echo "signoff: both sign-off runs and every own check of both levels passed"
 
 signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
-	$(call signoff_run,$*) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$*
+	$(call signoff_run,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # Checks on every landing
 .PHONY: ci

@@ -8,7 +8,7 @@ set tree_cell_pattern {^(BUF|INV|CKINV|ICG|HB)\w*_ASAP7}
 # pin's access, which the router may take on any layer. A tree cell's pin on M1, or a
 # lane's pin on M5, is reached by a via stack from the trunk layer, which the router may
 # set a few tracks off the pin to reach a free access point. On the routed levels such
-# access reached at most 0.48 um beyond its pin (top G1, lane L3), so 0.5 um takes
+# access reached at most 0.48 um beyond its pin (top K1, lane L3), so 0.5 um takes
 # every stack and leaves any longer low wire in the report.
 set pin_access_um 0.5
 

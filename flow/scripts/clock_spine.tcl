@@ -305,3 +305,58 @@ proc level_clock_gates {} {
     }
   }
 }
+
+# Keep the tree's buffers off the M5 strap columns
+# A tree buffer whose input pin stood beside an M5 strap pair could not be reached by a
+# via stack from M6, and its net came down to M4 a micron away to pass under the
+# straps (K3). Every tree cell whose input pin lies within 0.2 um of a strap column
+# moves sideways until it clears, by whole sites, and is legalized again afterwards.
+proc clear_strap_columns {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.2 * $dbu)}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+
+  # Find the strap columns from the supply wires
+  set columns {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > 10 * $dbu} {
+          lappend columns [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+        }
+      }
+    }
+  }
+
+  # Move each tree cell whose input pin meets a column
+  set moved 0
+  foreach net [clock_trunk_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+          || ![regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach column $columns {
+        lassign $column low high
+        if {[$pin xMax] <= $low || [$pin xMin] >= $high} {
+          continue
+        }
+        set left [expr {[$pin xMax] - $low}]
+        set right [expr {$high - [$pin xMin]}]
+        set shift [expr {$left < $right ? -$left : $right}]
+        set sites [expr {int(ceil(abs($shift) / double($site_width)))}]
+        set step [expr {($shift < 0 ? -1 : 1) * $sites * $site_width}]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        break
+      }
+    }
+  }
+  puts "clock: $moved tree cells moved off the M5 strap columns"
+}

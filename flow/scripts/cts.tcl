@@ -54,6 +54,7 @@ estimate_parasitics -placement
 if {$::env(FLOW_LEVEL) eq "top"} {
   level_lane_pins
   level_clock_gates
+  clear_strap_columns
   detailed_placement
   estimate_parasitics -placement
 }

@@ -11,6 +11,92 @@ set reports $::env(RESULTS_DIR)/eco
 file mkdir $reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# Route again the signal nets that the router's checker still marks
+# The closing pass left one cut spacing marker on V6 of a top port net (K3 with its
+# tree cells moved), so the nets of any marker it leaves are routed once more from
+# their global routes.
+proc reroute_marked_nets {reports} {
+  detailed_route -check_only -output_drc $reports/drc_closing.rpt
+  set channel [open $reports/drc_closing.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+  close $channel
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    return
+  }
+  puts "eco: routing again [llength $nets] nets with markers: [lmap net $nets {$net getName}]"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc_rerouted.rpt -verbose 0
+  run_hook route_closing
+}
+
+# Route again the clock nets that step below the trunk layers
+# A tree net held on M6 and M7 still stepped to another M6 track on M5 where a signal
+# wire held its track (K3, one net, 0.152 um). Each such net is routed again, with the
+# wires around it in place. Shapes within 0.5 um of the net's own pins are the pins'
+# access.
+set rerouted 0
+if {$::env(FLOW_LEVEL) eq "top"} {
+  source [file dirname [info script]]/clock_trunks.tcl
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round(0.5 * $dbu)}]
+  set trunk_bottom [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
+  set lowest [[[ord::get_db_tech] findLayer $trunk_bottom] getRoutingLevel]
+  set low_nets {}
+  foreach net [clock_trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set layer [[$shape getTechVia] getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] >= $lowest} {
+        continue
+      }
+      set near 0
+      foreach box $pins {
+        if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
+            && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend low_nets $net
+        break
+      }
+    }
+  }
+  puts "eco: [llength $low_nets] clock trunk nets step below $trunk_bottom: [lmap net $low_nets {$net getName}]"
+  if {[llength $low_nets] > 0} {
+    global_route -start_incremental
+    foreach net $low_nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/drc_clock.rpt -verbose 0
+    set rerouted 1
+  }
+}
+
 # Time the routed wires
 extract_parasitics -for_timing -ext_model_file $rules
 report_scenes $reports/slack_routed.rpt
@@ -30,6 +116,14 @@ if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $limits > 0} {
   set ::eco_rules $rules
   run_hook routed_repair
   run_hook route_closing
+  reroute_marked_nets $reports
+  save_stage eco
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_scenes $reports/slack.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+} elseif {$rerouted} {
+  run_hook route_closing
+  reroute_marked_nets $reports
   save_stage eco
   extract_parasitics -for_timing -ext_model_file $rules
   report_scenes $reports/slack.rpt
