@@ -342,6 +342,14 @@ side. The cache pair sits at the probe end and the hit-buffer pairs at the merge
 logic fills the band between the SRAMs and the spine edge, with every port registered next
 to its pin.
 
+The lane's pins stand on M3 and M5 along its spine edge, 0.19 um long, in a band 0.24 um
+deep that holds nothing but the pins and the lane's own wire into each of them. M2 to M6
+are closed over the band, with a channel through it for each pin on its own layer, as
+wide as the layer's spacing to a wide shape, and the lane's wire joins each pin at its
+inner end along the pin's track. The abstract opens each pin's whole channel, so the
+top's wire that ends on a pin keeps M5's end-of-line keep-out (0.048 um beyond the end)
+clear of every obstruction.
+
 Lanes route on M1 to M6 and the top on M1 to M7, so the top crosses a lane only on M7,
 which is vertical. All horizontal top wiring runs in the spine on M2, M4 and M6. At the
 centre of each half the spine carries about 640 wires (response bus 264, read bus 144,
@@ -382,24 +390,25 @@ together, so the ring clock needs less of the lane's share.
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
 lane pin to last register       240 ps (233.6, L6)    190 ps (177.4, L6)
-port to last lane pin           340 ps (328.3, G3)    390 ps (338.3, G3)
+port to last lane pin           340 ps (326.9, K4)    390 ps (339.5, K4)
 margin to 600 ps                20 ps                 20 ps
 skew inside a lane              40 ps (31.3, L6)      10 ps (6.7, L6)
-skew across the lane pins       20 ps (7.5, G3)       20 ps (11.4, G3)
-top against lane registers      40 ps (24.0, G3)      70 ps (45.0, G3)
+skew across the lane pins       20 ps (6.5, K4)       20 ps (12.1, K4)
+top against lane registers      40 ps (23.9, K4)      70 ps (47.8, K4)
 =============================== ===================== =====================
 
 The margin covers the spread of the top's trees from one build to the next: the trunk of
-``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in G1 and 338.3 ps in G3.
+``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3 and
+339.5 ps in K4.
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths
 between them, so the lag of ``ring_clk`` behind ``clk`` at the lane pins adds to their
-hold. It was 24 ps in F2 and 2.7 to 15.6 ps in G3. Buffers ahead of the ``clk`` root
-brought the two to within a picosecond (G1), but pushed ``clk`` to 617.1 ps and took
+hold. It was 24 ps in F2 and 4.7 to 16.7 ps in K4. Buffers ahead of the ``clk`` root
+brought the two to within a picosecond (K1), but pushed ``clk`` to 617.1 ps and took
 80 ps from the port paths through the derates, so the lanes take the lag instead. In shift
 their constraints give hold from ``clk`` to ``ring_clk`` 60 ps on top of the 8 ps of
 uncertainty and hold the other way 20 ps, and the top must bring ``ring_clk`` to every
-lane between 20 ps before and 60 ps after ``clk``. Flat timing of G3 holds with 5.6 ps in
+lane between 20 ps before and 60 ps after ``clk``. Flat timing of K4 holds with 6.5 ps in
 both modes at FF, which the lane's own hold margin (+7.4 ps on L6) covers.
 
 Port budgets

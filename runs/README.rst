@@ -82,4 +82,11 @@ route_second.rst   dragonera, E3 at a5bed3a  final        28.2     0          5.
 route_second.rst   seed_lane, L3 at e2c5cea  final        13.8     0          8.3       0        0     17,230
 route_second.rst   dragonera, F1 at e2c5cea  final        88.8     0          5.1                0     261,891
 route_second.rst   dragonera, F2 at e440f0f  final        83.1     0          6.2                13    261,944
+route_third.rst    seed_lane, L4 at b33647f  final        14.6     0          7.3       0        0
+route_third.rst    dragonera, K1 on L4       final        0.6      0          5.4       0        0
+route_third.rst    dragonera, K2 on L4       route        53.5               -20.8     0        0
+route_third.rst    seed_lane, L5             final        8.3      0          7.9       0        0
+route_third.rst    seed_lane, L6 at 4e3d714  final        23.5     0          7.4       0        0     17,339
+route_third.rst    dragonera, K3 on L6       final        48.4     0          5.0       0        0     262,010
+route_third.rst    dragonera, K4 at 3319c17  final        58.7     0          5.4       0        0     261,985
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

@@ -1,0 +1,128 @@
+Third routing pass: pin band, trunk layers, clock lag and flat timing
+====================================================================
+
+The whole run W4 of the top on F2 left two checks open and four own checks failing:
+3,024 end-of-line markers at the lane pins, 151 clock shapes below M6, both clocks over
+the plan's 300 ps share at the lane pins, and flat hold misses of -5.2 ps in
+functional mode and -24.0 ps in scan shift at FF. This record covers the lane runs L4 to
+L6 and the top runs K1 to K3. The commit messages of this pass call K1 to K3 G1 to G3;
+those names belong to the placement runs of ``congestion_top.rst``. Slack is the layout
+tool's, setup at SS with the long-life grade and hold at FF, on extracted wires.
+
+Routing at the lane pins
+------------------------
+
+Every marker of W4 sat at the inner end of a lane pin, two to a pin::
+
+   Lef58EolKeepOut/M5: _08162_ and inst:u_lane4 at 644.736 159.810 um
+   Lef58EolKeepOut/M5: _08162_ and inst:u_lane4 at 644.760 159.810 um
+
+The top's wire and the pin merge into one shape whose line end is the pin's inner end.
+The lane's own wire went on from there along the same track, and in the abstract it is
+an obstruction that abuts the pin, so it touches the corners of M5's end-of-line
+keep-out (0.02425 um beside and 0.048 um beyond the end). Cut back 0.1 um on every side
+(F1), the obstructions had left a free strip along the lane edge over the lane's own
+wires, and the top's router ran other nets there (five LVS shorts in T1).
+
+The lane now keeps a band 0.24 um deep along its pin edge for the pins and their own
+wires. After the power grid, M2 to M6 are closed over the band, with a channel through
+it for each pin on its own layer: as wide as the layer's spacing to a wide shape (0.072
+um on M5), and on M5 with a narrow strip 0.025 um beside the pin on each side that closes
+the neighbouring tracks. Pins are 0.19 um long, so they stop 0.05 um short of the band's
+inner edge, and the lane's wire reaches each pin only along its own track and joins it
+at the inner end. The abstract keeps the band's obstructions and opens each pin's whole
+channel, where the lane has nothing but the pin's own wire, which no other net of the
+top can reach through the closed layers above and below.
+
+The first try (L4a) cut the channels at the keep-out's 0.025 um, and the lane's router
+left 208 spacing violations on M5 against them, since a wide obstruction asks for 0.072
+um. Built before the power grid, the band also made the grid add a strap in the clock
+pin's channel (PDN-0263), which shorted to the clock wire. Both were mended before L4.
+
+Clock wires below the trunk layers
+----------------------------------
+
+The 151 shapes of F2 were steps of 0.02 to 0.2 um from one M6 track to the next, on M5
+and M4. The H-tree's nets were held on M6 alone, a layer that runs one way only, so any
+change of track had to leave the range. Every trunk net of the top is now held on M6 and
+M7. K1 and K2 had empty reports; K3 has three shapes on one tree net below a tap, a
+0.152 um step on M5 at 771.4 um, which stays open::
+
+   clknet_7_7__f_clk_tap_2_out M5 771.408 136.516 771.432 136.668 0.152
+
+Routing the trunk nets first (``-first_nets``) gave a layout identical to K3, byte for
+byte, and was dropped. The report's pin access distance is now 0.5 um: the shapes it
+took as pin access reached at most 0.477 um beyond their pin on K1 and 0.299 um on the
+lane.
+
+Flat timing in functional mode
+------------------------------
+
+The port budgets count from the register nearest the mean clock arrival. With the lanes
+flat, the flat run took the lanes' registers into that mean too, so the reference of the
+index and read inputs moved and hold at FF read -5.2 ps on F2, where the top's own
+timing met it. The flat check now first writes the constraints in a session of the top
+with the lane views of the same corner, as the top's sign-off reads them, and times the
+flat design with those. On F2 the functional hold at FF went from -5.2 to +6.6 ps.
+
+Clock lag at the lane pins
+--------------------------
+
+In scan shift the two clocks come from the tester in phase, and the lane times its paths
+between them as synchronous. ``ring_clk`` enters at the west edge and crosses up to 850
+um of the spine, where ``clk`` comes down from the middle of the north edge, so it
+reaches the lane pins later: 24.8 ps on F2 and 44.3 ps on K1, where flat hold in shift
+missed by as much (-24.0 ps on F2).
+
+K1 put buffers ahead of the ``clk`` root on the routed top, chosen on extracted wires
+(placement's estimate had put the clocks 90 ps apart and the global routes 72 ps). Two
+brought the lane pins to 367.9 and 367.3 ps, but ``clk`` then reached its last register
+at 617.1 ps, and the larger insertion took some 80 ps from the port paths through the
+derates (setup +0.6 ps). Flat hold in shift still missed by 11.6 ps, since the lag
+differs from lane to lane. K2 also gave every tree net double width and spacing; only
+three nets lacked a rule already, ``ring_clk`` came 389.2 ps late and took three buffers,
+and it was dropped.
+
+The lanes now take the lag instead (L6, K3). In shift their constraints give hold from
+``clk`` to ``ring_clk`` 60 ps on top of the 8 ps of uncertainty, and 20 ps the other way,
+and the top must bring ``ring_clk`` to every lane between 20 ps before and 60 ps after
+``clk``. L5 had tried 20 ps both ways and was replaced by L6 before the top used it. L6
+took 1,477 hold buffers at 644 endpoints after the tree. The plan splits the 600 ps and
+100 ps by clock from the lane's measured tree, with 20 ps of margin.
+
+Figures
+-------
+
+=====  ========================================  ========  =======  =====================================
+run    change                                    setup ps  hold ps  result
+=====  ========================================  ========  =======  =====================================
+L4     lane, pin band and channels               +14.6     +7.3     0 router violations
+K1     top on L4, trunks on M6-M7, two buffers   +0.6      +5.4     0 router markers, clk 617.1 ps
+       ahead of the clk root
+K2     K1 with wider tree nets, three buffers    +53.5     -20.8    ring_clk 389.2 ps at the lanes,
+                                                                    dropped (figures before repair)
+L5     lane, 20 ps between the clocks in shift   +8.3      +7.9     replaced by L6
+L6     lane, 60 and 20 ps between the clocks     +23.5     +7.4     0 router violations, 17,339 um2
+K3     top on L6, no balancing buffers           +48.4     +5.0     0 router markers, 262,010 um2
+=====  ========================================  ========  =======  =====================================
+
+Own checks of the top:
+
+=============================  ==================  ==================  ==================
+check                          F2                  K1                  K3
+=============================  ==================  ==================  ==================
+clock shapes below M6          151 on 11 nets      0                   3 on 1 net
+clk at the lane pins           320.4 to 329.5 ps   368.3 to 375.1 ps   320.8 to 328.3 ps
+ring_clk at the lane pins      341.3 to 354.3 ps   360.4 to 373.4 ps   327.0 to 338.3 ps
+ring_clk lag at the lane pins  about 24 ps         about 0 ps          2.7 to 15.6 ps
+clk last register, skew        542.4, 37.8 ps      617.1, 47.6 ps      576.3, 53.2 ps
+ring_clk last register, skew   589.6, 86.4 ps      621.5, 91.0 ps      584.4, 89.9 ps
+ring_clk level offset          33.2 ps             48.9 ps             45.0 ps
+flat func SS setup             +34.1 ps            +4.9 ps             +26.7 ps
+flat func FF hold              +6.6 ps             +0.7 ps             +5.6 ps
+flat shift FF hold             -24.0 ps            -11.6 ps            +5.6 ps
+=============================  ==================  ==================  ==================
+
+F2's functional hold is the figure with the constraints resolved as above. With the
+budgets of this pass (``clk`` 340 ps and ``ring_clk`` 390 ps to the lane pins, level
+offsets 40 and 70 ps) K3 meets every insertion budget.
