@@ -51,7 +51,15 @@ M7. K1 and K2 had empty reports; K3 has three shapes on one tree net below a tap
    clknet_7_7__f_clk_tap_2_out M5 771.408 136.516 771.432 136.668 0.152
 
 Routing the trunk nets first (``-first_nets``) gave a layout identical to K3, byte for
-byte, and was dropped. The report's pin access distance is now 0.5 um: the shapes it
+byte, and was dropped. Routing the marked net again in the ECO stage took it down to M4
+at the same place. The step lay a micron ahead of a tree buffer whose input pin stood
+beside an M5 strap pair, where no via stack from M6 could reach the pin, so the net came
+down early and passed under the straps. In K4 every tree cell whose input pin lies within
+0.2 um of an M5 strap column moves off it by whole sites after the tree (68 cells). The
+routed K4 then had steps on four other trunk nets, which the ECO stage now finds and
+routes again, and the router left one cut spacing marker on V6 of ``idx0_araddr[2]``,
+whose net the ECO stage also routes again. K4's clock-layer report is empty and its
+router leaves no marker. The report's pin access distance is now 0.5 um: the shapes it
 took as pin access reached at most 0.477 um beyond their pin on K1 and 0.299 um on the
 lane.
 
@@ -90,6 +98,36 @@ and the top must bring ``ring_clk`` to every lane between 20 ps before and 60 ps
 took 1,477 hold buffers at 644 endpoints after the tree. The plan splits the 600 ps and
 100 ps by clock from the lane's measured tree, with 20 ps of margin.
 
+Static drop at the top
+----------------------
+
+``make signoff`` on a clean clone of ``5412884`` (S1, the same databases as L6 and K4,
+byte for byte) passed the lane's whole run (W6, SIGNOFF PASS) and every own check of
+both levels, and the top's whole run W7 failed only its drop analysis::
+
+   FAIL  ir           0 of 2 items passed, 2737 s
+           fail drop/VDD: 1.2666 % (at most 1), 8.87 mV at u_lane7 (972.405, 79.182)
+           fail drop/VSS: 1.1121 % (at most 1), 7.79 mV at u_lane7 (972.405, 79.236)
+
+W4 had read 0.57%, because no run of the lane had judged that GDS and the lanes drew no
+current. With each lane at its own run's 51.0 mW, the analysis draws each lane's
+current from its M6 straps at the middle of the lane, 2.2 mA a strap, and the M6
+segments from there to the nearest VDD strap of M7, 2.5 um away, carried most of the
+drop: halving the resistance of M6 alone in a copy of the analysis took VDD from 1.27%
+to 0.86%, halving M7 to 1.15% and M8 to 1.13%. Moving the whole lane grid of M7 so that a
+pair stood over each lane's middle put its straps across the port wires over the lanes
+(153 router markers, K5a). One more pair over the middle of each lane took VDD to 1.06%
+and VSS to 0.96% (K5), and with that pair twice as wide and the M8 straps every 10 um in
+place of 20, to 0.64% and 0.57% (K6), each in the same copy of sign-off's analysis on
+the exported layout. K6 left two cut spacing markers on V6 at port pins of the south
+edge, where ``idx0_araddr[21]`` and ``[30]`` stepped one M7 track on M6 with two vias
+64 nm apart, and one clock net below M6, which three more rounds of second routes did
+not mend. With M8 back at 20 um and the middle pair twice as wide (K7), one such marker
+stayed. With the middle pair three times as wide (K8), the router leaves no marker, the
+clock-layer report is empty, and the copy of the analysis reads 0.96% on VDD and 0.88%
+on VSS. K8 is the design released for sign-off. The ECO stage now routes again, for up
+to three rounds, every signal net with a marker and every trunk net below M6.
+
 Figures
 -------
 
@@ -104,24 +142,34 @@ K2     K1 with wider tree nets, three buffers    +53.5     -20.8    ring_clk 389
 L5     lane, 20 ps between the clocks in shift   +8.3      +7.9     replaced by L6
 L6     lane, 60 and 20 ps between the clocks     +23.5     +7.4     0 router violations, 17,339 um2
 K3     top on L6, no balancing buffers           +48.4     +5.0     0 router markers, 262,010 um2
+K4     K3 with tree cells off the strap columns  +58.7     +5.4     0 router markers, 261,985 um2
+       and the ECO's second routes
+K5     K4 with a strap pair over each lane's     +77.3              0 router markers, drop 1.06%
+       middle
+K6     middle pair twice as wide, M8 every 10 um +76.5              2 router markers, drop 0.64%
+K7     middle pair twice as wide, M8 every 20 um +68.7              1 router marker
+K8     middle pair three times as wide           +46.1              0 router markers, drop 0.96%
 =====  ========================================  ========  =======  =====================================
 
 Own checks of the top:
 
-=============================  ==================  ==================  ==================
-check                          F2                  K1                  K3
-=============================  ==================  ==================  ==================
-clock shapes below M6          151 on 11 nets      0                   3 on 1 net
-clk at the lane pins           320.4 to 329.5 ps   368.3 to 375.1 ps   320.8 to 328.3 ps
-ring_clk at the lane pins      341.3 to 354.3 ps   360.4 to 373.4 ps   327.0 to 338.3 ps
-ring_clk lag at the lane pins  about 24 ps         about 0 ps          2.7 to 15.6 ps
-clk last register, skew        542.4, 37.8 ps      617.1, 47.6 ps      576.3, 53.2 ps
-ring_clk last register, skew   589.6, 86.4 ps      621.5, 91.0 ps      584.4, 89.9 ps
-ring_clk level offset          33.2 ps             48.9 ps             45.0 ps
-flat func SS setup             +34.1 ps            +4.9 ps             +26.7 ps
-flat func FF hold              +6.6 ps             +0.7 ps             +5.6 ps
-flat shift FF hold             -24.0 ps            -11.6 ps            +5.6 ps
-=============================  ==================  ==================  ==================
+=============================  ==================  ==================  ==================  ==================
+check                          F2                  K1                  K3                  K4
+=============================  ==================  ==================  ==================  ==================
+clock shapes below M6          151 on 11 nets      0                   3 on 1 net          0
+clk at the lane pins           320.4 to 329.5 ps   368.3 to 375.1 ps   320.8 to 328.3 ps   320.4 to 326.9 ps
+ring_clk at the lane pins      341.3 to 354.3 ps   360.4 to 373.4 ps   327.0 to 338.3 ps   327.4 to 339.5 ps
+ring_clk lag at the lane pins  about 24 ps         about 0 ps          2.7 to 15.6 ps      4.7 to 16.7 ps
+clk last register, skew        542.4, 37.8 ps      617.1, 47.6 ps      576.3, 53.2 ps      576.1, 53.3 ps
+ring_clk last register, skew   589.6, 86.4 ps      621.5, 91.0 ps      584.4, 89.9 ps      588.6, 91.5 ps
+ring_clk level offset          33.2 ps             48.9 ps             45.0 ps             47.8 ps
+flat func SS setup             +34.1 ps            +4.9 ps             +26.7 ps            +26.7 ps
+flat func FF hold              +6.6 ps             +0.7 ps             +5.6 ps             +6.5 ps
+flat shift FF hold             -24.0 ps            -11.6 ps            +5.6 ps             +6.5 ps
+=============================  ==================  ==================  ==================  ==================
+
+K1 was measured with a pin access distance of 1.0 um and the others with 0.5 um. K4's
+scan shift of 36 chains, four-state reset, SLVT share (5.1%) and floorplan check pass.
 
 F2's functional hold is the figure with the constraints resolved as above. With the
 budgets of this pass (``clk`` 340 ps and ``ring_clk`` 390 ps to the lane pins, level

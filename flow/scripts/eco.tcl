@@ -11,43 +11,11 @@ set reports $::env(RESULTS_DIR)/eco
 file mkdir $reports
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Route again the signal nets that the router's checker still marks
-# The closing pass left one cut spacing marker on V6 of a top port net (K3 with its
-# tree cells moved), so the nets of any marker it leaves are routed once more from
-# their global routes.
-proc reroute_marked_nets {reports} {
-  detailed_route -check_only -output_drc $reports/drc_closing.rpt
-  set channel [open $reports/drc_closing.rpt]
-  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
-  close $channel
-  set nets {}
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {[llength $nets] == 0} {
-    return
-  }
-  puts "eco: routing again [llength $nets] nets with markers: [lmap net $nets {$net getName}]"
-  global_route -start_incremental
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/drc_rerouted.rpt -verbose 0
-  run_hook route_closing
-}
-
-# Route again the clock nets that step below the trunk layers
+# Find the clock nets that step below the trunk layers
 # A tree net held on M6 and M7 still stepped to another M6 track on M5 where a signal
-# wire held its track (K3, one net, 0.152 um). Each such net is routed again, with the
-# wires around it in place. Shapes within 0.5 um of the net's own pins are the pins'
+# wire held its track (K3). Shapes within 0.5 um of the net's own pins are the pins'
 # access.
-set rerouted 0
-if {$::env(FLOW_LEVEL) eq "top"} {
-  source [file dirname [info script]]/clock_trunks.tcl
+proc low_trunk_nets {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round(0.5 * $dbu)}]
   set trunk_bottom [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
@@ -85,7 +53,66 @@ if {$::env(FLOW_LEVEL) eq "top"} {
       }
     }
   }
-  puts "eco: [llength $low_nets] clock trunk nets step below $trunk_bottom: [lmap net $low_nets {$net getName}]"
+  return $low_nets
+}
+
+# Find the signal nets that the router's checker marks
+proc marked_nets {reports} {
+  detailed_route -check_only -output_drc $reports/drc_closing.rpt
+  set channel [open $reports/drc_closing.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $channel]]]
+  close $channel
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Route nets again from their global routes, with the wires around them in place
+proc reroute_nets {nets reports} {
+  puts "eco: routing again [llength $nets] nets: [lmap net $nets {$net getName}]"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc_rerouted.rpt -verbose 0
+  run_hook route_closing
+}
+
+# Route again what the closing pass leaves, up to three rounds
+# After the repairs the closing pass left cut spacing markers on V6 of top port nets
+# near the south edge (K4, K6), and second routes of the clock nets could step below M6
+# elsewhere, so both kinds of net are routed again while any is left.
+proc nets_to_route_again {reports} {
+  set nets [marked_nets $reports]
+  if {$::env(FLOW_LEVEL) eq "top"} {
+    set nets [concat $nets [low_trunk_nets]]
+  }
+  return [lsort -unique $nets]
+}
+
+proc finish_second_routes {reports} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [nets_to_route_again $reports]
+    if {[llength $nets] == 0} {
+      return
+    }
+    reroute_nets $nets $reports
+  }
+  puts "eco: [llength [nets_to_route_again $reports]] nets still to route again after three rounds"
+}
+
+# Route again the clock nets that step below the trunk layers
+set rerouted 0
+if {$::env(FLOW_LEVEL) eq "top"} {
+  source [file dirname [info script]]/clock_trunks.tcl
+  set low_nets [low_trunk_nets]
+  puts "eco: [llength $low_nets] clock trunk nets step below the trunk layers: [lmap net $low_nets {$net getName}]"
   if {[llength $low_nets] > 0} {
     global_route -start_incremental
     foreach net $low_nets {
@@ -116,14 +143,14 @@ if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $limits > 0} {
   set ::eco_rules $rules
   run_hook routed_repair
   run_hook route_closing
-  reroute_marked_nets $reports
+  finish_second_routes $reports
   save_stage eco
   extract_parasitics -for_timing -ext_model_file $rules
   report_scenes $reports/slack.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
 } elseif {$rerouted} {
   run_hook route_closing
-  reroute_marked_nets $reports
+  finish_second_routes $reports
   save_stage eco
   extract_parasitics -for_timing -ext_model_file $rules
   report_scenes $reports/slack.rpt

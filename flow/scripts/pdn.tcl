@@ -65,10 +65,21 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   # Join each lane's M6 straps from M7
+  # The drop analysis of sign-off draws each lane's current from its M6 straps at the
+  # middle of the lane, which lay 2.5 um from the nearest VDD strap, and the drop along
+  # the lane's M6 straps took the top to 1.27% against its 1.0% share. One more strap
+  # pair, three times as wide, stands astride the middle of each lane. Moving the whole
+  # lane grid there instead put its straps across the port wires over the lanes (153
+  # router markers), and M8 straps every 10 um left cut spacing markers at the port
+  # pins on the south edge.
+  set lane_width [expr {[[[ord::get_db] findMaster seed_lane] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set middle_offset [expr {$lane_width / 2 - (3 * $strap_width + $strap_spacing) / 2}]
   define_pdn_grid -name lane -macro -cells seed_lane -voltage_domains CORE -halo {0 0 0 0} \
     -grid_over_boundary
   add_pdn_stripe -grid lane -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset
+  add_pdn_stripe -grid lane -layer M7 -width [expr {3 * $strap_width}] -spacing $strap_spacing \
+    -pitch $strap_pitch -offset [format %.3f $middle_offset] -number_of_straps 1
   add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid lane -layers {M7 M8}
 }
