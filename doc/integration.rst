@@ -8,10 +8,11 @@ lanes. You place two copies on the chip, one beside each HBM controller, and tak
 from its hand-off views. The ports and registers are specified in *Dragonera-SLU
 interface*. This page says what the block expects from its neighbours and from the chip.
 
-Figures name the run that made them, as recorded under ``runs/``. L3 is the routed lane
-and W3 its whole sign-off run. F2 is the routed top and W4 its whole sign-off run. The
-own checks of the top (clock insertion, scan shift, reset, flat timing and clock layers)
-were run on F2.
+Figures name the run that made them, as recorded under ``runs/``. L6 is the routed lane
+and W6 its whole sign-off run. K8 is the routed top released for sign-off and W8 its whole
+sign-off run. W7 is the whole run of K4, which differs from K8 only in the power grid over
+the lanes, and is quoted for testbench figures alone. The own checks of the top (scan
+shift, reset, clock layers and clock insertion) were run on K8, and its flat timing on K4.
 
 Placement and pins
 ------------------
@@ -30,12 +31,12 @@ north       host DMA         M7     ``rst_n`` and ``reads_t*`` (x = 509.7 to 554
 south       HBM controller   M7     ``idx0_*`` (x = 450.6 to 551.2 um), ``idx1_*`` (x = 554.3
                                     to 655.9 um)
 west        ring, upstream   M4     ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` (y = 145.0
-                                    to 147.3 um), ``test_mode`` and ``scan_en`` (y = 141.2 and
+                                    to 147.5 um), ``test_mode`` and ``scan_en`` (y = 141.0 and
                                     141.8 um)
 east        ring, downstream M4     ``ring_out_*`` (y = 119.5 to 121.4 um)
 =========== ================ ====== ===========================================================
 
-The positions are those of the abstract of F2. The scan ports sit on all four edges and
+The positions are those of the routed K8. The scan ports sit on all four edges and
 are listed under "Scan test". A copy that is mirrored about its vertical axis takes the
 ring from the east and passes it on to the west.
 
@@ -56,12 +57,14 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.36%, 2.51 mV (W3)   0.31%, 2.17 mV (W3)   the lane's 66 pin shapes on M6
-top      1.0%      0.57%, 4.00 mV (W4)   0.49%, 3.41 mV (W4)   the 56 M9 stripes of the net
+lane     1.0%      0.38%, 2.64 mV (W6)   0.33%, 2.33 mV (W6)   the lane's 66 pin shapes on M6
+top      1.0%      0.96%, 6.75 mV (W8)   0.88%, 6.14 mV (W8)   the 56 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
-All four figures are estimates. The lane's rest on the SRAM's typical-only power model,
-and the top's analysis gives the lanes no current (see "What was not checked").
+All four figures are estimates, because they rest on the SRAM's typical-only power model.
+The top's analysis draws each lane's current, at the 51.0 mW of W6, from the lane's M6
+straps. A copy of that analysis on the exported K8 layout read 0.96% on VDD and 0.88% on
+VSS, close to the top's share.
 
 The power below is at TT from the activity of each level's testbench in the functional
 mode. The lane's figure counts each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR
@@ -70,9 +73,9 @@ analysis, 25.9 mW for the six.
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
-top's own logic     top bench, sustained workload, 37.7 us      24.3 mW                  W4
-one lane            lane bench, smoke test, 13.6 us             50.9 mW (estimate)       W3
-whole block         top and eight lanes added                  431.8 mW (estimate)      W3, W4
+top's own logic     top bench, sustained workload, 37.7 us      24.2 mW                  W8
+one lane            lane bench, smoke test, 13.6 us             51.0 mW (estimate)       W6
+whole block         top and eight lanes added                  432.2 mW (estimate)      W6, W8
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -86,47 +89,56 @@ only in the ring stations' handshakes, which it synchronizes itself. In scan shi
 (``shift``) both run at 10 ns from the tester and are taken to be in phase. Inside the
 block the ``clk`` trunk runs on M7 from its pin down the centre channel to the spine, and
 then as an H-tree on M6 to the four lane columns. ``ring_clk`` runs from the west pin along
-the spine on M6. Keep the transition at each clock pin within the specification's 60 ps
-at SS.
+the spine on M6. Every trunk net is held on M6 and M7, so that it can change track on M7.
+Keep the transition at each clock pin within the specification's 60 ps at SS.
 
 The port budgets count from the mean clock arrival at the block's own registers, not from
 the clock pin. The chip's registers that talk to the block must therefore be clocked that
 mean arrival later than the block's clock pin. Give the chip's clock tree each clock pin of
 the block as a sink with the insertion delay below, so that the tree balances the block's
 registers against the chip's own. The Liberty models hold the same insertion inside their
-arcs, so the SS model's arcs from ``clk`` to ``idx0_rready``, for example, start at 654 ps.
+arcs. The figures are the mean arrivals at the top's registers in W8.
 
 ============ ============ ============ ============
 clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      500.7 ps     402.5 ps     345.6 ps
-``ring_clk`` 541.8 ps     439.2 ps     381.4 ps
+``clk``      530.3 ps     428.2 ps     369.1 ps
+``ring_clk`` 549.5 ps     445.0 ps     385.1 ps
 ============ ============ ============ ============
 
 These are the mean arrivals at the top's registers, midway between early and late, that
-the port budgets count from (W4).
+the port budgets count from.
 
 In scan shift the block's constraints take both clock pins at the same time. Deliver
 ``clk`` and ``ring_clk`` from the tester's clock with the same arrival at the two pins of
-each copy. The block's shift timing leaves no allowance for an offset between them, and
-the flat timing of F2 already misses hold at FF by 24.0 ps on ``clk`` to ``ring_clk`` paths
-inside the lanes, where ``ring_clk`` reaches the lane pins about 24 ps after ``clk``. A
-``ring_clk`` that reaches the block later than ``clk`` makes that miss larger.
+each copy, because the top's shift timing leaves no allowance for an offset between them.
+Inside the block ``ring_clk`` reaches the lane pins 19.1 to 28.3 ps after ``clk`` (K8, own
+check). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to 60 ps after
+``clk`` at their pins.
 
-The clock tree inside the block gives these late arrivals at SS (F2, own check):
+The clock trees give these late arrivals at SS (own checks, K8 for the top and L6 for the
+lane):
 
 =================================== ======================== ======================== ========
 item                                ``clk``                  ``ring_clk``             budget
 =================================== ======================== ======================== ========
-pin to the eight lane clock pins    320.4 to 329.5 ps        341.3 to 354.3 ps        300 ps
-top registers, mean                 514.6 to 538.6, 527.3 ps 503.1 to 589.6, 560.5 ps
-last register through the levels    542.4 ps                 589.6 ps                 600 ps
-skew across both levels             37.8 ps                  86.4 ps                  100 ps
-offset between the levels' means    11.3 ps                  33.2 ps                  40 ps
+pin to the eight lane clock pins    323.5 to 331.8 ps        347.9 to 360.0 ps        340 ps,
+                                                                                      390 ps
+skew across the lane pins           8.3 ps                   12.1 ps                  20 ps
+lane pin to the last lane register  233.6 ps                 177.4 ps                 240 ps,
+                                                                                      190 ps
+skew inside a lane                  31.3 ps                  6.7 ps                   40 ps,
+                                                                                      10 ps
+top registers, mean                 541.5 to 569.3, 558.1 ps 516.7 to 603.6, 571.9 ps
+last register through the levels    569.3 ps                 603.6 ps                 600 ps
+skew across both levels             43.4 ps                  87.0 ps                  100 ps
+offset between the levels' means    19.3 ps                  45.2 ps                  40 ps,
+                                                                                      70 ps
 =================================== ======================== ======================== ========
 
-Both trunks miss the 300 ps share from the pin to the lane pins, while the totals through
-the hierarchy are met.
+Where the budget column gives two figures, the first is that of ``clk`` and the second that
+of ``ring_clk``. Every budget is met but the specification's 600 ps of insertion on
+``ring_clk``, which a register of the top (``u_ring.snapshot[156]``) exceeds at 603.6 ps.
 
 Port budgets
 ------------
@@ -151,9 +163,9 @@ ports                                      outside   clock        modes
 ========================================== ========= ============ ============
 
 In the functional mode both resets are asynchronous. The path from ``rst_n`` to its
-synchronizer is bounded to 1,000 ps and the one from ``ring_rst_n`` to 10,000 ps. With
-these budgets the top meets setup by +79.1 ps (func at SS) and hold by +5.8 ps (FF), over
-both modes at SS, TT and FF (W4).
+synchronizer is bounded to 1,000 ps and the one from ``ring_rst_n`` to 10,000 ps. The top's
+slacks with these budgets, over both modes at SS, TT and FF, are given under "Sign-off
+state".
 
 Index memory
 ------------
@@ -184,14 +196,14 @@ dropped and counted as an error. What an RRESP other than OKAY does is given und
 that it falls for single cycles whenever a lane's hit buffer gives an SRAM cycle to its
 merge or to a write-back ahead of a key beat. It is never low in two consecutive cycles,
 but it can fall as often as every other cycle, so the controller must hold a beat until
-it is taken. In the sustained workload of W4, ``idx0_rready`` fell 1,882 times in 4,727
+it is taken. In the sustained workload of W7, ``idx0_rready`` fell 1,882 times in 4,727
 beats and ``idx1_rready`` 2,285 times in 5,114 beats, each time for one cycle.
 
 The performance figures assume an index round trip of 150 cycles, and a shorter one
 only helps. A merge pass of fewer than 171 hits (8/7 of the round trip) waits on the
 memory, which matters for indexes with very short lists (*Dragonera-SLU plan*, "Throughput
 and the index round trip"). On the sustained workload with a 150-cycle round trip the
-block merges 7,775 hits every 1,000 cycles (W4). Place the map and key arrays at 4 KB
+block merges 7,775 hits every 1,000 cycles (W7). Place the map and key arrays at 4 KB
 aligned bases, since MAP_BASE and KEY_BASE hold address bits 33:12.
 
 Read stream and candidates
@@ -231,7 +243,7 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside. The functional
 registers take their resets synchronously, so both clocks must run while the resets are
 low. Hold ``rst_n`` low for at least 10 ``clk`` cycles and ``ring_rst_n`` for at least 10
-``ring_clk`` cycles. The four-state reset simulation of F2 starts from every register and
+``ring_clk`` cycles. The four-state reset simulation of K8 starts from every register and
 SRAM word unknown, releases each reset after those 10 cycles, and finds all nine control
 outputs known in each of the 200 cycles that follow. Either reset can be applied alone.
 Their effects are specified under "Resets" in *Dragonera-SLU interface*.
@@ -260,7 +272,7 @@ Their effects are specified under "Resets" in *Dragonera-SLU interface*.
 
 The top bench applies each reset alone in mid-traffic, ``rst_n`` for 40 ``clk`` cycles and
 ``ring_rst_n`` for 5 ``ring_clk`` cycles, with an access offered through each reset and
-in the first cycle after it ends, and passes (W4). In scan shift ``test_mode`` bypasses
+in the first cycle after it ends, and passes (W7). In scan shift ``test_mode`` bypasses
 the synchronizers, and the resets are timed like the test controls.
 
 Scan test
@@ -282,10 +294,10 @@ top chains                           registers                 clock        leng
 35                                   the top's own             ``ring_clk`` 363
 ==================================== ========================= ============ =====================
 
-The lengths are those of L3 and F2. The chains hold 139,036 flops, every register of the
+The lengths are those of L6 and K8. The chains hold 139,036 flops, every register of the
 block but the four asynchronous flops of the top's two reset synchronizers. The
-longest chain takes 5,215 shift cycles, 52.2 us at 100 MHz. A shift simulation of the F2
-netlist passes every chain, with 256 bits compared on each.
+longest chain takes 5,215 shift cycles, 52.2 us at 100 MHz. A shift simulation of the
+placed K8 netlist passes every chain, with 256 bits compared on each.
 
 =========== ============================== ==============================
 edge        ``scan_in``                    ``scan_out``
@@ -337,57 +349,60 @@ its own buffer. The port delays name a register clock pin inside the block as th
 reference, so the SDC files can only be read with the block's netlist linked.
 
 The cell ``fakeram_256x64`` is empty in both GDS files, because the kit has no layout for
-the SRAM. The clock-layer report of the lane is empty (L3). The top's lists 151 shapes on
-11 nets (F2), hops of 0.02 to 0.2 um down to M5 and M4 where an M6 trunk passes under the
-via stacks of an M7 strap pair. It is handed over as it stands.
+the SRAM. The clock-layer reports of both levels are empty (L6 and K8).
 
 The read-back (``flow/checks/read_back.tcl``) opens each level at SS, TT and FF in a
 session of its own, from the hand-off folder alone, and the top with the lane's hand-off
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of L3 and F2 all nine items passed for both levels at
-all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF and
-requires the read-back to fail on that net alone, which it did.
+every object found. On the views of the earlier L3 and F2 all nine items passed for both
+levels at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
+and requires the read-back to fail on that net alone, which it did.
 
 Sign-off state
 --------------
 
-W3 gives SIGNOFF PASS for the lane. W4 ends SIGNOFF FAIL for the top, with routing and
-the levels check open, so the block is not signed off. The levels check passed when it was
-run again after W3 on the same lane GDS. Slacks of the lane and of the flat runs include
+W6 gives SIGNOFF PASS for the lane. W8 ends SIGNOFF FAIL for the top on K8, on one DRC
+rule (M7.W.2). The own checks of K8 miss the specification's 600 ps of insertion on ``ring_clk`` by 3.6 ps (see
+"Clocks"), so the block is not signed off. Slacks of the lane and of the flat runs include
 SRAM paths and are therefore estimates.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
-whole sign-off                  28 checks passed (W3)            22 passed, routing and levels open (W4)
-setup slack, func at SS         +14.1 ps, estimate (W3)          +79.1 ps (W4)
-hold slack at FF                +7.8 ps, estimate (W3)           +5.8 ps (W4)
-router markers                  0 (W3)                           3,024 end-of-line keep-out markers on
-                                                                 M5 where top wires end on lane pins (W4)
-DRC                             0 violations in 65 of 324        0 violations in 622 of 3,108 windows
-                                windows (W3)                     (W4)
-clock-layer report              empty (L3)                       151 shapes on 11 nets (F2)
-flat timing, lane netlists      not applicable                   func SS setup +34.1 ps, func FF hold
-                                                                 -5.2 ps, shift FF hold -24.0 ps, all
-                                                                 estimates (F2)
-testbench figures               probe latency 2 cycles (W3)      7,775 merged hits per 1,000 cycles,
-                                                                 probe latency 4 cycles (W4)
+whole sign-off                  28 checks passed (W6)            28 checks passed, DRC failed (W8)
+setup slack, func at SS         +23.1 ps, estimate (W6)          +53.0 ps, estimate (W8)
+hold slack at FF                +7.2 ps, estimate (W6)           +0.4 ps, estimate (W8)
+router markers                  0 (W6)                           0 (W8)
+DRC                             0 violations in 65 of 324        12 markers of M7.W.2, the 1.632 um
+                                windows (W6)                     strap pairs over the lanes' middles,
+                                                                 in 622 of 3,108 windows (W8)
+clock-layer report              empty (L6)                       empty (K8)
+clock insertion and skew        every budget met (L6)            ``ring_clk`` 603.6 ps against 600 ps,
+                                                                 every other budget met (K8)
+flat timing, lane netlists      not applicable                   func SS setup +26.7 ps, func FF hold
+                                                                 +2.5 ps, shift FF hold +2.5 ps, all
+                                                                 estimates (K8)
+testbench figures               probe latency 2 cycles (W6)      7,775 merged hits per 1,000 cycles,
+                                                                 probe latency 4 cycles (W7)
 =============================== ================================ ======================================
 
-The flat hold miss in the functional mode lies on index and read inputs into their port
-registers, which the top's own timing meets. Its cause has not been traced.
+The flat timing of K4 read constraints written in a session of the top with the lane
+views of the same corner, as the top's sign-off reads them.
 
 What was not checked
 --------------------
 
-- No chip-level placement or route has been run against the top's abstract. The abstract
-  was only read back.
+- The own checks of K8 stopped at the insertion miss, so its flat timing, SLVT share and
+  floorplan check were not run. The flat timing figures above are those of K4.
+- The hand-off views of L6 and K8 have not been built or read back. No chip-level
+  placement or route has been run against the top's abstract. The abstract of F2 was only
+  read back.
 - ``make handoff-check`` does not read the GDS files. The sign-off DRC ran on a sample of
   windows, and LVS traced metal and vias to the cells' pins without extracting devices,
   because the kit has no LVS deck. Both took the SRAM as a black box of its abstract
-  pins, and the top's LVS did not look inside the lanes, which W3 checked. The kit has
+  pins, and the top's LVS did not look inside the lanes, which W6 checked. The kit has
   no antenna rules.
 - The SRAM has a typical-only timing view, derated by 10% each way with ageing on top.
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
@@ -397,12 +412,13 @@ What was not checked
   of its netlist.
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its smoke test,
-  not of the sustained workload, and the block's figure adds two runs.
-- The top's IR analysis gives the lanes no current, so the lanes' current through the top
-  grid is not in its 0.57%. Neither analysis includes the chip's grid.
+  not of the sustained workload, and the block's figure counts each lane at the 51.0 mW
+  of W6.
+- Neither IR analysis includes the chip's grid.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
-  simulation of F2.
-- The top's crossing check does not see inside the lanes, which W3 checked, and neither
+  simulation of the placed K8 netlist, so the netlist after the clock tree, hold repair
+  and routing ECO was not simulated in shift.
+- The top's crossing check does not see inside the lanes, which W6 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so
   a shorter reset from an unknown state was not simulated.

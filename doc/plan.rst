@@ -390,26 +390,28 @@ together, so the ring clock needs less of the lane's share.
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
 lane pin to last register       240 ps (233.6, L6)    190 ps (177.4, L6)
-port to last lane pin           340 ps (326.9, K4)    390 ps (339.5, K4)
+port to last lane pin           340 ps (331.8, K8)    390 ps (360.0, K8)
 margin to 600 ps                20 ps                 20 ps
 skew inside a lane              40 ps (31.3, L6)      10 ps (6.7, L6)
-skew across the lane pins       20 ps (6.5, K4)       20 ps (12.1, K4)
-top against lane registers      40 ps (23.9, K4)      70 ps (47.8, K4)
+skew across the lane pins       20 ps (8.3, K8)       20 ps (12.1, K8)
+top against lane registers      40 ps (19.3, K8)      70 ps (45.2, K8)
 =============================== ===================== =====================
 
 The margin covers the spread of the top's trees from one build to the next: the trunk of
-``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3 and
-339.5 ps in K4.
+``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
+339.5 ps in K4 and 360.0 ps in K8. The top's own ring registers are not in the split: in
+K8 those of the ring station behind its snapshot gate reach 603.6 ps, 3.6 ps over the
+600 ps, while the lanes' last ring register is at 537.4 ps.
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths
 between them, so the lag of ``ring_clk`` behind ``clk`` at the lane pins adds to their
-hold. It was 24 ps in F2 and 4.7 to 16.7 ps in K4. Buffers ahead of the ``clk`` root
+hold. It was 24 ps in F2, 4.7 to 16.7 ps in K4 and 19.1 to 28.3 ps in K8. Buffers ahead of the ``clk`` root
 brought the two to within a picosecond (K1), but pushed ``clk`` to 617.1 ps and took
 80 ps from the port paths through the derates, so the lanes take the lag instead. In shift
 their constraints give hold from ``clk`` to ``ring_clk`` 60 ps on top of the 8 ps of
 uncertainty and hold the other way 20 ps, and the top must bring ``ring_clk`` to every
-lane between 20 ps before and 60 ps after ``clk``. Flat timing of K4 holds with 6.5 ps in
-both modes at FF, which the lane's own hold margin (+7.4 ps on L6) covers.
+lane between 20 ps before and 60 ps after ``clk``. Flat timing holds with 6.5 ps (K4) and
+2.5 ps (K8) in both modes at FF, within the lane's own hold margin (+7.4 ps on L6).
 
 Port budgets
 ------------

@@ -84,9 +84,13 @@ route_second.rst   dragonera, F1 at e2c5cea  final        88.8     0          5.
 route_second.rst   dragonera, F2 at e440f0f  final        83.1     0          6.2                13    261,944
 route_third.rst    seed_lane, L4 at b33647f  final        14.6     0          7.3       0        0
 route_third.rst    dragonera, K1 on L4       final        0.6      0          5.4       0        0
-route_third.rst    dragonera, K2 on L4       route        53.5               -20.8     0        0
+route_third.rst    dragonera, K2 on L4       route        53.5                -20.8     0        0
 route_third.rst    seed_lane, L5             final        8.3      0          7.9       0        0
 route_third.rst    seed_lane, L6 at 4e3d714  final        23.5     0          7.4       0        0     17,339
 route_third.rst    dragonera, K3 on L6       final        48.4     0          5.0       0        0     262,010
 route_third.rst    dragonera, K4 at 3319c17  final        58.7     0          5.4       0        0     261,985
+route_third.rst    dragonera, K5             final        77.3     0                    0        0
+route_third.rst    dragonera, K6             final        76.5     0                    0        2
+route_third.rst    dragonera, K7             final        68.7     0          7.8       0        1
+route_third.rst    dragonera, K8 at 0fd6b2f  final        46.0     0          5.1       0        0     261,919
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

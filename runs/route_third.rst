@@ -148,7 +148,7 @@ K5     K4 with a strap pair over each lane's     +77.3              0 router mar
        middle
 K6     middle pair twice as wide, M8 every 10 um +76.5              2 router markers, drop 0.64%
 K7     middle pair twice as wide, M8 every 20 um +68.7              1 router marker
-K8     middle pair three times as wide           +46.1              0 router markers, drop 0.96%
+K8     middle pair three times as wide           +46.0     +5.1     0 router markers, drop 0.96%
 =====  ========================================  ========  =======  =====================================
 
 Own checks of the top:
@@ -174,3 +174,37 @@ scan shift of 36 chains, four-state reset, SLVT share (5.1%) and floorplan check
 F2's functional hold is the figure with the constraints resolved as above. With the
 budgets of this pass (``clk`` 340 ps and ``ring_clk`` 390 ps to the lane pins, level
 offsets 40 and 70 ps) K3 meets every insertion budget.
+
+Sign-off runs
+-------------
+
+S1 is ``make signoff SIGNOFF_FLAGS=--record -j 12`` on a clean clone of ``5412884`` with
+an empty build folder. Its lane run W6 gives SIGNOFF PASS (28 checks; setup +23.1 ps,
+hold +7.2 ps, drop 0.38% and 0.33%, DRC on 65 of 324 windows, mutants 28 of 30 and 18 of
+20), the top's run W7 on K4 passed 28 checks and failed the drop as above, and every own
+check of L6 and K4 passed. ``signoff run --release`` refuses ``--record`` in the same run
+("CI and releases compare figures with the record"), so no release run was made.
+
+W8 is the top's whole run on K8 (``make signoff-run-dragonera SIGNOFF_FLAGS=--record``),
+in the same clone after ``git pull`` to ``0fd6b2f``, which rebuilt the top from its power
+grid on and left the lane's files as W6 judged them. It passed 28 checks, among them
+slack at every corner of both modes (setup +53.0 ps, hold +0.4 ps), the drop (0.96% and
+0.88%), routing with no marker, LVS, gate-level simulation, mutants (29 of 30, 17 of 20)
+and the levels check, and failed DRC on one rule::
+
+   FAIL  drc          3 of 4 items passed, 4242 s
+           fail rule/M7.W.2: 12 of 'Max. horizontal width of M7 : 640nm' at (412.47, 217.05)
+           in dragonera, (414.33, 217.44) in dragonera, (693.83, 61.36) in dragonera and 9 more
+   SIGNOFF FAIL dragonera (not signed off): 28 passed; failed: drc
+
+The markers are the strap pairs over the lanes' middles, 1.632 um wide. Three pairs of
+the regular 0.544 um straps in their place would keep the rule with about the same metal;
+they are not built yet. The own checks of K8 all pass but the insertion of ``ring_clk``:
+the top ring station's registers behind its snapshot gate reach 603.6 ps, 3.6 ps over the
+600 ps (588.6 ps on K4), while the lanes' last ring register is at 537.4 ps. Flat hold at
+FF is +2.5 ps in both modes. Both items stand in ``signoff/pending``. H1 is
+``make handoff`` on K8: every view of both levels was built and read back at SS, TT and FF
+with every item passing.
+
+A CI trial, ``.ci/run`` on a fresh clone of ``f6633b4`` with an empty HOME, passed in
+966 s.
