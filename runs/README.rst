@@ -93,4 +93,5 @@ route_third.rst    dragonera, K5             final        77.3     0            
 route_third.rst    dragonera, K6             final        76.5     0                    0        2
 route_third.rst    dragonera, K7             final        68.7     0          7.8       0        1
 route_third.rst    dragonera, K8 at 0fd6b2f  final        46.0     0          5.1       0        0     261,919
+route_third.rst    dragonera, K9             eco          93.9                          0        2
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

@@ -1,5 +1,5 @@
 Third routing pass: pin band, trunk layers, clock lag and flat timing
-====================================================================
+=====================================================================
 
 The whole run W4 of the top on F2 left two checks open and four own checks failing:
 3,024 end-of-line markers at the lane pins, 151 clock shapes below M6, both clocks over
@@ -146,9 +146,10 @@ K4     K3 with tree cells off the strap columns  +58.7     +5.4     0 router mar
        and the ECO's second routes
 K5     K4 with a strap pair over each lane's     +77.3              0 router markers, drop 1.06%
        middle
-K6     middle pair twice as wide, M8 every 10 um +76.5              2 router markers, drop 0.64%
-K7     middle pair twice as wide, M8 every 20 um +68.7              1 router marker
+K6     middle pair twice as wide, M8 at 10 um    +76.5              2 router markers, drop 0.64%
+K7     middle pair twice as wide, M8 at 20 um    +68.7              1 router marker
 K8     middle pair three times as wide           +46.0     +5.1     0 router markers, drop 0.96%
+K9     three regular pairs at the middle         +93.9              2 router markers, not adopted
 =====  ========================================  ========  =======  =====================================
 
 Own checks of the top:
@@ -205,6 +206,14 @@ the top ring station's registers behind its snapshot gate reach 603.6 ps, 3.6 ps
 FF is +2.5 ps in both modes. Both items stand in ``signoff/pending``. H1 is
 ``make handoff`` on K8: every view of both levels was built and read back at SS, TT and FF
 with every item passing.
+
+K9 put three pairs of the regular 0.544 um straps side by side from each lane's middle in
+place of the wide pair, which keeps the width rule. The router then left two cut spacing
+markers on V6 at ``idx0_araddr[21]`` and ``[30]`` of the south edge and three clock nets
+below M6, which three rounds of second routes did not mend (setup +93.9 ps before
+repair). K9 is not adopted: every change of the M7 straps over the lanes has moved these
+two port nets, which leave their pins on M7 and step one track on M6 with two vias 64 nm
+apart. Their pin access is the next item, ahead of the strap pairs.
 
 A CI trial, ``.ci/run`` on a fresh clone of ``f6633b4`` with an empty HOME, passed in
 966 s.
