@@ -215,5 +215,5 @@ repair). K9 is not adopted: every change of the M7 straps over the lanes has mov
 two port nets, which leave their pins on M7 and step one track on M6 with two vias 64 nm
 apart. Their pin access is the next item, ahead of the strap pairs.
 
-A CI trial, ``.ci/run`` on a fresh clone of ``f6633b4`` with an empty HOME, passed in
-966 s.
+CI trials, ``.ci/run`` on fresh clones with an empty HOME, passed on ``f6633b4`` in 966 s
+and on ``0fd6b2f`` in 1,151 s.

@@ -44,8 +44,8 @@ commit `0fd6b2f`; a clean clone built both, byte for byte the same as the workin
 S1 is `make signoff` on a clean clone of `5412884` (the lane's whole run W6, the top's
 whole run W7 on K4, and the own checks of L6 and K4). W8 is the top's whole run on K8 in
 the same clone after `git pull` to `0fd6b2f`, with the own checks of K8. H1 is
-`make handoff` on K8. "CI trial" is `.ci/run` on a fresh clone of `f6633b4` with an empty
-HOME, which passed in 966 s. The pictures are of K4 and L6.
+`make handoff` on K8. "CI trial" is `.ci/run` on a fresh clone of `0fd6b2f` with an empty
+HOME, which passed in 1,151 s. The pictures are of K4 and L6.
 
 | target | specification | measured | run |
 |---|---|---|---|
