@@ -135,9 +135,53 @@ if {$corner eq "SS"} {
     }
     lappend kept $line
   }
+  # Close the edges without pins on the lane's routing layers
+  # Every signal pin is on the pin edge (y = 0), but the edge detail keeps the drawn
+  # shapes along the other three edges too, with gaps between them. The top's router
+  # ran M6 jogs of port nets through those gaps over the south lanes, 0.1 to 0.5 um
+  # inside the lane, and two of them left V6 cut spacing markers (K9). The band of the
+  # edge detail along the far edge and the two sides, clear of the pin edge's own band,
+  # is closed on M1 to M6, as the lane's inside already is.
+  set detail 1.0
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lane_x [expr {[$die xMax] / double($dbu)}]
+  set lane_y [expr {[$die yMax] / double($dbu)}]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] > 0} {
+          error "abstract: pin [$bterm getName] is off the pin edge"
+        }
+        if {[$box xMin] < $detail * $dbu || [$box xMax] > ($lane_x - $detail) * $dbu} {
+          error "abstract: pin [$bterm getName] lies in a side band"
+        }
+      }
+    }
+  }
+  set edges [list \
+    [list 0 $detail $detail $lane_y] \
+    [list [expr {$lane_x - $detail}] $detail $lane_x $lane_y] \
+    [list $detail [expr {$lane_y - $detail}] [expr {$lane_x - $detail}] $lane_y]]
+  set closing {}
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    lappend closing "    LAYER $layer ;"
+    foreach edge $edges {
+      lappend closing [format "      RECT %.4f %.4f %.4f %.4f ;" {*}$edge]
+    }
+  }
+  set obs [lsearch -regexp $kept {^\s*OBS\s*$}]
+  if {$obs < 0} {
+    error "abstract: no OBS section in $lef.full"
+  }
+  set kept [linsert $kept [expr {$obs + 1}] {*}$closing]
+
   set channel [open $lef w]
   puts -nonewline $channel [join $kept \n]
   close $channel
   file delete $lef.full
-  puts "wrote $lef, $cut obstruction shapes cut back around the signal pins"
+  puts "wrote $lef, $cut obstruction shapes cut back around the signal pins, the edges without pins closed"
 }
