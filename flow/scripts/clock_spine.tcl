@@ -230,6 +230,7 @@ proc clock_arrival {pin clock} {
 proc level_clock_gates {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
+  set total 0
   foreach clock {clk ring_clk} {
 
     # Find the gates of the clock and the mean arrival of its other registers
@@ -301,9 +302,13 @@ proc level_clock_gates {} {
       if {$moves > 0} {
         puts [format "clock: gate %s moved up %d levels, its registers from %.1f to %.1f ps against %.1f" \
           [$inst getName] $moves $start [mean_arrival $pins $clock] $target]
+      } else {
+        puts [format "clock: gate %s stays, its registers at %.1f ps against %.1f" [$inst getName] $arrival $target]
       }
+      incr total $moves
     }
   }
+  return $total
 }
 
 # Keep the tree's buffers off the M5 strap columns

@@ -67,13 +67,30 @@ report_scenes $reports/slack_before_repair.rpt
 # Repair setup at SS, then hold at FF
 # The nets are repaired again after timing, because setup repair builds buffer trees
 # of its own and leaves their slew to the limit without the margin.
+proc repair_tree_timing {} {
+  repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+  repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+  strengthen_port_tree scan_en
+  detailed_placement
+}
 run_hook fanout_limit
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
-strengthen_port_tree scan_en
-detailed_placement
+repair_tree_timing
+
+# Level the clock gates again on the repaired tree, and repair once more if one moved
+# In K8 the first pass left the ring station's snapshot registers at 633.9 ps against
+# 637.6 ps for the other ring_clk registers, but the saved stage, measured the same
+# way, had them at 635 ps against 555 ps, and the routed top clocked them at 603.6 ps,
+# 80 ps after the others and over the 600 ps total. A second pass measures the
+# arrivals of the repaired tree.
+if {$::env(FLOW_LEVEL) eq "top"} {
+  if {[level_clock_gates] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_tree_timing
+  }
+}
 check_placement -verbose
 global_connect
 
