@@ -441,3 +441,10 @@ M5 straps over each SRAM's M4 supply pins. The top has M7 straps that join its M
 mesh to the lanes' M6 straps and to its own rails, with its pins on M9. The drops of the two
 levels add, so the 2% limit is shared out as 1.0% (6.3 mV) in the lane and 1.0% at the top
 on each rail, with 1.5 mW for each SRAM.
+
+The top's analysis draws each lane's current from the middle of the lane's M6 straps, so
+the top's drop is set by the M7 metal next to that point and by the length of M7 up to
+the next M8 strap. The M7 straps over each lane are pairs of 0.544 um every 10.8 um,
+with more straps of the same width side by side at the lane's middle (VDD to the west,
+VSS to the east, each group 0.112 um from the middle), and M8 runs every 10 um. M7 may
+be at most 640 nm wide, so the middle straps cannot be merged into one wide strap.

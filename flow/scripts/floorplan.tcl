@@ -369,6 +369,14 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
       lappend exclusions -exclude top:$interval -exclude bottom:$interval
     }
   }
+  # The power grid adds straps side by side within four strap pitches of each lane's
+  # middle (see the power grid stage), which the pins keep clear of too.
+  for {set column 0} {$column < 4} {incr column} {
+    set centre [expr {$column * ($lane_width + $channel) + $lane_width / 2}]
+    set reach [expr {3.5 * ($strap_width + $strap_spacing) + $strap_width / 2.0 + $strap_margin}]
+    set interval [format %.3f-%.3f [expr {$centre - $reach}] [expr {$centre + $reach}]]
+    lappend exclusions -exclude top:$interval -exclude bottom:$interval
+  }
   puts "pins: [expr {[llength $exclusions] / 4}] strap intervals kept clear on each long edge"
 
   # Put the clock at the middle of the north edge, on an M7 track (0.064 um pitch,

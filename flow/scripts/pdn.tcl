@@ -44,9 +44,10 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   # Build the strip grid
   # The top's rails rise on M5 and M6 straps in the spine and channels like a lane's.
   # M7 straps (M7_STRAPS, 0.544 um every 10.8 um) cross every lane's M6 straps and
-  # meet the M8 and M9 mesh (1.6 um every 20 um), whose M9 straps are the pins. The
-  # cut pitches keep the V6 and V8 vias apart as the rule deck asks, where the default
-  # arrays come too close.
+  # meet the M8 and M9 mesh (1.6 um, M8 every 10 um and M9 every 20 um), whose M9
+  # straps are the pins. M8 every 10 um halves the length of M7 that a lane's current
+  # runs along to reach M8. The cut pitches keep the V6 and V8 vias apart as the rule
+  # deck asks, where the default arrays come too close.
   lassign $::env(M7_STRAPS) strap_width strap_spacing strap_pitch strap_offset
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -55,7 +56,7 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
@@ -67,19 +68,24 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   # Join each lane's M6 straps from M7
   # The drop analysis of sign-off draws each lane's current from its M6 straps at the
   # middle of the lane, which lay 2.5 um from the nearest VDD strap, and the drop along
-  # the lane's M6 straps took the top to 1.27% against its 1.0% share. One more strap
-  # pair, three times as wide, stands astride the middle of each lane. Moving the whole
-  # lane grid there instead put its straps across the port wires over the lanes (153
-  # router markers), and M8 straps every 10 um left cut spacing markers at the port
-  # pins on the south edge.
+  # the lane's M6 straps took the top to 1.27% against its 1.0% share. More straps of
+  # the usual width stand side by side at the middle, VDD west of it up to the lane
+  # grid's own VDD strap (two) and VSS east of it (four), each group ending 0.112 um from
+  # the middle. With M8 every 20 um they left 1.05% (K11), and with M8 every 10 um 0.70%
+  # (K12). One pair three times as wide broke the rule deck's 640 nm limit on M7's width
+  # (K8), and moving the whole lane grid put its straps across the port wires over the
+  # lanes (153 router markers).
   set lane_width [expr {[[[ord::get_db] findMaster seed_lane] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set middle_offset [expr {$lane_width / 2 - (3 * $strap_width + $strap_spacing) / 2}]
+  set group_pitch [expr {$strap_width + $strap_spacing}]
+  set middle [expr {$lane_width / 2}]
   define_pdn_grid -name lane -macro -cells seed_lane -voltage_domains CORE -halo {0 0 0 0} \
     -grid_over_boundary
   add_pdn_stripe -grid lane -layer M7 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset
-  add_pdn_stripe -grid lane -layer M7 -width [expr {3 * $strap_width}] -spacing $strap_spacing \
-    -pitch $strap_pitch -offset [format %.3f $middle_offset] -number_of_straps 1
+  add_pdn_stripe -grid lane -layer M7 -nets VDD -width $strap_width -spacing $strap_spacing -pitch $group_pitch \
+    -offset [format %.3f [expr {$middle - $group_pitch / 2 - $group_pitch}]] -number_of_straps 2
+  add_pdn_stripe -grid lane -layer M7 -nets VSS -width $strap_width -spacing $strap_spacing -pitch $group_pitch \
+    -offset [format %.3f [expr {$middle + $group_pitch / 2}]] -number_of_straps 4
   add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid lane -layers {M7 M8}
 }
