@@ -21,6 +21,7 @@ if {$::env(FLOW_LEVEL) eq "top"} {
 
   # Lay the clk trunk and H-tree by hand
   source [file dirname [info script]]/clock_spine.tcl
+  source [file dirname [info script]]/clock_gates.tcl
 
   # Build trees below the taps, behind the clock gates and of ring_clk
   # A gated net gets a tree only if it is listed. The lanes' clock pins stand on

@@ -107,8 +107,29 @@ proc finish_second_routes {reports} {
   puts "eco: [llength [nets_to_route_again $reports]] nets still to route again after three rounds"
 }
 
-# Route again the clock nets that step below the trunk layers
+# Level the clock gates again on the extracted wires
+# The tree stage levels them on placement parasitics, and routing made the ring
+# station's snapshot registers 55 ps later than the other ring_clk registers there
+# (K12: 603.1 against 540 to 550 ps, over the 600 ps through the hierarchy). A gate
+# that moves takes its new net, and the net it left, through routing again.
 set rerouted 0
+if {$::env(FLOW_LEVEL) eq "top"} {
+  source [file dirname [info script]]/clock_gates.tcl
+  extract_parasitics -for_timing -ext_model_file $rules
+  if {[level_clock_gates 1] > 0} {
+    set moved_nets {}
+    foreach name $::gate_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend moved_nets $net
+      }
+    }
+    reroute_nets $moved_nets $reports
+    set rerouted 1
+  }
+}
+
+# Route again the clock nets that step below the trunk layers
 if {$::env(FLOW_LEVEL) eq "top"} {
   source [file dirname [info script]]/clock_trunks.tcl
   set low_nets [low_trunk_nets]
