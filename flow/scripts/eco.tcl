@@ -3,6 +3,13 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hooks.tcl
 
+# Time the top's hold at TT as well
+# Sign-off judges hold at every corner. The stages before take SS and FF alone, and in
+# W10 two index inputs of K14 missed hold at TT by 0.25 ps while FF held. The lane
+# holds 11.5 ps at TT (W9).
+if {$::env(FLOW_LEVEL) eq "top"} {
+  set ::scene_corners {SS slow TT typical FF fast}
+}
 open_scenes route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
