@@ -167,7 +167,14 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew and load violatio
 # mends the markers that the rounds leave. Extraction drops the router's patches, so
 # the database is saved before the last extraction, and copied unchanged when
 # nothing needs repair.
-if {$setup < 0 || $hold < $::env(HOLD_MARGIN) || $limits > 0} {
+# Hold the top's routed paths to twice the margin
+# On the index inputs sign-off read 4.4 to 5.2 ps less hold than this session, at FF in
+# W10 and at TT in W12 (-0.04 ps), where the flow had repaired to the 5 ps margin.
+set ::eco_hold_margin $::env(HOLD_MARGIN)
+if {$::env(FLOW_LEVEL) eq "top"} {
+  set ::eco_hold_margin [expr {2 * $::env(HOLD_MARGIN)}]
+}
+if {$setup < 0 || $hold < $::eco_hold_margin || $limits > 0} {
   set ::eco_rules $rules
   run_hook routed_repair
   run_hook route_closing
