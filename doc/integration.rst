@@ -9,10 +9,10 @@ from its hand-off views. The ports and registers are specified in *Dragonera-SLU
 interface*. This page says what the block expects from its neighbours and from the chip.
 
 Figures name the run that made them, as recorded under ``runs/``. L6 is the routed lane
-and W6 its whole sign-off run. K8 is the routed top released for sign-off and W8 its whole
-sign-off run. W7 is the whole run of K4, which differs from K8 only in the power grid over
-the lanes, and is quoted for testbench figures alone. The own checks of the top (scan
-shift, reset, clock layers and clock insertion) were run on K8, and its flat timing on K4.
+and W11 its whole sign-off run, in the clean build S3. K16 is the routed top and W13 its
+whole sign-off run, in the same build after an update of the top's ECO stage, where the
+own checks of both levels ran too. W7 is the whole run of an earlier top (K4) on the same
+RTL and testbench, and is quoted for testbench figures alone.
 
 Placement and pins
 ------------------
@@ -36,7 +36,7 @@ west        ring, upstream   M4     ``ring_clk``, ``ring_rst_n`` and ``ring_in_*
 east        ring, downstream M4     ``ring_out_*`` (y = 119.5 to 121.4 um)
 =========== ================ ====== ===========================================================
 
-The positions are those of the routed K8. The scan ports sit on all four edges and
+The positions are those of the routed K16. The scan ports sit on all four edges and
 are listed under "Scan test". A copy that is mirrored about its vertical axis takes the
 ring from the east and passes it on to the west.
 
@@ -45,8 +45,8 @@ Power grid
 
 The block takes VDD and VSS on M9 and M8. On M9 each net has 56 stripes, 1.6 um wide, over
 the full height of the block on a 20 um pitch, VDD from x = 4.4 um and VSS from x = 1.2 um.
-On M8 each net has horizontal straps on the same pitch that reach the east and west edges,
-14 on each edge. Join the chip's mesh to every M9 stripe.
+On M8 each net has 28 horizontal straps, 1.6 um wide on a 10 um pitch, that reach the east
+and west edges. Join the chip's mesh to every M9 stripe.
 
 The static drops of the two levels add, so the specification's limit of 2% on each rail
 is shared out as 1.0% in the lane grid and 1.0% in the top grid, with 1.5 mW counted for
@@ -57,14 +57,14 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.38%, 2.64 mV (W6)   0.33%, 2.33 mV (W6)   the lane's 66 pin shapes on M6
-top      1.0%      0.96%, 6.75 mV (W8)   0.88%, 6.14 mV (W8)   the 56 M9 stripes of the net
+lane     1.0%      0.38%, 2.64 mV (W11)  0.33%, 2.33 mV (W11)  the lane's 66 pin shapes on M6
+top      1.0%      0.70%, 4.87 mV (W13)  0.59%, 4.12 mV (W13)  the 56 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
 All four figures are estimates, because they rest on the SRAM's typical-only power model.
-The top's analysis draws each lane's current, at the 51.0 mW of W6, from the lane's M6
-straps. A copy of that analysis on the exported K8 layout read 0.96% on VDD and 0.88% on
-VSS, close to the top's share.
+The top's analysis draws each lane's current, at the 51.0 mW of W11, from the middle of
+the lane's M6 straps, which is why the top stands extra M7 straps at each lane's middle
+and runs M8 every 10 um.
 
 The power below is at TT from the activity of each level's testbench in the functional
 mode. The lane's figure counts each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR
@@ -73,9 +73,9 @@ analysis, 25.9 mW for the six.
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
-top's own logic     top bench, sustained workload, 37.7 us      24.2 mW                  W8
-one lane            lane bench, smoke test, 13.6 us             51.0 mW (estimate)       W6
-whole block         top and eight lanes added                  432.2 mW (estimate)      W6, W8
+top's own logic     top bench, sustained workload, 37.7 us      23.9 mW                  W13
+one lane            lane bench, smoke test, 13.6 us             51.0 mW (estimate)       W11
+whole block         top and eight lanes added                  432.0 mW (estimate)      W11, W13
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -97,7 +97,7 @@ the clock pin. The chip's registers that talk to the block must therefore be clo
 mean arrival later than the block's clock pin. Give the chip's clock tree each clock pin of
 the block as a sink with the insertion delay below, so that the tree balances the block's
 registers against the chip's own. The Liberty models hold the same insertion inside their
-arcs. The figures are the mean arrivals at the top's registers in W8.
+arcs. The figures are the mean arrivals at the top's registers in W13.
 
 ============ ============ ============ ============
 clock        SS           TT           FF
@@ -112,33 +112,32 @@ the port budgets count from.
 In scan shift the block's constraints take both clock pins at the same time. Deliver
 ``clk`` and ``ring_clk`` from the tester's clock with the same arrival at the two pins of
 each copy, because the top's shift timing leaves no allowance for an offset between them.
-Inside the block ``ring_clk`` reaches the lane pins 19.1 to 28.3 ps after ``clk`` (K8, own
+Inside the block ``ring_clk`` reaches the lane pins 33.5 to 45.4 ps after ``clk`` (K16, own
 check). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to 60 ps after
 ``clk`` at their pins.
 
-The clock trees give these late arrivals at SS (own checks, K8 for the top and L6 for the
+The clock trees give these late arrivals at SS (own checks, K16 for the top and L6 for the
 lane):
 
 =================================== ======================== ======================== ========
 item                                ``clk``                  ``ring_clk``             budget
 =================================== ======================== ======================== ========
-pin to the eight lane clock pins    323.5 to 331.8 ps        347.9 to 360.0 ps        340 ps,
+pin to the eight lane clock pins    321.3 to 326.8 ps        359.3 to 370.2 ps        340 ps,
                                                                                       390 ps
-skew across the lane pins           8.3 ps                   12.1 ps                  20 ps
+skew across the lane pins           5.5 ps                   10.9 ps                  20 ps
 lane pin to the last lane register  233.6 ps                 177.4 ps                 240 ps,
                                                                                       190 ps
 skew inside a lane                  31.3 ps                  6.7 ps                   40 ps,
                                                                                       10 ps
-top registers, mean                 541.5 to 569.3, 558.1 ps 516.7 to 603.6, 571.9 ps
-last register through the levels    569.3 ps                 603.6 ps                 600 ps
-skew across both levels             43.4 ps                  87.0 ps                  100 ps
-offset between the levels' means    19.3 ps                  45.2 ps                  40 ps,
+top registers, mean                 548.3 to 572.5, 557.4 ps 536.2 to 582.8, 571.1 ps
+last register through the levels    572.5 ps                 582.8 ps                 600 ps
+skew across both levels             48.9 ps                  52.9 ps                  100 ps
+offset between the levels' means    22.0 ps                  32.0 ps                  40 ps,
                                                                                       70 ps
 =================================== ======================== ======================== ========
 
 Where the budget column gives two figures, the first is that of ``clk`` and the second that
-of ``ring_clk``. Every budget is met but the specification's 600 ps of insertion on
-``ring_clk``, which a register of the top (``u_ring.snapshot[156]``) exceeds at 603.6 ps.
+of ``ring_clk``. Every budget is met.
 
 Port budgets
 ------------
@@ -243,7 +242,7 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside. The functional
 registers take their resets synchronously, so both clocks must run while the resets are
 low. Hold ``rst_n`` low for at least 10 ``clk`` cycles and ``ring_rst_n`` for at least 10
-``ring_clk`` cycles. The four-state reset simulation of K8 starts from every register and
+``ring_clk`` cycles. The four-state reset simulation of K16 starts from every register and
 SRAM word unknown, releases each reset after those 10 cycles, and finds all nine control
 outputs known in each of the 200 cycles that follow. Either reset can be applied alone.
 Their effects are specified under "Resets" in *Dragonera-SLU interface*.
@@ -294,10 +293,10 @@ top chains                           registers                 clock        leng
 35                                   the top's own             ``ring_clk`` 363
 ==================================== ========================= ============ =====================
 
-The lengths are those of L6 and K8. The chains hold 139,036 flops, every register of the
+The lengths are those of L6 and K16. The chains hold 139,036 flops, every register of the
 block but the four asynchronous flops of the top's two reset synchronizers. The
 longest chain takes 5,215 shift cycles, 52.2 us at 100 MHz. A shift simulation of the
-placed K8 netlist passes every chain, with 256 bits compared on each.
+placed K16 netlist passes every chain, with 256 bits compared on each.
 
 =========== ============================== ==============================
 edge        ``scan_in``                    ``scan_out``
@@ -349,60 +348,55 @@ its own buffer. The port delays name a register clock pin inside the block as th
 reference, so the SDC files can only be read with the block's netlist linked.
 
 The cell ``fakeram_256x64`` is empty in both GDS files, because the kit has no layout for
-the SRAM. The clock-layer reports of both levels are empty (L6 and K8).
+the SRAM. The clock-layer reports of both levels are empty (L6 and K16).
 
 The read-back (``flow/checks/read_back.tcl``) opens each level at SS, TT and FF in a
 session of its own, from the hand-off folder alone, and the top with the lane's hand-off
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of the earlier L3 and F2 all nine items passed for both
-levels at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
-and requires the read-back to fail on that net alone, which it did.
+every object found. On the views of L6 and K16 (H2) all nine items passed for both levels
+at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
+and requires the read-back to fail on that net alone, which it did on the views of L3.
 
 Sign-off state
 --------------
 
-W6 gives SIGNOFF PASS for the lane. W8 ends SIGNOFF FAIL for the top on K8, on one DRC
-rule (M7.W.2). The own checks of K8 miss the specification's 600 ps of insertion on ``ring_clk`` by 3.6 ps (see
-"Clocks"), so the block is not signed off. Slacks of the lane and of the flat runs include
-SRAM paths and are therefore estimates.
+W11 gives SIGNOFF PASS for the lane and W13 for the top, and every own check of both
+levels passes. The two runs ran in one clone, W13 after an update of the top's ECO stage,
+so the closing ``make signoff`` on a clean checkout of the release commit is still to
+run. Slacks of the lane and of the flat runs include SRAM paths and are therefore
+estimates.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
-whole sign-off                  28 checks passed (W6)            28 checks passed, DRC failed (W8)
-setup slack, func at SS         +23.1 ps, estimate (W6)          +53.0 ps, estimate (W8)
-hold slack at FF                +7.2 ps, estimate (W6)           +0.4 ps, estimate (W8)
-router markers                  0 (W6)                           0 (W8)
-DRC                             0 violations in 65 of 324        12 markers of M7.W.2, the 1.632 um
-                                windows (W6)                     strap pairs over the lanes' middles,
-                                                                 in 622 of 3,108 windows (W8)
-clock-layer report              empty (L6)                       empty (K8)
-clock insertion and skew        every budget met (L6)            ``ring_clk`` 603.6 ps against 600 ps,
-                                                                 every other budget met (K8)
+whole sign-off                  SIGNOFF PASS, 28 checks (W11)    SIGNOFF PASS, 29 checks (W13)
+setup slack, func at SS         +23.1 ps, estimate (W11)         +85.5 ps, estimate (W13)
+hold slack, worst corner        +7.2 ps at FF, estimate (W11)    +5.0 ps at FF, estimate (W13)
+router markers                  0 (W11)                          0 (W13)
+DRC                             0 violations in 65 of 324        0 violations in 622 of 3,108
+                                windows (W11)                    windows (W13)
+clock-layer report              empty (L6)                       empty (K16)
+clock insertion and skew        every budget met (L6)            every budget met (K16)
 flat timing, lane netlists      not applicable                   func SS setup +26.7 ps, func FF hold
-                                                                 +2.5 ps, shift FF hold +2.5 ps, all
-                                                                 estimates (K8)
-testbench figures               probe latency 2 cycles (W6)      7,775 merged hits per 1,000 cycles,
-                                                                 probe latency 4 cycles (W7)
+                                                                 +7.4 ps, shift FF hold +7.4 ps, all
+                                                                 estimates (K16)
+testbench figures               probe latency 2 cycles (W11)     7,775 merged hits per 1,000 cycles,
+                                                                 probe latency 4 cycles (W13)
 =============================== ================================ ======================================
 
-The flat timing of K4 read constraints written in a session of the top with the lane
-views of the same corner, as the top's sign-off reads them.
+The flat timing reads constraints written in a session of the top with the lane views of
+the same corner, as the top's sign-off reads them.
 
 What was not checked
 --------------------
 
-- The own checks of K8 stopped at the insertion miss, so its flat timing, SLVT share and
-  floorplan check were not run. The flat timing figures above are those of K4.
-- The hand-off views of L6 and K8 have not been built or read back. No chip-level
-  placement or route has been run against the top's abstract. The abstract of F2 was only
-  read back.
+- No chip-level placement or route has been run against the top's abstract.
 - ``make handoff-check`` does not read the GDS files. The sign-off DRC ran on a sample of
   windows, and LVS traced metal and vias to the cells' pins without extracting devices,
   because the kit has no LVS deck. Both took the SRAM as a black box of its abstract
-  pins, and the top's LVS did not look inside the lanes, which W6 checked. The kit has
+  pins, and the top's LVS did not look inside the lanes, which W11 checked. The kit has
   no antenna rules.
 - The SRAM has a typical-only timing view, derated by 10% each way with ageing on top.
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
@@ -413,12 +407,14 @@ What was not checked
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its smoke test,
   not of the sustained workload, and the block's figure counts each lane at the 51.0 mW
-  of W6.
+  of W11.
 - Neither IR analysis includes the chip's grid.
+- Flat timing of the top with its lanes ran at SS and FF. Hold at TT was judged at each
+  level alone, in its sign-off run.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
-  simulation of the placed K8 netlist, so the netlist after the clock tree, hold repair
+  simulation of the placed K16 netlist, so the netlist after the clock tree, hold repair
   and routing ECO was not simulated in shift.
-- The top's crossing check does not see inside the lanes, which W6 checked, and neither
+- The top's crossing check does not see inside the lanes, which W11 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so
   a shorter reset from an unknown state was not simulated.

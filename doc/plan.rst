@@ -348,7 +348,8 @@ are closed over the band, with a channel through it for each pin on its own laye
 wide as the layer's spacing to a wide shape, and the lane's wire joins each pin at its
 inner end along the pin's track. The abstract opens each pin's whole channel, so the
 top's wire that ends on a pin keeps M5's end-of-line keep-out (0.048 um beyond the end)
-clear of every obstruction.
+clear of every obstruction. Along the three edges without pins the abstract closes M1 to
+M6 to the edge, so that the top's router finds no gap between the lane's edge shapes.
 
 Lanes route on M1 to M6 and the top on M1 to M7, so the top crosses a lane only on M7,
 which is vertical. All horizontal top wiring runs in the spine on M2, M4 and M6. At the
@@ -390,28 +391,31 @@ together, so the ring clock needs less of the lane's share.
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
 lane pin to last register       240 ps (233.6, L6)    190 ps (177.4, L6)
-port to last lane pin           340 ps (331.8, K8)    390 ps (360.0, K8)
+port to last lane pin           340 ps (326.8, K16)   390 ps (370.2, K16)
 margin to 600 ps                20 ps                 20 ps
 skew inside a lane              40 ps (31.3, L6)      10 ps (6.7, L6)
-skew across the lane pins       20 ps (8.3, K8)       20 ps (12.1, K8)
-top against lane registers      40 ps (19.3, K8)      70 ps (45.2, K8)
+skew across the lane pins       20 ps (5.5, K16)      20 ps (10.9, K16)
+top against lane registers      40 ps (22.0, K16)     70 ps (32.0, K16)
 =============================== ===================== =====================
 
 The margin covers the spread of the top's trees from one build to the next: the trunk of
 ``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
-339.5 ps in K4 and 360.0 ps in K8. The top's own ring registers are not in the split: in
-K8 those of the ring station behind its snapshot gate reach 603.6 ps, 3.6 ps over the
-600 ps, while the lanes' last ring register is at 537.4 ps.
+339.5 ps in K4, 360.0 ps in K8 and 370.2 ps in K16. The top's own ring registers are not
+in the split. Those behind the ring station's clock gates are leveled against the other
+top registers twice in the tree stage and once more on the routed top, and in K16 the
+last of them is at 582.8 ps (603.6 ps in K8, with the tree stage's leveling alone).
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths
 between them, so the lag of ``ring_clk`` behind ``clk`` at the lane pins adds to their
-hold. It was 24 ps in F2, 4.7 to 16.7 ps in K4 and 19.1 to 28.3 ps in K8. Buffers ahead of the ``clk`` root
+hold. It was 24 ps in F2, 4.7 to 16.7 ps in K4, 19.1 to 28.3 ps in K8 and 33.5 to 45.4 ps in
+K16. Buffers ahead of the ``clk`` root
 brought the two to within a picosecond (K1), but pushed ``clk`` to 617.1 ps and took
 80 ps from the port paths through the derates, so the lanes take the lag instead. In shift
 their constraints give hold from ``clk`` to ``ring_clk`` 60 ps on top of the 8 ps of
 uncertainty and hold the other way 20 ps, and the top must bring ``ring_clk`` to every
-lane between 20 ps before and 60 ps after ``clk``. Flat timing holds with 6.5 ps (K4) and
-2.5 ps (K8) in both modes at FF, within the lane's own hold margin (+7.4 ps on L6).
+lane between 20 ps before and 60 ps after ``clk``. Flat timing holds with 6.5 ps (K4),
+2.5 ps (K8) and 7.4 ps (K16) in both modes at FF, within the lane's own hold margin (+7.4 ps
+on L6).
 
 Port budgets
 ------------
@@ -447,4 +451,6 @@ the top's drop is set by the M7 metal next to that point and by the length of M7
 the next M8 strap. The M7 straps over each lane are pairs of 0.544 um every 10.8 um,
 with more straps of the same width side by side at the lane's middle (VDD to the west,
 VSS to the east, each group 0.112 um from the middle), and M8 runs every 10 um. M7 may
-be at most 640 nm wide, so the middle straps cannot be merged into one wide strap.
+be at most 640 nm wide, so the middle straps cannot be merged into one wide strap. The
+top's drop is then 0.70% on VDD and 0.59% on VSS (W13), and the lane's 0.38% and 0.33%
+(W11).

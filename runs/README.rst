@@ -94,4 +94,11 @@ route_third.rst    dragonera, K6             final        76.5     0            
 route_third.rst    dragonera, K7             final        68.7     0          7.8       0        1
 route_third.rst    dragonera, K8 at 0fd6b2f  final        46.0     0          5.1       0        0     261,919
 route_third.rst    dragonera, K9             eco          93.9                          0        2
+route_third.rst    dragonera, K10 on L6      final        51.1     0          5.1       0        0     261,940
+route_third.rst    dragonera, K11            final        51.1     0          5.1       0        0     261,940
+route_third.rst    dragonera, K12 at abf0f45 final        90.8     0          5.0       0        0     262,004
+route_third.rst    dragonera, K13            final        12.5     0          5.2       0        0     261,958
+route_third.rst    dragonera, K14 at 991b223 final        85.5     0          5.2       0        0     262,016
+route_third.rst    dragonera, K15 at 0d81dd5 final        85.7     0          5.2       0        0     262,024
+route_third.rst    dragonera, K16 at ae2b705 final        85.7     0          10.2      0        0     262,061
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

@@ -150,6 +150,15 @@ K6     middle pair twice as wide, M8 at 10 um    +76.5              2 router mar
 K7     middle pair twice as wide, M8 at 20 um    +68.7              1 router marker
 K8     middle pair three times as wide           +46.0     +5.1     0 router markers, drop 0.96%
 K9     three regular pairs at the middle         +93.9              2 router markers, not adopted
+K10    K9 with the lane's edges without pins     +51.1     +5.1     0 router markers, drop 1.03%
+       closed, gates leveled after repair
+K11    middle straps grouped by net              +51.1     +5.1     0 router markers, drop 1.05%
+K12    K11 with M8 every 10 um                   +90.8     +5.0     drop 0.70%, ring_clk 603.1 ps
+K13    K12, gates moved while later              +12.5     +5.2     7 clock shapes below M6, dropped
+K14    K12, gates leveled in the ECO stage       +85.5     +5.2     every own check passes
+K15    K14 with hold repaired at TT too          +85.7     +5.2     TT hold +5.2 ps in the flow
+K16    K15 with the top's ECO hold margin at     +85.7     +10.2    TT hold +11.9 ps in the flow
+       10 ps
 =====  ========================================  ========  =======  =====================================
 
 Own checks of the top:
@@ -214,6 +223,128 @@ below M6, which three rounds of second routes did not mend (setup +93.9 ps befor
 repair). K9 is not adopted: every change of the M7 straps over the lanes has moved these
 two port nets, which leave their pins on M7 and step one track on M6 with two vias 64 nm
 apart. Their pin access is the next item, ahead of the strap pairs.
+
+Port jogs, strap groups and gated registers
+-------------------------------------------
+
+K9's two markers sat 0.1 and 0.5 um inside a south lane, where ``idx0_araddr[21]`` and
+``[30]`` stepped from their pin's M7 track to the next one on M6::
+
+    violation type: Cut Spacing
+        srcs: net:idx0_araddr[21]
+        bbox = (455.7120, 0.6400) - (455.7440, 0.6720) on Layer V6
+
+Every lane pin is on the pin edge, but the abstract kept the drawn shapes of the other
+three edges within 1 um, with gaps between them, and the top's router ran the M6 jogs of
+five port nets through those gaps. The abstract now closes M1 to M6 over those three bands
+(the pin edge keeps its own band). With that, the regular strap pairs of K9 route with no
+marker (K10, 0 router markers, an empty clock-layer report), but the copy of sign-off's
+drop analysis reads 1.03% on VDD, over the top's 1.0% share. The analysis draws each
+lane's current at the middle of its M6 straps, and the worst point is exactly there in
+every lane (``u_lane1`` at x = 133.893 um). Grouping the middle straps by net (two more VDD
+straps west of the middle, four VSS straps east) read 1.05% (K11). M8 every 10 um in place
+of 20 halves the M7 length that the current runs along to reach M8, and the drop fell to
+0.70% on VDD and 0.59% on VSS (K12), with no router marker.
+
+The second cause was the ring station's snapshot gate. The gate leveling ran once, on
+placement parasitics before repair, where it left the snapshot registers level with the
+other ``ring_clk`` registers (633.9 against 637.6 ps in K8). Measured the same way after
+repair, they were 80 ps later (635 against 555 ps), and routed they reached 603.6 ps. A
+second leveling pass after repair brought K10 to 585.9 ps. K12's routing then left the
+snapshot registers at 603.1 ps again (the other 126 registers at 540 to 550 ps), though
+the second pass had them 8 ps after the others. Moving gates up at the tree stage while
+their registers were later than the others' mean (K13) reached only 600.4 ps, and the
+changed tree routed with two ``clk`` trunk nets on M5, which three rounds of second routes
+did not mend (7 shapes, such as a 0.28 um M5 jog of ``clk_east_near_out`` under the
+spine's M7 strap at x = 703.2 um). K13 is not adopted.
+
+K14 starts from K12's routed database (its tree stage's database is byte for byte K12's)
+and levels the gates once more in the ECO stage, on the extracted wires, before its
+repair rounds. The snapshot and apply gates each move up one level, and the ``clk``
+gate of the pending registers one level. The six nets that changed are routed again and
+no trunk net steps below M6::
+
+    clock: gate u_ring.u_apply_gate.u_icg moved up 1 levels, its registers from 598.9 to 573.9 ps against 580.7
+    clock: gate u_ring.u_snapshot_gate.u_icg moved up 1 levels, its registers from 602.0 to 584.9 ps against 580.7
+    eco: 0 router markers left after the repair
+    eco: 0 clock trunk nets step below the trunk layers:
+
+======================================  =========  =========  =========  =========  =========
+figure                                  K10        K11        K12        K13        K14
+======================================  =========  =========  =========  =========  =========
+router markers after the ECO            0          0          0          0          0
+clock shapes below M6                   0          0          0          7 on 2     0
+drop, VDD and VSS (copy of analysis)    1.03 and   1.05 and   0.70 and              0.70 and
+                                        0.94%      0.94%      0.59%                 0.59%
+``ring_clk`` last register              585.9 ps              603.1 ps   600.4 ps   582.8 ps
+``clk`` last register                   564.9 ps              570.1 ps              572.5 ps
+flat hold at FF, both modes             +2.0 ps    +2.0 ps               +4.7 ps    +4.7 ps
+setup, hold in the flow (final)         +51.1,     +51.1,     +90.8,     +12.5,     +85.5,
+                                        +5.1 ps    +5.1 ps    +5.0 ps    +5.2 ps    +5.2 ps
+======================================  =========  =========  =========  =========  =========
+
+Empty cells were not measured. K11's own checks ran in full and equal K10's, since its
+placement and tree are K10's.
+
+S2 is ``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` on a clean clone of
+``e45fc69``, which built the lane and the top byte for byte as L6 and K14. The lane's
+run W9 gives SIGNOFF PASS with the figures of W6. The top's run W10 passed the drop
+(VDD and VSS within the 1.0% share), routing, LVS and the levels check, and failed two
+checks::
+
+    FAIL  slack        43 of 45 items passed, 1656 s
+            fail hold/func/TT: -0.000246 ns (at least 0), idx1_rdata[21] to u_router.g_master[1].port_data[21]$_DFFE_PP_/D; 2 of 19578 endpoints miss, by 0.000282 ns in all
+    ERROR mutants      0 of 1 items passed, 896 s
+            error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=workload.sh: Text file busy
+
+The flow timed SS and FF alone, and hold at TT, which sign-off also judges, had no
+margin on the index inputs. The top's ECO stage now has a TT scene in both modes, and
+its repair brings hold at TT to +5.2 ps, as at FF (K15, on K14's routed database, with
+every own check and the copy of the drop analysis as in K14). The mutant run failed
+because the sign-off command executed a bench script that was still open for writing.
+The same check ran to its end in W8, on the same testbench and RTL.
+
+S3 is the same ``make signoff`` on a clean clone of ``0d81dd5``. It built L6 and K15 byte
+for byte as the working builds, and the lane's run W11 gives SIGNOFF PASS with W6's
+figures. The top's run W12 ran its mutants to the end this time (passed), and missed hold
+at TT again, now by 0.04 ps::
+
+    FAIL  slack        43 of 45 items passed, 1215 s
+            fail hold/func/TT: -3.9e-05 ns (at least 0), idx1_rdata[32] to u_router.g_master[1].port_spare_data[32]$_DFFE_PP_/D; 1 of 19578 endpoints miss, by 3.9e-05 ns in all
+
+The flow had repaired that path to +5.2 ps at TT, and in W10 sign-off read FF 4.4 ps below
+the flow's figure on the same inputs. The top's ECO stage now repairs hold to twice the
+margin, 10 ps, and K16 holds +11.9 ps at TT and +10.2 ps at FF in the flow. S3 was stopped
+after W12's slack check, so W12 has no IR, routing, DRC or levels result, and the own
+checks of S3 did not run.
+
+W13 is the top's whole run on K16 (``make signoff-run-dragonera SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record``) in the clone of S3 after ``git pull`` to ``ae2b705``, which
+rebuilt the top from its ECO stage and left the lane's files as W11 judged them::
+
+    PASS  slack        45 of 45 items passed, 1256 s
+    PASS  ir           2 of 2 items passed, 2421 s
+    PASS  routing      6 of 6 items passed, 3726 s
+    PASS  drc          3 of 3 items passed, 4267 s
+            note: the deck ran on 622 of the die's 3108 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dragonera: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +85.5 ps and hold +5.0 ps at FF and +7.3 ps at TT, the drop 0.70% on VDD and
+0.59% on VSS, power 432.0 mW, mutants 29 of 30 and 17 of 20, and coverage 99.1% of lines
+and 98.8% of branches. ``runs/signoff.csv`` holds W11 and W13.
+
+The own checks of L6 and K16 ran in the same clone (``make checks-seed_lane
+checks-dragonera check-seed_lane check-dragonera``) and all pass: scan shift of 4 and 36
+chains, four-state reset, empty clock-layer reports, every insertion and skew budget
+(``clk`` 572.5 ps, ``ring_clk`` 582.8 ps through the hierarchy), SLVT (4.2% and 2.1%),
+flat timing in both modes at SS and FF (setup +26.7 ps, hold +7.4 ps), and the floorplan
+and scan targets. H2 is ``make handoff`` there: every view of both levels was built and
+read back at SS, TT and FF with every item passing.
+
+The closing ``make signoff`` on one clean checkout of the closing commit has not run:
+S3 built the lane and the top's stages up to routing from ``0d81dd5``, and only the top's
+ECO stage and what follows it changed after that.
 
 CI trials, ``.ci/run`` on fresh clones with an empty HOME, passed on ``f6633b4`` in 966 s
 and on ``0fd6b2f`` in 1,151 s.

@@ -1,19 +1,19 @@
 name,figure,value
 dragonera,bench_hits_per_kcycle,7775
 dragonera,bench_probe_latency_cycles,4
-dragonera,cell_area_um2,7157.41
+dragonera,cell_area_um2,7298.92
 dragonera,core_area_um2,308558
 dragonera,die_area_um2,308558
 dragonera,excepted_endpoints,486
 dragonera,exceptions,9
-dragonera,hold_slack_ns,0.000444
+dragonera,hold_slack_ns,0.005038
 dragonera,max_delays_ns,11
 dragonera,period_ns,1
-dragonera,power_mw,432.241
-dragonera,setup_slack_ns,0.053009
+dragonera,power_mw,431.971
+dragonera,setup_slack_ns,0.085471
 dragonera,synth_cells,27354
 dragonera,timed_endpoints,39700
-dragonera,wire_length_um,828913
+dragonera,wire_length_um,832627
 seed_lane,bench_loaded_merged_per_kcycle,1000
 seed_lane,bench_probe_latency_cycles,2
 seed_lane,bench_short_list_hits_per_kcycle,733

@@ -9,26 +9,38 @@ buffer, and votes on the diagonals to emit candidate loci on a 128-bit link. The
 targets ASAP7 at 1.0 GHz at the slow corner under a ten-year long-life grade, with 48
 SRAM macros.
 
-![Routed top level (run K4): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
+![Routed top level (K16): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
 
 ## Status
 
-The lane is signed off. `make signoff` on a clean clone (run S1) gave SIGNOFF PASS for
-`seed_lane` in its whole run W6, and every own check of the lane passes (L6). The top is
-not signed off. Its layout K8 (commit `0fd6b2f`) passed 28 checks of its whole run W8,
-among them slack at every corner of both modes (setup +53.0 ps, hold +0.4 ps), the drop
-analysis (0.96%), routing with no marker, LVS and the levels check. It failed DRC on one
-rule: the strap pairs over the middle of each lane are 1.632 um wide, and M7 may be at
-most 640 nm across (M7.W.2, 12 markers). Every own check of K8 passes but one: `ring_clk`
-reaches the registers of the top's ring station behind its snapshot gate at 603.6 ps, 3.6 ps over the 600 ps through the hierarchy. Both items stand
-in `signoff/pending` with their causes.
+Both levels pass their whole sign-off runs, and every own check of both passes. In the
+clean build S3 the lane's run W11 gave SIGNOFF PASS (28 checks). The top's run W13 on
+K16 gave SIGNOFF PASS (29 checks), with setup +85.5 ps and hold +5.0 ps over both modes
+at every corner, the drop at 0.70% on VDD and 0.59% on VSS against the top's 1.0% share,
+no router marker, DRC on 622 windows, LVS and the levels check. The own checks of L6 and K16 pass: scan shift of 4 and
+36 chains, four-state reset, an empty clock-layer report at both levels, every insertion
+and skew budget through the hierarchy (`clk` 572.5 ps, `ring_clk` 582.8 ps), SLVT, flat
+timing of the top with its lanes in both modes at SS and FF, and the floorplan and scan
+targets. `signoff/pending` is empty.
 
-This pass closed, on K8: the router leaves no marker at the lane pins (the lanes keep a
-band along their pin edge for their pins alone), the clock-layer report is empty at both
-levels, flat timing of the top with its lanes passes in both modes at SS and FF, the
-clock budgets are split by clock from the measured lane, and the static drop at the top
-is under its 1.0% share with a strap pair over the middle of each lane (whose width is
-the DRC item above). Their causes and fixes are in `runs/route_third.rst`.
+The design is not yet signed off by the project's own rule, which asks for one
+`make signoff` on a clean checkout of the closing commit: W13 ran in the clone of S3
+after `git pull`, because S3's own top run W12 missed hold at TT by 0.04 ps and the fix
+(`5669ba6`, `ae2b705`) changed only the top's ECO stage. That run, and the release runs,
+are the next step.
+
+This pass closed the last items (their causes and fixes are in
+`runs/route_third.rst`):
+
+- M7's 640 nm width rule: the 1.632 um strap pairs at the lanes' middles are now regular
+  0.544 um straps side by side, with M8 every 10 um, and the top's drop fell from 0.96% to
+  0.70% on VDD.
+- Port jogs at the south edge: the lane abstract closes M1 to M6 along its three edges
+  without pins, where the top's router had run M6 jogs of port nets.
+- `ring_clk` insertion: the clock gates are leveled again after the tree's repair and once
+  more on the routed top from extracted wires (603.6 to 582.8 ps).
+- Hold at TT, which sign-off judges and the flow did not time: the top's ECO stage has a
+  TT scene and repairs hold to 10 ps.
 
 RTL freeze: the RTL is frozen at commit `6dc090f`. One change followed, with its reason
 from a report: `reset_sync`'s bypass became a kit AND-OR cell in `01b52b8`, because
@@ -39,47 +51,51 @@ the top's strip is 1,106.298 x 278.910 um (308,558 um2, 3.97:1), derived in
 `doc/plan.rst` under "Sizes and floorplan".
 
 The runs behind the figures are rows of `runs/README.rst`, recorded in
-`runs/route_third.rst`. L6 is the lane of commit `4e3d714` and later, and K8 the top of
-commit `0fd6b2f`; a clean clone built both, byte for byte the same as the working builds.
-S1 is `make signoff` on a clean clone of `5412884` (the lane's whole run W6, the top's
-whole run W7 on K4, and the own checks of L6 and K4). W8 is the top's whole run on K8 in
-the same clone after `git pull` to `0fd6b2f`, with the own checks of K8. H1 is
-`make handoff` on K8. "CI trial" is `.ci/run` on a fresh clone of `0fd6b2f` with an empty
-HOME, which passed in 1,151 s. The pictures are of K4 and L6.
+`runs/route_third.rst`. L6 is the routed lane of commit `4e3d714` and later (its abstract
+closes the edges without pins since `fdc6561`), and K16 the routed top of commit
+`ae2b705`. S3 is `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a clean clone
+of `0d81dd5` with an empty build folder. It built L6 and K15 byte for byte as the working
+builds, and its lane run W11 gave SIGNOFF PASS. Its top run W12 missed hold at TT by
+0.04 ps, and S3 was stopped there. W13 is the top's whole run on K16 in the same clone
+after `git pull` to `ae2b705`, which rebuilt the top from its ECO stage and left the lane
+as W11 judged it, and the own checks of L6 and K16 ran in that clone too. H2 is
+`make handoff` there. "CI trial" is `.ci/run` on a fresh clone of `e45fc69` with an empty
+HOME, which passed in 1,056 s; the later commits change the top's ECO stage, a repair
+hook, documents and records. The pictures are of K16 and L6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.1 ps, top +53.0 ps, at sign-off | W6, W8 |
-| hold | at FF on fresh silicon | lane +7.2 ps, top +0.4 ps, at sign-off | W6, W8 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.1 ps, top +85.5 ps, at sign-off | W11, W13 |
+| hold | at every corner, FF on fresh silicon | lane +7.2 ps, top +5.0 ps (TT +7.3 ps), at sign-off | W11, W13 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels; in scan shift the lanes add 60 ps and 20 ps between their two clocks | early sign-off in CI |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W8, top `workload` |
-| probe latency | at most 8 cycles | lane 2, top 4 | W6, W8 |
-| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W6, lane `drain` |
-| lane size | about 26,000 cells | 67,352 cells, 16,360 flops, at `MERGE_FANIN` 8 | W6 (synthesis) |
-| top's own logic | about 16,000 cells | 27,354 cells | W8 (synthesis) |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W13, top `workload` |
+| probe latency | at most 8 cycles | lane 2, top 4 | W11, W13 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W11, lane `drain` |
+| lane size | about 26,000 cells | 67,352 cells, 16,360 flops, at `MERGE_FANIN` 8 | W11 (synthesis) |
+| top's own logic | about 16,000 cells | 27,354 cells | W13 (synthesis) |
 | lane utilization | 52% | 52.0% (core 31,668 um2) | L6 (floorplan check) |
-| channels between lanes | at most 12 um | 11.718 um | K8 (floorplan check) |
-| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | K8 |
-| SLVT share | at most 35% of cells | 4.2% in the lane, 3.4% at the top | L6, K8 (own check) |
-| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W6, W8 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 569.3 ps and 43.4 ps; ring_clk 603.6 ps (open, 3.6 ps over) and 87.0 ps | L6, K8 (own check) |
-| clock wires below M5 in a lane or M6 at the top | none | none at either level | L6, K8 (own check) |
-| flat timing of the top with its lanes | both modes at SS and FF | setup +26.7 ps, hold +2.5 ps in both modes at FF | K8 (own check) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L6, K8 (floorplan check) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.96% | W6, W8 |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W8 |
-| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 99.1% and 98.8% | W6, W8 |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 18, top 29 and 17 | W6, W8 |
-| derated sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top not signed off, DRC fails on M7.W.2 (12 markers) | W6, W8 |
+| channels between lanes | at most 12 um | 11.718 um | K16 (floorplan check) |
+| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | K16 |
+| SLVT share | at most 35% of cells | 4.2% in the lane, 2.1% at the top | L6, K16 (own check) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W11, W13 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.5 ps and 48.9 ps; ring_clk 582.8 ps and 52.9 ps | L6, K16 (own check) |
+| clock wires below M5 in a lane or M6 at the top | none | none at either level | L6, K16 (own check) |
+| flat timing of the top with its lanes | both modes at SS and FF | setup +26.7 ps, hold +7.4 ps in both modes at FF | K16 (own check) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L6, K16 (floorplan check) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.70% | W11, W13 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W13 |
+| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 99.1% and 98.8% | W11, W13 |
+| mutants | 26 of 30 and 14 of 20 | lane 28 and 18, top 29 and 17 | W11, W13 |
+| derated sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, in two runs of one clone (not yet one clean `make signoff`) | W11, W13 |
 
 ## Release 1.0
 
-Release 1.0 is not cut. The top is not signed off (above), and no `signoff run
---release` has been made. The hand-off flow is in place: `make handoff` built every view of
-both levels from K8 and L6 and read each back at SS, TT and FF with every item passing
-(H1). `make handoff-check-bad` failed, as it must, on a lane SPEF with one net renamed
-(on the views of L3).
-The views and how to apply them are described in `doc/integration.rst`.
+Release 1.0 is not cut yet. The hand-off flow ran on the released candidate: `make
+handoff` (H2) built every view of L6 and K16 in the clone of S3 and read each back at SS,
+TT and FF with every item passing, and the views and how to apply them are described in
+`doc/integration.rst`. The closing `make signoff` on a clean checkout of the release
+commit and the release runs (`signoff run --release` on both configurations) are still
+to run.
 
 ## Using the repository
 
@@ -104,7 +120,7 @@ a bad input, where it must fail).
 Build results go to `build/`. Make it a link to a folder outside the checkout if you
 want them to survive a fresh clone. Each stage saves its database and reruns only when
 the content of its inputs changes. The flow is deterministic: a clean clone built the
-same lane and top databases, byte for byte, as the working builds of L6 and K4.
+same lane and top databases, byte for byte, as the working builds of L6 and K15.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. The synthesis, layout, simulation and equivalence tools that
