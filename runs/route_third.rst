@@ -304,8 +304,8 @@ every own check and the copy of the drop analysis as in K14). The mutant run fai
 because the sign-off command executed a bench script that was still open for writing.
 The same check ran to its end in W8, on the same testbench and RTL.
 
-S3 is the same ``make signoff`` on a clean clone of ``0d81dd5``. It built L6 and K15 byte
-for byte as the working builds, and the lane's run W11 gives SIGNOFF PASS with W6's
+S3 is the same ``make signoff`` on a clean clone of ``0d81dd5``. It built L6 byte for byte
+as the working build, and the lane's run W11 gives SIGNOFF PASS with W6's
 figures. The top's run W12 ran its mutants to the end this time (passed), and missed hold
 at TT again, now by 0.04 ps::
 

@@ -54,8 +54,8 @@ The runs behind the figures are rows of `runs/README.rst`, recorded in
 `runs/route_third.rst`. L6 is the routed lane of commit `4e3d714` and later (its abstract
 closes the edges without pins since `fdc6561`), and K16 the routed top of commit
 `ae2b705`. S3 is `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a clean clone
-of `0d81dd5` with an empty build folder. It built L6 and K15 byte for byte as the working
-builds, and its lane run W11 gave SIGNOFF PASS. Its top run W12 missed hold at TT by
+of `0d81dd5` with an empty build folder. It built L6 byte for byte as the working build,
+and its lane run W11 gave SIGNOFF PASS. Its top run W12 missed hold at TT by
 0.04 ps, and S3 was stopped there. W13 is the top's whole run on K16 in the same clone
 after `git pull` to `ae2b705`, which rebuilt the top from its ECO stage and left the lane
 as W11 judged it, and the own checks of L6 and K16 ran in that clone too. H2 is
@@ -120,7 +120,8 @@ a bad input, where it must fail).
 Build results go to `build/`. Make it a link to a folder outside the checkout if you
 want them to survive a fresh clone. Each stage saves its database and reruns only when
 the content of its inputs changes. The flow is deterministic: a clean clone built the
-same lane and top databases, byte for byte, as the working builds of L6 and K15.
+same lane and top databases, byte for byte, as the working builds (L6 and K14 in S2, and
+L6 again in S3).
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. The synthesis, layout, simulation and equivalence tools that
