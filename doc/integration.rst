@@ -102,8 +102,8 @@ arcs. The figures are the mean arrivals at the top's registers in W13.
 ============ ============ ============ ============
 clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      530.3 ps     428.2 ps     369.1 ps
-``ring_clk`` 549.5 ps     445.0 ps     385.1 ps
+``clk``      532.9 ps     429.4 ps     369.5 ps
+``ring_clk`` 551.3 ps     443.9 ps     382.3 ps
 ============ ============ ============ ============
 
 These are the mean arrivals at the top's registers, midway between early and late, that
