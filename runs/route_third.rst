@@ -340,7 +340,11 @@ chains, four-state reset, empty clock-layer reports, every insertion and skew bu
 (``clk`` 572.5 ps, ``ring_clk`` 582.8 ps through the hierarchy), SLVT (4.2% and 2.1%),
 flat timing in both modes at SS and FF (setup +26.7 ps, hold +7.4 ps), and the floorplan
 and scan targets. H2 is ``make handoff`` there: every view of both levels was built and
-read back at SS, TT and FF with every item passing.
+read back at SS, TT and FF with every item passing. R1 is the lane's release run
+(``signoff run signoff/seed_lane.toml -D build=build -j 3 --release``) there, after H2::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS seed_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The closing ``make signoff`` on one clean checkout of the closing commit has not run:
 S3 built the lane and the top's stages up to routing from ``0d81dd5``, and only the top's

@@ -93,9 +93,10 @@ hook, documents and records. The pictures are of K16 and L6.
 Release 1.0 is not cut yet. The hand-off flow ran on the released candidate: `make
 handoff` (H2) built every view of L6 and K16 in the clone of S3 and read each back at SS,
 TT and FF with every item passing, and the views and how to apply them are described in
-`doc/integration.rst`. The closing `make signoff` on a clean checkout of the release
-commit and the release runs (`signoff run --release` on both configurations) are still
-to run.
+`doc/integration.rst`. The lane's release run R1 (`signoff run signoff/seed_lane.toml
+--release` in the same clone, after H2) gave SIGNOFF PASS with 29 checks, its record
+check comparing 18 of 18 figures with `runs/signoff.csv`. The closing `make signoff` on a
+clean checkout of the release commit and the top's release run are still to run.
 
 ## Using the repository
 
