@@ -350,5 +350,5 @@ The closing ``make signoff`` on one clean checkout of the closing commit has not
 S3 built the lane and the top's stages up to routing from ``0d81dd5``, and only the top's
 ECO stage and what follows it changed after that.
 
-CI trials, ``.ci/run`` on fresh clones with an empty HOME, passed on ``f6633b4`` in 966 s
-and on ``0fd6b2f`` in 1,151 s.
+CI trials, ``.ci/run`` on fresh clones with an empty HOME, passed on ``f6633b4`` in 966 s,
+on ``0fd6b2f`` in 1,151 s, on ``e45fc69`` in 1,056 s and on ``a75c5c9`` in 1,025 s.

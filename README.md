@@ -59,9 +59,9 @@ and its lane run W11 gave SIGNOFF PASS. Its top run W12 missed hold at TT by
 0.04 ps, and S3 was stopped there. W13 is the top's whole run on K16 in the same clone
 after `git pull` to `ae2b705`, which rebuilt the top from its ECO stage and left the lane
 as W11 judged it, and the own checks of L6 and K16 ran in that clone too. H2 is
-`make handoff` there. "CI trial" is `.ci/run` on a fresh clone of `e45fc69` with an empty
-HOME, which passed in 1,056 s; the later commits change the top's ECO stage, a repair
-hook, documents and records. The pictures are of K16 and L6.
+`make handoff` there, and R1 the lane's release run there. "CI trial" is `.ci/run` on a
+fresh clone of `a75c5c9` with an empty HOME, which passed in 1,025 s; the later commits
+change only documents and records. The pictures are of K16 and L6.
 
 | target | specification | measured | run |
 |---|---|---|---|
