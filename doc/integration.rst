@@ -8,10 +8,11 @@ lanes. You place two copies on the chip, one beside each HBM controller, and tak
 from its hand-off views. The ports and registers are specified in *Dragonera-SLU
 interface*. This page says what the block expects from its neighbours and from the chip.
 
-Figures name the run that made them, as recorded under ``runs/``. L6 is the routed lane
-and W11 its whole sign-off run, in the clean build S3. K16 is the routed top and W13 its
-whole sign-off run, in the same build after an update of the top's ECO stage, where the
-own checks of both levels ran too. W7 is the whole run of an earlier top (K4) on the same
+Figures name the run that made them, as recorded under ``runs/``. S4 is ``make signoff``
+on a clean checkout of ``fe088a9`` with an empty build folder: it built the routed lane
+L6 and the routed top K16, ran the lane's whole sign-off run W14 and then the top's, W15,
+and the own checks of both levels. Y3 is ``make handoff`` after S4, and Q2 and Q3 are the
+release runs of the lane and the top on the same build. W7 is the whole run of an earlier top (K4) on the same
 RTL and testbench, and is quoted for testbench figures alone.
 
 Placement and pins
@@ -57,12 +58,12 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.38%, 2.64 mV (W11)  0.33%, 2.33 mV (W11)  the lane's 66 pin shapes on M6
-top      1.0%      0.70%, 4.87 mV (W13)  0.59%, 4.12 mV (W13)  the 56 M9 stripes of the net
+lane     1.0%      0.38%, 2.64 mV (W14)  0.33%, 2.33 mV (W14)  the lane's 66 pin shapes on M6
+top      1.0%      0.70%, 4.87 mV (W15)  0.59%, 4.12 mV (W15)  the 56 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
 All four figures are estimates, because they rest on the SRAM's typical-only power model.
-The top's analysis draws each lane's current, at the 51.0 mW of W11, from the middle of
+The top's analysis draws each lane's current, at the 51.0 mW of W14, from the middle of
 the lane's M6 straps, which is why the top stands extra M7 straps at each lane's middle
 and runs M8 every 10 um.
 
@@ -73,9 +74,9 @@ analysis, 25.9 mW for the six.
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
-top's own logic     top bench, sustained workload, 37.7 us      23.9 mW                  W13
-one lane            lane bench, smoke test, 13.6 us             51.0 mW (estimate)       W11
-whole block         top and eight lanes added                  432.0 mW (estimate)      W11, W13
+top's own logic     top bench, sustained workload, 37.7 us      23.9 mW                  W15
+one lane            lane bench, smoke test, 13.6 us             51.0 mW (estimate)       W14
+whole block         top and eight lanes added                  432.0 mW (estimate)      W14, W15
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -97,7 +98,7 @@ the clock pin. The chip's registers that talk to the block must therefore be clo
 mean arrival later than the block's clock pin. Give the chip's clock tree each clock pin of
 the block as a sink with the insertion delay below, so that the tree balances the block's
 registers against the chip's own. The Liberty models hold the same insertion inside their
-arcs. The figures are the mean arrivals at the top's registers in W13.
+arcs. The figures are the mean arrivals at the top's registers in W15.
 
 ============ ============ ============ ============
 clock        SS           TT           FF
@@ -355,35 +356,34 @@ session of its own, from the hand-off folder alone, and the top with the lane's 
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of L6 and K16 (H2) all nine items passed for both levels
+every object found. On the views of L6 and K16 (Y3) all nine items passed for both levels
 at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
 and requires the read-back to fail on that net alone, which it did on the views of L3.
 
 Sign-off state
 --------------
 
-W11 gives SIGNOFF PASS for the lane and W13 for the top, and every own check of both
-levels passes. The two runs ran in one clone, W13 after an update of the top's ECO stage,
-so the closing ``make signoff`` on a clean checkout of the release commit is still to
-run. Slacks of the lane and of the flat runs include SRAM paths and are therefore
+In S4, W14 gives SIGNOFF PASS for the lane and W15 for the top, and every own check of
+both levels passes. The release runs Q2 and Q3 on the same build give SIGNOFF PASS at
+both levels, every recorded figure matching ``runs/signoff.csv``. Slacks of the lane and of the flat runs include SRAM paths and are therefore
 estimates.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
-whole sign-off                  SIGNOFF PASS, 28 checks (W11)    SIGNOFF PASS, 29 checks (W13)
-setup slack, func at SS         +23.1 ps, estimate (W11)         +85.5 ps, estimate (W13)
-hold slack, worst corner        +7.2 ps at FF, estimate (W11)    +5.0 ps at FF, estimate (W13)
-router markers                  0 (W11)                          0 (W13)
+whole sign-off                  SIGNOFF PASS, 28 checks (W14)    SIGNOFF PASS, 29 checks (W15)
+setup slack, func at SS         +23.1 ps, estimate (W14)         +85.5 ps, estimate (W15)
+hold slack, worst corner        +7.2 ps at FF, estimate (W14)    +5.0 ps at FF, estimate (W15)
+router markers                  0 (W14)                          0 (W15)
 DRC                             0 violations in 65 of 324        0 violations in 622 of 3,108
-                                windows (W11)                    windows (W13)
+                                windows (W14)                    windows (W15)
 clock-layer report              empty (L6)                       empty (K16)
 clock insertion and skew        every budget met (L6)            every budget met (K16)
 flat timing, lane netlists      not applicable                   func SS setup +26.7 ps, func FF hold
                                                                  +7.4 ps, shift FF hold +7.4 ps, all
                                                                  estimates (K16)
-testbench figures               probe latency 2 cycles (W11)     7,775 merged hits per 1,000 cycles,
-                                                                 probe latency 4 cycles (W13)
+testbench figures               probe latency 2 cycles (W14)     7,775 merged hits per 1,000 cycles,
+                                                                 probe latency 4 cycles (W15)
 =============================== ================================ ======================================
 
 The flat timing reads constraints written in a session of the top with the lane views of
@@ -396,7 +396,7 @@ What was not checked
 - ``make handoff-check`` does not read the GDS files. The sign-off DRC ran on a sample of
   windows, and LVS traced metal and vias to the cells' pins without extracting devices,
   because the kit has no LVS deck. Both took the SRAM as a black box of its abstract
-  pins, and the top's LVS did not look inside the lanes, which W11 checked. The kit has
+  pins, and the top's LVS did not look inside the lanes, which W14 checked. The kit has
   no antenna rules.
 - The SRAM has a typical-only timing view, derated by 10% each way with ageing on top.
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
@@ -407,14 +407,14 @@ What was not checked
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its smoke test,
   not of the sustained workload, and the block's figure counts each lane at the 51.0 mW
-  of W11.
+  of W14.
 - Neither IR analysis includes the chip's grid.
 - Flat timing of the top with its lanes ran at SS and FF. Hold at TT was judged at each
   level alone, in its sign-off run.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
   simulation of the placed K16 netlist, so the netlist after the clock tree, hold repair
   and routing ECO was not simulated in shift.
-- The top's crossing check does not see inside the lanes, which W11 checked, and neither
+- The top's crossing check does not see inside the lanes, which W14 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so
   a shorter reset from an unknown state was not simulated.

@@ -398,6 +398,9 @@ skew across the lane pins       20 ps (5.5, K16)      20 ps (10.9, K16)
 top against lane registers      40 ps (22.0, K16)     70 ps (32.0, K16)
 =============================== ===================== =====================
 
+The measured figures in brackets are those of the own insertion check in S4, the
+closing ``make signoff`` of release 1.0, on the lane L6 and the top K16 that it built.
+
 The margin covers the spread of the top's trees from one build to the next: the trunk of
 ``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
 339.5 ps in K4, 360.0 ps in K8 and 370.2 ps in K16. The top's own ring registers are not
@@ -452,5 +455,5 @@ the next M8 strap. The M7 straps over each lane are pairs of 0.544 um every 10.8
 with more straps of the same width side by side at the lane's middle (VDD to the west,
 VSS to the east, each group 0.112 um from the middle), and M8 runs every 10 um. M7 may
 be at most 640 nm wide, so the middle straps cannot be merged into one wide strap. The
-top's drop is then 0.70% on VDD and 0.59% on VSS (W13), and the lane's 0.38% and 0.33%
-(W11).
+top's drop is then 0.70% on VDD and 0.59% on VSS (W15), and the lane's 0.38% and 0.33%
+(W14).

@@ -101,4 +101,6 @@ route_third.rst    dragonera, K13            final        12.5     0          5.
 route_third.rst    dragonera, K14 at 991b223 final        85.5     0          5.2       0        0     262,016
 route_third.rst    dragonera, K15 at 0d81dd5 final        85.7     0          5.2       0        0     262,024
 route_third.rst    dragonera, K16 at ae2b705 final        85.7     0          10.2      0        0     262,061
+release.rst        seed_lane, L6 in S4       final        23.5     0          7.4       0        0     17,339
+release.rst        dragonera, K16 in S4      final        85.7     0          10.2      0        0     262,061
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

@@ -212,7 +212,7 @@ the regular 0.544 um straps in their place would keep the rule with about the sa
 they are not built yet. The own checks of K8 all pass but the insertion of ``ring_clk``:
 the top ring station's registers behind its snapshot gate reach 603.6 ps, 3.6 ps over the
 600 ps (588.6 ps on K4), while the lanes' last ring register is at 537.4 ps. Flat hold at
-FF is +2.5 ps in both modes. Both items stand in ``signoff/pending``. H1 is
+FF is +2.5 ps in both modes. Both items stand in ``signoff/pending``. Y1 is
 ``make handoff`` on K8: every view of both levels was built and read back at SS, TT and FF
 with every item passing.
 
@@ -339,9 +339,9 @@ checks-dragonera check-seed_lane check-dragonera``) and all pass: scan shift of 
 chains, four-state reset, empty clock-layer reports, every insertion and skew budget
 (``clk`` 572.5 ps, ``ring_clk`` 582.8 ps through the hierarchy), SLVT (4.2% and 2.1%),
 flat timing in both modes at SS and FF (setup +26.7 ps, hold +7.4 ps), and the floorplan
-and scan targets. H2 is ``make handoff`` there: every view of both levels was built and
-read back at SS, TT and FF with every item passing. R1 is the lane's release run
-(``signoff run signoff/seed_lane.toml -D build=build -j 3 --release``) there, after H2::
+and scan targets. Y2 is ``make handoff`` there: every view of both levels was built and
+read back at SS, TT and FF with every item passing. Q1 is the lane's release run
+(``signoff run signoff/seed_lane.toml -D build=build -j 3 --release``) there, after Y2::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS seed_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -349,6 +349,7 @@ read back at SS, TT and FF with every item passing. R1 is the lane's release run
 The closing ``make signoff`` on one clean checkout of the closing commit has not run:
 S3 built the lane and the top's stages up to routing from ``0d81dd5``, and only the top's
 ECO stage and what follows it changed after that.
+It ran later as S4 on ``fe088a9``, recorded in ``release.rst``.
 
 CI trials, ``.ci/run`` on fresh clones with an empty HOME, passed on ``f6633b4`` in 966 s,
 on ``0fd6b2f`` in 1,151 s, on ``e45fc69`` in 1,056 s and on ``a75c5c9`` in 1,025 s.

@@ -13,23 +13,19 @@ SRAM macros.
 
 ## Status
 
-Both levels pass their whole sign-off runs, and every own check of both passes. In the
-clean build S3 the lane's run W11 gave SIGNOFF PASS (28 checks). The top's run W13 on
-K16 gave SIGNOFF PASS (29 checks), with setup +85.5 ps and hold +5.0 ps over both modes
-at every corner, the drop at 0.70% on VDD and 0.59% on VSS against the top's 1.0% share,
-no router marker, DRC on 622 windows, LVS and the levels check. The own checks of L6 and K16 pass: scan shift of 4 and
-36 chains, four-state reset, an empty clock-layer report at both levels, every insertion
-and skew budget through the hierarchy (`clk` 572.5 ps, `ring_clk` 582.8 ps), SLVT, flat
-timing of the top with its lanes in both modes at SS and FF, and the floorplan and scan
-targets. `signoff/pending` is empty.
+The design is signed off. One `make signoff` on a clean checkout of `fe088a9` with an
+empty build folder (S4) built the lane L6 and the top K16 from the RTL, and gave SIGNOFF
+PASS for `seed_lane` (W14, 28 checks) and then for `dragonera` (W15, 29 checks), in both
+modes at every corner with the long-life grade, and every own check of both levels
+passed. The top's setup slack is +85.5 ps and its hold +5.0 ps (FF) and +7.3 ps (TT), the
+drop 0.70% on VDD and 0.59% on VSS against the top's 1.0% share, with no router marker,
+DRC clean on 622 windows, LVS and the levels check. The own checks pass: scan shift of 4
+and 36 chains, four-state reset, an empty clock-layer report at both levels, every
+insertion and skew budget through the hierarchy (`clk` 572.5 ps, `ring_clk` 582.8 ps),
+SLVT, flat timing of the top with its lanes in both modes at SS and FF, and the floorplan
+and scan targets. `signoff/pending` is empty, and nothing is open.
 
-The design is not yet signed off by the project's own rule, which asks for one
-`make signoff` on a clean checkout of the closing commit: W13 ran in the clone of S3
-after `git pull`, because S3's own top run W12 missed hold at TT by 0.04 ps and the fix
-(`5669ba6`, `ae2b705`) changed only the top's ECO stage. That run, and the release runs,
-are the next step.
-
-This pass closed the last items (their causes and fixes are in
+The last items closed before the release (their causes and fixes are in
 `runs/route_third.rst`):
 
 - M7's 640 nm width rule: the 1.632 um strap pairs at the lanes' middles are now regular
@@ -51,52 +47,57 @@ the top's strip is 1,106.298 x 278.910 um (308,558 um2, 3.97:1), derived in
 `doc/plan.rst` under "Sizes and floorplan".
 
 The runs behind the figures are rows of `runs/README.rst`, recorded in
-`runs/route_third.rst`. L6 is the routed lane of commit `4e3d714` and later (its abstract
+`runs/release.rst`. S4 is `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a
+clean clone of `fe088a9`; W14 and W15 are its two sign-off runs, and its own checks ran on
+the L6 and K16 it built. L6 is the routed lane of commit `4e3d714` and later (its abstract
 closes the edges without pins since `fdc6561`), and K16 the routed top of commit
-`ae2b705`. S3 is `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a clean clone
-of `0d81dd5` with an empty build folder. It built L6 byte for byte as the working build,
-and its lane run W11 gave SIGNOFF PASS. Its top run W12 missed hold at TT by
-0.04 ps, and S3 was stopped there. W13 is the top's whole run on K16 in the same clone
-after `git pull` to `ae2b705`, which rebuilt the top from its ECO stage and left the lane
-as W11 judged it, and the own checks of L6 and K16 ran in that clone too. H2 is
-`make handoff` there, and R1 the lane's release run there. "CI trial" is `.ci/run` on a
-fresh clone of `a75c5c9` with an empty HOME, which passed in 1,025 s; the later commits
-change only documents and records. The pictures are of K16 and L6.
+`ae2b705` and later; S4 built both byte for byte as the earlier builds. Y3 is
+`make handoff` after S4, and Q2 and Q3 are the release runs of the lane and the top on
+that build. "CI trial" is `.ci/run` on a fresh clone with an empty HOME (see
+`runs/release.rst`). The pictures are of K16 and L6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.1 ps, top +85.5 ps, at sign-off | W11, W13 |
-| hold | at every corner, FF on fresh silicon | lane +7.2 ps, top +5.0 ps (TT +7.3 ps), at sign-off | W11, W13 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.1 ps, top +85.5 ps, at sign-off | W14, W15 |
+| hold | at every corner, FF on fresh silicon | lane +7.2 ps, top +5.0 ps (TT +7.3 ps), at sign-off | W14, W15 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels; in scan shift the lanes add 60 ps and 20 ps between their two clocks | early sign-off in CI |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W13, top `workload` |
-| probe latency | at most 8 cycles | lane 2, top 4 | W11, W13 |
-| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W11, lane `drain` |
-| lane size | about 26,000 cells | 67,352 cells, 16,360 flops, at `MERGE_FANIN` 8 | W11 (synthesis) |
-| top's own logic | about 16,000 cells | 27,354 cells | W13 (synthesis) |
-| lane utilization | 52% | 52.0% (core 31,668 um2) | L6 (floorplan check) |
-| channels between lanes | at most 12 um | 11.718 um | K16 (floorplan check) |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W15, top `workload` |
+| probe latency | at most 8 cycles | lane 2, top 4 | W14, W15 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W14, lane `drain` |
+| lane size | about 26,000 cells | 67,352 cells, 16,360 flops, at `MERGE_FANIN` 8 | W14 (synthesis) |
+| top's own logic | about 16,000 cells | 27,354 cells | W15 (synthesis) |
+| lane utilization | 52% | 52.0% (core 31,668 um2) | L6 (floorplan check in S4) |
+| channels between lanes | at most 12 um | 11.718 um | K16 (floorplan check in S4) |
 | outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | K16 |
-| SLVT share | at most 35% of cells | 4.2% in the lane, 2.1% at the top | L6, K16 (own check) |
-| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W11, W13 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.5 ps and 48.9 ps; ring_clk 582.8 ps and 52.9 ps | L6, K16 (own check) |
-| clock wires below M5 in a lane or M6 at the top | none | none at either level | L6, K16 (own check) |
-| flat timing of the top with its lanes | both modes at SS and FF | setup +26.7 ps, hold +7.4 ps in both modes at FF | K16 (own check) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L6, K16 (floorplan check) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.70% | W11, W13 |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W13 |
-| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 99.1% and 98.8% | W11, W13 |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 18, top 29 and 17 | W11, W13 |
-| derated sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels, in two runs of one clone (not yet one clean `make signoff`) | W11, W13 |
+| SLVT share | at most 35% of cells | 4.2% in the lane, 2.1% at the top | L6, K16 (own check in S4) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W14, W15 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.5 ps and 48.9 ps; ring_clk 582.8 ps and 52.9 ps | L6, K16 (own check in S4) |
+| clock wires below M5 in a lane or M6 at the top | none | none at either level | L6, K16 (own check in S4) |
+| flat timing of the top with its lanes | both modes at SS and FF | setup +26.7 ps, hold +7.4 ps in both modes at FF | K16 (own check in S4) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L6, K16 (floorplan check in S4) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.70% | W14, W15 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W15 |
+| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 99.1% and 98.8% | W14, W15 |
+| mutants | 26 of 30 and 14 of 20 | lane 28 and 18, top 29 and 17 | W14, W15 |
+| derated sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels in one clean `make signoff`, and again in the release runs | W14, W15, Q2, Q3 |
 
 ## Release 1.0
 
-Release 1.0 is not cut yet. The hand-off flow ran on the released candidate: `make
-handoff` (H2) built every view of L6 and K16 in the clone of S3 and read each back at SS,
-TT and FF with every item passing, and the views and how to apply them are described in
-`doc/integration.rst`. The lane's release run R1 (`signoff run signoff/seed_lane.toml
---release` in the same clone, after H2) gave SIGNOFF PASS with 29 checks, its record
-check comparing 18 of 18 figures with `runs/signoff.csv`. The closing `make signoff` on a
-clean checkout of the release commit and the top's release run are still to run.
+Release 1.0 is the commit tagged `v1.0`. Its design, flow and constraint files are those
+of `fe088a9`; the commits after it change only `runs/`, the README and the documents.
+From a clean clone of `fe088a9` with an empty build folder, on 2026-12-21:
+
+| run | command | result |
+|---|---|---|
+| S4 | `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` | both levels built from the RTL; W14 SIGNOFF PASS for `seed_lane` (28 checks), W15 SIGNOFF PASS for `dragonera` (29 checks); every own check of both levels passed; `runs/signoff.csv` unchanged |
+| Y3 | `make handoff` | the 22 views of both levels in `build/handoff`, each level read back at SS, TT and FF, every item passed |
+| Q2 | `signoff run signoff/seed_lane.toml -D build=build -j 3 --release` | SIGNOFF PASS, 29 checks, 18 of 18 recorded figures matched |
+| Q3 | `signoff run signoff/dragonera.toml -D build=build -j 10 --release` | SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched |
+
+The figures of this README are those of these runs (W14 and W15 for the sign-off
+figures, S4's own checks for the rest), recorded with excerpts of the reports in
+`runs/release.rst`. The views, how to apply them and what was not checked are described
+in `doc/integration.rst`.
 
 ## Using the repository
 
@@ -121,8 +122,8 @@ a bad input, where it must fail).
 Build results go to `build/`. Make it a link to a folder outside the checkout if you
 want them to survive a fresh clone. Each stage saves its database and reruns only when
 the content of its inputs changes. The flow is deterministic: a clean clone built the
-same lane and top databases, byte for byte, as the working builds (L6 and K14 in S2, and
-L6 again in S3).
+same lane and top databases, byte for byte, as the working builds (L6 and K14 in S2, L6
+in S3, and L6 and K16 in S4).
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. The synthesis, layout, simulation and equivalence tools that
