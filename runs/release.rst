@@ -112,3 +112,15 @@ Both reports carry the release flag and list no check as not run. Their record c
 compared every figure that ``runs/signoff.csv`` holds for the level (18 for the lane and
 17 for the top) and found each equal, and their slack, drop, mutant and coverage figures
 are those of W14 and W15.
+
+CI trial
+--------
+
+``.ci/run`` on a fresh clone of ``79e196e`` (the record of the runs above, whose design
+files are those of ``fe088a9``), started with an empty HOME and a minimal environment
+(``env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty folder>``), ended with::
+
+   ci: all checks passed
+   ci: finished in 938 s with status 0
+
+Earlier CI trials passed on ``e45fc69`` in 1,056 s and on ``a75c5c9`` in 1,025 s.

@@ -23,7 +23,15 @@ DRC clean on 622 windows, LVS and the levels check. The own checks pass: scan sh
 and 36 chains, four-state reset, an empty clock-layer report at both levels, every
 insertion and skew budget through the hierarchy (`clk` 572.5 ps, `ring_clk` 582.8 ps),
 SLVT, flat timing of the top with its lanes in both modes at SS and FF, and the floorplan
-and scan targets. `signoff/pending` is empty, and nothing is open.
+and scan targets. `signoff/pending` is empty, so no sign-off item is open.
+
+What the checks leave out stays open for the chip: no chip-level placement or route has
+run against the top's abstract; the sign-off DRC ran on a sample of windows (622 of 3,108
+at the top, 65 of 324 in the lane) and LVS traced metal and vias to the cells' pins,
+because the kit has no LVS deck; the SRAM has a typical-only timing view, so every slack
+through an SRAM path and every power and IR figure is an estimate; power covers the
+functional mode only. The full list is in `doc/integration.rst` under "What was not
+checked".
 
 The last items closed before the release (their causes and fixes are in
 `runs/route_third.rst`):
@@ -53,8 +61,8 @@ the L6 and K16 it built. L6 is the routed lane of commit `4e3d714` and later (it
 closes the edges without pins since `fdc6561`), and K16 the routed top of commit
 `ae2b705` and later; S4 built both byte for byte as the earlier builds. Y3 is
 `make handoff` after S4, and Q2 and Q3 are the release runs of the lane and the top on
-that build. "CI trial" is `.ci/run` on a fresh clone with an empty HOME (see
-`runs/release.rst`). The pictures are of K16 and L6.
+that build. The CI trial, `.ci/run` on a fresh clone of `79e196e` with an empty HOME,
+passed in 938 s (`runs/release.rst`). The pictures are of K16 and L6.
 
 | target | specification | measured | run |
 |---|---|---|---|
