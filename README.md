@@ -64,6 +64,9 @@ closes the edges without pins since `fdc6561`), and K16 the routed top of commit
 that build. The CI trial, `.ci/run` on a fresh clone of `79e196e` with an empty HOME,
 passed in 938 s (`runs/release.rst`). The pictures are of K16 and L6.
 
+Every measured figure in the table comes from S4 and its runs on commit `fe088a9`; the
+uncertainty row is checked by the early sign-off run of CI on the same constraints.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.1 ps, top +85.5 ps, at sign-off | W14, W15 |
