@@ -6,18 +6,32 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/picture
 
 .PHONY: check-seed_lane check-dragonera check-floorplan-bad picture-seed_lane picture-dragonera
 
-# Check the floorplan and scan targets of a placed level
+# Check the floorplan and scan targets of a level
+# The check reads the latest layout that the level has reached, as the own checks do,
+# and never starts a stage. Run the stages first.
 define floorplan_check
-	@echo "check: floorplan and scan targets of $(1)"
-	@$(call PNR,$(1),check_floorplan,$(BUILD)/$(1),$(BUILD)/$(1)/place/check.log)
-	@grep -E '^(PASS|FAIL)|checks, ' $(BUILD)/$(1)/place/check.log
+	$(eval floorplan_stage := $(call latest_stage,$(1),$(FLOORPLAN_STAGES)))
+	@echo "check: floorplan and scan targets of $(1) at $(floorplan_stage)"
+	$(call need_stage,$(1),$(floorplan_stage),floorplan,$(FLOORPLAN_STAGES))
+	@mkdir -p $(CHECKS)/$(1)
+	@$(call LAYOUT_CHECK,$(1),flow/scripts/check_floorplan.tcl,$(CHECKS)/$(1)/floorplan.log,\
+	  DEF=$(BUILD)/$(1)/$(floorplan_stage)/$(1).def) > /dev/null; \
+	  status=$$?; grep -E '^(PASS|FAIL)|checks, ' $(CHECKS)/$(1)/floorplan.log || tail -5 $(CHECKS)/$(1)/floorplan.log; \
+	  exit $$status
 endef
 
-check-seed_lane: place-seed_lane
+check-seed_lane:
 	$(call floorplan_check,seed_lane)
 
-check-dragonera: place-dragonera
+check-dragonera:
 	$(call floorplan_check,dragonera)
+
+# CI builds the placed lane in the same run, so there the checks wait for it and read it
+FLOORPLAN_STAGES = $(CHECK_STAGES)
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+FLOORPLAN_STAGES = place
+check-seed_lane check-floorplan-bad: place-seed_lane
+endif
 
 # Route a placed level globally and fail on any overflow
 define groute_check
@@ -33,15 +47,18 @@ groute-seed_lane: place-seed_lane
 groute-dragonera: place-dragonera
 	$(call groute_check,dragonera)
 
-# Run the check on the placed lane with settings that break the layer limit. It must
-# fail, and fail on that rule.
+# Run the check on the lane with settings that break the layer limit. It must fail,
+# and fail on that rule.
 BAD_SETTINGS = flow/seed_lane.mk tests/cases/floorplan/lane_on_m7.mk
-BAD_LOG = $(BUILD)/seed_lane/place/check_bad.log
+BAD_LOG = $(CHECKS)/bad/floorplan.log
 
-check-floorplan-bad: place-seed_lane
-	@echo "check: $(lastword $(BAD_SETTINGS)), which must fail"
-	@if $(call PNR,seed_lane,check_floorplan,$(BUILD)/seed_lane,$(BAD_LOG),FLOW_SETTINGS='$(BAD_SETTINGS)') \
-	  > /dev/null 2>&1; then \
+check-floorplan-bad:
+	$(eval bad_stage := $(call latest_stage,seed_lane,$(FLOORPLAN_STAGES)))
+	@echo "check: $(lastword $(BAD_SETTINGS)) on the seed_lane at $(bad_stage), which must fail"
+	$(call need_stage,seed_lane,$(bad_stage),floorplan,$(FLOORPLAN_STAGES))
+	@mkdir -p $(CHECKS)/bad
+	@if $(call LAYOUT_CHECK,seed_lane,flow/scripts/check_floorplan.tcl,$(BAD_LOG),\
+	  DEF=$(BUILD)/seed_lane/$(bad_stage)/seed_lane.def FLOW_SETTINGS='$(BAD_SETTINGS)') > /dev/null 2>&1; then \
 	  grep -E '^(PASS|FAIL)' $(BAD_LOG); echo "check: the check passed a bad input"; exit 1; \
 	fi
 	@grep -E '^(PASS|FAIL)' $(BAD_LOG)

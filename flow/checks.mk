@@ -18,13 +18,26 @@ define need_stage
 	@test -n "$(2)" || { echo "FAIL $(3): $(1) has no database of the stages $(4) in $(BUILD)/$(1)"; exit 1; }
 endef
 
+# Fail when the final stage of a level lacks its extracted parasitics
+# Arguments: level, stage found, check.
+define need_final_spef
+	$(if $(filter final,$(2)),@test -f $(BUILD)/$(1)/final/$(1).spef \
+	  || { echo "FAIL $(3): no extracted parasitics $(BUILD)/$(1)/final/$(1).spef"; exit 1; })
+endef
+
 # Write a level's netlist at a stage, unless it is newer than the database
+# Checks that run in parallel read the same netlists, so the writer holds a lock and
+# the others wait for it. A netlist that failed half written is removed, since it
+# would otherwise pass for a current one.
 define stage_netlist
 	@test -f $(BUILD)/$(1)/$(2)/$(1).odb || { echo "FAIL checks: no $(2) database of $(1)"; exit 1; }
 	@mkdir -p $(CHECKS)/$(1)
-	@if [ ! $(CHECKS)/$(1)/$(2).v -nt $(BUILD)/$(1)/$(2)/$(1).odb ]; then \
+	@exec 9> $(CHECKS)/$(1)/$(2).lock; flock 9; \
+	if [ ! $(CHECKS)/$(1)/$(2).v -nt $(BUILD)/$(1)/$(2)/$(1).odb ]; then \
 	  echo "checks: writing the $(2) netlist of $(1)"; \
+	  trap 'rm -f $(CHECKS)/$(1)/$(2).v' EXIT; \
 	  $(call WRITE_NETLIST,$(BUILD)/$(1)/$(2)/$(1).odb,$(CHECKS)/$(1)/$(2).v,$(CHECKS)/$(1)/$(2)_netlist.log); \
+	  trap - EXIT; \
 	fi
 endef
 
@@ -57,19 +70,30 @@ $(CHECKS)/cells/cells.f:
 	@ls $(@D)/*.v > $@
 	@echo "checks: $$(wc -l < $@) cell model files in $(@D)"
 
-# Shift through every chain
-# The netlist is the placed one, with its stitched chains, and the chain lengths come
-# from the stitch report in the placement log.
+# Shift through every chain of the final netlist
+# The chains, their lengths and whether each inverts are traced from the netlist of
+# the final database, at the top with the final lane netlist in each lane instance.
+# The lengths are written only when every chain is whole.
+define scan_trace
+	@echo "checks: tracing the scan chains of $(2), log $(3)"
+	@python3 flow/checks/scan_chains.py $(1) --top $(2) --lengths $(4) --members $(5) > $(3); \
+	  status=$$?; grep -E '^(PASS|FAIL)|^scan: [0-9]+ chain' $(3); exit $$status
+endef
+
+scan_count = $$(grep -o '+length' $(1) | wc -l)
+
 define scan_check
-	@echo "check: scan shift of the placed $(1)"
-	$(call stage_netlist,$(1),place)
-	$(if $(2),$(call stage_netlist,seed_lane,place))
-	@python3 flow/checks/chain_lengths.py $(BUILD)/$(1)/place/place.log $(if $(2),--lane $(BUILD)/seed_lane/place/place.log --lanes 8) \
-	  > $(CHECKS)/$(1)/scan_lengths.txt
+	@echo "check: scan shift of the final $(1)"
+	$(if $(2),$(call stage_netlist,seed_lane,final))
+	$(call stage_netlist,$(1),final)
+	@rm -f $(CHECKS)/$(1)/scan_lengths.txt
+	$(call scan_trace,$(if $(2),--block seed_lane $(CHECKS)/seed_lane/final.v) $(CHECKS)/$(1)/final.v,$(1),$(CHECKS)/$(1)/scan_trace.log,\
+	  $(CHECKS)/$(1)/scan_lengths.txt,$(CHECKS)/$(1)/scan_members.txt)
 	@{ cat $(CHECKS)/cells/cells.f; echo tb/models/fakeram_256x64.v; \
-	  $(if $(2),echo $(CHECKS)/seed_lane/place.v;) echo $(CHECKS)/$(1)/place.v; echo tb/scan_shift_tb.sv; } > $(CHECKS)/$(1)/scan.f
-	$(call run_bench,scan shift of $(1),$(CHECKS)/$(1)/scan.f,scan_shift_tb,$(CHECKS)/$(1)/scan.log,\
-	  $(SIM_NETLIST_OPTIONS) $(call sim_define,DUT=$(1)) $(call sim_define,CHAINS=$$(wc -w < $(CHECKS)/$(1)/scan_lengths.txt)) \
+	  $(if $(2),echo $(CHECKS)/seed_lane/final.v;) echo $(CHECKS)/$(1)/final.v; echo flow/checks/scan_chain_tb.sv; } \
+	  > $(CHECKS)/$(1)/scan.f
+	$(call run_bench,scan shift of $(1),$(CHECKS)/$(1)/scan.f,scan_chain_tb,$(CHECKS)/$(1)/scan.log,\
+	  $(SIM_NETLIST_OPTIONS) $(call sim_define,DUT=$(1)) $(call sim_define,CHAINS=$(call scan_count,$(CHECKS)/$(1)/scan_lengths.txt)) \
 	  $$(cat $(CHECKS)/$(1)/scan_lengths.txt))
 endef
 
@@ -80,26 +104,37 @@ check-scan-seed_lane: $(CHECKS)/cells/cells.f
 check-scan-dragonera: $(CHECKS)/cells/cells.f
 	$(call scan_check,dragonera,lanes)
 
-# Shift through a copy of the placed lane with one link tied low. It must fail.
-check-scan-bad: $(CHECKS)/cells/cells.f
-	@echo "check: scan shift of a placed lane with a broken link, which must fail"
-	$(call stage_netlist,seed_lane,place)
-	@python3 flow/checks/break_chain.py $(CHECKS)/seed_lane/place.v $(CHECKS)/seed_lane/broken_chain.v 5000
-	@python3 flow/checks/chain_lengths.py $(BUILD)/seed_lane/place/place.log > $(CHECKS)/seed_lane/scan_lengths.txt
-	@{ cat $(CHECKS)/cells/cells.f; echo tb/models/fakeram_256x64.v; echo $(CHECKS)/seed_lane/broken_chain.v; \
-	  echo tb/scan_shift_tb.sv; } > $(CHECKS)/seed_lane/scan_bad.f
-	@if $(MAKE) --no-print-directory -f Makefile check-scan-run SCAN_LIST=$(CHECKS)/seed_lane/scan_bad.f \
-	  SCAN_LOG=$(CHECKS)/seed_lane/scan_bad.log SCAN_LENGTHS=$(CHECKS)/seed_lane/scan_lengths.txt; then \
-	  echo "check: the scan check passed a broken chain"; exit 1; fi
-	@grep -q 'SCAN FAIL: 1 of 4 chains broken' $(CHECKS)/seed_lane/scan_bad.log \
-	  || { echo "check: the scan check failed, but not on exactly one chain"; exit 1; }
-	@echo "check: the scan check failed on the broken chain, as it must"
+# Break one link of a copy of the final lane, with its scan input tied low
+# Both the trace and the shift must fail on the chain that holds the link, and only on
+# that chain. The shift takes the lengths traced from the whole lane.
+SCAN_BAD = $(CHECKS)/bad/scan
 
-.PHONY: check-scan-run
-check-scan-run:
-	$(call run_bench,scan shift of $(SCAN_LIST),$(SCAN_LIST),scan_shift_tb,$(SCAN_LOG),\
-	  $(SIM_NETLIST_OPTIONS) $(call sim_define,DUT=seed_lane) $(call sim_define,CHAINS=$$(wc -w < $(SCAN_LENGTHS))) \
-	  $$(cat $(SCAN_LENGTHS)))
+check-scan-bad: $(CHECKS)/cells/cells.f
+	@echo "check: scan chains of a final lane with a broken link, which must fail on that chain"
+	$(call stage_netlist,seed_lane,final)
+	@mkdir -p $(SCAN_BAD)
+	@rm -f $(SCAN_BAD)/lengths.txt $(SCAN_BAD)/shift.failed
+	$(call scan_trace,$(CHECKS)/seed_lane/final.v,seed_lane,$(SCAN_BAD)/whole.log,$(SCAN_BAD)/lengths.txt,\
+	  $(SCAN_BAD)/members.txt)
+	@python3 flow/checks/break_chain.py $(CHECKS)/seed_lane/final.v $(SCAN_BAD)/broken.v 5000 --members $(SCAN_BAD)/members.txt \
+	  > $(SCAN_BAD)/break.log; status=$$?; cat $(SCAN_BAD)/break.log; exit $$status
+	@sed -n 's/^break_chain: the link is on chain \([0-9]*\) .*/\1/p' $(SCAN_BAD)/break.log > $(SCAN_BAD)/chain.txt
+	@test -s $(SCAN_BAD)/chain.txt || { echo "FAIL check-scan-bad: no chain named in $(SCAN_BAD)/break.log"; exit 1; }
+	@if python3 flow/checks/scan_chains.py $(SCAN_BAD)/broken.v --top seed_lane > $(SCAN_BAD)/trace.log; then \
+	  echo "check: the trace passed a broken chain"; exit 1; fi
+	@grep -E '^FAIL' $(SCAN_BAD)/trace.log
+	@test "$$(grep -E '^FAIL seed_lane chain' $(SCAN_BAD)/trace.log | cut -d' ' -f4 | tr -d :)" = "$$(cat $(SCAN_BAD)/chain.txt)" \
+	  || { echo "check: the trace failed, but not on exactly chain $$(cat $(SCAN_BAD)/chain.txt)"; exit 1; }
+	@{ cat $(CHECKS)/cells/cells.f; echo tb/models/fakeram_256x64.v; echo $(SCAN_BAD)/broken.v; \
+	  echo flow/checks/scan_chain_tb.sv; } > $(SCAN_BAD)/shift.f
+	$(call run_bench,scan shift of the broken lane,$(SCAN_BAD)/shift.f,scan_chain_tb,$(SCAN_BAD)/shift.log,\
+	  $(SIM_NETLIST_OPTIONS) $(call sim_define,DUT=seed_lane) $(call sim_define,CHAINS=$(call scan_count,$(SCAN_BAD)/lengths.txt)) \
+	  $$(cat $(SCAN_BAD)/lengths.txt),$(SCAN_BAD)/shift.failed)
+	@test -f $(SCAN_BAD)/shift.failed || { echo "check: the shift passed a broken chain"; exit 1; }
+	@grep -q 'SCAN FAIL: 1 of 4 chains broken' $(SCAN_BAD)/shift.log \
+	  && grep -q "^scan: chain $$(cat $(SCAN_BAD)/chain.txt) .*BROKEN" $(SCAN_BAD)/shift.log \
+	  || { echo "check: the shift failed, but not on exactly chain $$(cat $(SCAN_BAD)/chain.txt)"; exit 1; }
+	@echo "check: the trace and the shift failed on chain $$(cat $(SCAN_BAD)/chain.txt) alone, as they must"
 
 # Reset the netlist and the RTL in four states
 # The netlist is the latest that the level has reached. The RTL runs without its
@@ -186,11 +221,13 @@ check-clock-layers-bad:
 
 # Measure clock insertion delay and skew in the lane and through the top
 # Each level is read after its clock tree, with extracted parasitics where the stage
-# wrote them and estimated ones otherwise.
+# wrote them and estimated ones otherwise. The final stage always extracts, so there
+# a missing SPEF fails.
 define insertion_check
 	$(eval tree_stage := $(call latest_stage,$(1),cts route eco final))
 	@echo "check: clock insertion and skew of $(1) at $(tree_stage)"
 	$(call need_stage,$(1),$(tree_stage),insertion,cts route eco final)
+	$(call need_final_spef,$(1),$(tree_stage),insertion)
 	@mkdir -p $(CHECKS)/$(1)
 	@$(call LAYOUT_CHECK,$(1),flow/checks/clock_insertion.tcl,$(CHECKS)/$(1)/insertion.log,\
 	  LAYOUT=$(BUILD)/$(1)/$(tree_stage)/$(1).odb SPEF=$(wildcard $(BUILD)/$(1)/$(tree_stage)/$(1).spef) \
@@ -271,6 +308,8 @@ check-flat-dragonera:
 	$(call need_stage,seed_lane,$(lane_stage),flat,$(CHECK_STAGES))
 	$(call stage_netlist,dragonera,$(top_stage))
 	$(call stage_netlist,seed_lane,$(lane_stage))
+	$(call need_final_spef,dragonera,$(top_stage),flat)
+	$(call need_final_spef,seed_lane,$(lane_stage),flat)
 	$(call level_parasitics,dragonera,$(top_stage))
 	$(call level_parasitics,seed_lane,$(lane_stage))
 	@failed=0; \

@@ -15,8 +15,11 @@ os.makedirs(folder, exist_ok=True)
 start = re.compile(r"(\b\w+\s*:\s*)?\bassert\s+property\s*\(")
 total = 0
 for path in sys.argv[2:]:
-    with open(path) as handle:
-        text = handle.read()
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"FAIL strip_assertions: cannot read {path}: {error}")
     kept = []
     position = 0
     removed = 0

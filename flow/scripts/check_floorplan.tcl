@@ -49,7 +49,10 @@ proc setting {name} {
 
 set level [setting FLOW_LEVEL]
 set design [setting DESIGN_NAME]
-set def [setting RESULTS_DIR]/place/$design.def
+if {![info exists ::env(DEF)] || $::env(DEF) eq ""} {
+  give_up "DEF names no layout"
+}
+set def $::env(DEF)
 puts "checking $design ($level) from $def"
 
 # Read the locked limits for the layers
@@ -297,6 +300,7 @@ proc clock_source {iterm} {
 }
 
 # Follow a net through buffers and inverters to the scan input or port that it feeds.
+# After the tree and its repairs a link may also pass hold buffers and clock inverters.
 proc next_scan_load {net} {
   set found {}
   set nets [list $net]
@@ -310,7 +314,7 @@ proc next_scan_load {net} {
       set pin [[$term getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found $inst
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out
