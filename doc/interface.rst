@@ -359,12 +359,23 @@ address name         access fields                                              
                             request's ``ireq_valid``, not counting
                             cycles in which the request port was stalled
                             (``ireq_valid`` high and ``ireq_ready`` low)
+0x1B    CAPPED       R      minimizers dropped because their total count is above  0
+                            the cap (release 1.1)
 ======= ============ ====== ===================================================== =========
 
 A field outside its range is used as the nearest value in the range, and reads back as
 written. Bits outside the fields read 0. Counters are 32 bits and wrap, and LATENCY
-saturates at 65535. Registers 0x10 to 0x1A and STATUS bit 2 show the core's values as of the last
+saturates at 65535. Registers 0x10 to 0x1B and STATUS bit 2 show the core's values as of the last
 snapshot.
+
+A minimizer above the cap counts in both DROPPED and CAPPED, in the same cycle, so one
+snapshot always holds it in both or in neither. DROPPED minus CAPPED is the number dropped
+for a count of 0 or for a map error. A minimizer whose map beat had an error counts in
+DROPPED alone, whatever counts the beat holds.
+
+CAPPED was added in release 1.1. In release 1.0, 0x1B has no register, so a read of it
+returns 0 and a write is ignored, and the target still sets bit 7 of byte 1. The 1.0 ring
+station decodes the counter addresses 0x10 to 0x1A only.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -399,8 +410,9 @@ vote unit has switched. At the top, the distributor switches at the next read bo
 An apply that changes the map base, B or k clears the bucket cache when the probe
 switches, and a map read issued before that does not fill the cache.
 
-Writing COMMAND bit 1 (snapshot) copies every counter and the error flag into the ring
-domain. STATUS bit 1 stays 1 until the copy is done.
+Writing COMMAND bit 1 (snapshot) copies every counter (0x10 to 0x1B) and the error flag
+into the ring domain, all taken in one ``clk`` cycle. STATUS bit 1 stays 1 until the copy is
+done.
 
 Resets
 ------
@@ -408,14 +420,16 @@ Resets
 =================== ============================================================================
 reset               effect
 =================== ============================================================================
-``rst_n`` alone     Clears the core's configuration copies to the defaults, the counters, the
-                    error flag and the cache's valid bits, and drops every read, request and
-                    candidate in flight. The ports close at the first ``clk`` edge after
-                    ``rst_n`` falls and take no transfer until the reset ends. The ring
-                    registers keep their values; an apply or snapshot that was in progress
+``rst_n`` alone     Clears the core's configuration copies to the defaults, the counters
+                    (CAPPED among them), the error flag and the cache's valid bits, and drops
+                    every read, request and candidate in flight. The ports close at the first
+                    ``clk`` edge after ``rst_n`` falls and take no transfer until the reset
+                    ends. The ring registers keep their values, so 0x10 to 0x1B read the last
+                    snapshot until the next one; an apply or snapshot that was in progress
                     completes after the reset.
 ``ring_rst_n``      Returns the ring registers to their defaults and drops a partial frame.
-alone               The core's configuration, counters and traffic are untouched.
+alone               The snapshot copies of 0x10 to 0x1B and STATUS bit 2 read 0. The core's
+                    configuration, counters and traffic are untouched.
 =================== ============================================================================
 
 At the top both resets pass through synchronizers, so the ports open a few cycles after the
