@@ -109,9 +109,9 @@ $(HANDOFF)/views.txt: flow/handoff.mk
 	  echo "The top's abstract has its supply pins on M8 and M9, and its signal pins are open in the obstructions."; } > $@
 	@echo "handoff: wrote $@"
 
-# Build every view, then read them back
-.PHONY: handoff handoff-check handoff-check-bad
-handoff: $(handoff_views) $(HANDOFF)/views.txt
+# Build every view of the levels in $(BUILD), then read them back
+.PHONY: handoff-views handoff-check handoff-check-bad
+handoff-views: $(handoff_views) $(HANDOFF)/views.txt
 	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF)"
 	@$(MAKE) --no-print-directory handoff-check
 
@@ -144,8 +144,9 @@ handoff-check:
 	    $(MAKE) --no-print-directory handoff-read-one HANDOFF_LEVEL=$$level HANDOFF_CORNER=$$corner || failed=1; \
 	  done; \
 	done; \
+	$(MAKE) --no-print-directory handoff-compare || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "handoff-check: FAIL"; exit 1; fi
-	@echo "handoff-check: every view of both levels read back at $(HANDOFF_CORNERS)"
+	@echo "handoff-check: every view of both levels read back at $(HANDOFF_CORNERS), the lane's timing views match its netlist"
 
 .PHONY: handoff-read-one
 handoff-read-one:
@@ -177,3 +178,62 @@ handoff-check-bad:
 .PHONY: handoff-read-bad
 handoff-read-bad:
 	$(call read_back,seed_lane,SS,$(HANDOFF_BAD),$(HANDOFF_BAD)/read_back.log)
+
+# Compare the lane's timing views with the port arcs of its netlist
+# Each corner is timed in a session of its own, because a session with several corners
+# gives the fast corner wrong figures. The views are the hand-off copies, and the
+# netlist and SPEF those of the final lane.
+HANDOFF_COMPARE = $(HANDOFF_CHECKS)/compare
+compare_netlist = $(BUILD)/seed_lane/final/seed_lane.v
+compare_spef = $(BUILD)/seed_lane/final/seed_lane.spef
+compare_view = $(HANDOFF)/seed_lane/seed_lane_$(1).lib
+
+# Time the port arcs of the lane netlist at one corner
+# Arguments: corner, figures file without its extension.
+define port_arcs
+	@echo "handoff-compare: timing the lane netlist at $(1), log $(2).log"
+	@mkdir -p $(dir $(2))
+	@rm -f $(2).arcs
+	@$(call LAYOUT_CHECK,seed_lane,flow/checks/port_arcs.tcl,$(2).log,LIB_CORNER=$(1) \
+	  NETLIST=$(compare_netlist) SPEF=$(compare_spef) ARCS=$(2).arcs) > /dev/null; \
+	  status=$$?; grep -E '^(port arcs|FAIL)' $(2).log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL handoff-compare: the session at $(1) stopped, exit $$status"; exit 1; fi
+endef
+
+.PHONY: handoff-compare handoff-arcs-one handoff-compare-bad
+handoff-compare:
+	@for file in $(compare_netlist) $(compare_spef) $(foreach corner,$(HANDOFF_CORNERS),$(call compare_view,$(corner))); do \
+	  test -f $$file || { echo "FAIL handoff-compare: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_COMPARE)
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(MAKE) --no-print-directory handoff-arcs-one COMPARE_CORNER=$$corner || failed=1; \
+	done; \
+	python3 flow/checks/compare_arcs.py $(foreach corner,$(HANDOFF_CORNERS),\
+	  --corner $(corner) $(call compare_view,$(corner)) $(HANDOFF_COMPARE)/seed_lane_$(corner).arcs) \
+	  --report $(HANDOFF_COMPARE)/seed_lane.rpt || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL handoff-compare: see $(HANDOFF_COMPARE)/seed_lane.rpt"; exit 1; fi
+	@echo "handoff-compare: report in $(HANDOFF_COMPARE)/seed_lane.rpt"
+
+handoff-arcs-one:
+	$(call port_arcs,$(COMPARE_CORNER),$(HANDOFF_COMPARE)/seed_lane_$(COMPARE_CORNER))
+
+# Compare a lane view with one arc shifted by 30 ps. It must fail on that arc alone.
+HANDOFF_COMPARE_BAD = $(HANDOFF_CHECKS)/compare_bad
+handoff-compare-bad:
+	@echo "check: comparison of a lane SS view with the setup of cand_ready shifted, which must fail"
+	@test -f $(call compare_view,SS) || { echo "FAIL handoff-compare-bad: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_COMPARE_BAD) && mkdir -p $(HANDOFF_COMPARE_BAD)
+	@python3 flow/checks/shift_arc.py $(call compare_view,SS) $(HANDOFF_COMPARE_BAD)/seed_lane_SS.lib \
+	  cand_ready setup_rising rise_constraint 30
+	$(call port_arcs,SS,$(HANDOFF_COMPARE_BAD)/seed_lane_SS)
+	@if python3 flow/checks/compare_arcs.py --corner SS $(HANDOFF_COMPARE_BAD)/seed_lane_SS.lib \
+	  $(HANDOFF_COMPARE_BAD)/seed_lane_SS.arcs --report $(HANDOFF_COMPARE_BAD)/seed_lane.rpt > $(HANDOFF_COMPARE_BAD)/compare.log; then \
+	  cat $(HANDOFF_COMPARE_BAD)/compare.log; echo "check: the comparison passed a shifted arc"; exit 1; fi
+	@cat $(HANDOFF_COMPARE_BAD)/compare.log
+	@grep -q '^FAIL compare SS: cand_ready setup_rise on clk: ' $(HANDOFF_COMPARE_BAD)/compare.log \
+	  || { echo "check: the comparison failed, but not on the setup of cand_ready"; exit 1; }
+	@test $$(grep -c '^FAIL' $(HANDOFF_COMPARE_BAD)/compare.log) -eq 1 \
+	  || { echo "check: the comparison failed on more than the shifted arc"; exit 1; }
+	@echo "check: the comparison failed on the shifted arc alone, as it must"
