@@ -174,13 +174,17 @@ equiv-seed_lane: $(BUILD)/seed_lane/equiv/proved
 signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
 .PHONY: function-seed_lane function-dragonera early-seed_lane early-dragonera
+# CI runs the mutants of the RTL that ships, that of release 1.1, and of release 1.0
+# only the benches and coverage, to stay near 20 minutes.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 function-seed_lane:
-	@echo "sign-off: lock, design, bench, coverage and mutants of seed_lane"
-	$(call signoff_run,seed_lane) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/seed_lane.function
+	@echo "sign-off: $(FUNCTION_CHECKS) of seed_lane"
+	$(call signoff_run,seed_lane) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/seed_lane.function
 
 function-dragonera:
-	@echo "sign-off: lock, design, bench, coverage and mutants of dragonera"
-	$(call signoff_run,dragonera) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/dragonera.function
+	@echo "sign-off: $(FUNCTION_CHECKS) of dragonera"
+	$(call signoff_run,dragonera) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dragonera.function
 
 early-seed_lane: place-seed_lane
 	@echo "sign-off: early constraints and taps of the placed seed_lane"
@@ -231,26 +235,37 @@ bench-dragonera:
 
 # Reference and protocol models
 include model/model.mk
+include eco/eco1.mk
 
 # Whole sign-off of both levels
 # The lane's run comes first, since the top's levels check reads that run on the same
 # GDS and RTL. The own checks of both levels follow, each run to its end whatever
 # failed before it, and the last line says whether every run and check passed.
 # SIGNOFF_FLAGS passes more options to both runs, such as --record, which writes their
-# figures to runs/signoff.csv, and --release.
+# figures to runs/signoff.csv, and --release. `make signoff` signs off the current
+# release, 1.1, whose lane carries ECO 1 on the routed database of 1.0, and
+# `make signoff-1.0` signs off release 1.0 on the same build.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS = signoff-run-seed_lane signoff-run-dragonera checks-seed_lane checks-dragonera \
+SIGNOFF_STEPS_1.0 = signoff-run-seed_lane signoff-run-dragonera checks-seed_lane checks-dragonera \
 	check-seed_lane check-dragonera
+SIGNOFF_STEPS_1.1 = signoff-run-seed_lane_eco1 signoff-run-dragonera_eco1 eco1-checks-seed_lane eco1-checks-dragonera
 
-.PHONY: signoff signoff-run-seed_lane signoff-run-dragonera
-signoff: gds-seed_lane abstract-seed_lane gds-dragonera
+define signoff_steps
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED in$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off runs and every own check of both levels passed"
+	echo "signoff: both sign-off runs and every own check of both levels of release $(2) passed"
+endef
+
+.PHONY: signoff signoff-1.0 signoff-run-seed_lane signoff-run-dragonera
+signoff: gds-seed_lane abstract-seed_lane gds-dragonera eco1-gds eco1-views
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.1),1.1)
+
+signoff-1.0: gds-seed_lane abstract-seed_lane gds-dragonera
+	$(call signoff_steps,$(SIGNOFF_STEPS_1.0),1.0)
 
 signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
 	$(call signoff_run,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
@@ -258,5 +273,7 @@ signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
 # Checks on every landing
 .PHONY: ci
 ci: tools-check function-seed_lane function-dragonera place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane \
-	check-floorplan-bad
+	check-floorplan-bad function-seed_lane_eco1 function-dragonera_eco1 early-seed_lane_eco1
 	@echo "ci: all checks passed"
+
+ci: FUNCTION_CHECKS = lock,design,bench,coverage

@@ -288,16 +288,40 @@ block's constraints.
 ==================================== ========================= ============ =====================
 top chains                           registers                 clock        length (flops)
 ==================================== ========================= ============ =====================
-4n, 4n + 1, 4n + 2 (n = 0 to 7)      chains 0 to 2 of lane n   ``clk``      5,214, 5,215, 5,215
-4n + 3 (n = 0 to 7)                  chain 3 of lane n         ``ring_clk`` 716
+4n, 4n + 1, 4n + 2 (n = 0 to 7)      chains 0 to 2 of lane n   ``clk``      5,278, 5,217, 5,215
+4n + 3 (n = 0 to 7)                  chain 3 of lane n         ``ring_clk`` 748
 32, 33, 34                           the top's own             ``clk``      2,597, 2,598, 2,598
 35                                   the top's own             ``ring_clk`` 363
 ==================================== ========================= ============ =====================
 
-The lengths are those of L6 and K16. The chains hold 139,036 flops, every register of the
-block but the four asynchronous flops of the top's two reset synchronizers. The
-longest chain takes 5,215 shift cycles, 52.2 us at 100 MHz. A shift simulation of the
-placed K16 netlist passes every chain, with 256 bits compared on each.
+The lengths are those of release 1.1, whose lane carries ECO 1. Its 98 new flops went
+into three chains of each lane, behind the registers that they resemble:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane chain
+     - new flops
+     - behind
+     - length in 1.0
+   * - 0
+     - ``u_ring.late_hold`` (32) and ``u_ring.late_counter`` (32)
+     - ``u_ring.hold[319]`` and ``u_ring.counter[9][31]``
+     - 5,214
+   * - 1
+     - ``u_probe.slot_error`` and ``u_probe.count_capped``
+     - ``u_probe.count_dropped``
+     - 5,215
+   * - 3
+     - ``u_ring.late_snapshot`` (32)
+     - ``u_ring.snapshot[319]``
+     - 716
+
+Chain 2 of each lane and the top's own chains are those of release 1.0. The chains hold
+139,820 flops, every register of the block but the four asynchronous flops of the top's
+two reset synchronizers. The longest chain takes 5,278 shift cycles, 52.8 us at 100 MHz.
+A shift simulation of the final netlists, with the lanes' final netlists in the top's,
+passes every chain, with 256 bits compared on each.
 
 =========== ============================== ==============================
 edge        ``scan_in``                    ``scan_out``
@@ -359,6 +383,157 @@ outline, that the SPEF annotates every driven net, and that both SDC files read 
 every object found. On the views of L6 and K16 (Y3) all nine items passed for both levels
 at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
 and requires the read-back to fail on that net alone, which it did on the views of L3.
+After the read-back, ``make handoff-check`` compares the lane's timing models with the
+timing of the lane's netlist, as the next section describes.
+
+Lane models against the netlist
+-------------------------------
+
+``make handoff-compare`` checks that each of the lane's three timing models gives the
+port timing of the lane's own netlist. It is part of ``make handoff-check`` and so of
+``make handoff``, and you can also run it alone. It takes every file from ``$(BUILD)``,
+so ``make handoff BUILD=build/eco1`` compares the views of an ECO'd lane in the same way.
+
+For each corner, a session of its own (``flow/checks/port_arcs.tcl``) reads the final
+netlist and SPEF of the lane (``seed_lane/final/seed_lane.v`` and ``seed_lane.spef``)
+with the lane's SDC of the functional mode, and times every port arc. A session must hold
+one corner only, because with several corners loaded the fast corner's figures come out
+wrong. ``flow/checks/compare_arcs.py`` then reads the hand-off model of the same corner,
+looks each arc up at the slews and loads of that session, and writes one line per arc
+(port, arc, clock, corner, model figure, netlist figure, difference, tolerance and the
+lookup point) to ``checks/handoff/compare/seed_lane.rpt``. Its last line names the arc
+that came closest to its tolerance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - arc
+     - netlist figure, worst over the registers or paths the arc covers
+     - model table and lookup
+   * - setup of an input, rise and fall
+     - data delay from the pin to the register, less the clock latency from the clock
+       pin to the register, plus the setup time
+     - ``setup_rising``, at the clock's early slew and the input's late slew
+   * - hold of an input, rise and fall
+     - clock latency plus the hold time, less the data delay
+     - ``hold_rising``, at the clock's late slew and the input's early slew
+   * - clock to output, late, rise and fall
+     - latest arrival at the pin after the rising edge at the clock pin
+     - ``rising_edge``, at the clock's late slew and the output's load
+   * - clock to output, early, rise and fall
+     - earliest arrival at the pin after the rising edge at the clock pin
+     - ``rising_edge`` with ``sdf_cond``, at the clock's early slew and the load
+
+Every arc in the model must be found in the netlist timing, and every arc of the netlist
+in the model. A missing file or arc, a line that cannot be read in either file, or a
+session that stops fails the comparison. The clock pins' own arcs (minimum period, pulse
+width and the tree's early and late insertion), the output transitions and the pin
+capacitances are not compared. ``irsp_last``,
+``test_mode`` and ``scan_en`` have no arcs on either side, because the first two are not
+read and case analysis holds ``scan_en`` in the functional mode.
+
+The session keeps the port settings of sign-off, a ``BUFx4_ASAP7_75t_R`` of the corner's
+library on every input, the clocks included, and 5 fF on every output, and the models
+are looked up at what these give at the pins. Early paths see the pins' smaller
+capacitance, so each slew is taken early and late. On an output the load is the 5 fF
+plus the model's own pin capacitance (0.04 to 6.89 fF, the lane's wire and pins behind
+the pin), because a timing session adds the two and the model's tables count the total.
+The figures of L6:
+
+====== ================= ====================== ====================== ================
+corner data inputs       ``clk``, early, late   ``ring_clk``, early,   output loads
+                                                late
+====== ================= ====================== ====================== ================
+SS     11.3 to 33.2 ps   18.3 and 20.3 ps       20.2 and 22.3 ps       5.04 to 11.89 fF
+TT     7.7 to 22.6 ps    12.5 and 13.7 ps       13.8 and 15.1 ps       5.04 to 11.89 fF
+FF     5.6 to 17.2 ps    9.5 and 10.4 ps        10.5 and 11.4 ps       5.04 to 11.89 fF
+====== ================= ====================== ====================== ================
+
+The SDC counts the port delays from the mean clock arrival at the registers, but the
+models count from the pins. The session therefore sets every port delay to 0 at the pin,
+on the clock that the SDC names, and takes each figure from the pins. The BUFx4's own
+delay into the pin is in neither figure, since the top computes it from the model's pin
+capacitance. The models hold their setup and hold checks with the lane's derates, and
+their clock to output without derates, because the top's grade derates a model arc like
+any cell arc. The session times the checks with the grade, and clock to output with the
+derates removed. Note that at the top a late clock to output then takes the cell derate
+(1.092 at SS and TT) on the lane's wires too, which the lane derates by 1.05. That makes
+the top's figure pessimistic by about 4% of the wire delay on the path, which the
+comparison does not measure.
+
+Tolerance
+~~~~~~~~~
+
+An arc passes when its model and netlist figures differ by no more than
+
+   t = g + 2.4 w\ :sub:`c` + a w\ :sub:`d` + 0.01 ps
+
+where g is the interpolation allowance of the arc's table, w\ :sub:`c` the wire delay from
+the clock pin to the root buffer of its tree, and w\ :sub:`d`, for checks only, the wire
+delay from the input pin to the first cell on the arc's path. a is 2.4 where that cell is
+a buffer or an inverter and 4.7 otherwise. Each term covers something that the model
+writer leaves out or approximates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - source
+     - why the figures can differ
+     - allowance on L6
+   * - interpolation
+     - The check tables hold eight slews from 0 to about 120 ps on each axis, and the
+       clock to output tables four clock slews and three to eight loads from the pin's
+       capacitance to 92 fF, so every lookup falls between breakpoints. g is the
+       gap at the lookup point between the straight line through the breakpoints on
+       either side and the parabola through those and the next breakpoint out, added
+       over the table's two axes.
+     - g of at most 0.20 ps on checks, and 0.09 to 2.47 ps on clock to output, whose
+       load axes step from the pin's capacitance to as far as 46 fF
+   * - driver model
+     - The writer drives each pin with an ideal ramp, and the session with the BUFx4
+       through the port's wire. The edge at the first cell behind the pin can differ by
+       up to the wire's rise time, 3.2 times its delay for a lumped RC. That cell moves
+       by at most 0.41 ps per ps of input slew for the kit's buffers and inverters, and
+       1.13 for its scan flops (their SS, TT and FF tables between 5 and 60 ps). With
+       the wire delay itself, each ps of wire delay allows 3.2 x 0.41 + 1 = 2.31 ps, or
+       3.2 x 1.13 + 1 = 4.62 ps, rounded up to 2.4 and 4.7 ps.
+     - w\ :sub:`d` of 0.02 to 3.81 ps, every first cell a buffer, w\ :sub:`c` of
+       0.26 to 0.89 ps
+   * - rounding
+     - The models print two decimals.
+     - 0.01 ps
+
+Two weaknesses follow from this. g is taken from the table under test, so an error at
+one breakpoint widens its own allowance, while a shift of a whole table does not. An
+input with a long wire gets a wide allowance, so a smaller error on it passes. ``scan_in[2]``
+has the lane's longest input wire (3.8 ps at SS) and an allowance of up to 9.9 ps.
+
+Results
+~~~~~~~
+
+On the views of L6 from S4, ``make handoff-compare`` compared 2,372 arcs at each corner
+(408 inputs with setup and hold, 185 outputs with clock to output, 13 and 12 of them on
+``ring_clk``), and every arc was within its tolerance. The largest differences were the
+following, in ps:
+
+====== ============ ============ ================ ================= ============ =======
+corner setup        hold         late clock to    early clock to    tolerance    outside
+                                 output           output
+====== ============ ============ ================ ================= ============ =======
+SS     1.51         1.18         0.55             0.46              0.74 to 9.86 0
+TT     1.40         1.11         0.41             0.29              0.81 to 9.73 0
+FF     0.93         0.80         0.27             0.29              0.88 to 9.67 0
+====== ============ ============ ================ ================= ============ =======
+
+The largest setup and hold differences are all at ``scan_in[2]``, within a sixth of its
+allowance. The arc closest to its tolerance was the early rising clock to output of
+``cand_data[102]`` at SS, 0.45 ps below the netlist's against 1.12 ps allowed.
+
+``make handoff-compare-bad`` shifts the rising setup table of ``cand_ready`` by 30 ps in
+a copy of the SS model, and requires the comparison to fail on that arc alone. On the
+views of L6 it did, with the arc 29.94 ps above the netlist's against 3.34 ps allowed.
 
 Sign-off state
 --------------
@@ -402,8 +577,10 @@ What was not checked
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
 - The timing models leave out path exceptions given with ``-through`` or ``-to``, which
   can make them too tight. They cover the functional mode only, so scan shift at the chip
-  needs the netlist, the SPEF and the shift SDC. No model was compared against the timing
-  of its netlist.
+  needs the netlist, the SPEF and the shift SDC. The lane's models were compared with the
+  timing of its netlist, apart from the clock pins' own arcs, the output transitions and
+  the pin capacitances. The top's models were not compared with the timing of its
+  netlist.
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its smoke test,
   not of the sustained workload, and the block's figure counts each lane at the 51.0 mW
