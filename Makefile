@@ -261,7 +261,7 @@ define signoff_steps
 endef
 
 .PHONY: signoff signoff-1.0 signoff-run-seed_lane signoff-run-dragonera
-signoff: gds-seed_lane abstract-seed_lane gds-dragonera eco1-gds eco1-views
+signoff: gds-seed_lane abstract-seed_lane gds-dragonera eco1-seed_lane eco1-gds eco1-views
 	$(call signoff_steps,$(SIGNOFF_STEPS_1.1),1.1)
 
 signoff-1.0: gds-seed_lane abstract-seed_lane gds-dragonera

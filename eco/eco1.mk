@@ -109,7 +109,7 @@ $(ECO1)/dragonera/final/dragonera.gds: $(addprefix $(ECO1)/dragonera/,$(ECO1_TOP
 	@tail -1 $(ECO1)/dragonera/final/gds.log
 
 .PHONY: eco1-seed_lane eco1-gds eco1-views
-eco1-seed_lane: $(ECO1)/seed_lane/eco/seed_lane.odb
+eco1-seed_lane: $(ECO1)/seed_lane/eco/seed_lane.odb $(ECO1)/seed_lane/synth/synth.v
 eco1-views: $(ECO1)/seed_lane/abstract/seed_lane.lef
 eco1-gds: $(ECO1)/seed_lane/final/seed_lane.gds $(ECO1)/dragonera/final/dragonera.gds
 
