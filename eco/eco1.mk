@@ -135,6 +135,8 @@ ECO1_CHECK_VARS = BUILD=$(ECO1) LANE_RTL='$(call eco1_files,seed_lane)' TOP_RTL=
 eco1-checks-seed_lane eco1-checks-dragonera: eco1-checks-%: eco1-src
 	$(MAKE) --no-print-directory -k checks-$* check-$* $(ECO1_CHECK_VARS)
 
+eco1-checks-dragonera: eco1-check-top
+
 # Hand-off views of release 1.1
 # The views are built from the ECO's root as from the release's. Make must not rebuild
 # the databases there from the release's stage rules, so they are taken as they stand.
@@ -168,3 +170,44 @@ picture-eco1: $(ECO1)/seed_lane/final/seed_lane.odb
 	    doc/images/seed_lane_eco1_$$view.png || exit 1; \
 	  echo "pictures: doc/images/seed_lane_eco1_$$view.png"; \
 	done
+
+# The top of release 1.1 against the top of 1.0
+# The ECO leaves the top's layout, netlist and parasitics as released, byte for byte.
+# Sign-off's frozen check refuses a start equal to the final layout, so this check
+# stands in for it at the top.
+ECO1_TOP_SAME = final/dragonera.def final/dragonera.odb final/dragonera.v final/dragonera.spef \
+	final/dragonera_func.sdc final/dragonera_shift.sdc
+
+define same_top
+	@failed=0; \
+	for file in $(ECO1_TOP_SAME); do \
+	  if cmp -s $(1)/$$file $(2)/$$file; then echo "PASS top unchanged: $$file equals release 1.0's"; \
+	  else echo "FAIL top unchanged: $$file differs from release 1.0's, or is missing"; failed=1; fi; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: eco1-check-top eco1-check-top-bad
+eco1-check-top:
+	@echo "check: the top of release 1.1 against the top of 1.0"
+	$(call same_top,$(ECO1)/dragonera,$(BUILD)/dragonera)
+
+# Move one cell of a copy of the top by a site. The check must fail on the DEF alone.
+ECO1_TOP_BAD = $(BUILD)/checks/bad/top_moved
+eco1-check-top-bad:
+	@echo "check: a top with one cell moved by a site, which must fail"
+	@rm -rf $(ECO1_TOP_BAD) && mkdir -p $(ECO1_TOP_BAD)/final
+	@for file in $(ECO1_TOP_SAME); do ln -s $(abspath $(ECO1)/dragonera/$$file) $(ECO1_TOP_BAD)/$$file; done
+	@rm $(ECO1_TOP_BAD)/final/dragonera.def
+	@awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) += 54; done = 1 } { print }' \
+	  $(ECO1)/dragonera/final/dragonera.def > $(ECO1_TOP_BAD)/final/dragonera.def
+	@if $(MAKE) --no-print-directory eco1-check-top-run TOP_A=$(ECO1_TOP_BAD) > $(ECO1_TOP_BAD)/check.log; then \
+	  cat $(ECO1_TOP_BAD)/check.log; echo "check: the check passed a moved cell"; exit 1; fi
+	@cat $(ECO1_TOP_BAD)/check.log
+	@test "$$(grep -c '^FAIL' $(ECO1_TOP_BAD)/check.log)" -eq 1 && grep -q '^FAIL top unchanged: final/dragonera.def' $(ECO1_TOP_BAD)/check.log \
+	  || { echo "check: the check failed, but not on the DEF alone"; exit 1; }
+	@echo "check: the check failed on the moved cell's DEF alone, as it must"
+
+.PHONY: eco1-check-top-run
+eco1-check-top-run:
+	$(call same_top,$(TOP_A),$(BUILD)/dragonera)
