@@ -256,8 +256,18 @@ define signoff_steps
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED in$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off runs and every own check of both levels of release $(2) passed"
+	if [ -n "$$failed" ]; then echo "signoff: release $(2) is not signed off, open or failed in$$failed"; exit 1; fi; \
+	echo "signoff: both sign-off runs of release $(2) gave SIGNOFF PASS and every own check of both levels passed"
+endef
+
+# Run a level's whole sign-off and require SIGNOFF PASS
+# A run with pending items ends SIGNOFF OPEN and exits 0, so the verdict is read from
+# its report.
+define signoff_level
+	$(call signoff_run,$(1)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+	@verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(BUILD)/signoff/$(1)/report.json) \
+	  || { echo "signoff: no verdict in $(BUILD)/signoff/$(1)/report.json"; exit 1; }; \
+	  if [ "$$verdict" != PASS ]; then echo "signoff: $(1) ended SIGNOFF $$verdict"; exit 1; fi
 endef
 
 .PHONY: signoff signoff-1.0 signoff-run-seed_lane signoff-run-dragonera
@@ -268,7 +278,7 @@ signoff-1.0: gds-seed_lane abstract-seed_lane gds-dragonera
 	$(call signoff_steps,$(SIGNOFF_STEPS_1.0),1.0)
 
 signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
-	$(call signoff_run,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+	$(call signoff_level,$*)
 
 # Checks on every landing
 .PHONY: ci

@@ -116,7 +116,7 @@ eco1-gds: $(ECO1)/seed_lane/final/seed_lane.gds $(ECO1)/dragonera/final/dragoner
 # Sign-off runs of the ECO'd levels
 .PHONY: signoff-run-seed_lane_eco1 signoff-run-dragonera_eco1 function-seed_lane_eco1 function-dragonera_eco1 early-seed_lane_eco1
 signoff-run-seed_lane_eco1 signoff-run-dragonera_eco1: signoff-run-%: eco1-src
-	$(call signoff_run,$*) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+	$(call signoff_level,$*)
 
 function-seed_lane_eco1 function-dragonera_eco1: function-%: eco1-src
 	@echo "sign-off: lock, design, bench, coverage and mutants of $*"
