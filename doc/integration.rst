@@ -8,11 +8,14 @@ lanes. You place two copies on the chip, one beside each HBM controller, and tak
 from its hand-off views. The ports and registers are specified in *Dragonera-SLU
 interface*. This page says what the block expects from its neighbours and from the chip.
 
-Figures name the run that made them, as recorded under ``runs/``. S4 is ``make signoff``
-on a clean checkout of ``fe088a9`` with an empty build folder: it built the routed lane
-L6 and the routed top K16, ran the lane's whole sign-off run W14 and then the top's, W15,
-and the own checks of both levels. Y3 is ``make handoff`` after S4, and Q2 and Q3 are the
-release runs of the lane and the top on the same build. W7 is the whole run of an earlier top (K4) on the same
+These notes describe release 1.1, whose lane carries ECO 1 (register 0x1B, CAPPED) on
+the routed lane of release 1.0, and whose top is release 1.0's. Figures name the run
+that made them, as recorded under ``runs/``. S5 is ``make signoff`` on a clean checkout
+of ``2009688`` with an empty build folder: it built release 1.0 (the routed lane L6 and
+the routed top K16), the ECO'd lane L7, ran the ECO'd lane's whole sign-off run W16 and
+then the top's, W17, and the own checks of both ECO'd levels. Y4 is ``make handoff``
+after S5. S4 is the same for release 1.0 on ``fe088a9``, with the runs W14 and W15, Y3
+is its ``make handoff``, and Q2 and Q3 are its release runs. W7 is the whole run of an earlier top (K4) on the same
 RTL and testbench, and is quoted for testbench figures alone.
 
 Placement and pins
@@ -58,25 +61,27 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.38%, 2.64 mV (W14)  0.33%, 2.33 mV (W14)  the lane's 66 pin shapes on M6
-top      1.0%      0.70%, 4.87 mV (W15)  0.59%, 4.12 mV (W15)  the 56 M9 stripes of the net
+lane     1.0%      0.38%, 2.64 mV (W16)  0.33%, 2.33 mV (W16)  the lane's 66 pin shapes on M6
+top      1.0%      0.70%, 4.91 mV (W17)  0.59%, 4.16 mV (W17)  the 56 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
 All four figures are estimates, because they rest on the SRAM's typical-only power model.
-The top's analysis draws each lane's current, at the 51.0 mW of W14, from the middle of
+The top's analysis draws each lane's current, at the 51.4 mW of W16, from the middle of
 the lane's M6 straps, which is why the top stands extra M7 straps at each lane's middle
 and runs M8 every 10 um.
 
 The power below is at TT from the activity of each level's testbench in the functional
-mode. The lane's figure counts each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR
+mode. Release 1.0 took the lane's activity from its smoke test (51.0 mW in W14, 432.0 mW
+for the block in W15), and release 1.1 from its sustained ``drain`` run. The lane's figure counts each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR
 analysis, 25.9 mW for the six.
 
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
-top's own logic     top bench, sustained workload, 37.7 us      23.9 mW                  W15
-one lane            lane bench, smoke test, 13.6 us             51.0 mW (estimate)       W14
-whole block         top and eight lanes added                  432.0 mW (estimate)      W14, W15
+top's own logic     top bench, sustained workload, 37.7 us      23.9 mW                  W17
+one lane            lane bench, sustained ``drain`` run, 49.8   51.4 mW (estimate)       W16
+                    us
+whole block         top and eight lanes added                  435.4 mW (estimate)      W16, W17
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -117,8 +122,8 @@ Inside the block ``ring_clk`` reaches the lane pins 33.5 to 45.4 ps after ``clk`
 check). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to 60 ps after
 ``clk`` at their pins.
 
-The clock trees give these late arrivals at SS (own checks, K16 for the top and L6 for the
-lane):
+The clock trees give these late arrivals at SS (own checks in S5, K16 for the top and
+the ECO'd lane L7 for the lane):
 
 =================================== ======================== ======================== ========
 item                                ``clk``                  ``ring_clk``             budget
@@ -126,19 +131,20 @@ item                                ``clk``                  ``ring_clk``       
 pin to the eight lane clock pins    321.3 to 326.8 ps        359.3 to 370.2 ps        340 ps,
                                                                                       390 ps
 skew across the lane pins           5.5 ps                   10.9 ps                  20 ps
-lane pin to the last lane register  233.6 ps                 177.4 ps                 240 ps,
+lane pin to the last lane register  234.0 ps                 180.7 ps                 240 ps,
                                                                                       190 ps
-skew inside a lane                  31.3 ps                  6.7 ps                   40 ps,
+skew inside a lane                  31.7 ps                  9.8 ps                   40 ps,
                                                                                       10 ps
 top registers, mean                 548.3 to 572.5, 557.4 ps 536.2 to 582.8, 571.1 ps
 last register through the levels    572.5 ps                 582.8 ps                 600 ps
-skew across both levels             48.9 ps                  52.9 ps                  100 ps
-offset between the levels' means    22.0 ps                  32.0 ps                  40 ps,
+skew across both levels             48.9 ps                  52.7 ps                  100 ps
+offset between the levels' means    21.7 ps                  30.4 ps                  40 ps,
                                                                                       70 ps
 =================================== ======================== ======================== ========
 
 Where the budget column gives two figures, the first is that of ``clk`` and the second that
-of ``ring_clk``. Every budget is met.
+of ``ring_clk``. Every budget is met. The ECO's 32 snapshot flops on ``ring_clk`` took the
+lane's ``ring_clk`` skew from 6.7 ps (L6) to 9.8 ps, near its 10 ps share.
 
 Port budgets
 ------------
@@ -338,8 +344,10 @@ The north and south scan ports sit at the column boundaries, near x = 269, 278, 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels into ``build/handoff/LEVEL/``, lists them
-in ``build/handoff/views.txt``, and then reads them back (``flow/handoff.mk``). The lane's
+``make handoff`` builds the views of both levels of release 1.1 into
+``build/eco1/handoff/LEVEL/``, lists them in ``build/eco1/handoff/views.txt``, and then
+reads them back (``flow/handoff.mk``). ``make handoff-1.0`` does the same for release 1.0
+in ``build/handoff/``. The lane's
 views are there for a flat analysis. The chip places only the top.
 
 ======================== ================================================================
@@ -380,8 +388,8 @@ session of its own, from the hand-off folder alone, and the top with the lane's 
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of L6 and K16 (Y3) all nine items passed for both levels
-at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
+every object found. On the views of L6 and K16 (Y3), and of L7 and K16 (Y4), all nine
+items passed for both levels at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
 and requires the read-back to fail on that net alone, which it did on the views of L3.
 After the read-back, ``make handoff-check`` compares the lane's timing models with the
 timing of the lane's netlist, as the next section describes.
@@ -392,7 +400,8 @@ Lane models against the netlist
 ``make handoff-compare`` checks that each of the lane's three timing models gives the
 port timing of the lane's own netlist. It is part of ``make handoff-check`` and so of
 ``make handoff``, and you can also run it alone. It takes every file from ``$(BUILD)``,
-so ``make handoff BUILD=build/eco1`` compares the views of an ECO'd lane in the same way.
+so ``make handoff``, which builds the views of release 1.1 from ``build/eco1``, compares
+the ECO'd lane's models, and ``make handoff-1.0`` those of release 1.0.
 
 For each corner, a session of its own (``flow/checks/port_arcs.tcl``) reads the final
 netlist and SPEF of the lane (``seed_lane/final/seed_lane.v`` and ``seed_lane.spef``)
@@ -535,33 +544,43 @@ allowance. The arc closest to its tolerance was the early rising clock to output
 a copy of the SS model, and requires the comparison to fail on that arc alone. On the
 views of L6 it did, with the arc 29.94 ps above the netlist's against 3.34 ps allowed.
 
+On the views of the ECO'd lane L7 (Y4, ``make handoff`` of release 1.1), all 7,116 arcs
+were within their tolerance. The closest was again the early rising clock to output of
+``cand_data[102]`` at SS, 0.45 ps below the netlist's against 1.11 ps allowed, and the
+shifted arc failed alone, 29.95 ps above against 3.34 ps.
+
 Sign-off state
 --------------
 
-In S4, W14 gives SIGNOFF PASS for the lane and W15 for the top, and every own check of
-both levels passes. The release runs Q2 and Q3 on the same build give SIGNOFF PASS at
-both levels, every recorded figure matching ``runs/signoff.csv``. Slacks of the lane and of the flat runs include SRAM paths and are therefore
-estimates.
+Release 1.1 is signed off in S5 as follows. W16 gives SIGNOFF PASS for the ECO'd lane,
+and W17 SIGNOFF OPEN for the top, whose frozen check and ``cells_moved`` goal are pending
+(see ``signoff/pending``), and every own check of both ECO'd levels passes. Slacks
+of the lane and of the flat runs include SRAM paths and are therefore estimates.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
-whole sign-off                  SIGNOFF PASS, 28 checks (W14)    SIGNOFF PASS, 29 checks (W15)
-setup slack, func at SS         +23.1 ps, estimate (W14)         +85.5 ps, estimate (W15)
-hold slack, worst corner        +7.2 ps at FF, estimate (W14)    +5.0 ps at FF, estimate (W15)
-router markers                  0 (W14)                          0 (W15)
+whole sign-off                  SIGNOFF PASS, 29 checks (W16)    SIGNOFF OPEN, 28 checks passed,
+                                                                 frozen and goals pending (W17)
+setup slack, func at SS         +23.4 ps, estimate (W16)         +85.5 ps, estimate (W17)
+hold slack, worst corner        +3.7 ps at FF in scan shift,     +5.0 ps at FF, estimate (W17)
+                                estimate (W16)
+router markers                  0 (W16)                          0 (W17)
 DRC                             0 violations in 65 of 324        0 violations in 622 of 3,108
-                                windows (W14)                    windows (W15)
-clock-layer report              empty (L6)                       empty (K16)
-clock insertion and skew        every budget met (L6)            every budget met (K16)
-flat timing, lane netlists      not applicable                   func SS setup +26.7 ps, func FF hold
-                                                                 +7.4 ps, shift FF hold +7.4 ps, all
-                                                                 estimates (K16)
-testbench figures               probe latency 2 cycles (W14)     7,775 merged hits per 1,000 cycles,
-                                                                 probe latency 4 cycles (W15)
+                                windows (W16)                    windows (W17)
+ECO figures                     486 cells added, none removed,   the top's files equal release 1.0's
+                                resized or moved (W16)           (own check in S5)
+clock-layer report              empty (L7)                       empty (K16 with L7)
+clock insertion and skew        every budget met (L7)            every budget met (K16 with L7)
+flat timing, lane netlists      not applicable                   func SS setup +26.6 ps, func FF hold
+                                                                 +7.5 ps, shift FF hold +2.5 ps, all
+                                                                 estimates (K16 with L7)
+testbench figures               probe latency 2 cycles (W16)     7,775 merged hits per 1,000 cycles,
+                                                                 probe latency 4 cycles (W17)
 =============================== ================================ ======================================
 
-The flat timing reads constraints written in a session of the top with the lane views of
+Release 1.0's sign-off, W14 and W15 with SIGNOFF PASS at both levels, is recorded in
+``runs/release.rst``. The flat timing reads constraints written in a session of the top with the lane views of
 the same corner, as the top's sign-off reads them.
 
 What was not checked
@@ -582,15 +601,15 @@ What was not checked
   the pin capacitances. The top's models were not compared with the timing of its
   netlist.
 - Power was measured in the functional mode only, from activity of a simulation without
-  cell delays, so glitch power is left out. The lane's activity is that of its smoke test,
-  not of the sustained workload, and the block's figure counts each lane at the 51.0 mW
-  of W14.
+  cell delays, so glitch power is left out. In release 1.1 the lane's activity is that of
+  its sustained ``drain`` run (W16), and the block's figure counts each lane at W16's
+  figure; in release 1.0 it was the smoke test's (51.0 mW in W14).
 - Neither IR analysis includes the chip's grid.
 - Flat timing of the top with its lanes ran at SS and FF. Hold at TT was judged at each
   level alone, in its sign-off run.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
-  simulation of the placed K16 netlist, so the netlist after the clock tree, hold repair
-  and routing ECO was not simulated in shift.
+  simulation of the final netlists, with 256 bits through each chain; capture with
+  ``test_mode`` at 1 was not simulated.
 - The top's crossing check does not see inside the lanes, which W14 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so

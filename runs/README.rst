@@ -103,4 +103,14 @@ route_third.rst    dragonera, K15 at 0d81dd5 final        85.7     0          5.
 route_third.rst    dragonera, K16 at ae2b705 final        85.7     0          10.2      0        0     262,061
 release.rst        seed_lane, L6 in S4       final        23.5     0          7.4       0        0     17,339
 release.rst        dragonera, K16 in S4      final        85.7     0          10.2      0        0     262,061
+eco1.rst           seed_lane, X1             eco          22.9     0          7.5
+eco1.rst           seed_lane, X2             eco          23.3     0          5.2
+eco1.rst           seed_lane, X3             eco          23.1     0          6.5
+eco1.rst           seed_lane, X4             eco          23.1     0          7.5
+eco1.rst           seed_lane, X5             final        24.4     0          7.5
+eco1.rst           seed_lane, X6             eco          23.1     0          7.5
+eco1.rst           seed_lane, X7             final        24.4     0          6.4
+eco1.rst           seed_lane, X8             final        24.4     0          7.5
+eco1.rst           seed_lane, X9             final        24.4     0          5.2                      17,407
+eco1.rst           seed_lane, L7 in S5       final        24.4     0          5.2                      17,407
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

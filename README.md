@@ -13,89 +13,111 @@ SRAM macros.
 
 ## Status
 
-The design is signed off. One `make signoff` on a clean checkout of `fe088a9` with an
-empty build folder (S4) built the lane L6 and the top K16 from the RTL, and gave SIGNOFF
-PASS for `seed_lane` (W14, 28 checks) and then for `dragonera` (W15, 29 checks), in both
-modes at every corner with the long-life grade, and every own check of both levels
-passed. The top's setup slack is +85.5 ps and its hold +5.0 ps (FF) and +7.3 ps (TT), the
-drop 0.70% on VDD and 0.59% on VSS against the top's 1.0% share, with no router marker,
-DRC clean on 622 windows, LVS and the levels check. The own checks pass: scan shift of 4
-and 36 chains, four-state reset, an empty clock-layer report at both levels, every
-insertion and skew budget through the hierarchy (`clk` 572.5 ps, `ring_clk` 582.8 ps),
-SLVT, flat timing of the top with its lanes in both modes at SS and FF, and the floorplan
-and scan targets. `signoff/pending` is empty, so no sign-off item is open.
+Release 1.1 is current. It adds lane register 0x1B, CAPPED, which counts the minimizers
+dropped because their total count is above the cap, as a functional ECO (ECO 1) on the
+routed lane of release 1.0. The top is the routed 1.0 top with the ECO'd lane's views and
+GDS, unchanged byte for byte. One `make signoff` on a clean checkout of `2009688` with an
+empty build folder (S5) built release 1.0 from the RTL, the ECO and both GDS files, and
+ran the whole sign-off of both ECO'd levels and every own check of both:
+
+- `seed_lane_eco1` (W16): SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +3.7 ps (scan shift at FF), drop 0.38% against the lane's 1.0% share, power 51.4 mW on the sustained `drain` run, no router marker, DRC clean on 65 windows, the frozen checks (`ports`, `pins`, `pin_order`, `outline`) and the ECO's goals (486 cells added of at most 620, none removed or moved).
+- `dragonera_eco1` (W17): SIGNOFF OPEN, 28 checks passed and two open, both in `signoff/pending` with reasons that begin with 'tool:': setup +85.5 ps, hold +5.0 ps (FF) and +7.3 ps (TT), drop 0.70% on VDD and 0.59% on VSS, power 435.4 mW on the top's `workload` with each lane at 51.4 mW, no router marker, DRC clean on 622 windows, LVS and the levels check on the ECO'd lane's GDS and RTL.
+- every own check of both ECO'd levels passed: scan shift through the 4 and 36 chains of
+  the final netlists, four-state reset, an empty clock-layer report at both levels, every
+  insertion and skew budget through the hierarchy, SLVT, flat timing of the top with its
+  ECO'd lanes in both modes at SS and FF, the floorplan and scan targets, and the top's
+  files against release 1.0's.
+
+What is not signed off: the top of release 1.1, `dragonera_eco1`, whose whole run ends SIGNOFF OPEN. Its `frozen` check and the goal on `cells_moved`, which comes from that check, cannot run: the sign-off command stops with "frozen.start is the final layout itself" when the start has the content of the final DEF, even read from another file, and the ECO leaves the top's layout as released, byte for byte. The own check `make eco1-check-top` stands in and passed in S5: the top's final DEF, database, netlist, SPEF and SDC files equal release 1.0's, and on a copy with one cell moved by a site it fails on the DEF alone. For the same reason the top's `--release` run (Q5) cannot give SIGNOFF PASS. S5's own last line said that both runs passed, because `make signoff` then judged a run by its exit status, which is 0 for SIGNOFF OPEN; `20cc460` makes it read the verdict.
+
+The ECO added 486 cells to the lane (361 of the ECO logic's synthesis, 14 clock and scan
+enable leaves, 5 isolating buffers and 106 repair buffers), removed and resized none and
+moved none of 1.0's, and took 2,527 fill cells out from under the new cells. Its 98 new
+flops are scan flops in chains 0, 1 and 3 of each lane. How it was built, its tries and
+its figures are in `runs/eco1.rst`, with pictures of the new cells:
+
+![ECO'd lane: the new cells in red, around the ring station and the probe](doc/images/seed_lane_eco1_close.png)
 
 What the checks leave out stays open for the chip: no chip-level placement or route has
-run against the top's abstract; the sign-off DRC ran on a sample of windows (622 of 3,108
-at the top, 65 of 324 in the lane) and LVS traced metal and vias to the cells' pins,
-because the kit has no LVS deck; the SRAM has a typical-only timing view, so every slack
-through an SRAM path and every power and IR figure is an estimate; power covers the
-functional mode only. The full list is in `doc/integration.rst` under "What was not
-checked".
+run against the top's abstract; the sign-off DRC ran on a sample of windows and LVS traced
+metal and vias to the cells' pins, because the kit has no LVS deck; the SRAM has a
+typical-only timing view, so every slack through an SRAM path and every power and IR
+figure is an estimate; power covers the functional mode only. The full list is in
+`doc/integration.rst` under "What was not checked". Mutants that survive the benches are
+listed in `runs/eco1.rst`: two at the lane and three at the top have no test yet.
 
-The last items closed before the release (their causes and fixes are in
-`runs/route_third.rst`):
-
-- M7's 640 nm width rule: the 1.632 um strap pairs at the lanes' middles are now regular
-  0.544 um straps side by side, with M8 every 10 um, and the top's drop fell from 0.96% to
-  0.70% on VDD.
-- Port jogs at the south edge: the lane abstract closes M1 to M6 along its three edges
-  without pins, where the top's router had run M6 jogs of port nets.
-- `ring_clk` insertion: the clock gates are leveled again after the tree's repair and once
-  more on the routed top from extracted wires (603.6 to 582.8 ps).
-- Hold at TT, which sign-off judges and the flow did not time: the top's ECO stage has a
-  TT scene and repairs hold to 10 ps.
-
-RTL freeze: the RTL is frozen at commit `6dc090f`. One change followed, with its reason
-from a report: `reset_sync`'s bypass became a kit AND-OR cell in `01b52b8`, because
-synthesis mapped the multiplexer with a consensus term through which the raw reset
-reached the registers, and the crossing check failed the top's reset entry. The frozen
-lane die is 267.786 x 118.800 um (31,813 um2, core 31,668 um2 at 52.0% utilization), and
-the top's strip is 1,106.298 x 278.910 um (308,558 um2, 3.97:1), derived in
+RTL freeze: the RTL of release 1.0 is frozen at commit `6dc090f`, with one change that
+followed (`reset_sync`'s bypass, in `01b52b8`). Release 1.1 keeps `rtl/`, `tb/` and
+`model/` as in 1.0, and its changes are the patches in `eco/eco1/`, which the build
+applies to a copy. The frozen lane die is 267.786 x 118.800 um (31,813 um2, core 31,668
+um2), and the top's strip is 1,106.298 x 278.910 um (308,558 um2, 3.97:1), derived in
 `doc/plan.rst` under "Sizes and floorplan".
 
-The runs behind the figures are rows of `runs/README.rst`, recorded in
-`runs/release.rst`. S4 is `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` on a
-clean clone of `fe088a9`; W14 and W15 are its two sign-off runs, and its own checks ran on
-the L6 and K16 it built. L6 is the routed lane of commit `4e3d714` and later (its abstract
-closes the edges without pins since `fdc6561`), and K16 the routed top of commit
-`ae2b705` and later; S4 built both byte for byte as the earlier builds. Y3 is
-`make handoff` after S4, and Q2 and Q3 are the release runs of the lane and the top on
-that build. The CI trial, `.ci/run` on a fresh clone of `79e196e` with an empty HOME,
-passed in 938 s (`runs/release.rst`). The pictures are of K16 and L6.
+The runs behind the figures are rows of `runs/README.rst`, recorded in `runs/eco1.rst`
+(release 1.1) and `runs/release.rst` (release 1.0). S5 is `make signoff SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` on a clean clone of `2009688`; W16 and W17 are its two sign-off
+runs, and its own checks ran on the L7 and K16 it built. L7 is the ECO'd lane, and K16 the
+routed top of release 1.0, which S5 built byte for byte as the working build. The CI
+trial, `.ci/run` on a fresh clone of `2009688` with an empty HOME, passed in 1,124 s while
+S5 ran beside it.
 
-Every measured figure in the table comes from S4 and its runs on commit `fe088a9`; the
+Every measured figure in the table comes from S5 and its runs on commit `2009688`; the
 uncertainty row is checked by the early sign-off run of CI on the same constraints.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.1 ps, top +85.5 ps, at sign-off | W14, W15 |
-| hold | at every corner, FF on fresh silicon | lane +7.2 ps, top +5.0 ps (TT +7.3 ps), at sign-off | W14, W15 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.4 ps, top +85.5 ps, at sign-off | W16, W17 |
+| hold | at every corner, FF on fresh silicon | lane +3.7 ps (scan shift at FF), top +5.0 ps (FF), +7.3 ps (TT), at sign-off | W16, W17 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels; in scan shift the lanes add 60 ps and 20 ps between their two clocks | early sign-off in CI |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W15, top `workload` |
-| probe latency | at most 8 cycles | lane 2, top 4 | W14, W15 |
-| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W14, lane `drain` |
-| lane size | about 26,000 cells | 67,352 cells, 16,360 flops, at `MERGE_FANIN` 8 | W14 (synthesis) |
-| top's own logic | about 16,000 cells | 27,354 cells | W15 (synthesis) |
-| lane utilization | 52% | 52.0% (core 31,668 um2) | L6 (floorplan check in S4) |
-| channels between lanes | at most 12 um | 11.718 um | K16 (floorplan check in S4) |
-| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | K16 |
-| SLVT share | at most 35% of cells | 4.2% in the lane, 2.1% at the top | L6, K16 (own check in S4) |
-| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W14, W15 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.5 ps and 48.9 ps; ring_clk 582.8 ps and 52.9 ps | L6, K16 (own check in S4) |
-| clock wires below M5 in a lane or M6 at the top | none | none at either level | L6, K16 (own check in S4) |
-| flat timing of the top with its lanes | both modes at SS and FF | setup +26.7 ps, hold +7.4 ps in both modes at FF | K16 (own check in S4) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L6, K16 (floorplan check in S4) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.70% | W14, W15 |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W15 |
-| coverage | 90% of lines and branches | lane 99.1% and 98.9%, top 99.1% and 98.8% | W14, W15 |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 18, top 29 and 17 | W14, W15 |
-| derated sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS at both levels in one clean `make signoff`, and again in the release runs | W14, W15, Q2, Q3 |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W17, top `workload` |
+| probe latency | at most 8 cycles | lane 2, top 4 | W16, W17 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W16, lane `drain` |
+| lane size | about 26,000 cells | 67,354 cells, 16,458 flops, at `MERGE_FANIN` 8 | W16 (synthesis of the patched RTL) |
+| top's own logic | about 16,000 cells | 27,354 cells | W17 (synthesis) |
+| lane utilization | 52% | 52.0% at placement (L6); 55.0% in the final ECO'd lane, within the check's 52 +- 3% | L6, L7 (floorplan check in S5) |
+| channels between lanes | at most 12 um | 11.718 um | K16 (floorplan check in S5) |
+| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | K16, L7 |
+| SLVT share | at most 35% of cells | 4.2% in the lane, 2.1% at the top | L7, K16 (own check in S5) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W16, W17 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.5 ps and 48.9 ps; ring_clk 582.8 ps and 52.7 ps; in the lane ring_clk skew 9.8 ps against its 10 ps share | L7, K16 (own check in S5) |
+| clock wires below M5 in a lane or M6 at the top | none | none at either level | L7, K16 (own check in S5) |
+| flat timing of the top with its lanes | both modes at SS and FF | setup +26.6 ps, hold +7.5 ps in the functional mode and +2.5 ps in scan shift at FF | K16 with L7 (own check in S5) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L7, K16 (floorplan check in S5) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.70% | W16, W17 |
+| power | not bounded | lane 51.4 mW on its sustained `drain` run; block 435.4 mW on the top's `workload`, each lane at 51.4 mW | W16, W17 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W17 |
+| coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.1% and 98.8% | W16, W17 |
+| mutants | 26 of 30 and 14 of 20 | lane 28 and 20, top 29 and 17 | W16, W17 |
+| ECO 1 | no 1.0 cell moves; cells added and removed within their derived ceilings | lane: 486 added (at most 620), 0 removed (at most 0), 0 moved; top: files equal release 1.0's | W16; own check in S5 |
+| derated sign-off at both levels | SIGNOFF PASS | @@DERATED | W16, W17, Q4, Q5 |
+
+## Release 1.1
+
+Release 1.1 is commit `2009688`, on which its runs ran. It adds CAPPED (0x1B) to the
+lane, as ECO 1 on the routed lane of release 1.0, and keeps the top's layout. Of the
+commits after it, `20cc460` changes only how `make signoff` reports a run that ends
+SIGNOFF OPEN, and the others change only `runs/`, the README and the documents. From a
+clean clone of `2009688` with an empty build folder, on 2026-12-21:
+
+| run | command | result |
+|---|---|---|
+| S5 | `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` | release 1.0 and the ECO built from the RTL; W16 SIGNOFF PASS for `seed_lane_eco1` (29 checks), W17 SIGNOFF OPEN for `dragonera_eco1` (28 checks passed, frozen and goals pending with 'tool:' reasons); every own check of both ECO'd levels passed; 31 figures written to `runs/signoff.csv` |
+| Y4 | `make handoff` | the 22 views of both levels in `build/eco1/handoff`, each level read back at SS, TT and FF, every item passed; the lane's models within tolerance on all 7,116 arcs, and the shifted arc failing alone |
+| Q4 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --release` | @@Q4 |
+| Q5 | `signoff run signoff/dragonera_eco1.toml -D build=build -j 10 --release` | @@Q5 |
+| D1, D2 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 2 --only drc --seed 101` (and `--seed 202`) | @@D12 |
+| D3, D4 | the same for `dragonera_eco1` | not run: a first try of both was stopped after eight minutes, when the machine's memory ran out beside Q4 and Q5 (see `runs/eco1.rst`), and a top DRC pass takes about 50 minutes of the whole machine, which the session had no room for |
+
+The figures of this README are those of these runs, recorded with excerpts of the reports
+in `runs/eco1.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its design, flow and constraint files are those
-of `fe088a9`; the commits after it change only `runs/`, the README and the documents.
+Release 1.0 is commit `fe088a9`: its design, flow and constraint files are those of the
+release, and the commits up to `d4bbccf` change only `runs/`, the README and the
+documents. No tag marks it in the repository. Release 1.1 keeps every 1.0 source, script
+and sign-off configuration, so a build of a later commit still makes the 1.0 databases,
+and `make signoff-1.0` and `make handoff-1.0` still sign off and hand over release 1.0.
 From a clean clone of `fe088a9` with an empty build folder, on 2026-12-21:
 
 | run | command | result |
@@ -112,11 +134,15 @@ in `doc/integration.rst`.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off checks of the
-design description, the benches, coverage and mutants at both levels, the lane's flow
-through placement, an equivalence proof of the placed lane against its RTL, the early
-sign-off run of the constraints at both levels, and the floorplan and scan check (also on
-a bad input, where it must fail).
+The test command is `make ci`, which `.ci/run` calls. It applies the ECO's patches to a
+copy of the sources and runs the sign-off checks of the design description, the benches,
+coverage and mutants of release 1.1 at both levels, the design description, benches and
+coverage of release 1.0 at both levels, the 1.0 lane's flow through placement, an
+equivalence proof of the placed lane against its RTL, the early sign-off run of the
+constraints of both 1.0 levels and of the patched lane's synthesis, and the floorplan and
+scan check (also on a bad input, where it must fail). The mutants of release 1.1, whose
+RTL is the one that ships, take the place of those of 1.0, which CI ran before, to keep CI
+near 20 minutes.
 
 | command | what it does |
 |---|---|
@@ -126,8 +152,11 @@ a bad input, where it must fail).
 | `make place-seed_lane`, `make place-dragonera` | synthesis to placement of a level |
 | `make gds-seed_lane`, `make gds-dragonera` | a level through clock tree, routing and the final stage to GDS |
 | `make checks-seed_lane`, `make checks-dragonera` | the project's own checks (scan shift, four-state reset, clock layers, insertion and skew, SLVT, flat timing) |
-| `make signoff` | both levels to GDS, the whole sign-off run of the lane and then of the top, and the own checks of both levels; the last line says whether all passed |
-| `make handoff` | the hand-off views of both levels in `build/handoff`, read back at SS, TT and FF |
+| `make eco1-seed_lane`, `make eco1-views`, `make eco1-gds` | ECO 1 on the routed 1.0 lane in `build/eco1`, the ECO'd lane's views, and the GDS of the ECO'd lane and of the top with it |
+| `make signoff` | release 1.1: both 1.0 levels and the ECO to GDS, the whole sign-off run of `seed_lane_eco1` and then of `dragonera_eco1`, and the own checks of both ECO'd levels; the last line says whether all passed |
+| `make signoff-1.0` | the same for release 1.0, with `seed_lane` and `dragonera` |
+| `make handoff`, `make handoff-1.0` | the hand-off views of both levels of release 1.1 in `build/eco1/handoff` (or of 1.0 in `build/handoff`), read back at SS, TT and FF, and the lane's timing models compared with its netlist |
+| `make picture-eco1` | the pictures of the ECO'd lane with its new cells marked |
 | `make doc-pictures`, `make picture-routed-LEVEL` | the layout pictures in `doc/images/` |
 
 Build results go to `build/`. Make it a link to a folder outside the checkout if you
