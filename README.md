@@ -20,15 +20,33 @@ GDS, unchanged byte for byte. One `make signoff` on a clean checkout of `2009688
 empty build folder (S5) built release 1.0 from the RTL, the ECO and both GDS files, and
 ran the whole sign-off of both ECO'd levels and every own check of both:
 
-- `seed_lane_eco1` (W16): SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +3.7 ps (scan shift at FF), drop 0.38% against the lane's 1.0% share, power 51.4 mW on the sustained `drain` run, no router marker, DRC clean on 65 windows, the frozen checks (`ports`, `pins`, `pin_order`, `outline`) and the ECO's goals (486 cells added of at most 620, none removed or moved).
-- `dragonera_eco1` (W17): SIGNOFF OPEN, 28 checks passed and two open, both in `signoff/pending` with reasons that begin with 'tool:': setup +85.5 ps, hold +5.0 ps (FF) and +7.3 ps (TT), drop 0.70% on VDD and 0.59% on VSS, power 435.4 mW on the top's `workload` with each lane at 51.4 mW, no router marker, DRC clean on 622 windows, LVS and the levels check on the ECO'd lane's GDS and RTL.
+- `seed_lane_eco1` (W16): SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +3.7 ps (scan
+  shift at FF), drop 0.38% against the lane's 1.0% share, power 51.4 mW on the sustained
+  `drain` run, no router marker, DRC clean on 65 windows, the frozen checks (`ports`,
+  `pins`, `pin_order`, `outline`) and the ECO's goals (486 cells added of at most 620,
+  none removed or moved).
+- `dragonera_eco1` (W17): SIGNOFF OPEN, 28 checks passed and two open, both in
+  `signoff/pending` with reasons that begin with 'tool:': setup +85.5 ps, hold +5.0 ps
+  (FF) and +7.3 ps (TT), drop 0.70% on VDD and 0.59% on VSS, power 435.4 mW on the top's
+  `workload` with each lane at 51.4 mW, no router marker, DRC clean on 622 windows, LVS
+  and the levels check on the ECO'd lane's GDS and RTL.
 - every own check of both ECO'd levels passed: scan shift through the 4 and 36 chains of
   the final netlists, four-state reset, an empty clock-layer report at both levels, every
   insertion and skew budget through the hierarchy, SLVT, flat timing of the top with its
   ECO'd lanes in both modes at SS and FF, the floorplan and scan targets, and the top's
   files against release 1.0's.
 
-What is not signed off: the top of release 1.1, `dragonera_eco1`, whose whole run ends SIGNOFF OPEN. Its `frozen` check and the goal on `cells_moved`, which comes from that check, cannot run: the sign-off command stops with "frozen.start is the final layout itself" when the start has the content of the final DEF, even read from another file, and the ECO leaves the top's layout as released, byte for byte. The own check `make eco1-check-top` stands in and passed in S5: the top's final DEF, database, netlist, SPEF and SDC files equal release 1.0's, and on a copy with one cell moved by a site it fails on the DEF alone. For the same reason the top's `--release` run (Q5) cannot give SIGNOFF PASS. S5's own last line said that both runs passed, because `make signoff` then judged a run by its exit status, which is 0 for SIGNOFF OPEN; `20cc460` makes it read the verdict.
+What is not signed off: the top of release 1.1, `dragonera_eco1`, whose whole run ends
+SIGNOFF OPEN. Its `frozen` check and the goal on `cells_moved`, which comes from that
+check, cannot run: the sign-off command stops with "frozen.start is the final layout
+itself" when the start has the content of the final DEF, even read from another file, and
+the ECO leaves the top's layout as released, byte for byte. The own check `make
+eco1-check-top` stands in. It passed in S5, with the top's final DEF, database, netlist,
+SPEF and SDC files equal to release 1.0's, and on the working build `make
+eco1-check-top-bad` saw it fail on the DEF alone of a copy with one cell moved by a site.
+For the same reason the top's `--release` run (Q5) cannot give SIGNOFF PASS. S5's own last
+line said that both runs passed, because `make signoff` then judged a run by its exit
+status, which is 0 for SIGNOFF OPEN; `20cc460` makes it read the verdict.
 
 The ECO added 486 cells to the lane (361 of the ECO logic's synthesis, 14 clock and scan
 enable leaves, 5 isolating buffers and 106 repair buffers), removed and resized none and
