@@ -7,7 +7,7 @@ those dropped for a count of 0 or a map error. The change was made as a function
 on the routed lane of release 1.0 (L6), and the top is the 1.0 top (K16) with the ECO'd
 lane's views and GDS. This record covers the ECO's development runs X1 to X9 on a build
 of the 1.0 commit ``d4bbccf`` (whose lane and top databases are those of L6 and K16),
-and the release runs on ``0202901``.
+and the release runs on ``2009688``.
 
 The patch
 ---------
@@ -114,8 +114,8 @@ hold repair                                     6
 total                                           486
 =============================================== =====
 
-The ceilings in ``signoff/seed_lane_eco1.toml`` are derived before the run, from the
-synthesis of the ECO logic:
+The ceilings in ``signoff/seed_lane_eco1.toml`` were set after X5 (518 cells added), from
+the synthesis of the ECO logic and the release's own layout:
 
 - ``cells_added`` at most 620: the 361 synthesized cells, 14 leaves (a clock and a scan
   enable leaf for each of the seven groups of at most 16 flops, from 2, 32, 32 and 32
@@ -125,13 +125,13 @@ synthesis of the ECO logic:
   and tap cells), on those 380 cells, 240. The factor of two is a margin for an ECO that
   can only add buffers, since it moves and sizes no released cell.
 - ``cells_removed`` at most 0: the ECO removes no released logic cell. The fill cells that
-  the new cells displace are physical cells, which the frozen figures leave out. The
-  ECO stage removes a fill cell only where a new cell covers it, so their number is at
-  most the sites of the new cells.
+  the new cells displace are physical cells, which the frozen figures leave out (X5's
+  run of the frozen check counted 0 removed while the ECO stage had taken out 3,066). The
+  ECO stage removes a fill cell only where a new cell covers it, and lists each one.
 - ``cells_moved`` at most 0, as the specification asks.
 
-Sign-off counted 917 nets rerouted, against the ECO stage's 599 nets whose pins changed;
-the router also moved wires of neighbouring nets to make room.
+Sign-off counted 917 nets rerouted, against the 592 nets whose pins the ECO stage changed
+and routed again; the other 325 are nets whose wires the router changed around them.
 
 The layout tool's slack on extracted wires in the ECO stage of X9 (equal to L7's), and
 sign-off's, in ps:
@@ -314,4 +314,45 @@ bench, ir and routing passed, and it was stopped before gatesim, mutants, drc an
 timing-constraint checks had ended, to give its memory to W17. Release 1.0's top
 configuration was not run again.
 
-@@RELEASE_TAIL
+Hand-off, release and DRC runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Y4, ``make handoff`` after S5, wrote the 22 views of both levels of release 1.1 into
+``build/eco1/handoff`` and read each level back at SS, TT and FF, every item passing::
+
+   compare: 7116 arcs at SS TT FF within their tolerance, worst cand_data[102] early_rise on clk at SS, difference -0.45 ps of 1.11 ps allowed
+   handoff-check: every view of both levels read back at SS TT FF, the lane's timing views match its netlist
+   check: the comparison failed on the shifted arc alone, as it must
+
+The release runs overran the machine's 47 GB. The first try of Q4 started beside W17 at
+15:35, with two top DRC runs of other seeds, which were stopped after two minutes when the
+memory ran low. After S5, the first try of Q5, ``make handoff`` and the top DRC runs
+started again beside Q4, and the kernel killed Q4 (after 34 minutes) and Q5 (after 6) for
+memory, exit 137. The top DRC runs were stopped once more, after six minutes, and not run
+again: a top DRC pass took 53 minutes of the machine in W17, and two more did not fit in
+the session beside Q5. Q4 and Q5 were started again together, and Q5 was killed again for
+memory after 8 minutes, beside Q4 and the lane's first DRC run. Its third try ran beside
+the rest of Q4 and the lane's DRC runs. A memory guard stopped the lane's second DRC run
+once, when the memory left fell under 5 GB, and it was started again after Q4.
+
+Q4 (``signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --release``)::
+
+   PASS  frozen       4 of 4 items passed, 331 s
+   PASS  slack        36 of 36 items passed, 1271 s
+   PASS  drc          3 of 3 items passed, 3200 s
+           note: the deck ran on 65 of the die's 324 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3480 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS seed_lane_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its slack, drop, power, mutant and coverage figures are those of W16, and every figure
+that ``runs/signoff.csv`` holds for ``seed_lane_eco1`` matched.
+
+D1 and D2 ran the lane's DRC deck on other windows (``--only drc --seed 101`` and
+``--seed 202``, each with its own ``--out``)::
+
+   PASS  drc          3 of 3 items passed, 1753 s
+           note: the deck ran on 65 of the die's 324 windows; --seed draws others
+
+@@Q4Q5D

@@ -121,9 +121,9 @@ clean clone of `2009688` with an empty build folder, on 2026-12-21:
 |---|---|---|
 | S5 | `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` | release 1.0 and the ECO built from the RTL; W16 SIGNOFF PASS for `seed_lane_eco1` (29 checks), W17 SIGNOFF OPEN for `dragonera_eco1` (28 checks passed, frozen and goals pending with 'tool:' reasons); every own check of both ECO'd levels passed; 31 figures written to `runs/signoff.csv` |
 | Y4 | `make handoff` | the 22 views of both levels in `build/eco1/handoff`, each level read back at SS, TT and FF, every item passed; the lane's models within tolerance on all 7,116 arcs, and the shifted arc failing alone |
-| Q4 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --release` | @@Q4 |
-| Q5 | `signoff run signoff/dragonera_eco1.toml -D build=build -j 10 --release` | @@Q5 |
-| D1, D2 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 2 --only drc --seed 101` (and `--seed 202`) | @@D12 |
+| Q4 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --release` | SIGNOFF PASS, 30 checks, 18 of 18 recorded figures matched |
+| Q5 | `signoff run signoff/dragonera_eco1.toml -D build=build -j 8 --release` | @@Q5 |
+| D1, D2 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --only drc --seed 101` (D1), and `--seed 202` (D2) | @@D12 |
 | D3, D4 | the same for `dragonera_eco1` | not run: a first try of both was stopped after eight minutes, when the machine's memory ran out beside Q4 and Q5 (see `runs/eco1.rst`), and a top DRC pass takes about 50 minutes of the whole machine, which the session had no room for |
 
 The figures of this README are those of these runs, recorded with excerpts of the reports
