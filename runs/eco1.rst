@@ -350,9 +350,45 @@ Its slack, drop, power, mutant and coverage figures are those of W16, and every 
 that ``runs/signoff.csv`` holds for ``seed_lane_eco1`` matched.
 
 D1 and D2 ran the lane's DRC deck on other windows (``--only drc --seed 101`` and
-``--seed 202``, each with its own ``--out``)::
+``--seed 202``, each with its own ``--out``). D1::
 
    PASS  drc          3 of 3 items passed, 1753 s
            note: the deck ran on 65 of the die's 324 windows; --seed draws others
 
-@@Q4Q5D
+D2::
+
+   PASS  drc          3 of 3 items passed, 1312 s
+           note: the deck ran on 65 of the die's 324 windows; --seed draws others
+
+With W16's default draw, the lane's deck ran on three samples of 65 of its 324 windows
+with no violation, where release 1.0 drew one. The top's windows were drawn once, in W17
+and Q5.
+
+Q5 (``signoff run signoff/dragonera_eco1.toml -D build=build -j 8 --release``), the
+third try::
+
+   ERROR frozen       0 of 1 items passed, 49 s
+   PASS  slack        45 of 45 items passed, 1484 s
+   PASS  lvs          7 of 7 items passed, 1700 s
+   PASS  ir           2 of 2 items passed, 2549 s
+   PASS  routing      6 of 6 items passed, 3430 s
+   PASS  drc          3 of 3 items passed, 5251 s
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        3 of 4 items passed, 0 s
+           error cells_moved: this run measured no figure cells_moved; ...
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL dragonera_eco1 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+A release run takes no pending item, so the two items that W17 left open fail here. Every
+other check passed, and every figure that ``runs/signoff.csv`` holds for
+``dragonera_eco1`` matched.
+
+What is not done
+~~~~~~~~~~~~~~~~
+
+- ``dragonera_eco1`` is not signed off: its frozen check and ``cells_moved`` goal are
+  pending as described above, with ``eco1-check-top`` standing in.
+- The top's DRC runs with other seeds were not run.
+- Five mutant survivors have neither a test nor a reason (see "Verification").
+- Release 1.0's configurations were not run again in full on S5's build (see "Release
+  1.0 on the same build").

@@ -107,7 +107,7 @@ uncertainty row is checked by the early sign-off run of CI on the same constrain
 | coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.1% and 98.8% | W16, W17 |
 | mutants | 26 of 30 and 14 of 20 | lane 28 and 20, top 29 and 17 | W16, W17 |
 | ECO 1 | no 1.0 cell moves; cells added and removed within their derived ceilings | lane: 486 added (at most 620), 0 removed (at most 0), 0 moved; top: files equal release 1.0's | W16; own check in S5 |
-| derated sign-off at both levels | SIGNOFF PASS | @@DERATED | W16, W17, Q4, Q5 |
+| derated sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS in S5 and at release; top SIGNOFF OPEN in S5 and FAIL at release, on the frozen check and its `cells_moved` goal alone, which the sign-off command cannot run on a top left as released (own check stands in) | W16, W17, Q4, Q5 |
 
 ## Release 1.1
 
@@ -122,9 +122,9 @@ clean clone of `2009688` with an empty build folder, on 2026-12-21:
 | S5 | `make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` | release 1.0 and the ECO built from the RTL; W16 SIGNOFF PASS for `seed_lane_eco1` (29 checks), W17 SIGNOFF OPEN for `dragonera_eco1` (28 checks passed, frozen and goals pending with 'tool:' reasons); every own check of both ECO'd levels passed; 31 figures written to `runs/signoff.csv` |
 | Y4 | `make handoff` | the 22 views of both levels in `build/eco1/handoff`, each level read back at SS, TT and FF, every item passed; the lane's models within tolerance on all 7,116 arcs, and the shifted arc failing alone |
 | Q4 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --release` | SIGNOFF PASS, 30 checks, 18 of 18 recorded figures matched |
-| Q5 | `signoff run signoff/dragonera_eco1.toml -D build=build -j 8 --release` | @@Q5 |
-| D1, D2 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 3 --only drc --seed 101` (D1), and `--seed 202` (D2) | @@D12 |
-| D3, D4 | the same for `dragonera_eco1` | not run: a first try of both was stopped after eight minutes, when the machine's memory ran out beside Q4 and Q5 (see `runs/eco1.rst`), and a top DRC pass takes about 50 minutes of the whole machine, which the session had no room for |
+| Q5 | `signoff run signoff/dragonera_eco1.toml -D build=build -j 8 --release` | SIGNOFF FAIL: 29 checks passed, 17 of 17 recorded figures matched, and frozen and goals failed, since a release run takes no pending item; these are the two 'tool:' items that W17 left open |
+| D1, D2 | `signoff run signoff/seed_lane_eco1.toml -D build=build -j 2 --only drc --seed 101` (D1), and the same with `-j 3 --seed 202` (D2) | SIGNOFF PARTIAL (drc alone), drc passed on 65 other windows of the lane's 324 in each, 0 violations |
+| D3, D4 | the same for `dragonera_eco1` | not run: two tries of both were stopped, after two and six minutes, when the machine's memory ran low beside W17, Q4 and Q5 (see `runs/eco1.rst`), and a top DRC pass takes about 50 minutes of the whole machine, which the session had no room for |
 
 The figures of this README are those of these runs, recorded with excerpts of the reports
 in `runs/eco1.rst`.
