@@ -206,7 +206,7 @@ it is taken. In the sustained workload of W7, ``idx0_rready`` fell 1,882 times i
 beats and ``idx1_rready`` 2,285 times in 5,114 beats, each time for one cycle.
 
 The performance figures assume an index round trip of 150 cycles, and a shorter one
-only helps. A merge pass of fewer than 171 hits (8/7 of the round trip) waits on the
+only helps. A merge pass of fewer than 171 hits (8/7 of the round trip) can wait on the
 memory, which matters for indexes with very short lists (*Dragonera-SLU plan*, "Throughput
 and the index round trip"). On the sustained workload with a 150-cycle round trip the
 block merges 7,775 hits every 1,000 cycles (W7). Place the map and key arrays at 4 KB

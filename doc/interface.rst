@@ -38,6 +38,9 @@ At the top, chain ``4n + c`` (c = 0 to 3) runs through chain ``c`` of lane ``n``
 chains 32 to 35 run through the top's own registers. Keep ``test_mode`` and ``scan_en``
 at 0 in functional mode.
 
+Either clock may stop while the other runs: traffic needs only ``clk``, ring reads and
+writes only ``ring_clk``, and an apply waits for ``clk``.
+
 Top level ``dragonera``
 -----------------------
 
@@ -250,7 +253,7 @@ A map read fetches the 32-byte beat at ``map_base + 32 * floor(bucket / 4)`` and
 lane takes head ``bucket mod 4`` of it (bits ``64j + 63 : 64j``). A list of c = forward
 plus reverse positions at pointer e is fetched as the beats from
 ``key_base + 32 * floor(e / 8)`` onward, ``ceil((e mod 8 + c) / 8)`` of them, in bursts
-of at most 8 beats that do not cross a 4 KB boundary, in address order.
+as long as 8 beats, the list's end and the next 4 KB boundary allow, in address order.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -386,7 +389,9 @@ address name         access fields                                              
 0x00    ID           R      32'h534C_0100
 0x01    COMMAND      W      bit 0 apply, bit 1 snapshot; reads 0
 0x02    STATUS       R      bit 0 apply busy, bit 1 snapshot busy, bit 2 error     0
-0x04    LANES        RW     7:0 lanes that take reads                              8'hFF
+0x04    LANES        RW     7:0 lanes that take reads; with 0 no read is dealt,    8'hFF
+                            and the stream stops after two beats until an apply
+                            sets a lane
 0x10    READS        R      reads dealt to lanes                                   0
 0x11    CANDIDATES   R      candidates sent on the link                            0
 0x12    REQUESTS0    R      bursts requested on ``idx0``                           0
@@ -402,7 +407,7 @@ Configuration
 The configuration registers live in the ring domain. Writing COMMAND bit 0 (apply) copies
 them into an apply copy, which the core takes through a handshake as its pending
 configuration. STATUS bit 0 stays 1 until the apply completes, and an apply written while
-it is 1 is ignored. Every read carries the generation under which its header was accepted.
+it is 1 is ignored. Every read carries the generation under which the lane's read port took its header beat.
 Each unit switches to the pending configuration when the first read of the new generation
 reaches it, or at once when the whole lane holds no read. The apply completes when the
 vote unit has switched. At the top, the distributor switches at the next read boundary.
@@ -423,13 +428,17 @@ reset               effect
 ``rst_n`` alone     Clears the core's configuration copies to the defaults, the counters
                     (CAPPED among them), the error flag and the cache's valid bits, and drops
                     every read, request and candidate in flight. The ports close at the first
-                    ``clk`` edge after ``rst_n`` falls and take no transfer until the reset
-                    ends. The ring registers keep their values, so 0x10 to 0x1B read the last
-                    snapshot until the next one; an apply or snapshot that was in progress
-                    completes after the reset.
+                    ``clk`` edge after ``rst_n`` falls, and at a lane at the second, and take
+                    no transfer until the reset ends. The ring registers keep their values,
+                    so 0x10 to 0x1B read the last snapshot until the next one; an apply or
+                    snapshot that was in progress completes after the reset. After the reset
+                    the core runs the defaults or the configuration of an apply that was
+                    busy, so write the apply again once STATUS bit 0 reads 0.
 ``ring_rst_n``      Returns the ring registers to their defaults and drops a partial frame.
 alone               The snapshot copies of 0x10 to 0x1B and STATUS bit 2 read 0. The core's
-                    configuration, counters and traffic are untouched.
+                    configuration, counters and traffic are untouched. ``ring_out_valid``
+                    falls within 1 ``ring_clk`` edge at a lane and 3 at the top; a byte taken
+                    before that belongs to a frame that the reset cuts.
 =================== ============================================================================
 
 At the top both resets pass through synchronizers, so the ports open a few cycles after the
@@ -439,4 +448,4 @@ taken when ``ready`` rises, and a ring frame is taken the same way. A lane regis
 synchronous ``rst_n`` once before it reaches the units, so its ports take a transfer from
 the second ``clk`` cycle after ``rst_n`` rises, and the top sends nothing earlier.
 ``ring_in_ready`` comes from a flop and rises in the second ``ring_clk`` cycle after
-``ring_rst_n`` does.
+``ring_rst_n`` does at a lane, and within 4 ``ring_clk`` cycles at the top.

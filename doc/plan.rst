@@ -36,7 +36,8 @@ ring station        ``ring_station``     registers, apply and snapshot handshake
 Streams
 ~~~~~~~
 
-``read_input`` to ``minimizer_unit`` (prefix ``rin_``): one token a cycle.
+``read_input`` to ``minimizer_unit`` (prefix ``rin_``): one token a cycle. A lane takes a read of L
+bases in L + 2 cycles.
 
 =============== ====== =========================================================
 signal          width  meaning
@@ -247,6 +248,7 @@ A lane merges one hit a cycle while a pass lasts. The probe fills the next pass 
 other half once the merge has finished the pass before, and the pass's beats arrive one
 round trip L after its first request and then at up to one beat (8 positions) a cycle. A
 pass of h hits is therefore ready ``L + h/8`` cycles after its half frees, and a lane gives
+at least
 
 .. math::
 
