@@ -174,8 +174,6 @@ equiv-seed_lane: $(BUILD)/seed_lane/equiv/proved
 signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_CORES)
 
 .PHONY: function-seed_lane function-dragonera early-seed_lane early-dragonera
-# CI runs the mutants of the RTL that ships, that of release 1.1, and of release 1.0
-# only the benches and coverage, to stay near 20 minutes.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function-seed_lane:
@@ -235,20 +233,16 @@ bench-dragonera:
 
 # Reference and protocol models
 include model/model.mk
-include eco/eco1.mk
 
 # Whole sign-off of both levels
 # The lane's run comes first, since the top's levels check reads that run on the same
 # GDS and RTL. The own checks of both levels follow, each run to its end whatever
 # failed before it, and the last line says whether every run and check passed.
 # SIGNOFF_FLAGS passes more options to both runs, such as --record, which writes their
-# figures to runs/signoff.csv, and --release. `make signoff` signs off the current
-# release, 1.1, whose lane carries ECO 1 on the routed database of 1.0, and
-# `make signoff-1.0` signs off release 1.0 on the same build.
+# figures to runs/signoff.csv, and --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS_1.0 = signoff-run-seed_lane signoff-run-dragonera checks-seed_lane checks-dragonera \
+SIGNOFF_STEPS = signoff-run-seed_lane signoff-run-dragonera checks-seed_lane checks-dragonera \
 	check-seed_lane check-dragonera
-SIGNOFF_STEPS_1.1 = signoff-run-seed_lane_eco1 signoff-run-dragonera_eco1 eco1-checks-seed_lane eco1-checks-dragonera
 
 define signoff_steps
 	@failed=""; \
@@ -256,8 +250,8 @@ define signoff_steps
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: release $(2) is not signed off, open or failed in$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off runs of release $(2) gave SIGNOFF PASS and every own check of both levels passed"
+	if [ -n "$$failed" ]; then echo "signoff: not signed off, open or failed in$$failed"; exit 1; fi; \
+	echo "signoff: both sign-off runs gave SIGNOFF PASS and every own check of both levels passed"
 endef
 
 # Run a level's whole sign-off and require SIGNOFF PASS
@@ -270,12 +264,9 @@ define signoff_level
 	  if [ "$$verdict" != PASS ]; then echo "signoff: $(1) ended SIGNOFF $$verdict"; exit 1; fi
 endef
 
-.PHONY: signoff signoff-1.0 signoff-run-seed_lane signoff-run-dragonera
-signoff: gds-seed_lane abstract-seed_lane gds-dragonera eco1-seed_lane eco1-gds eco1-views
-	$(call signoff_steps,$(SIGNOFF_STEPS_1.1),1.1)
-
-signoff-1.0: gds-seed_lane abstract-seed_lane gds-dragonera
-	$(call signoff_steps,$(SIGNOFF_STEPS_1.0),1.0)
+.PHONY: signoff signoff-run-seed_lane signoff-run-dragonera
+signoff: gds-seed_lane abstract-seed_lane gds-dragonera
+	$(call signoff_steps,$(SIGNOFF_STEPS))
 
 signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
 	$(call signoff_level,$*)
@@ -283,7 +274,12 @@ signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
 # Checks on every landing
 .PHONY: ci
 ci: tools-check function-seed_lane function-dragonera place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane \
-	check-floorplan-bad function-seed_lane_eco1 function-dragonera_eco1 early-seed_lane_eco1
+	check-floorplan-bad
 	@echo "ci: all checks passed"
 
-ci: FUNCTION_CHECKS = lock,design,bench,coverage
+# Hand-off views of both levels, read back, and the comparison of the lane's timing
+# views seen to fail once on a damaged view
+.PHONY: handoff
+handoff: gds-seed_lane abstract-seed_lane gds-dragonera
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-compare-bad

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Bench case generator
 
+import argparse
 import os
 import random
 import sys
@@ -275,7 +276,8 @@ class Case:
                 | result.passes[32] << 304
                 | result.merged[8] << 320
                 | result.merged[16] << 352
-                | result.merged[32] << 384)
+                | result.merged[32] << 384
+                | (counters.capped << 416 if self.bench.capped else 0))
             beats.extend(read_beats)
             candidates.extend(result.candidates)
         if self.owner_reads:
@@ -289,12 +291,15 @@ class Case:
                                            (model.KMER, model.CAP, model.VOTE,
                                             model.MAP_BASE, model.KEY_BASE)])
         write_hex(directory, f"{self.name}.reads.hex",
-                  [len(beats)] + [data | int(last) << 128 for data, last in beats], 33)
-        write_hex(directory, f"{self.name}.table.hex", [len(table)] + table, 128)
-        write_hex(directory, f"{self.name}.cands.hex", [len(candidates)] + candidates, 32)
-        write_hex(directory, f"{self.name}.config.hex", config_words, 8)
-        print(f"{self.bench.name}/{self.name}: {len(self.reads)} reads, {len(beats)} beats, "
+                  [len(beats)] + [data | int(last) << 128 for data, last in beats], 33,
+                  self.bench.header)
+        write_hex(directory, f"{self.name}.table.hex", [len(table)] + table, 128, self.bench.header)
+        write_hex(directory, f"{self.name}.cands.hex", [len(candidates)] + candidates, 32,
+                  self.bench.header)
+        write_hex(directory, f"{self.name}.config.hex", config_words, 8, self.bench.header)
+        print(f"{self.bench.folder}/{self.name}: {len(self.reads)} reads, {len(beats)} beats, "
               f"{total.minimizers} minimizers, {total.lists} lists, {total.hits} hits, "
+              f"{total.dropped} dropped ({total.capped} above the cap, {total.map_errors} map errors), "
               f"{len(candidates)} candidates, passes at fan-in 8, 16 and 32: "
               f"{passes[8]}, {passes[16]}, {passes[32]}, merged hits {merged[8]}, "
               f"{merged[16]}, {merged[32]}")
@@ -313,13 +318,19 @@ def key_error_lists(read, config, memory):
 
 
 class Bench:
-    def __init__(self, name):
+    # The seeds follow the name and the files go to the folder. Only the lane's tables carry
+    # the capped count, so that the top's cases stay those of release 1.0.
+    def __init__(self, name, folder=None, capped=False, header=HEADER):
         self.name = name
+        self.folder = folder or name
+        self.capped = capped
+        self.header = header
         self.generator = random.Random(f"{name}-index")
         self.memory = model.IndexMemory()
         self.cases = []
         self.touched = set()
         self.entry_owner = {}
+        self.root = ROOT
 
     def case(self, name):
         case = Case(self, name)
@@ -327,7 +338,7 @@ class Bench:
         return case
 
     def finish(self):
-        directory = os.path.join(ROOT, "tests", "cases", self.name)
+        directory = os.path.join(self.root, "tests", "cases", self.folder)
         os.makedirs(directory, exist_ok=True)
         for case in self.cases:
             case.finish(directory)
@@ -337,13 +348,13 @@ class Bench:
             error = 1 if beat in self.memory.errors else 0
             image.append(owner << 288 | error << 287 | beat << 256
                          | self.memory.beats.get(beat, 0))
-        write_hex(directory, "index.hex", [len(image)] + image, 76)
-        print(f"{self.name}: {len(image)} index beats")
+        write_hex(directory, "index.hex", [len(image)] + image, 76, self.header)
+        print(f"{self.folder}: {len(image)} index beats")
 
 
-def write_hex(directory, name, words, digits):
+def write_hex(directory, name, words, digits, header=HEADER):
     with open(os.path.join(directory, name), "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         for word in words:
             assert 0 <= word < 1 << 4 * digits, name
             handle.write(f"{word:0{digits}x}\n")
@@ -629,11 +640,39 @@ def single_list_read(generator, index, k=15, w=10):
             return bases, found[0]
 
 
+# A read whose first minimizers are dropped above the cap, then lists that survive, then
+# drops for a count of 0 and above the cap. Its buckets are all different, and the counts
+# above the cap include cap + 1, counts that saturate in the probe, and a list at the cap.
+def drops_read(case, index, cap):
+    generator = case.generator
+    truth = REFERENCE.positions(15, 10, index.bucket_bits)
+    mask = (1 << index.bucket_bits) - 1
+    while True:
+        bases = case.sample(240)
+        found = model.minimizers(bases, 15, 10)
+        buckets = [minimizer.hash & mask for minimizer in found]
+        if len(set(buckets)) == len(buckets) and len(found) >= 32:
+            break
+    leading = [(cap + 1, 0), (0xFFFF, 0xFFFF), (0, cap + 1), (200, 300)]
+    trailing = [(0, 0), (cap + 1, 0), (0, 0), (0x1FF, 0x1FF), (2 * cap, 1)]
+    last_list = len(buckets) - len(trailing) - 1
+    for number, bucket in enumerate(buckets):
+        if number < len(leading):
+            index.head(bucket, generator.randrange(1 << 20), *leading[number])
+        elif number > last_list:
+            index.head(bucket, generator.randrange(1 << 20), *trailing[number - last_list - 1])
+        else:
+            count = cap if number == len(leading) else generator.randrange(2, 9)
+            index.place(bucket, *exact_runs(generator, truth_choice(generator, truth, bucket, count)))
+    return bases
+
+
 # Lane cases
 
-def lane_bench():
+def lane_bench(root=ROOT):
     REFERENCE.sampled.clear()
-    bench = Bench("lane")
+    bench = Bench("lane", capped=True)
+    bench.root = root
     generator = bench.generator
     main = Index(bench, 0x2000, 0x2400, 9)
     cases = []
@@ -708,7 +747,7 @@ def lane_bench():
         case.phase(**deep.fields(k, 19, threshold=4))
         case.read(repeat_read(case.generator, k, 19))
 
-    case = bench.case("apply_inflight")
+    inflight_case = case = bench.case("apply_inflight")
     case.phase(**main.fields(17, 9))
     case.read(case.sample(150))
     case.read(case.sample(150, reverse=True))
@@ -919,14 +958,48 @@ def lane_bench():
         reverse = clustered_run(generator, 4, 1 - found.strand, found.pos)
         rate.place_aligned(found.hash & 0x3FF, forward, reverse, 4)
 
+    # Send the drops read twice after the error reads, the second time from the cache. The
+    # errors case then drops 7 minimizers for a count of 0, 15 above the cap and 2 for a map error.
+    drops = Index(bench, 0x20D0, 0x2B00, 9)
+    errors_case.phase(**drops.fields(15, 10, cap=24, threshold=3))
+    bases = drops_read(errors_case, drops, 24)
+    errors_case.read(bases)
+    errors_case.read(bases)
+
+    # A read that makes a candidate of nearly every hit, then an apply with it in the vote unit,
+    # so that the next read's mark meets a full candidate queue
+    marks = Index(bench, 0x20E8, 0x2C00, 9)
+    inflight_case.phase(**marks.fields(15, 10, distance=0, threshold=1))
+    inflight_case.read(inflight_case.sample(200))
+    inflight_case.phase(**marks.fields(15, 10, distance=64, threshold=3))
+    inflight_case.read(inflight_case.sample(200, reverse=True))
+    inflight_case.read(inflight_case.sample(150))
+    marks.fill_truth([inflight_case], [(15, 10)], sizes_between(4, 12))
+
+    # A single list whose reverse run is one hit below every forward hit, so that a core reset
+    # while its forward run merges finds the reverse side of the first merge node ended
+    generator = resets_case.generator
+    resets_case.phase(**default.fields(15, 10, distance=0, threshold=1))
+    bases, found = single_list_read(generator, default)
+    resets_case.read(bases)
+    forward = sorted({position_on(generator.randrange(2000000, 3000000), found.strand, found.pos)
+                      for _ in range(60)})
+    reverse = [position_on(1000000, 1 - found.strand, found.pos)]
+    default.place(found.hash & ((1 << 20) - 1), forward, reverse)
+    resets_case.phase()
+    for number in range(2):
+        resets_case.read(resets_case.sample(150, number % 2 == 1))
+    default.fill_truth([resets_case], [(15, 10)], sizes_between(2, 14))
+
     bench.finish()
 
 
 # Top cases
 
-def top_bench():
+def top_bench(root=ROOT):
     REFERENCE.sampled.clear()
     bench = Bench("top")
+    bench.root = root
     main = Index(bench, 0x3000, 0x3400, 9)
     cases = []
 
@@ -1024,11 +1097,16 @@ def top_bench():
 
 
 def main():
-    names = sys.argv[1:] or ["lane", "top"]
-    if "lane" in names:
-        lane_bench()
-    if "top" in names:
-        top_bench()
+    parser = argparse.ArgumentParser(description="Write the bench cases")
+    parser.add_argument("benches", nargs="*", default=["lane", "top"], help="lane, top or both")
+    parser.add_argument("--root", default=ROOT, help="project folder whose tests/cases take the files")
+    arguments = parser.parse_args()
+    for name in set(arguments.benches) - {"lane", "top"}:
+        parser.error(f"no bench named {name}")
+    if "lane" in arguments.benches:
+        lane_bench(arguments.root)
+    if "top" in arguments.benches:
+        top_bench(arguments.root)
 
 
 if __name__ == "__main__":

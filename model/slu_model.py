@@ -208,6 +208,7 @@ class Counters:
     reads: int = 0
     minimizers: int = 0
     dropped: int = 0
+    capped: int = 0
     lists: int = 0
     key_beats: int = 0
     map_errors: int = 0
@@ -233,6 +234,8 @@ def look_up(memory, config, minimizer, counters):
     count = forward + reverse
     if count == 0 or count > config.cap:
         counters.dropped += 1
+        if count:
+            counters.capped += 1
         return None
     first, beats = key_beats(config, pointer, count)
     list_error = False

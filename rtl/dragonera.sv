@@ -276,6 +276,7 @@ module dragonera (
     .applied_gen    (applied_gen),
     .count_inc      ({count_error, count_beat, count_request, count_candidate, count_read}),
     .gauges         (32'd0),
+    .late_inc       (1'b0),
     .error_event    (count_error)
   );
 

@@ -58,6 +58,7 @@ module probe_unit #(
   output logic         count_hit,
   output logic         count_miss,
   output logic         count_dropped,
+  output logic         count_capped,
   output logic         count_map_error,
   output logic [15:0]  max_latency
 );
@@ -1049,18 +1050,33 @@ module probe_unit #(
 
   // Pulse counters
 
+  // Tell a capped minimizer from the other drops
+  // A dropped minimizer leaves the head in the cycle after it was loaded, so the error flag
+  // of its queue entry, sampled at that load, is still held here. Dropped with neither a
+  // map error nor a total count of zero, its total is above the cap.
+  logic slot_error;
+  logic capped_go;
+
+  always_ff @(posedge clk) begin
+    slot_error <= queue_error[queue_read];
+  end
+
+  assign capped_go = drop_go && !slot_error && (head_total != 10'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_minimizer <= 1'b0;
       count_hit       <= 1'b0;
       count_miss      <= 1'b0;
       count_dropped   <= 1'b0;
+      count_capped    <= 1'b0;
       count_map_error <= 1'b0;
     end else begin
       count_minimizer <= lookup_go;
       count_hit       <= lookup_hit;
       count_miss      <= lookup_miss;
       count_dropped   <= drop_go;
+      count_capped    <= capped_go;
       count_map_error <= map_take && map_err;
     end
   end
@@ -1104,6 +1120,9 @@ module probe_unit #(
 
   burst_count_exact : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     !burst_valid && list_count == 3'd0 |-> bursts_pending == 5'd0);
+
+  drop_after_load : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
+    drop_go |-> $past(queue_pop));
 
   no_spare_kind : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     mz_valid |-> mz_kind != 2'd3);

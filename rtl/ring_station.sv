@@ -6,7 +6,8 @@ module ring_station #(
   parameter logic [NUM_CONFIG*32-1:0] CONFIG_DEFAULT = '0,
   parameter logic [NUM_CONFIG*32-1:0] CONFIG_MASK    = '1,
   parameter int                       NUM_COUNTERS   = 1,
-  parameter int                       NUM_GAUGES     = 0
+  parameter int                       NUM_GAUGES     = 0,
+  parameter int                       NUM_LATE       = 0
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
@@ -28,10 +29,12 @@ module ring_station #(
   input  logic                                          applied_gen,
   input  logic [NUM_COUNTERS-1:0]                       count_inc,
   input  logic [((NUM_GAUGES > 0) ? NUM_GAUGES : 1)*32-1:0] gauges,
+  input  logic [((NUM_LATE > 0) ? NUM_LATE : 1)-1:0]    late_inc,
   input  logic                                          error_event
 );
 
   localparam int NUM_WORDS  = NUM_COUNTERS + NUM_GAUGES;
+  localparam int LATE_WORDS = (NUM_LATE > 0) ? NUM_LATE : 1;
   localparam int HOLD_WIDTH = NUM_WORDS * 32 + 1;
 
   localparam logic [7:0] ADDRESS_ID       = 8'h00;
@@ -283,6 +286,22 @@ module ring_station #(
     end
   end
 
+  // Copy the late counters with the hold register
+  // Late counters are read after the gauges. They have hold and snapshot registers of their
+  // own beside the others, taken by the same clock gates and cleared the same way.
+  logic [LATE_WORDS*32-1:0] late_hold;
+  logic [LATE_WORDS*32-1:0] late_snapshot;
+
+  always_ff @(posedge snapshot_clk) begin
+    for (int i = 0; i < NUM_LATE; i++) begin
+      if (snapshot_clear) begin
+        late_snapshot[32 * i +: 32] <= '0;
+      end else begin
+        late_snapshot[32 * i +: 32] <= late_hold[32 * i +: 32];
+      end
+    end
+  end
+
   // Read a register
   logic [31:0] status;
 
@@ -304,6 +323,11 @@ module ring_station #(
     for (int i = 0; i < NUM_WORDS; i++) begin
       if (head_data == ADDRESS_COUNTERS + 8'(i)) begin
         register_value = snapshot[32 * i +: 32];
+      end
+    end
+    for (int i = 0; i < NUM_LATE; i++) begin
+      if (head_data == ADDRESS_COUNTERS + 8'(NUM_WORDS + i)) begin
+        register_value = late_snapshot[32 * i +: 32];
       end
     end
   end
@@ -421,6 +445,18 @@ module ring_station #(
     end
   end
 
+  logic [31:0] late_counter [LATE_WORDS];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_LATE; i++) begin
+      if (!rst_n) begin
+        late_counter[i] <= '0;
+      end else if (late_inc[i]) begin
+        late_counter[i] <= late_counter[i] + 32'd1;
+      end
+    end
+  end
+
   // Take a snapshot into the hold register on a rising request
   logic                  hold_take;
   logic                  hold_clk;
@@ -454,6 +490,12 @@ module ring_station #(
 
   always_ff @(posedge hold_clk) begin
     hold <= hold_value;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    for (int i = 0; i < NUM_LATE; i++) begin
+      late_hold[32 * i +: 32] <= late_counter[i];
+    end
   end
 
   // Check that the crossing data holds still

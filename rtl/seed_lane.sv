@@ -48,6 +48,8 @@ module seed_lane #(
   localparam int NUM_CONFIG   = 5;
   localparam int NUM_COUNTERS = 10;
   localparam int NUM_GAUGES   = 1;
+  // CAPPED follows the gauge LATENCY, at 0x1B
+  localparam int NUM_LATE     = 1;
 
   localparam logic [NUM_CONFIG*32-1:0] CONFIG_DEFAULT = {
     32'h0000_0000,
@@ -277,6 +279,7 @@ module seed_lane #(
   logic        count_hit;
   logic        count_miss;
   logic        count_dropped;
+  logic        count_capped;
   logic        count_map_error;
   logic [15:0] max_latency;
   logic        pd_valid;
@@ -349,6 +352,7 @@ module seed_lane #(
     .count_hit       (count_hit),
     .count_miss      (count_miss),
     .count_dropped   (count_dropped),
+    .count_capped    (count_capped),
     .count_map_error (count_map_error),
     .max_latency     (max_latency)
   );
@@ -575,7 +579,8 @@ module seed_lane #(
     .CONFIG_DEFAULT (CONFIG_DEFAULT),
     .CONFIG_MASK    (CONFIG_MASK),
     .NUM_COUNTERS   (NUM_COUNTERS),
-    .NUM_GAUGES     (NUM_GAUGES)
+    .NUM_GAUGES     (NUM_GAUGES),
+    .NUM_LATE       (NUM_LATE)
   ) u_ring (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -595,6 +600,7 @@ module seed_lane #(
     .applied_gen    (applied_gen),
     .count_inc      (count_inc),
     .gauges         ({16'd0, max_latency}),
+    .late_inc       (count_capped),
     .error_event    (error_event)
   );
 

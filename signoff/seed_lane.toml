@@ -56,8 +56,8 @@ reason = "configuration words that the ring domain holds while its apply request
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.hold"]
-to = ["u_ring.snapshot"]
+from = ["u_ring.hold", "u_ring.late_hold"]
+to = ["u_ring.snapshot", "u_ring.late_snapshot"]
 reason = "counter words that the core holds while its snapshot acknowledge is up, taken by the snapshot clock gate once the synchronized acknowledge is seen"
 
 [[inserted]]
@@ -70,3 +70,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "unread_input"
 names = ["test_mode", "irsp_last"]
 reason = "the lane has no reset synchronizer for test_mode to bypass, and each unit counts the beats of its own bursts, so it needs no RLAST"
+
+# power on sustained traffic
+[power]
+workload = "test=drain"

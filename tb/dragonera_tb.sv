@@ -34,6 +34,7 @@ module dragonera_tb;
   localparam int LANE_ERRORS = 24;
   localparam int LANE_PASSES = 25;
   localparam int LANE_LATENCY = 26;
+  localparam int LANE_CAPPED = 27;
   localparam int TOP_READS = 16;
   localparam int TOP_CANDIDATES = 17;
   localparam int TOP_REQUESTS0 = 18;
@@ -864,7 +865,7 @@ module dragonera_tb;
   endtask
 
   // Counters
-  logic [31:0] lane_counters [LANES][16:26];
+  logic [31:0] lane_counters [LANES][16:27];
   logic [31:0] lane_status [LANES];
   logic [31:0] top_counters [16:22];
   logic [31:0] top_status;
@@ -880,26 +881,26 @@ module dragonera_tb;
   endtask
 
   // Read the counters named by bits of which (bit n for address 16 + n), and STATUS
-  task automatic read_lane_counters(input int which = 'h7FF);
-    string counter_names [0:10] = '{"reads", "minimizers", "hits", "misses", "dropped", "key_beats",
-                                    "merged", "candidates", "errors", "passes", "latency"};
+  task automatic read_lane_counters(input int which = 'hFFF);
+    string counter_names [0:11] = '{"reads", "minimizers", "hits", "misses", "dropped", "key_beats",
+                                    "merged", "candidates", "errors", "passes", "latency", "capped"};
     string line;
     wait_lanes_clear(1);
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int address = 16; address <= 26; address++) begin
+      for (int address = 16; address <= 27; address++) begin
         if (which[address - 16]) ring_post(lane + 1, 1'b0, 8'(address), 32'd0);
       end
       ring_post(lane + 1, 1'b0, REG_STATUS, 32'd0);
     end
     ring_flush();
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int address = 16; address <= 26; address++) begin
+      for (int address = 16; address <= 27; address++) begin
         if (which[address - 16]) lane_counters[lane][address] = ring_results.pop_front();
         else lane_counters[lane][address] = '0;
       end
       lane_status[lane] = ring_results.pop_front();
       line = $sformatf("lane %0d:", lane);
-      for (int address = 16; address <= 26; address++) begin
+      for (int address = 16; address <= 27; address++) begin
         if (which[address - 16]) line = {line, $sformatf(" %s %0d", counter_names[address - 16], lane_counters[lane][address])};
       end
       $display("%s status %0h", line, lane_status[lane]);
@@ -966,6 +967,7 @@ module dragonera_tb;
     longint dropped = 0;
     longint key_beats = 0;
     longint errors = 0;
+    longint map_errors = 0;
     longint found = 0;
     longint passes = 0;
     longint merged = 0;
@@ -978,12 +980,13 @@ module dragonera_tb;
       dropped += table_field(read, 80, 16);
       key_beats += table_field(read, 96, 16);
       errors += table_field(read, 112, 16) + table_field(read, 128, 16);
+      map_errors += table_field(read, 112, 16);
       found += candidates_of(read);
       passes += table_field(read, 272 + 16 * fanin_slot(), 16);
       merged += table_field(read, 320 + 32 * fanin_slot(), 32);
     end
     snapshot_lanes();
-    read_lane_counters('h7FB);
+    read_lane_counters('hFFB);
     read_top_counters();
     if (lane_sum(LANE_READS) != reads) fail($sformatf("lanes' READS %0d, model %0d", lane_sum(LANE_READS), reads));
     if (top_counters[TOP_READS] != reads) fail($sformatf("top READS %0d, model %0d", top_counters[TOP_READS], reads));
@@ -1005,6 +1008,16 @@ module dragonera_tb;
       if (lane_counters[lane][LANE_LATENCY] > 8) fail($sformatf("lane %0d probe latency %0d cycles, limit 8", lane, lane_counters[lane][LANE_LATENCY]));
     end
     if (lane_sum(LANE_DROPPED) != dropped) fail($sformatf("lanes' DROPPED %0d, model %0d", lane_sum(LANE_DROPPED), dropped));
+
+    // The top's cases give no capped count, so CAPPED is held to DROPPED less the map errors
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_counters[lane][LANE_CAPPED] > lane_counters[lane][LANE_DROPPED]) begin
+        fail($sformatf("lane %0d CAPPED %0d above DROPPED %0d", lane, lane_counters[lane][LANE_CAPPED], lane_counters[lane][LANE_DROPPED]));
+      end
+    end
+    if (lane_sum(LANE_CAPPED) > dropped - map_errors) begin
+      fail($sformatf("lanes' CAPPED %0d above the model's %0d drops without a map error", lane_sum(LANE_CAPPED), dropped - map_errors));
+    end
     if (lane_sum(LANE_KEY_BEATS) != key_beats) fail($sformatf("lanes' KEY_BEATS %0d, model %0d", lane_sum(LANE_KEY_BEATS), key_beats));
     if (lane_sum(LANE_KEY_BEATS) != key_beats_returned) fail($sformatf("lanes' KEY_BEATS %0d, key beats returned %0d", lane_sum(LANE_KEY_BEATS), key_beats_returned));
     if (top_status[1:0] != 2'b00) fail($sformatf("top STATUS %0h busy while idle", top_status));
@@ -1134,6 +1147,7 @@ module dragonera_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       ring_post(lane + 1, 1'b0, 8'(LANE_READS), 32'd0);
+      ring_post(lane + 1, 1'b0, 8'(LANE_CAPPED), 32'd0);
       ring_post(lane + 1, 1'b0, REG_STATUS, 32'd0);
     end
     ring_flush();
