@@ -43,7 +43,8 @@
       "+test=resets",
       "+test=errors",
       "+test=workload",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

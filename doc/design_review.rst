@@ -40,10 +40,13 @@ specification was written, because they change the architecture.
      - serious
      - The probe takes a minimizer only with rows, inputs and window hits at the cap
        reserved for it and every unresolved minimizer, and a free miss-status entry and
-       request slot. Rows are allocated at the handshake, so a hit never waits for an
-       older miss. Since R19 the probe looks minimizers up into a head queue and its
-       handshake takes a list with its head known and exactly the rows it needs.
-     - ``FIGURE probe_latency_cycles`` in both benches, including ``workload``
+       request slot. Since R19 the probe looks minimizers up into a head queue, and
+       acceptance takes a list with its head known and exactly the rows it needs, in
+       minimizer order. An accepted list then requests within 8 cycles, but a cache hit
+       behind a miss waits about a map round trip before acceptance, so the requirement,
+       timed from the lookup, is not met (``signoff/pending``).
+     - assertion ``first_burst_in_time`` (acceptance to request); ``FIGURE
+       probe_latency_cycles`` (lookup to request) in both benches; lane bench run ``cache``
    * - R4
      - One key master carries 8c/(c + 7) positions a cycle for lists of c entries at random
        offsets, 4.7 for c = 10, below eight hits a cycle.
@@ -146,10 +149,10 @@ review applies to that change:
        merge's leaf and node queues at a fan-in of 16 about 5,000, so the synthesized lane
        has 17,000 flops and 73,000 cells and a 190 x 80 um outline cannot hold it at 52%.
      - serious
-     - ``MERGE_FANIN`` is set to 8, the smallest accepted, which gives 58,000 cells and
-       14,000 flops. The outline follows the synthesized area at 52% (253.2 x 111.5 um, a
-       strip of 1,048.8 x 264.3 um, still 4:1). The locked cell limit (52,000, with 1.5
-       times that allowed in synthesis) holds.
+     - The outline follows the synthesized area at 52%. ``MERGE_FANIN`` counts runs, two a
+       list, so the accepted 8 to 32 lists are 16 to 64 inputs, and the lane has 16. That
+       lane exceeds the locked cell limit (52,000, with 1.5 times that allowed in
+       synthesis) and the locked outline (``signoff/pending``).
      - ``runs/synth_first.rst``; floorplan check on the placed lane
 
 The same review of the probe, the hit buffer and the configuration rules gave five more

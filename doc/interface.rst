@@ -242,7 +242,8 @@ carries (see Configuration).
 8. A closed segment whose votes reach the threshold becomes a candidate, unless a key
    beat of one of the window's lists had an error. Such a window gives no candidate.
 
-The merge takes at most ``MERGE_FANIN`` lists' runs in a pass. A window with more takes
+The merge takes at most ``MERGE_FANIN`` runs in a pass (16, so 8 lists, or 7 and the
+carried run of the pass before). A window with more takes
 several passes, each merging the output of the pass before with new runs, and only the
 last pass is voted, so the candidates do not depend on ``MERGE_FANIN``.
 
@@ -357,18 +358,16 @@ address name         access fields                                              
 0x17    CANDIDATES   R      candidates sent                                        0
 0x18    ERRORS       R      response beats with an error                           0
 0x19    PASSES       R      merge passes                                           0
-0x1A    LATENCY      R      largest cycles from a cache hit's probe handshake      0
-                            (acceptance from the head queue) to its first
-                            request's ``ireq_valid``, not counting
-                            cycles in which the request port was stalled
-                            (``ireq_valid`` high and ``ireq_ready`` low)
+0x1A    LATENCY      R      largest cycles from the probe's lookup of a cache-hit  0
+                            minimizer (its handshake on the minimizer stream)
+                            to the first cycle of its list's first request on
+                            ``ireq_valid``, every cycle counted, modulo 65,536
 0x1B    CAPPED       R      minimizers dropped because their total count is above  0
                             the cap (release 1.1)
 ======= ============ ====== ===================================================== =========
 
 A field outside its range is used as the nearest value in the range, and reads back as
-written. Bits outside the fields read 0. Counters are 32 bits and wrap, and LATENCY
-saturates at 65535. Registers 0x10 to 0x1B and STATUS bit 2 show the core's values as of the last
+written. Bits outside the fields read 0. Counters are 32 bits and wrap. Registers 0x10 to 0x1B and STATUS bit 2 show the core's values as of the last
 snapshot.
 
 A minimizer above the cap counts in both DROPPED and CAPPED, in the same cycle, so one

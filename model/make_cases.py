@@ -159,18 +159,22 @@ class Index:
             reverse = [p for p, strand in chosen.items() if strand == 1]
             self.place(bucket, forward, reverse, one_beat)
 
-    # Lists that are slices of one sorted pool
-    def fill_pool(self, cases, values, low, high):
-        first = self.next_entry
-        for offset, position in enumerate(values):
-            self.store(first + offset, position)
-        self.next_entry = first + len(values)
+    # Lists that are slices of one sorted pool, stored at first unless it is given
+    def fill_pool(self, cases, values, low, high, first=None):
+        if first is None:
+            first = self.next_entry
+            for offset, position in enumerate(values):
+                self.store(first + offset, position)
+            self.next_entry = first + len(values)
         generator = self.bench.generator
         for bucket in self.used_buckets(cases):
+            if bucket in self.heads:
+                continue
             count = generator.randrange(low, high + 1)
             pointer = first + generator.randrange(len(values) - count + 1)
             forward = generator.randrange(count + 1)
             self.head(bucket, pointer, forward, count - forward)
+        return first
 
 
 def sizes_between(low, high, zero=0.0, above=0.0, cap=64):
@@ -640,6 +644,39 @@ def single_list_read(generator, index, k=15, w=10):
             return bases, found[0]
 
 
+# The first window in which the k-mer at pos is the minimizer
+def first_window(bases, k, w, pos):
+    values = model.kmers(bases, k)
+    for start in range(len(values) - w + 1):
+        best = min(values[start:start + w], key=lambda found: found.hash)
+        if best.pos == pos:
+            return start
+    return None
+
+
+# A read of one window, whose minimizer hit has a list of four forward hits, and a read of
+# new bases followed by it. The second read's minimizers ahead of the hit are new buckets,
+# and the hit is the minimizer of its last window only, so that it reaches the probe as many
+# cycles after the read's last beat as the new bases add.
+def hit_behind_reads(generator, index, k=11, w=5):
+    mask = (1 << index.bucket_bits) - 1
+    while True:
+        lone = random_bases(generator, k + w - 1)
+        (hit,) = model.minimizers(lone, k, w)
+        if hit.hash & mask not in index.heads:
+            break
+    while True:
+        behind = random_bases(generator, len(lone)) + lone
+        found = model.minimizers(behind, k, w)
+        buckets = [minimizer.hash & mask for minimizer in found]
+        if (found[-1].pos == len(lone) + hit.pos and len(set(buckets)) == len(buckets)
+                and 0 < len(found) - 1 <= 6 and not set(buckets) & set(index.heads)
+                and first_window(behind, k, w, found[-1].pos) == len(behind) - k - w + 1):
+            break
+    index.place_aligned(hit.hash & mask, clustered_run(generator, 4, hit.strand, hit.pos), [], 0)
+    return lone, behind
+
+
 # A read whose first minimizers are dropped above the cap, then lists that survive, then
 # drops for a count of 0 and above the cap. Its buckets are all different, and the counts
 # above the cap include cap + 1, counts that saturate in the probe, and a list at the cap.
@@ -991,6 +1028,13 @@ def lane_bench(root=ROOT):
         resets_case.read(resets_case.sample(150, number % 2 == 1))
     default.fill_truth([resets_case], [(15, 10)], sizes_between(2, 14))
 
+    # Read H twice, then read Y of new bases and H, whose hit waits behind Y's misses
+    hits = Index(bench, 0x200000, 0x201000, 20)
+    lone, behind = hit_behind_reads(cache_case.generator, hits)
+    cache_case.phase(**hits.fields(11, 5))
+    for bases in (lone, lone, behind):
+        cache_case.read(bases)
+
     bench.finish()
 
 
@@ -1084,14 +1128,42 @@ def top_bench(root=ROOT):
     unique.fill_truth([case], [(15, 10)], sizes_between(3, 8))
 
     # Sustained workload on lists of 24 to 64 entries at random offsets
-    case = bench.case("workload")
+    workload_case = case = bench.case("workload")
     load = Index(bench, 0x3080, 0x3600, 10)
     case.phase(**load.fields(15, 10, threshold=5))
     for number in range(48):
         case.read(random_bases(case.generator, case.generator.randrange(150, 201)))
-    load.fill_pool([case], pool(bench.generator, 2048, 60, 900), 24, 64)
+    workload_pool = pool(bench.generator, 2048, 60, 900)
+    workload_first = load.fill_pool([case], workload_pool, 24, 64)
 
     deep.fill_truth([smoke_case], [], sizes_between(1, 3, zero=0.5))
+
+    # Add workload reads on the same pool, so that the stream lasts through the measured
+    # window at a fan-in of 16, where a lane merges each hit once and takes reads sooner
+    case = workload_case
+    for number in range(12):
+        case.read(random_bases(case.generator, case.generator.randrange(150, 201)))
+    load.fill_pool([workload_case], workload_pool, 24, 64, first=workload_first)
+
+    # One read whose first eight minimizers have lists of four forward hits at offset 0 and
+    # whose later ones have none, so that one window holds eight lists and sixteen runs
+    case = bench.case("window")
+    eight = Index(bench, 0x200000, 0x202000, 22)
+    case.phase(**eight.fields(11, 5, distance=16, threshold=1))
+    mask = (1 << eight.bucket_bits) - 1
+    while True:
+        bases = random_bases(case.generator, 40)
+        found = model.minimizers(bases, 11, 5)
+        buckets = [minimizer.hash & mask for minimizer in found]
+        if len(found) > 8 and len(set(buckets)) == len(buckets):
+            break
+    for minimizer in found[:8]:
+        forward = clustered_run(case.generator, 4, minimizer.strand, minimizer.pos)
+        eight.place_aligned(minimizer.hash & mask, forward, [], 0)
+    case.read(bases)
+    result = model.run_read(case.reads[0], case.config_of(0), bench.memory)
+    assert result.windows == 1 and result.counters.lists == 8, result.windows
+    assert result.passes == {8: 3, 16: 1, 32: 1} and result.merged == {8: 76, 16: 32, 32: 32}
 
     bench.finish()
 

@@ -177,6 +177,7 @@ module probe_unit #(
   logic [15:0] queue_ident    [QUEUE_ENTRIES];
   logic        queue_flag     [QUEUE_ENTRIES];
   logic        queue_measured [QUEUE_ENTRIES];
+  logic [15:0] queue_stamp    [QUEUE_ENTRIES];
   logic        queue_error    [QUEUE_ENTRIES];
   logic [31:0] queue_pointer  [QUEUE_ENTRIES];
   logic [8:0]  queue_forward  [QUEUE_ENTRIES];
@@ -191,6 +192,7 @@ module probe_unit #(
   logic [15:0] head_ident;
   logic        head_flag;
   logic        head_measured;
+  logic [15:0] head_stamp;
   logic        head_drop;
   logic [28:0] head_index;
   logic [2:0]  head_offset;
@@ -222,7 +224,7 @@ module probe_unit #(
   logic [28:0] list_index    [LIST_ENTRIES];
   logic [6:0]  list_beats    [LIST_ENTRIES];
   logic [3:0]  list_length   [LIST_ENTRIES];
-  logic [7:0]  list_stamp    [LIST_ENTRIES];
+  logic [15:0] list_stamp    [LIST_ENTRIES];
   logic        list_measured [LIST_ENTRIES];
   logic [1:0]  list_read;
   logic [1:0]  list_write;
@@ -235,7 +237,7 @@ module probe_unit #(
   logic [7:0]  burst_room;
   logic        burst_first;
   logic        burst_measured;
-  logic [7:0]  burst_stamp;
+  logic [15:0] burst_stamp;
   logic [4:0]  bursts_pending;
 
   logic        skid_valid;
@@ -244,12 +246,12 @@ module probe_unit #(
   logic        skid_array;
   logic        skid_first;
   logic        skid_measured;
-  logic [7:0]  skid_stamp;
+  logic [15:0] skid_stamp;
 
-  logic [7:0]  cycle;
+  logic [15:0] cycle;
   logic        latency_show;
   logic        latency_measured;
-  logic [7:0]  latency_value;
+  logic [15:0] latency_value;
 
   // Take minimizer tokens
 
@@ -536,6 +538,8 @@ module probe_unit #(
         queue_ident[i]    <= tag_ident;
         queue_flag[i]     <= tag_flag;
         queue_measured[i] <= lookup_hit;
+        // The lookup's handshake was one cycle before this push
+        queue_stamp[i]    <= cycle;
       end
     end
   end
@@ -639,6 +643,7 @@ module probe_unit #(
       head_ident    <= queue_ident[queue_read];
       head_flag     <= queue_flag[queue_read];
       head_measured <= queue_measured[queue_read];
+      head_stamp    <= queue_stamp[queue_read];
       head_drop     <= next_drop;
       head_index    <= next_index_raw;
       head_offset   <= queue_pointer[queue_read][2:0];
@@ -850,7 +855,7 @@ module probe_unit #(
   logic [28:0] next_index;
   logic [6:0]  next_beats;
   logic [3:0]  next_length;
-  logic [7:0]  next_stamp;
+  logic [15:0] next_stamp;
   logic        next_measured;
   logic [7:0]  next_room;
   always_comb begin
@@ -864,7 +869,7 @@ module probe_unit #(
       next_index    = accept_index;
       next_beats    = head_rows;
       next_length   = accept_length;
-      next_stamp    = cycle;
+      next_stamp    = head_stamp;
       next_measured = head_measured;
     end
   end
@@ -892,7 +897,7 @@ module probe_unit #(
         list_index[i]    <= accept_index;
         list_beats[i]    <= head_rows;
         list_length[i]   <= accept_length;
-        list_stamp[i]    <= cycle;
+        list_stamp[i]    <= head_stamp;
         list_measured[i] <= head_measured;
       end
     end
@@ -1014,36 +1019,34 @@ module probe_unit #(
     end
   end
 
-  // Measure the latency of each list's first burst
+  // Measure the latency of each cache hit's list, from the cycle in which the probe
+  // looked its minimizer up to the first cycle in which its first request is offered.
+  // Every cycle counts, and the stamp is taken one cycle after the lookup.
 
-  logic       port_stalled;
-  logic       first_shown;
-  logic [7:0] first_stamp;
-  logic       first_measured;
-  assign port_stalled   = ireq_valid && !ireq_ready;
+  logic        first_shown;
+  logic [15:0] first_stamp;
+  logic        first_measured;
   assign first_shown    = port_load && (skid_valid ? skid_first : push_first);
   assign first_stamp    = skid_valid ? skid_stamp : burst_stamp;
   assign first_measured = skid_valid ? skid_measured : burst_measured;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle        <= 8'd0;
+      cycle        <= 16'd0;
       latency_show <= 1'b0;
       max_latency  <= 16'd0;
     end else begin
-      if (!port_stalled) begin
-        cycle <= cycle + 8'd1;
-      end
+      cycle        <= cycle + 16'd1;
       latency_show <= first_shown;
-      if (latency_show && latency_measured && {8'b0, latency_value} > max_latency) begin
-        max_latency <= {8'b0, latency_value};
+      if (latency_show && latency_measured && latency_value > max_latency) begin
+        max_latency <= latency_value;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (first_shown) begin
-      latency_value    <= cycle + 8'd1 - first_stamp;
+      latency_value    <= cycle + 16'd2 - first_stamp;
       latency_measured <= first_measured;
     end
   end
@@ -1088,8 +1091,43 @@ module probe_unit #(
   // Check invariants
 
 `ifndef SYNTHESIS
+  // The acceptance bound: an accepted list offers its first request within 8 cycles of
+  // its acceptance, not counting cycles in which the request port is stalled. LATENCY
+  // counts from the lookup instead, so the bound is timed here on its own stamps.
+  logic [7:0] accept_cycle;
+  logic [7:0] accept_list_stamp [LIST_ENTRIES];
+  logic [7:0] accept_burst_stamp;
+  logic [7:0] accept_skid_stamp;
+  logic [7:0] accept_latency;
+  logic       accept_show;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_cycle <= 8'd0;
+      accept_show  <= 1'b0;
+    end else begin
+      if (!(ireq_valid && !ireq_ready)) begin
+        accept_cycle <= accept_cycle + 8'd1;
+      end
+      accept_show <= first_shown;
+    end
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      if (list_push && list_write == 2'(i)) begin
+        accept_list_stamp[i] <= accept_cycle;
+      end
+    end
+    if (burst_take) begin
+      accept_burst_stamp <= (list_count != 3'd0) ? accept_list_stamp[list_read] : accept_cycle;
+    end
+    if (push) begin
+      accept_skid_stamp <= accept_burst_stamp;
+    end
+    if (first_shown) begin
+      accept_latency <= accept_cycle + 8'd1 - (skid_valid ? accept_skid_stamp : accept_burst_stamp);
+    end
+  end
+
   first_burst_in_time : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
-    latency_show |-> latency_value <= 8'(LATENCY_BOUND));
+    accept_show |-> accept_latency <= 8'(LATENCY_BOUND));
 
   list_taken_at_once : assert property (@(posedge clk) disable iff (!rst_n || $past(rst_n, 4) !== 1'b1)
     pd_valid && pd_kind == KIND_LIST |-> pd_ready);

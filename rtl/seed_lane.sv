@@ -1,7 +1,7 @@
 // Seed lane
 
 module seed_lane #(
-  parameter int MERGE_FANIN = 8
+  parameter int MERGE_FANIN = 16
 ) (
   input  logic         clk,
   input  logic         ring_clk,
