@@ -163,6 +163,14 @@ most 4 requests wait ahead of it, so every accepted list issues its first reques
 cycles after the handshake, not counting cycles in which the request port is stalled. Key
 requests keep acceptance order, so the key beats arrive in list order.
 
+The requirement times a cache hit from its lookup instead. Acceptance in minimizer order
+keeps a hit in the head queue until every older head is known, so a hit behind a miss
+reaches the request port about one map round trip after its lookup, and a hit whose list
+opens a pass also waits for the other half. Accepting hits ahead of older misses would make
+windows, passes and candidates depend on what the cache holds, which in-order acceptance
+rules out, so the design does not meet the 8-cycle bound as written. LATENCY (0x1A) times
+the requirement's interval, and the README gives its figures.
+
 Hit buffer and merge
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -308,30 +316,36 @@ strip                            4 x 190 + 3 x 12 = 796 um wide, 2 x 80 + 40 = 2
 ================================ =========================================================
 
 The first synthesis (``runs/synth_first.rst``) found the lane far larger than this
-estimate: 58,000 cells with 14,000 flops at a fan-in of 8, the smallest in the accepted
-range. The read queue alone holds 1,152 flops, the cache's valid and replacement bits 768,
-and the merge tree with its leaf queues about 3,200. The outline therefore follows the
-synthesized area, at the same 52%:
+estimate. The read queue alone holds 1,152 flops, the cache's valid and replacement bits 768,
+and the merge tree with its leaf queues about 3,200 at a fan-in of 8. The requirements
+accept a fan-in of 8 to 32 lists, and a list is two runs, so ``MERGE_FANIN`` counts 16 to 64
+merge inputs. The lane has ``MERGE_FANIN`` 16, the smallest in that range: a first pass takes
+8 lists, and a later pass 7 lists and the carried run. The outline follows the synthesized
+area at the same 52%:
 
 ================================ =========================================================
-item                             frozen outline, RTL of commit ``6dc090f`` (run Z1)
+item                             outline at ``MERGE_FANIN`` 16
 ================================ =========================================================
-standard cells                   12,244 um2 after scan swap and repair (67,358 cells from
-                                 synthesis, 16,360 of them flops)
-SRAMs                            4,213 um2
-lane core at 52%                 (12,244 + 4,213) / 0.52 = 31,650 um2; placed on a core of
-                                 267.786 x 118.260 um = 31,668 um2, 52.0%
-lane die                         267.786 x 118.800 um = 31,813 um2, with a row of margin at
+standard cells                   13,483 um2 from synthesis (91,895 cells, 21,343 of them
+                                 flops), 1,555 um2 more for the scan flops, and 10% for
+                                 taps, repair and sizing: 16,541 um2
+SRAMs and their hold buffers     4,213 + 162 um2
+lane core at 52%                 (16,541 + 4,375) / 0.52 = 40,224 um2; placed on a core of
+                                 299.646 x 134.190 um = 40,209 um2, 52.0%
+lane die                         299.646 x 134.730 um = 40,371 um2, with a row of margin at
                                  the long edges
-strip                            1,106.298 x 278.910 um = 308,558 um2: four lanes and three
-                                 channels under 12 um across, two lanes and a 41.3 um spine
+strip                            1,234.062 x 310.770 um = 383,509 um2 (3.97:1): four lanes
+                                 and three channels of 11.826 um across, and two lanes, a
+                                 40.230 um spine and two rows of margin at each long edge
                                  high, with lane columns on a 0.432 um grid so that the
                                  top's router reaches the lane pins
 ================================ =========================================================
 
-The lane's aspect is chosen so that the strip stays at 4:1 (1,106.3 / 278.9 = 3.97). The
-lane grew from 253.2 x 111.5 um (run P10, commit ``994e914``) when the head queue, the
-response buffer and the deeper merge queues were added.
+The lane's aspect is chosen so that the strip stays at 4:1. At ``MERGE_FANIN`` 8 the lane was
+267.786 x 118.800 um and the strip 1,106.298 x 278.910 um, the outlines of releases 1.0 and
+1.1. The locked limits still hold those figures: the lane's 52,000 planned cells (78,000 in
+synthesis), its die area of 31,813 um2 and the strip's 308,558 um2. The larger fan-in
+exceeds all three, and ``signoff/pending`` lists them with the figures above.
 
 The plan's strip is 796 / 200 = 3.98, the 4:1 outline between the two neighbors. The lanes stand
 in two rows of four with the spine between them. The north row uses orientation R0 and the
@@ -383,32 +397,37 @@ With about 500 ps of insertion at the top, the 5% early and 9.2% late derates pu
 SS, which the port paths must absorb, and hold buffers on inputs at FF take more.
 
 The split of the 600 ps of insertion and the 100 ps of skew starts from the lane's own
-tree, measured on the routed lane L6, and gives the top what is left less a margin of
-20 ps on each clock. ``ring_clk`` comes in at the west edge and crosses up to 850 um of
-the spine to the far lanes, where ``clk`` comes down from the middle of the north edge,
-so its trunk takes a larger share. Inside the lane the ring station's 716 registers sit
-together, so the ring clock needs less of the lane's share.
+tree, measured on the routed lane, and gives the top what is left less a margin of 20 ps
+on each clock. ``ring_clk`` comes in at the west edge and crosses up to 1,000 um of the
+spine to the far lanes, where ``clk`` comes down from the middle of the north edge, so its
+trunk takes a larger share. Inside the lane the ring station's 748 registers sit together,
+so the ring clock needs less of the lane's share. Every clock gate is sized up to
+ICGx4 in the tree stage, since the RTL's ICGx1 took 42 ps to drive its branch and set the
+latest registers at both levels.
 
 =============================== ===================== =====================
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
-lane pin to last register       240 ps (233.6, L6)    190 ps (177.4, L6)
-port to last lane pin           340 ps (326.8, K16)   390 ps (370.2, K16)
+lane pin to last register       230 ps (221.1, L10)   190 ps (147.6, L10)
+port to last lane pin           350 ps (343.2, K19)   390 ps (375.3, K19)
 margin to 600 ps                20 ps                 20 ps
-skew inside a lane              40 ps (31.3, L6)      10 ps (6.7, L6)
-skew across the lane pins       20 ps (5.5, K16)      20 ps (10.9, K16)
-top against lane registers      40 ps (22.0, K16)     70 ps (32.0, K16)
+skew inside a lane              40 ps (20.2, L10)     10 ps (5.0, L10)
+skew across the lane pins       20 ps (4.5, K19)      20 ps (5.8, K19)
+top against lane registers      40 ps (5.6, K19)      70 ps (18.7, K19)
 =============================== ===================== =====================
 
-The measured figures in brackets are those of the own insertion check in S4, the
-closing ``make signoff`` of release 1.0, on the lane L6 and the top K16 that it built.
+The measured figures in brackets are those of the own insertion check on the lane L10 and
+the top K19 (``runs/fanin16.rst``). At ``MERGE_FANIN`` 8 the split was 240 ps in the lane
+and 340 ps at the top; the wider strip of fan-in 16 lengthens the top's trunk.
 
 The margin covers the spread of the top's trees from one build to the next: the trunk of
 ``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
-339.5 ps in K4, 360.0 ps in K8 and 370.2 ps in K16. The top's own ring registers are not
-in the split. Those behind the ring station's clock gates are leveled against the other
-top registers twice in the tree stage and once more on the routed top, and in K16 the
-last of them is at 582.8 ps (603.6 ps in K8, with the tree stage's leveling alone).
+339.5 ps in K4, 360.0 ps in K8, 370.2 ps in K16 and 375.3 ps in K19. The top's own ring
+registers are not in the split. Those behind the ring station's clock gates are leveled
+against the other top registers twice in the tree stage and once more on the routed top,
+and a gate whose registers are more than 10 ps late moves up even past the others' mean.
+In K19 the last of them is at 550.5 ps (631.3 ps in K17, before the gates were sized and
+with the mean alone deciding).
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths
 between them, so the lag of ``ring_clk`` behind ``clk`` at the lane pins adds to their

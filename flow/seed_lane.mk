@@ -21,12 +21,15 @@ export CORE_UTILIZATION = 52
 export SRAM_MASTER      = fakeram_256x64
 export HOLD_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export HOLD_BUFFERS_PER_SRAM_INPUT = 5
-# Taps, repair buffers and sizing added 8% to the scan netlist's cell area at the
-# first placement of the full lane.
-export PLACE_GROWTH     = 8
+# Taps, repair buffers and sizing added 10% to the scan netlist's cell area at the
+# placement of the lane at MERGE_FANIN 16. With 8% the routed lane ended at 55.3%.
+export PLACE_GROWTH     = 10
 # The strip is STRIP_ASPECT wide to one high, with four lane columns, two rows,
 # LANE_CHANNEL between columns and SPINE_HEIGHT between rows.
 export STRIP_ASPECT     = 4
+# Pitch of the top's M7 straps (M7_STRAPS in flow/dragonera.mk), to which the lane
+# columns are aligned
+export STRIP_STRAP_PITCH = 10.8
 export LANE_CHANNEL     = 12
 export SPINE_HEIGHT     = 40
 export CACHE_SRAMS      = u_probe*
@@ -84,6 +87,7 @@ export PLACE_SEED       = 1
 export CLOCK_TRUNK_LAYERS = M5-M6
 export CLOCK_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 40
 export CLOCK_MAX_SLEW   = 50
 export HOLD_MARGIN      = 5

@@ -5,9 +5,9 @@
 # plan's, with 20 ps of the 600 ps of insertion left over. In scan shift ring_clk may
 # reach a lane's pins from 20 ps before to 60 ps after clk, which the lane's
 # constraints allow for.
-set lane_insertion_limit [dict create clk 240 ring_clk 190]
+set lane_insertion_limit [dict create clk 230 ring_clk 190]
 set lane_skew_limit [dict create clk 40 ring_clk 10]
-set pin_insertion_limit [dict create clk 340 ring_clk 390]
+set pin_insertion_limit [dict create clk 350 ring_clk 390]
 set pin_skew_limit 20
 set total_insertion_limit 600
 set total_skew_limit 100

@@ -106,7 +106,9 @@ proc level_clock_gates {{routed 0}} {
         }
         set upper [[$driver findITerm A] getNet]
         set step [expr {[clock_arrival [$driver getName]/A $clock] - [clock_arrival [$inst getName]/CLK $clock]}]
-        if {abs($arrival + $step - $target) >= abs($arrival - $target)} {
+        # A group more than 10 ps late moves up even past the target, because its
+        # latest registers set the insertion delay of the whole clock
+        if {$arrival - $target <= 10.0 && abs($arrival + $step - $target) >= abs($arrival - $target)} {
           break
         }
         $iterm disconnect

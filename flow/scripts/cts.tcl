@@ -11,6 +11,19 @@ open_scenes place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_TRUNK_LAYERS)
 
+# Size up the clock gates
+# The RTL instantiates ICGx1, which took 42 ps to drive the buffer below it and set the
+# latest registers of both levels. The function is the same at every size.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gates_sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates_sized
+  }
+}
+puts "clock: $gates_sized clock gates sized to $::env(CLOCK_GATE_CELL)"
+
 # Build the trees of clk and ring_clk
 # The skew limit is the level's own budget. Left open, the builder spends skew on
 # timing.

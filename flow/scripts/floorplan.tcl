@@ -80,6 +80,17 @@ if {$::env(FLOW_LEVEL) eq "lane"} {
   set height [expr {$rows * $row_height}]
   set sites [expr {int(round(($slope * $height + $offset) / $site_width))}]
   set width [expr {$sites * $site_width}]
+
+  # Widen the lane to the top's M7 strap pitch
+  # The top lays its M7 straps on one pitch from the strip's west edge over the spine and
+  # channels, and on the same pitch from each lane's west edge over the lanes. A column
+  # pitch that is not a whole number of strap pitches leaves tracks that are free over a
+  # lane but end at a strap in the spine, and the top's router left 17 shorts there. The
+  # top rounds the column pitch down to 0.432 um, so the lane is made just wide enough
+  # for that to land on the next whole strap pitch.
+  set column_pitch [expr {ceil(($width + $channel) / $::env(STRIP_STRAP_PITCH) - 1e-6) * $::env(STRIP_STRAP_PITCH)}]
+  set sites [expr {int(ceil(($column_pitch - $channel) / $site_width - 1e-6))}]
+  set width [expr {$sites * $site_width}]
   puts [format "area: cells %.1f, scan growth %.1f, placement growth %.0f%%, hold reserve %.1f, macros %.1f (%d SRAMs, %d flops)" \
     $cell_area $scan_growth $::env(PLACE_GROWTH) $hold_area $macro_area [llength $srams] $flops]
   puts [format "core: %.3f x %.3f um (%d rows of %d sites), %.1f%% utilization" \
