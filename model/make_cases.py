@@ -2,6 +2,7 @@
 # Bench case generator
 
 import argparse
+import collections
 import os
 import random
 import sys
@@ -210,6 +211,7 @@ class Case:
         self.phases = []
         self.owner_reads = False
         self.error_free = True
+        self.allowed_misses = {}
 
     def phase(self, **fields):
         self.phases.append((len(self.reads), model.registers(**fields)))
@@ -281,7 +283,8 @@ class Case:
                 | result.merged[8] << 320
                 | result.merged[16] << 352
                 | result.merged[32] << 384
-                | (counters.capped << 416 if self.bench.capped else 0))
+                | (counters.capped << 416 if self.bench.capped else 0)
+                | self.allowed_misses.get(index, 0) << 448)
             beats.extend(read_beats)
             candidates.extend(result.candidates)
         if self.owner_reads:
@@ -704,6 +707,22 @@ def drops_read(case, index, cap):
     return bases
 
 
+# Count the lookups of a second pass that may miss
+# A miss on a bucket whose fill is in flight fills a way of its own, so a bucket that
+# repeats in the first pass can take both ways of its set and evict the other bucket
+# there. Only lookups in such sets may miss when the same reads are sent again.
+def second_pass_risk(reads, bucket_bits, k=15, w=10):
+    mask = (1 << bucket_bits) - 1
+    counts = collections.Counter(found.hash & mask for bases in reads
+                                 for found in model.minimizers(bases, k, w))
+    buckets_of_set = collections.defaultdict(set)
+    for bucket in counts:
+        buckets_of_set[bucket & 0xFF].add(bucket)
+    risky = {cache_set for cache_set, buckets in buckets_of_set.items()
+             if len(buckets) > 1 and any(counts[bucket] > 1 for bucket in buckets)}
+    return sum(count for bucket, count in counts.items() if (bucket & 0xFF) in risky)
+
+
 # Lane cases
 
 def lane_bench(root=ROOT):
@@ -746,6 +765,7 @@ def lane_bench(root=ROOT):
     sequences.append((unit * 6)[:180])
     for bases in sequences + sequences:
         case.read(bases)
+    case.allowed_misses[len(case.reads) - 1] = second_pass_risk(sequences, main.bucket_bits)
     case.phase(**main.fields(17, 9, cap=56, distance=40))
     for number in range(12):
         case.read(case.sample(case.generator.randrange(60, 220), number % 3 == 1,

@@ -1101,6 +1101,7 @@ module seed_lane_tb;
 
   task automatic test_cache();
     int first_minimizers;
+    int allowed_misses;
     logic [31:0] hits_before;
     logic [31:0] misses_before;
     int first;
@@ -1133,13 +1134,23 @@ module seed_lane_tb;
     send_reads(last);
     wait_idle();
     check_counters(last);
-    if (counters[REG_MISSES] != misses_before) begin
-      fail($sformatf("second pass missed %0d times", counters[REG_MISSES] - misses_before));
+
+    // Check the second pass against the lookups that may miss
+    // A bucket that repeats while its fill is in flight can take both ways of its set, so
+    // the other bucket of that set may miss again. The case gives how many lookups of the
+    // second pass fall in such sets, and every other lookup must hit.
+    allowed_misses = int'(table_field(last, 448, 16));
+    if (counters[REG_MISSES] - misses_before > allowed_misses) begin
+      fail($sformatf("second pass missed %0d times, at most %0d lookups share a set with a repeated bucket",
+                     counters[REG_MISSES] - misses_before, allowed_misses));
     end
-    if (counters[REG_HITS] - hits_before != counters[REG_MINIMIZERS] - first_minimizers) begin
-      fail("second pass did not hit on every minimizer");
+    if (counters[REG_HITS] - hits_before + counters[REG_MISSES] - misses_before
+        != counters[REG_MINIMIZERS] - first_minimizers) begin
+      fail("second pass lookups are not all counted as hits or misses");
     end
-    $display("second pass hit on all %0d minimizers", counters[REG_HITS] - hits_before);
+    $display("second pass: %0d of %0d minimizers hit, %0d missed against at most %0d in sets with a repeated bucket",
+             counters[REG_HITS] - hits_before, counters[REG_MINIMIZERS] - first_minimizers,
+             counters[REG_MISSES] - misses_before, allowed_misses);
     apply_phase(3);
     send_reads(phase_first(4) - 1);
     wait_idle();
