@@ -113,4 +113,12 @@ eco1.rst           seed_lane, X7             final        24.4     0          6.
 eco1.rst           seed_lane, X8             final        24.4     0          7.5
 eco1.rst           seed_lane, X9             final        24.4     0          5.2                      17,407
 eco1.rst           seed_lane, L7 in S5       final        24.4     0          5.2                      17,407
+fanin16.rst        seed_lane, L8 at 7ad89b6  final        23.7     0          7.2                0
+fanin16.rst        dragonera, K17 on L8      final        55.8     0          10.2               2
+fanin16.rst        seed_lane, L9             final        24.7     0          6.5                0
+fanin16.rst        dragonera, K18 on L9      route                                               17
+fanin16.rst        seed_lane, L10 at a22db71 final        17.3     0          8.2                0     21,800
+fanin16.rst        dragonera, K19 on L10     final        99.3     0          10.0               0     332,211
+fanin16.rst        seed_lane, L10 in S6      final        17.3     0          8.2                0     21,800
+fanin16.rst        dragonera, K19 in S6      final        99.3     0          10.0               0     332,211
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

@@ -1,19 +1,19 @@
 name,figure,value
-dragonera,bench_hits_per_kcycle,7775
-dragonera,bench_probe_latency_cycles,4
-dragonera,cell_area_um2,7298.92
-dragonera,core_area_um2,308558
-dragonera,die_area_um2,308558
+dragonera,bench_hits_per_kcycle,7708
+dragonera,bench_probe_latency_cycles,1744
+dragonera,cell_area_um2,7263.46
+dragonera,core_area_um2,385607
+dragonera,die_area_um2,385607
 dragonera,excepted_endpoints,486
 dragonera,exceptions,9
-dragonera,hold_slack_ns,0.005038
+dragonera,hold_slack_ns,0.008458
 dragonera,max_delays_ns,11
 dragonera,period_ns,1
-dragonera,power_mw,431.971
-dragonera,setup_slack_ns,0.085471
+dragonera,power_mw,502.402
+dragonera,setup_slack_ns,0.082839
 dragonera,synth_cells,27354
 dragonera,timed_endpoints,39700
-dragonera,wire_length_um,832627
+dragonera,wire_length_um,914733
 dragonera_eco1,bench_hits_per_kcycle,7775
 dragonera_eco1,bench_probe_latency_cycles,4
 dragonera_eco1,cell_area_um2,7298.92
@@ -30,21 +30,21 @@ dragonera_eco1,synth_cells,27354
 dragonera_eco1,timed_endpoints,39700
 dragonera_eco1,wire_length_um,832627
 seed_lane,bench_loaded_merged_per_kcycle,1000
-seed_lane,bench_probe_latency_cycles,2
-seed_lane,bench_short_list_hits_per_kcycle,733
-seed_lane,cell_area_um2,13019.5
-seed_lane,core_area_um2,31668.4
-seed_lane,die_area_um2,31813
-seed_lane,excepted_endpoints,900
+seed_lane,bench_probe_latency_cycles,8750
+seed_lane,bench_short_list_hits_per_kcycle,746
+seed_lane,cell_area_um2,17456.1
+seed_lane,core_area_um2,40419.6
+seed_lane,die_area_um2,40582.3
+seed_lane,excepted_endpoints,964
 seed_lane,exceptions,5
-seed_lane,hold_slack_ns,0.007242
+seed_lane,hold_slack_ns,0.00819
 seed_lane,max_delays_ns,1
 seed_lane,period_ns,1
-seed_lane,power_mw,51.0053
-seed_lane,setup_slack_ns,0.023079
-seed_lane,synth_cells,67352
-seed_lane,timed_endpoints,66692
-seed_lane,wire_length_um,444249
+seed_lane,power_mw,59.6911
+seed_lane,setup_slack_ns,0.019287
+seed_lane,synth_cells,91889
+seed_lane,timed_endpoints,86624
+seed_lane,wire_length_um,623709
 seed_lane_eco1,bench_loaded_merged_per_kcycle,1000
 seed_lane_eco1,bench_probe_latency_cycles,2
 seed_lane_eco1,bench_short_list_hits_per_kcycle,733

@@ -9,113 +9,121 @@ buffer, and votes on the diagonals to emit candidate loci on a 128-bit link. The
 targets ASAP7 at 1.0 GHz at the slow corner under a ten-year long-life grade, with 48
 SRAM macros.
 
-![Routed top level (K16): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
+![Routed top level (K19): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
 
 ## Status
 
-Release 1.1 is current. It adds lane register 0x1B, CAPPED, which counts the minimizers
-dropped because their total count is above the cap, as a functional ECO (ECO 1) on the
-routed lane of release 1.0. The top is the routed 1.0 top with the ECO'd lane's views and
-GDS, unchanged byte for byte. One `make signoff` on a clean checkout of `2009688` with an
-empty build folder (S5) built release 1.0 from the RTL, the ECO and both GDS files, and
-ran the whole sign-off of both ECO'd levels and every own check of both:
+The current design merges 8 lists a pass (`MERGE_FANIN` 16, the smallest fan-in that the
+requirements accept; release 1.1 merged 4), times LATENCY (0x1A) from the probe's lookup
+of a cache hit as the requirements time the probe latency, and carries release 1.1's
+CAPPED counter (0x1B) in its RTL. Both levels were laid out again from the RTL. One `make
+signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `c3e2282` with an empty
+build folder (S6) rebuilt the lane L10 and the top K19 byte for byte as the working build
+made them, and ran the whole sign-off of both levels and every own check of both:
 
-- `seed_lane_eco1` (W16): SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +3.7 ps (scan
-  shift at FF), drop 0.38% against the lane's 1.0% share, power 51.4 mW on the sustained
-  `drain` run, no router marker, DRC clean on 65 windows, the frozen checks (`ports`,
-  `pins`, `pin_order`, `outline`) and the ECO's goals (486 cells added of at most 620,
-  none removed or moved).
-- `dragonera_eco1` (W17): SIGNOFF OPEN, 28 checks passed and two open, both in
-  `signoff/pending` with reasons that begin with 'tool:': setup +85.5 ps, hold +5.0 ps
-  (FF) and +7.3 ps (TT), drop 0.70% on VDD and 0.59% on VSS, power 435.4 mW on the top's
-  `workload` with each lane at 51.4 mW, no router marker, DRC clean on 622 windows, LVS
-  and the levels check on the ECO'd lane's GDS and RTL.
-- every own check of both ECO'd levels passed: scan shift through the 4 and 36 chains of
-  the final netlists, four-state reset, an empty clock-layer report at both levels, every
-  insertion and skew budget through the hierarchy, SLVT, flat timing of the top with its
-  ECO'd lanes in both modes at SS and FF, the floorplan and scan targets, and the top's
-  files against release 1.0's.
+- `seed_lane` (W19): SIGNOFF OPEN, 26 checks passed and two open, size and goals, both on
+  rows of `signoff/pending`: setup +19.3 ps, hold +8.2 ps (FF), drop 0.36% on VDD and 0.27%
+  on VSS against the lane's 1.0% share, power 59.7 mW on the sustained `drain` run, no
+  router marker, DRC clean on 87 windows, gate simulation from three random starts and all
+  ones, coverage 99.6% and 99.5%, mutants 28 of 30 and 20 of 20.
+- `dragonera` (W20): SIGNOFF OPEN, 27 checks passed and two open, goals (on rows of
+  `signoff/pending`) and levels, which is open because the lane's run is: setup +82.8 ps,
+  hold +8.5 ps (FF), drop 0.67% on VDD and 0.64% on VSS, power 502.4 mW on the top's
+  `workload` with each lane at its `drain` figure, no router marker, DRC clean on 800
+  windows, LVS, 7,708 merged hits per 1,000 cycles, mutants 28 of 30 and 18 of 20.
+- every own check of both levels passed: scan shift through the 4 and 36 chains, four-state
+  reset, an empty clock-layer report at both levels, every insertion and skew budget
+  through the hierarchy, SLVT, flat timing of the top with its lanes in both modes at SS and
+  FF, and the floorplan and scan targets.
 
-What is not signed off: the top of release 1.1, `dragonera_eco1`, whose whole run ends
-SIGNOFF OPEN. Its `frozen` check and the goal on `cells_moved`, which comes from that
-check, cannot run: the sign-off command stops with "frozen.start is the final layout
-itself" when the start has the content of the final DEF, even read from another file, and
-the ECO leaves the top's layout as released, byte for byte. The own check `make
-eco1-check-top` stands in. It passed in S5, with the top's final DEF, database, netlist,
-SPEF and SDC files equal to release 1.0's, and on the working build `make
-eco1-check-top-bad` saw it fail on the DEF alone of a copy with one cell moved by a site.
-For the same reason the top's `--release` run (Q5) cannot give SIGNOFF PASS. S5's own last
-line said that both runs passed, because `make signoff` then judged a run by its exit
-status, which is 0 for SIGNOFF OPEN; `20cc460` makes it read the verdict.
+What is not signed off, with the rows of `signoff/pending`:
 
-The ECO added 486 cells to the lane (361 of the ECO logic's synthesis, 14 clock and scan
-enable leaves, 5 isolating buffers and 106 repair buffers), removed and resized none and
-moved none of 1.0's, and took 2,527 fill cells out from under the new cells. Its 98 new
-flops are scan flops in chains 0, 1 and 3 of each lane. How it was built, its tries and
-its figures are in `runs/eco1.rst`, with pictures of the new cells:
+- The probe latency. The requirements bound a cache hit's wait from its lookup to its
+  first request at 8 cycles. Acceptance keeps minimizer order, so that windows, passes and
+  candidates do not depend on what the cache holds, and a cache hit therefore waits behind
+  every older miss (about one map round trip) and, when its list opens a pass, for the other
+  half to be merged. LATENCY, which now times the requirement's
+  interval, gives 8,750 cycles in the lane's sustained `drain` run (158 to 8,750 over the
+  lane's runs, W19) and 1,744 in the top's `workload` (3,074 the largest over the runs, W20). The plan's bound of 8 cycles holds only from acceptance,
+  where an assertion checks it. The two requirements conflict, and the design keeps the
+  order.
+- The lane's size. Synthesis gives 91,895 cells against the 78,000 that sign-off allows
+  (1.5 times the locked 52,000). The lock was set at `MERGE_FANIN` 8.
+- The outlines. At the required 52% utilization the lane is 301.212 x 134.730 um (40,582
+  um2, against the locked 31,813) and the strip 1,240.812 x 310.770 um (385,607 um2,
+  against 308,558), still 4:1. The locked figures are those of `MERGE_FANIN` 8.
+- The top's levels check, which needs the lane's run to say PASS.
 
-![ECO'd lane: the new cells in red, around the ring station and the probe](doc/images/seed_lane_eco1_close.png)
+Because of these items neither level gives SIGNOFF PASS. `make signoff` ends with
+"not signed off" and names both runs.
 
 What the checks leave out stays open for the chip: no chip-level placement or route has
 run against the top's abstract; the sign-off DRC ran on a sample of windows and LVS traced
 metal and vias to the cells' pins, because the kit has no LVS deck; the SRAM has a
 typical-only timing view, so every slack through an SRAM path and every power and IR
 figure is an estimate; power covers the functional mode only. The full list is in
-`doc/integration.rst` under "What was not checked". Mutants that survive the benches are
-listed in `runs/eco1.rst`: two at the lane and three at the top have no test yet.
+`doc/integration.rst` under "What was not checked". Mutants that survive the benches have no test yet: at the lane
+`hit_buffer.sv` line 896 and `minimizer_unit.sv` line 373; at the top `clock_gate.sv`
+line 10, the new `head_stamp` bit 7 of lane 1's probe, `hit_buffer.sv` line 1164 and
+`vote_unit.sv` line 297.
 
-RTL freeze: the RTL of release 1.0 is frozen at commit `6dc090f`, with one change that
-followed (`reset_sync`'s bypass, in `01b52b8`). Release 1.1 keeps `rtl/`, `tb/` and
-`model/` as in 1.0, and its changes are the patches in `eco/eco1/`, which the build
-applies to a copy. The frozen lane die is 267.786 x 118.800 um (31,813 um2, core 31,668
-um2), and the top's strip is 1,106.298 x 278.910 um (308,558 um2, 3.97:1), derived in
-`doc/plan.rst` under "Sizes and floorplan".
+The lane's outline follows its synthesized area at 52%, widened so that the lane columns
+stand a whole number of the top's M7 strap pitches apart, as `doc/plan.rst` derives under
+"Sizes and floorplan". How the layout was closed, and the runs before it, are in
+`runs/fanin16.rst`.
 
-The runs behind the figures are rows of `runs/README.rst`, recorded in `runs/eco1.rst`
-(release 1.1) and `runs/release.rst` (release 1.0). S5 is `make signoff SIGNOFF_CORES=12
-SIGNOFF_FLAGS=--record` on a clean clone of `2009688`; W16 and W17 are its two sign-off
-runs, and its own checks ran on the L7 and K16 it built. L7 is the ECO'd lane, and K16 the
-routed top of release 1.0, which S5 built byte for byte as the working build. The CI
-trial, `.ci/run` on a fresh clone of `2009688` with an empty HOME, passed in 1,124 s while
-S5 ran beside it.
+![Routed lane (L10): the six SRAMs along the north edge, the pins on the south edge](doc/images/seed_lane_routed.png)
 
-Every measured figure in the table comes from S5 and its runs on commit `2009688`; the
+The runs behind the figures are rows of `runs/README.rst`, recorded in `runs/fanin16.rst`.
+W19 and W20 are S6's two sign-off runs, and its own checks ran on the L10 and K19 that it
+built. Y5 is `make handoff` on the working build, whose databases equal S6's: it built the 22
+views of both levels, read every one back at SS, TT and FF, found the lane's models within
+tolerance on all 7,116 arcs, and saw the comparison fail on a shifted arc alone. The CI trial, `.ci/run` on a fresh
+clone of `5e44eea` with an empty HOME, passed in 1,231 s while S6 ran beside it; the later
+commits change only `runs/`, the README and the documents.
+
+Every measured figure in the table comes from S6 and its runs on commit `c3e2282`; the
 uncertainty row is checked by the early sign-off run of CI on the same constraints.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +23.4 ps, top +85.5 ps, at sign-off | W16, W17 |
-| hold | at every corner, FF on fresh silicon | lane +3.7 ps (scan shift at FF), top +5.0 ps (FF), +7.3 ps (TT), at sign-off | W16, W17 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +19.3 ps, top +82.8 ps, at sign-off | W19, W20 |
+| hold | at every corner, FF on fresh silicon | lane +8.2 ps, top +8.5 ps (FF), at sign-off | W19, W20 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels; in scan shift the lanes add 60 ps and 20 ps between their two clocks | early sign-off in CI |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,775 | W17, top `workload` |
-| probe latency | at most 8 cycles | lane 2, top 4 | W16, W17 |
-| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W16, lane `drain` |
-| lane size | about 26,000 cells | 67,354 cells, 16,458 flops, at `MERGE_FANIN` 8 | W16 (synthesis of the patched RTL) |
-| top's own logic | about 16,000 cells | 27,354 cells | W17 (synthesis) |
-| lane utilization | 52% | 52.0% at placement (L6); 55.0% in the final ECO'd lane, within the check's 52 +- 3% | L6, L7 (floorplan check in S5) |
-| channels between lanes | at most 12 um | 11.718 um | K16 (floorplan check in S5) |
-| outline | 4:1 strip | 1,106.3 x 278.9 um (3.97:1); lane 267.8 x 118.8 um | K16, L7 |
-| SLVT share | at most 35% of cells | 4.2% in the lane, 2.1% at the top | L7, K16 (own check in S5) |
-| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W16, W17 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.5 ps and 48.9 ps; ring_clk 582.8 ps and 52.7 ps; in the lane ring_clk skew 9.8 ps against its 10 ps share | L7, K16 (own check in S5) |
-| clock wires below M5 in a lane or M6 at the top | none | none at either level | L7, K16 (own check in S5) |
-| flat timing of the top with its lanes | both modes at SS and FF | setup +26.6 ps, hold +7.5 ps in the functional mode and +2.5 ps in scan shift at FF | K16 with L7 (own check in S5) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L7, K16 (floorplan check in S5) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.38%, top 0.70% | W16, W17 |
-| power | not bounded | lane 51.4 mW on its sustained `drain` run; block 435.4 mW on the top's `workload`, each lane at 51.4 mW | W16, W17 |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W17 |
-| coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.1% and 98.8% | W16, W17 |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 20, top 29 and 17 | W16, W17 |
-| ECO 1 | no 1.0 cell moves; cells added and removed within their derived ceilings | lane: 486 added (at most 620), 0 removed (at most 0), 0 moved; top: files equal release 1.0's | W16; own check in S5 |
-| derated sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS in S5 and at release; top SIGNOFF OPEN in S5 and FAIL at release, on the frozen check and its `cells_moved` goal alone, which the sign-off command cannot run on a top left as released (own check stands in) | W16, W17, Q4, Q5 |
+| merge fan-in | 8 to 32 lists | 8 lists in a first pass, 7 and the carried run in a later one (`MERGE_FANIN` 16); the top's `window` run merges 8 lists in one pass | W20 |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,708 | W20, top `workload` |
+| probe latency | a cache hit at the request port within 8 cycles of its lookup | **not met**: lane 8,750 cycles, top 1,744 (in `signoff/pending`) | W19, W20 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W19, lane `drain` |
+| lane size | about 26,000 cells (locked at 52,000, 78,000 in synthesis) | **over**: 91,889 cells, 21,343 flops (in `signoff/pending`) | W19 (synthesis) |
+| top's own logic | about 16,000 cells | 27,354 cells | W20 (synthesis) |
+| lane utilization | 52% | 51.7% as derived; 53.9% in the routed lane, within the check's 52 +- 3% | L10 (floorplan check in S6) |
+| channels between lanes | at most 12 um | 11.988 um | K19 (floorplan check in S6) |
+| outline | 4:1 strip (locked at 308,558 um2, lane 31,813 um2) | 1,240.8 x 310.8 um (3.99:1), 385,607 um2; lane 301.2 x 134.7 um, 40,582 um2; **over** the locked areas (in `signoff/pending`) | W19, W20 |
+| SLVT share | at most 35% of cells | 5.1% in the lane, 4.3% at the top | L10, K19 (own check in S6) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W19, W20 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 577.5 ps and 37.9 ps; ring_clk 550.5 ps and 38.3 ps | L10, K19 (own check in S6) |
+| clock wires below M5 in a lane or M6 at the top | none | none at either level | L10, K19 (own check in S6) |
+| flat timing of the top with its lanes | both modes at SS and FF | setup +17.7 ps, hold +8.2 ps in both modes at FF | K19 with L10 (own check in S6) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L10, K19 (floorplan check in S6) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.36%, top 0.67% | W19, W20 |
+| power | not bounded | lane 59.7 mW on its sustained `drain` run; block 502.4 mW on the top's `workload` | W19, W20 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W20 |
+| coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.1% and 98.8% | W19, W20 |
+| mutants | 26 of 30 and 14 of 20 | lane 28 and 20, top 28 and 18 | W19, W20 |
+| derated sign-off at both levels | SIGNOFF PASS | **open** at both levels, SIGNOFF OPEN on the rows of `signoff/pending` | W19, W20 |
 
 ## Release 1.1
 
 Release 1.1 is commit `2009688`, on which its runs ran. It adds CAPPED (0x1B) to the
 lane, as ECO 1 on the routed lane of release 1.0, and keeps the top's layout. Of the
-commits after it, `20cc460` changes only how `make signoff` reports a run that ends
-SIGNOFF OPEN, and the others change only `runs/`, the README and the documents. From a
-clean clone of `2009688` with an empty build folder, on 2026-12-21:
+commits after it up to `40a6abd`, `20cc460` changes only how `make signoff` reports a run
+that ends SIGNOFF OPEN, and the others change only `runs/`, the README and the documents.
+The ECO's patches, scripts and configurations (`eco/`, `flow/scripts/eco1.tcl`,
+`flow/scripts/picture_eco.tcl`, `signoff/seed_lane_eco1.toml` and
+`signoff/dragonera_eco1.toml`) stay in the tree, outside the build and CI, since the
+current design carries CAPPED in its RTL. They run at `2009688`, where `make signoff`,
+`make handoff` and `make picture-eco1` build and sign off release 1.1. From a clean clone
+of `2009688` with an empty build folder, on 2026-12-21:
 
 | run | command | result |
 |---|---|---|
@@ -133,10 +141,11 @@ in `runs/eco1.rst`.
 
 Release 1.0 is commit `fe088a9`: its design, flow and constraint files are those of the
 release, and the commits up to `d4bbccf` change only `runs/`, the README and the
-documents. No tag marks it in the repository. Release 1.1 keeps every 1.0 source, script
-and sign-off configuration, so a build of a later commit still makes the 1.0 databases,
-and `make signoff-1.0` and `make handoff-1.0` still sign off and hand over release 1.0.
-From a clean clone of `fe088a9` with an empty build folder, on 2026-12-21:
+documents. No tag marks it in the repository. At `2009688` the build still makes the 1.0
+databases, and `make signoff-1.0` and `make handoff-1.0` sign off and hand over release
+1.0 there; later commits lay the design out from the current RTL, so take release 1.0
+from a checkout of `fe088a9`. From a clean clone of `fe088a9` with an empty build folder,
+on 2026-12-21:
 
 | run | command | result |
 |---|---|---|
@@ -152,15 +161,11 @@ in `doc/integration.rst`.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls. It applies the ECO's patches to a
-copy of the sources and runs the sign-off checks of the design description, the benches,
-coverage and mutants of release 1.1 at both levels, the design description, benches and
-coverage of release 1.0 at both levels, the 1.0 lane's flow through placement, an
-equivalence proof of the placed lane against its RTL, the early sign-off run of the
-constraints of both 1.0 levels and of the patched lane's synthesis, and the floorplan and
-scan check (also on a bad input, where it must fail). The mutants of release 1.1, whose
-RTL is the one that ships, take the place of those of 1.0, which CI ran before, to keep CI
-near 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off checks of the
+design description, the benches, coverage and mutants of both levels, the lane's flow
+through placement, an equivalence proof of the placed lane against its RTL, the early
+sign-off run of the constraints of both levels, and the floorplan and scan check (also on
+a bad input, where it must fail).
 
 | command | what it does |
 |---|---|
@@ -170,18 +175,15 @@ near 20 minutes.
 | `make place-seed_lane`, `make place-dragonera` | synthesis to placement of a level |
 | `make gds-seed_lane`, `make gds-dragonera` | a level through clock tree, routing and the final stage to GDS |
 | `make checks-seed_lane`, `make checks-dragonera` | the project's own checks (scan shift, four-state reset, clock layers, insertion and skew, SLVT, flat timing) |
-| `make eco1-seed_lane`, `make eco1-views`, `make eco1-gds` | ECO 1 on the routed 1.0 lane in `build/eco1`, the ECO'd lane's views, and the GDS of the ECO'd lane and of the top with it |
-| `make signoff` | release 1.1: both 1.0 levels and the ECO to GDS, the whole sign-off run of `seed_lane_eco1` and then of `dragonera_eco1`, and the own checks of both ECO'd levels; the last line says whether all passed |
-| `make signoff-1.0` | the same for release 1.0, with `seed_lane` and `dragonera` |
-| `make handoff`, `make handoff-1.0` | the hand-off views of both levels of release 1.1 in `build/eco1/handoff` (or of 1.0 in `build/handoff`), read back at SS, TT and FF, and the lane's timing models compared with its netlist |
-| `make picture-eco1` | the pictures of the ECO'd lane with its new cells marked |
+| `make signoff` | both levels to GDS, the whole sign-off run of `seed_lane` and then of `dragonera`, and the own checks of both levels; the last line says whether all passed |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, read back at SS, TT and FF, and the lane's timing models compared with its netlist |
 | `make doc-pictures`, `make picture-routed-LEVEL` | the layout pictures in `doc/images/` |
 
 Build results go to `build/`. Make it a link to a folder outside the checkout if you
 want them to survive a fresh clone. Each stage saves its database and reruns only when
 the content of its inputs changes. The flow is deterministic: a clean clone built the
 same lane and top databases, byte for byte, as the working builds (L6 and K14 in S2, L6
-in S3, and L6 and K16 in S4).
+in S3, L6 and K16 in S4, and L10 and K19 in S6).
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. The synthesis, layout, simulation and equivalence tools that
