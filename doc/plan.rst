@@ -330,15 +330,15 @@ standard cells                   13,483 um2 from synthesis (91,895 cells, 21,343
                                  flops), 1,555 um2 more for the scan flops, and 10% for
                                  taps, repair and sizing: 16,541 um2
 SRAMs and their hold buffers     4,213 + 162 um2
-lane core at 52%                 (16,541 + 4,375) / 0.52 = 40,224 um2; placed on a core of
-                                 299.646 x 134.190 um = 40,209 um2, 52.0%
-lane die                         299.646 x 134.730 um = 40,371 um2, with a row of margin at
+lane core at 52%                 (16,541 + 4,375) / 0.52 = 40,224 um2, about 299.6 x 134.2 um;
+                                 widened to 301.212 um so that the strip's column pitch is
+                                 29 of the top's 10.8 um M7 strap pitches: 40,420 um2, 51.7%
+lane die                         301.212 x 134.730 um = 40,582 um2, with a row of margin at
                                  the long edges
-strip                            1,234.062 x 310.770 um = 383,509 um2 (3.97:1): four lanes
-                                 and three channels of 11.826 um across, and two lanes, a
+strip                            1,240.812 x 310.770 um = 385,607 um2 (3.99:1): four lanes
+                                 and three channels of 11.988 um across, and two lanes, a
                                  40.230 um spine and two rows of margin at each long edge
-                                 high, with lane columns on a 0.432 um grid so that the
-                                 top's router reaches the lane pins
+                                 high, with lane columns 313.2 um apart
 ================================ =========================================================
 
 The lane's aspect is chosen so that the strip stays at 4:1. At ``MERGE_FANIN`` 8 the lane was
