@@ -361,14 +361,15 @@ address name         access fields                                              
 0x1A    LATENCY      R      largest cycles from the probe's lookup of a cache-hit  0
                             minimizer (its handshake on the minimizer stream)
                             to the first cycle of its list's first request on
-                            ``ireq_valid``, every cycle counted, modulo 65,536
+                            ``ireq_valid``, every cycle counted
 0x1B    CAPPED       R      minimizers dropped because their total count is above  0
                             the cap (release 1.1)
 ======= ============ ====== ===================================================== =========
 
 A field outside its range is used as the nearest value in the range, and reads back as
-written. Bits outside the fields read 0. Counters are 32 bits and wrap. Registers 0x10 to 0x1B and STATUS bit 2 show the core's values as of the last
-snapshot.
+written. Bits outside the fields read 0. Counters are 32 bits and wrap, and LATENCY
+saturates at 65535. Registers 0x10 to 0x1B and STATUS bit 2 show the core's values as of the
+last snapshot.
 
 A minimizer above the cap counts in both DROPPED and CAPPED, in the same cycle, so one
 snapshot always holds it in both or in neither. DROPPED minus CAPPED is the number dropped

@@ -76,8 +76,9 @@ module probe_unit #(
   localparam logic [4:0] DEFAULT_B   = 5'd20;
   localparam logic [8:0] DEFAULT_CAP = 9'd64;
 
-  localparam logic [5:0] INPUTS_FRESH   = 6'(MERGE_FANIN);
-  localparam logic [5:0] INPUTS_CARRIED = 6'(MERGE_FANIN - 1);
+  localparam int INPUT_BITS = $clog2(MERGE_FANIN + 1);
+  localparam logic [INPUT_BITS-1:0] INPUTS_FRESH   = INPUT_BITS'(MERGE_FANIN);
+  localparam logic [INPUT_BITS-1:0] INPUTS_CARRIED = INPUT_BITS'(MERGE_FANIN - 1);
 
   localparam logic [1:0] KIND_START     = 2'd0;
   localparam logic [1:0] KIND_MINIMIZER = 2'd1;
@@ -178,6 +179,8 @@ module probe_unit #(
   logic        queue_flag     [QUEUE_ENTRIES];
   logic        queue_measured [QUEUE_ENTRIES];
   logic [15:0] queue_stamp    [QUEUE_ENTRIES];
+  logic [QUEUE_ENTRIES-1:0] queue_saturated;
+  logic [QUEUE_ENTRIES-1:0] queue_aged;
   logic        queue_error    [QUEUE_ENTRIES];
   logic [31:0] queue_pointer  [QUEUE_ENTRIES];
   logic [8:0]  queue_forward  [QUEUE_ENTRIES];
@@ -193,6 +196,8 @@ module probe_unit #(
   logic        head_flag;
   logic        head_measured;
   logic [15:0] head_stamp;
+  logic        head_saturated;
+  logic        head_aged;
   logic        head_drop;
   logic [28:0] head_index;
   logic [2:0]  head_offset;
@@ -211,7 +216,7 @@ module probe_unit #(
   logic        has_lists;
   logic [6:0]  row_next;
   logic [6:0]  rows_left;
-  logic [5:0]  inputs_left;
+  logic [INPUT_BITS-1:0] inputs_left;
   logic [9:0]  window_hits;
   logic [7:0]  window_number;
   logic [15:0] window_begin;
@@ -226,6 +231,8 @@ module probe_unit #(
   logic [3:0]  list_length   [LIST_ENTRIES];
   logic [15:0] list_stamp    [LIST_ENTRIES];
   logic        list_measured [LIST_ENTRIES];
+  logic [LIST_ENTRIES-1:0] list_saturated;
+  logic [LIST_ENTRIES-1:0] list_aged;
   logic [1:0]  list_read;
   logic [1:0]  list_write;
   logic [2:0]  list_count;
@@ -238,6 +245,8 @@ module probe_unit #(
   logic        burst_first;
   logic        burst_measured;
   logic [15:0] burst_stamp;
+  logic        burst_saturated;
+  logic        burst_aged;
   logic [4:0]  bursts_pending;
 
   logic        skid_valid;
@@ -247,8 +256,11 @@ module probe_unit #(
   logic        skid_first;
   logic        skid_measured;
   logic [15:0] skid_stamp;
+  logic        skid_saturated;
+  logic        skid_aged;
 
   logic [15:0] cycle;
+  logic [15:0] saturation_stamp;
   logic        latency_show;
   logic        latency_measured;
   logic [15:0] latency_value;
@@ -544,6 +556,19 @@ module probe_unit #(
     end
   end
 
+  // Mark entries whose latency has reached 65535
+  always_comb begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      queue_aged[i] = queue_saturated[i] || (queue_stamp[i] == saturation_stamp);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      queue_saturated[i] <= !push_here[i] && queue_aged[i];
+    end
+  end
+
   // A free entry counts as known, so the known bit alone tells a push from a
   // map answer and the head fields need no select from the write pointers.
   always_ff @(posedge clk) begin
@@ -654,6 +679,13 @@ module probe_unit #(
     end
   end
 
+  // Carry the saturation mark into the head register
+  assign head_aged = head_saturated || (head_stamp == saturation_stamp);
+
+  always_ff @(posedge clk) begin
+    head_saturated <= queue_pop ? queue_aged[queue_read] : head_aged;
+  end
+
   // Decide on the head entry
 
   logic head_start;
@@ -666,7 +698,7 @@ module probe_unit #(
   assign head_minimizer = head_valid && (head_kind == KIND_MINIMIZER);
   assign head_end       = head_valid && (head_kind == KIND_END);
   assign pd_free        = !pd_valid || pd_ready;
-  assign fits           = (head_rows <= rows_left) && (inputs_left[5:1] != 5'd0);
+  assign fits           = (head_rows <= rows_left) && (inputs_left[INPUT_BITS-1:1] != '0);
   assign room_ahead     = (bursts_pending + {4'b0, ireq_valid} + {4'b0, skid_valid}) <= BURSTS_AHEAD;
 
   // Close the window before a list that would take it past 512 hits
@@ -725,7 +757,7 @@ module probe_unit #(
         has_lists   <= 1'b1;
         row_next    <= row_next + head_rows;
         rows_left   <= rows_left - head_rows;
-        inputs_left <= inputs_left - 6'd2;
+        inputs_left <= inputs_left - INPUT_BITS'(2);
         window_hits <= hits_after;
       end
       if (start_take) begin
@@ -856,6 +888,7 @@ module probe_unit #(
   logic [6:0]  next_beats;
   logic [3:0]  next_length;
   logic [15:0] next_stamp;
+  logic        next_aged;
   logic        next_measured;
   logic [7:0]  next_room;
   always_comb begin
@@ -864,12 +897,14 @@ module probe_unit #(
       next_beats    = list_beats[list_read];
       next_length   = list_length[list_read];
       next_stamp    = list_stamp[list_read];
+      next_aged     = list_aged[list_read];
       next_measured = list_measured[list_read];
     end else begin
       next_index    = accept_index;
       next_beats    = head_rows;
       next_length   = accept_length;
       next_stamp    = head_stamp;
+      next_aged     = head_aged;
       next_measured = head_measured;
     end
   end
@@ -900,6 +935,19 @@ module probe_unit #(
         list_stamp[i]    <= head_stamp;
         list_measured[i] <= head_measured;
       end
+    end
+  end
+
+  // Keep each list's saturation mark
+  always_comb begin
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      list_aged[i] = list_saturated[i] || (list_stamp[i] == saturation_stamp);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LIST_ENTRIES; i++) begin
+      list_saturated[i] <= (list_push && list_write == 2'(i)) ? head_aged : list_aged[i];
     end
   end
 
@@ -934,6 +982,13 @@ module probe_unit #(
       burst_room      <= advance_room;
       burst_first     <= 1'b0;
     end
+  end
+
+  // Keep the burst's saturation mark
+  assign burst_aged = burst_saturated || (burst_stamp == saturation_stamp);
+
+  always_ff @(posedge clk) begin
+    burst_saturated <= burst_take ? next_aged : burst_aged;
   end
 
   always_ff @(posedge clk) begin
@@ -1019,15 +1074,29 @@ module probe_unit #(
     end
   end
 
+  // Keep the skid register's saturation mark
+  assign skid_aged = skid_saturated || (skid_stamp == saturation_stamp);
+
+  always_ff @(posedge clk) begin
+    skid_saturated <= push ? burst_aged : skid_aged;
+  end
+
   // Measure the latency of each cache hit's list, from the cycle in which the probe
   // looked its minimizer up to the first cycle in which its first request is offered.
   // Every cycle counts, and the stamp is taken one cycle after the lookup.
 
+  // An entry whose stamp equals cycle + 3 has a latency of exactly 65535 in this cycle.
+  // Each stage keeps that as a sticky flag with the stamp, so that a longer wait reads
+  // 65535 instead of wrapping with the 16-bit cycle count.
+  assign saturation_stamp = cycle + 16'd3;
+
   logic        first_shown;
   logic [15:0] first_stamp;
+  logic        first_aged;
   logic        first_measured;
   assign first_shown    = port_load && (skid_valid ? skid_first : push_first);
   assign first_stamp    = skid_valid ? skid_stamp : burst_stamp;
+  assign first_aged     = skid_valid ? skid_aged : burst_aged;
   assign first_measured = skid_valid ? skid_measured : burst_measured;
 
   always_ff @(posedge clk) begin
@@ -1046,7 +1115,7 @@ module probe_unit #(
 
   always_ff @(posedge clk) begin
     if (first_shown) begin
-      latency_value    <= cycle + 16'd2 - first_stamp;
+      latency_value    <= first_aged ? 16'hFFFF : cycle + 16'd2 - first_stamp;
       latency_measured <= first_measured;
     end
   end
