@@ -199,37 +199,51 @@ include flow/handoff.mk
 
 # Benches on the RTL
 # Every run of a level's bench must end on the line BENCH PASS, before the simulator's
-# own closing report, whose lines begin with a dash.
+# own closing report, whose lines begin with a dash. A level's runs are those of its design
+# file and the more runs given to bench_level.
 bench_field = $(shell python3 -c 'import json; v = json.load(open("designs/$(1).json"))["bench"]["$(2)"]; print(v if isinstance(v, str) else " ".join(v))')
 bench_period = $(shell python3 -c 'import json; print(json.load(open("designs/$(1).json"))["clocks"][0]["period_ns"])')
 
+# Build and run a bench: level, RTL files, build folder, more simulator options, more runs
 define bench_level
-	@echo "bench: building $(1)"
-	@mkdir -p $(BUILD)/bench/$(1)
-	@verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(call bench_field,$(1),top) \
-		-Mdir $(BUILD)/bench/$(1)/obj $(2) tb/models/*.v $(call bench_field,$(1),files) > $(BUILD)/bench/$(1)/build.log 2>&1 \
-		|| { tail -20 $(BUILD)/bench/$(1)/build.log; exit 1; }
-	@python3 -c 'import json; [print(p) for p in json.load(open("designs/$(1).json"))["bench"]["plusargs"]]' | { \
+	@echo "bench: building $(3)"
+	@mkdir -p $(BUILD)/bench/$(3)
+	@verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module $(call bench_field,$(1),top) $(4) \
+		-Mdir $(BUILD)/bench/$(3)/obj $(2) tb/models/*.v $(call bench_field,$(1),files) > $(BUILD)/bench/$(3)/build.log 2>&1 \
+		|| { tail -20 $(BUILD)/bench/$(3)/build.log; exit 1; }
+	@{ python3 -c 'import json; [print(p) for p in json.load(open("designs/$(1).json"))["bench"]["plusargs"]]'; \
+	for plusargs in $(5); do echo "$$plusargs"; done; } | { \
 	failed=0; \
 	while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-		timeout 120 $(BUILD)/bench/$(1)/obj/V$(call bench_field,$(1),top) $$plusargs +period_ns=$(call bench_period,$(1)) \
-			> $(BUILD)/bench/$(1)/$$name.log 2>&1; \
-		if [ "$$(grep -v '^- ' $(BUILD)/bench/$(1)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BUILD)/bench/$(1)/$$name.log; then \
-			echo "bench: $(1) $$plusargs passed"; \
+		timeout 120 $(BUILD)/bench/$(3)/obj/V$(call bench_field,$(1),top) $$plusargs +period_ns=$(call bench_period,$(1)) \
+			> $(BUILD)/bench/$(3)/$$name.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(BUILD)/bench/$(3)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BUILD)/bench/$(3)/$$name.log; then \
+			echo "bench: $(3) $$plusargs passed"; \
 		else \
-			grep -v '^- ' $(BUILD)/bench/$(1)/$$name.log | tail -3; echo "bench: $(1) $$plusargs FAILED"; failed=1; \
+			grep -v '^- ' $(BUILD)/bench/$(3)/$$name.log | tail -3; echo "bench: $(3) $$plusargs FAILED"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed; }
 endef
 
-.PHONY: bench bench-seed_lane bench-dragonera
-bench: bench-seed_lane bench-dragonera
+# The lane's own runs beyond sign-off's twelve
+# latency_limit waits 70,000 cycles for map reads, which the gate simulations of sign-off
+# would repeat on the netlist, so it runs here alone.
+LANE_MORE_RUNS := +test=latency_limit
+
+.PHONY: bench bench-seed_lane bench-seed_lane-fanin64 bench-dragonera
+bench: bench-seed_lane bench-seed_lane-fanin64 bench-dragonera
 bench-seed_lane:
-	$(call bench_level,seed_lane,$(LANE_RTL))
+	$(call bench_level,seed_lane,$(LANE_RTL),seed_lane,,$(LANE_MORE_RUNS))
+
+# Build the lane at the largest fan-in that the requirements accept (32 lists, MERGE_FANIN 64)
+# Sign-off may not override the lane's parameters, so its bench keeps the default of 16,
+# and only this build defines LANE_MERGE_FANIN.
+bench-seed_lane-fanin64:
+	$(call bench_level,seed_lane,$(LANE_RTL),seed_lane-fanin64,+define+LANE_MERGE_FANIN=64,$(LANE_MORE_RUNS))
 bench-dragonera:
-	$(call bench_level,dragonera,$(TOP_RTL))
+	$(call bench_level,dragonera,$(TOP_RTL),dragonera,,)
 
 # Reference and protocol models
 include model/model.mk
@@ -273,7 +287,7 @@ signoff-run-seed_lane signoff-run-dragonera: signoff-run-%:
 
 # Checks on every landing
 .PHONY: ci
-ci: tools-check function-seed_lane function-dragonera place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane \
+ci: tools-check function-seed_lane function-dragonera bench-seed_lane bench-seed_lane-fanin64 place-seed_lane equiv-seed_lane early-seed_lane early-dragonera check-seed_lane \
 	check-floorplan-bad
 	@echo "ci: all checks passed"
 

@@ -283,8 +283,10 @@ class Case:
                 | result.merged[8] << 320
                 | result.merged[16] << 352
                 | result.merged[32] << 384
-                | (counters.capped << 416 if self.bench.capped else 0)
-                | self.allowed_misses.get(index, 0) << 448)
+                | (counters.capped << 416 if self.bench.lane_fields else 0)
+                | (result.passes[64] << 432 if self.bench.lane_fields else 0)
+                | self.allowed_misses.get(index, 0) << 448
+                | (result.merged[64] << 464 if self.bench.lane_fields else 0))
             beats.extend(read_beats)
             candidates.extend(result.candidates)
         if self.owner_reads:
@@ -307,9 +309,9 @@ class Case:
         print(f"{self.bench.folder}/{self.name}: {len(self.reads)} reads, {len(beats)} beats, "
               f"{total.minimizers} minimizers, {total.lists} lists, {total.hits} hits, "
               f"{total.dropped} dropped ({total.capped} above the cap, {total.map_errors} map errors), "
-              f"{len(candidates)} candidates, passes at fan-in 8, 16 and 32: "
-              f"{passes[8]}, {passes[16]}, {passes[32]}, merged hits {merged[8]}, "
-              f"{merged[16]}, {merged[32]}")
+              f"{len(candidates)} candidates, passes at fan-in 8, 16, 32 and 64: "
+              f"{passes[8]}, {passes[16]}, {passes[32]}, {passes[64]}, merged hits {merged[8]}, "
+              f"{merged[16]}, {merged[32]}, {merged[64]}")
 
 
 def key_error_lists(read, config, memory):
@@ -326,11 +328,12 @@ def key_error_lists(read, config, memory):
 
 class Bench:
     # The seeds follow the name and the files go to the folder. Only the lane's tables carry
-    # the capped count, so that the top's cases stay those of release 1.0.
-    def __init__(self, name, folder=None, capped=False, header=HEADER):
+    # the capped count and the figures at fan-in 64, so that the top's cases stay those of
+    # release 1.0.
+    def __init__(self, name, folder=None, lane_fields=False, header=HEADER):
         self.name = name
         self.folder = folder or name
-        self.capped = capped
+        self.lane_fields = lane_fields
         self.header = header
         self.generator = random.Random(f"{name}-index")
         self.memory = model.IndexMemory()
@@ -660,22 +663,30 @@ def first_window(bases, k, w, pos):
 # A read of one window, whose minimizer hit has a list of four forward hits, and a read of
 # new bases followed by it. The second read's minimizers ahead of the hit are new buckets,
 # and the hit is the minimizer of its last window only, so that it reaches the probe as many
-# cycles after the read's last beat as the new bases add.
-def hit_behind_reads(generator, index, k=11, w=5):
+# cycles after the read's last beat as the new bases add. With other_sets, the new buckets
+# also avoid the hit's cache set. Some reads H allow no such second read, so H is drawn
+# again after many attempts.
+def hit_behind_reads(generator, index, k=11, w=5, other_sets=False, attempts=5000):
     mask = (1 << index.bucket_bits) - 1
     while True:
-        lone = random_bases(generator, k + w - 1)
-        (hit,) = model.minimizers(lone, k, w)
-        if hit.hash & mask not in index.heads:
-            break
-    while True:
-        behind = random_bases(generator, len(lone)) + lone
-        found = model.minimizers(behind, k, w)
-        buckets = [minimizer.hash & mask for minimizer in found]
-        if (found[-1].pos == len(lone) + hit.pos and len(set(buckets)) == len(buckets)
-                and 0 < len(found) - 1 <= 6 and not set(buckets) & set(index.heads)
-                and first_window(behind, k, w, found[-1].pos) == len(behind) - k - w + 1):
-            break
+        while True:
+            lone = random_bases(generator, k + w - 1)
+            (hit,) = model.minimizers(lone, k, w)
+            if hit.hash & mask not in index.heads:
+                break
+        for _ in range(attempts):
+            behind = random_bases(generator, len(lone)) + lone
+            found = model.minimizers(behind, k, w)
+            buckets = [minimizer.hash & mask for minimizer in found]
+            apart = all(bucket & 0xFF != buckets[-1] & 0xFF for bucket in buckets[:-1])
+            if (found[-1].pos == len(lone) + hit.pos and len(set(buckets)) == len(buckets)
+                    and 0 < len(found) - 1 <= 6 and not set(buckets) & set(index.heads)
+                    and first_window(behind, k, w, found[-1].pos) == len(behind) - k - w + 1
+                    and (apart or not other_sets)):
+                break
+        else:
+            continue
+        break
     index.place_aligned(hit.hash & mask, clustered_run(generator, 4, hit.strand, hit.pos), [], 0)
     return lone, behind
 
@@ -727,7 +738,7 @@ def second_pass_risk(reads, bucket_bits, k=15, w=10):
 
 def lane_bench(root=ROOT):
     REFERENCE.sampled.clear()
-    bench = Bench("lane", capped=True)
+    bench = Bench("lane", lane_fields=True)
     bench.root = root
     generator = bench.generator
     main = Index(bench, 0x2000, 0x2400, 9)
@@ -1055,6 +1066,16 @@ def lane_bench(root=ROOT):
     for bases in (lone, lone, behind):
         cache_case.read(bases)
 
+    # The same reads on a fresh index, for a hit that waits out map reads of 70,000 cycles
+    case = bench.case("latency_limit")
+    late = Index(bench, 0x204000, 0x205000, 20)
+    lone, behind = hit_behind_reads(case.generator, late, other_sets=True)
+    case.phase(**late.fields(11, 5, threshold=1))
+    for bases in (lone, lone, behind):
+        case.read(bases)
+    result = model.run_read(case.reads[-1], case.config_of(2), bench.memory)
+    assert result.counters.lists == 1 and len(result.candidates) == 1, result.counters
+
     bench.finish()
 
 
@@ -1183,7 +1204,8 @@ def top_bench(root=ROOT):
     case.read(bases)
     result = model.run_read(case.reads[0], case.config_of(0), bench.memory)
     assert result.windows == 1 and result.counters.lists == 8, result.windows
-    assert result.passes == {8: 3, 16: 1, 32: 1} and result.merged == {8: 76, 16: 32, 32: 32}
+    assert result.passes == {8: 3, 16: 1, 32: 1, 64: 1}
+    assert result.merged == {8: 76, 16: 32, 32: 32, 64: 32}
 
     bench.finish()
 

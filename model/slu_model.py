@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 WINDOW_HITS = 512
-FANINS = (8, 16, 32)
+FANINS = (8, 16, 32, 64)
 
 KMER = 0x04
 CAP = 0x05

@@ -11,6 +11,13 @@ module seed_lane_tb;
   localparam int QUEUE_CREDITS = 9;
   localparam int STATIONS = 1;
 
+  // Lane fan-in, 16 as the lane is placed unless make builds a bench of another
+`ifdef LANE_MERGE_FANIN
+  localparam int MERGE_FANIN = `LANE_MERGE_FANIN;
+`else
+  localparam int MERGE_FANIN = 16;
+`endif
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_COMMAND = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h02;
@@ -82,7 +89,13 @@ module seed_lane_tb;
   logic [7:0]   ring_out_data;
   logic [3:0]   scan_out;
 
+`ifdef LANE_MERGE_FANIN
+  seed_lane #(
+    .MERGE_FANIN (MERGE_FANIN)
+  ) dut (
+`else
   seed_lane dut (
+`endif
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
@@ -154,19 +167,16 @@ module seed_lane_tb;
     return longint'(word[63:0] & ((64'd1 << width) - 1));
   endfunction
 
-  // The lane is built with MERGE_FANIN 16, the model gives passes and merged hits at 8, 16 and 32
-  int merge_fanin = 16;
-
-  function automatic int fanin_slot();
-    return merge_fanin == 32 ? 2 : merge_fanin == 16 ? 1 : 0;
-  endfunction
+  // Model passes and merged hits at the lane's own fan-in
+  localparam int PASSES_FIELD = MERGE_FANIN == 64 ? 432 : MERGE_FANIN == 32 ? 304 : MERGE_FANIN == 16 ? 288 : 272;
+  localparam int MERGED_FIELD = MERGE_FANIN == 64 ? 464 : MERGE_FANIN == 32 ? 384 : MERGE_FANIN == 16 ? 352 : 320;
 
   function automatic longint model_passes(int read);
-    return table_field(read, 272 + 16 * fanin_slot(), 16);
+    return table_field(read, PASSES_FIELD, 16);
   endfunction
 
   function automatic longint model_merged(int read);
-    return table_field(read, 320 + 32 * fanin_slot(), 32);
+    return table_field(read, MERGED_FIELD, 32);
   endfunction
 
   int read_first_beat [0:MAX_READS];
@@ -846,8 +856,8 @@ module seed_lane_tb;
     if (counters[REG_CANDIDATES] != found) fail($sformatf("CANDIDATES %0d, model %0d", counters[REG_CANDIDATES], found));
     if (counters[REG_ERRORS] != map_errors + key_errors) fail($sformatf("ERRORS %0d, model %0d", counters[REG_ERRORS], map_errors + key_errors));
     if (counters[REG_HITS] + counters[REG_MISSES] != counters[REG_MINIMIZERS]) fail("HITS + MISSES differs from MINIMIZERS");
-    if (counters[REG_PASSES] != passes) miss($sformatf("PASSES %0d, model %0d at fan-in %0d", counters[REG_PASSES], passes, merge_fanin));
-    if (counters[REG_MERGED] != merged) miss($sformatf("MERGED %0d, model %0d at fan-in %0d", counters[REG_MERGED], merged, merge_fanin));
+    if (counters[REG_PASSES] != passes) miss($sformatf("PASSES %0d, model %0d at fan-in %0d", counters[REG_PASSES], passes, MERGE_FANIN));
+    if (counters[REG_MERGED] != merged) miss($sformatf("MERGED %0d, model %0d at fan-in %0d", counters[REG_MERGED], merged, MERGE_FANIN));
     if (counters[REG_DROPPED] != dropped) fail($sformatf("DROPPED %0d, model %0d", counters[REG_DROPPED], dropped));
     if (counters[REG_CAPPED] != capped) fail($sformatf("CAPPED %0d, model %0d", counters[REG_CAPPED], capped));
     if (counters[REG_KEY_BEATS] != key_beats) fail($sformatf("KEY_BEATS %0d, model %0d", counters[REG_KEY_BEATS], key_beats));
@@ -980,7 +990,7 @@ module seed_lane_tb;
       merged += model_merged(read);
     end
     $display("%s: %0d passes, %0d merged hits, %0d misses, %0d hits; model %0d passes and %0d merged hits at fan-in %0d",
-             label, change[REG_PASSES], change[REG_MERGED], change[REG_MISSES], change[REG_HITS], passes, merged, merge_fanin);
+             label, change[REG_PASSES], change[REG_MERGED], change[REG_MISSES], change[REG_HITS], passes, merged, MERGE_FANIN);
     if (change[REG_PASSES] != passes || change[REG_MERGED] != merged) begin
       miss($sformatf("%s: %0d passes and %0d merged hits, model %0d and %0d", label,
                      change[REG_PASSES], change[REG_MERGED], passes, merged));
@@ -1229,6 +1239,55 @@ module seed_lane_tb;
     end
   endtask
 
+  // Read H from the cache again behind read Y, whose map reads take 70,000 cycles, so that
+  // H's wait passes the largest value that LATENCY holds
+  task automatic test_latency_limit();
+    int lone = 1;
+    int behind = 2;
+    int shift = bases_of(behind) - bases_of(lone);
+    longint lone_port;
+    longint lookup;
+    longint behind_port;
+    longint waited;
+    longint expected;
+    stalls_off();
+    round_trip = 20;
+    apply_phase(0);
+    send_reads(0);
+    wait_idle();
+    check_counters(0);
+
+    // Time the lone hit
+    time_first_key(lone, lone_port);
+    check_counters(lone);
+    if (counters[REG_HITS] != 1 || counters[REG_MISSES] != 1) begin
+      fail($sformatf("read H sent twice gave %0d hits and %0d misses, expected 1 and 1", counters[REG_HITS], counters[REG_MISSES]));
+    end
+    lookup = lone_port - counters[REG_LATENCY];
+    $display("read H alone from the cache: first key request %0d cycles after its last beat, LATENCY %0d, lookup %0d cycles after the last beat",
+             lone_port, counters[REG_LATENCY], lookup);
+
+    // Time the hit behind the slow misses
+    map_round_trip = 70000;
+    $display("read Y: map reads answered %0d cycles after their requests", map_round_trip);
+    time_first_key(behind, behind_port);
+    map_round_trip = 0;
+    check_counters(behind);
+    if (counters[REG_HITS] != 2 || counters[REG_MISSES] != minimizers_of(behind)) begin
+      fail($sformatf("read Y gave %0d hits and %0d misses in all, expected 2 and %0d", counters[REG_HITS],
+                     counters[REG_MISSES], minimizers_of(behind)));
+    end
+    if (candidates_received[behind] != candidates_of(behind)) fail("candidates of read Y missing");
+    waited = behind_port - lookup - shift;
+    expected = waited > 65535 ? 65535 : waited;
+    $display("read Y, H behind %0d misses: first key request %0d cycles after its last beat, H waited %0d cycles, LATENCY %0d, expected %0d",
+             minimizers_of(behind) - 1, behind_port, waited, counters[REG_LATENCY], expected);
+    if (waited <= 65535) fail($sformatf("H waited only %0d cycles, so the case does not test the limit", waited));
+    if (counters[REG_LATENCY] != expected) begin
+      fail($sformatf("LATENCY %0d after a cache hit that waited %0d cycles, expected %0d", counters[REG_LATENCY], waited, expected));
+    end
+  endtask
+
   // One read with all its lists cached and with its first list missing
   task automatic test_cache_order();
     int first = phase_first(4);
@@ -1313,7 +1372,7 @@ module seed_lane_tb;
       passes[number] = counters[REG_PASSES] - passes[number];
     end
     $display("%0d lists in %0d passes with the request port open and %0d with it held; model %0d at fan-in %0d",
-             table_field(first, 256, 16), passes[0], passes[1], model_passes(first), merge_fanin);
+             table_field(first, 256, 16), passes[0], passes[1], model_passes(first), MERGE_FANIN);
     if (passes[1] != passes[0]) miss("a held request port changed the passes of a read");
     if (passes[0] != model_passes(first)) miss("passes of the read differ from the model");
     check_counters(first + 1);
@@ -1940,11 +1999,11 @@ module seed_lane_tb;
     void'($value$plusargs("gap_percent=%d", gap_percent));
     void'($value$plusargs("ready_stall_percent=%d", ready_stall_percent));
     void'($value$plusargs("candidate_stall_percent=%d", candidate_stall_percent));
-    void'($value$plusargs("merge_fanin=%d", merge_fanin));
     void'($value$plusargs("beat_gap=%d", beat_gap));
     ring_trace = $test$plusargs("ring_trace");
-    $display("test %s: round trip %0d, ready stalls %0d%%, gaps %0d%%, candidate stalls %0d%%, %0d cycles between read beats",
-             test, round_trip, ready_stall_percent, gap_percent, candidate_stall_percent, beat_gap);
+    $display("test %s at MERGE_FANIN %0d: round trip %0d, ready stalls %0d%%, gaps %0d%%, candidate stalls %0d%%, %0d cycles between read beats",
+             test, MERGE_FANIN, round_trip, ready_stall_percent, gap_percent, candidate_stall_percent, beat_gap);
+    if (!(MERGE_FANIN inside {8, 16, 32, 64})) fail($sformatf("no model figures at MERGE_FANIN %0d", MERGE_FANIN));
     start();
     case (test)
       "smoke": test_smoke();
@@ -1959,6 +2018,7 @@ module seed_lane_tb;
       "resets": test_resets();
       "long_read": test_long_read();
       "windows": test_windows();
+      "latency_limit": test_latency_limit();
       default: fail({"unknown test ", test});
     endcase
     if (test != "errors") begin
