@@ -136,6 +136,91 @@ if {$::env(FLOW_LEVEL) eq "top"} {
   }
 }
 
+# Balance the lane's ring clock on the routed wires
+# The tree builder does not balance the ring station's gated branches against the free
+# ones. In L11 the ring_clk registers spread over 12.3 ps against the lane's 10 ps, from
+# free leaves with few loads at 170 ps to the apply gate's branch at 182 ps, whose root
+# BUFx24 was slower into its three leaves than a BUFx12f. Each round tries every clock
+# buffer no wider than the one in place on the clock paths of the earliest and the
+# latest register, and keeps the one swap that narrows the spread most. The smaller
+# cell stays in the larger one's sites, and the final stage fills the rest, so only the
+# nets of the swapped buffers are routed again. The cell delays differ little with
+# size here, and a BUFx8 was slower than both a BUFx6f and a BUFx12f.
+if {$::env(FLOW_LEVEL) eq "lane"} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  set leaf_clock [get_clocks $::env(LEAF_SKEW_CLOCK)]
+  set leaf_pins [all_registers -clock $leaf_clock -clock_pins]
+  proc leaf_spread {pins} {
+    set arrivals {}
+    foreach pin $pins {
+      lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    return [list [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+  }
+  proc clock_path_buffers {pin} {
+    set buffers {}
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        return $buffers
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[lsearch -exact $::env(CLOCK_BUFFERS) $master] >= 0} {
+        lappend buffers [get_full_name $cell]
+        set pin [get_pins [get_full_name $cell]/A]
+      } elseif {[string match ICG* $master]} {
+        set pin [get_pins [get_full_name $cell]/CLK]
+      } else {
+        return $buffers
+      }
+    }
+  }
+  proc cell_width {master} {
+    return [[[ord::get_db] findMaster $master] getWidth]
+  }
+  lassign [leaf_spread $leaf_pins] spread earliest latest
+  puts [format "eco: %s registers spread over %.1f ps against an aim of %s" $::env(LEAF_SKEW_CLOCK) $spread $::env(LEAF_SKEW_TARGET)]
+  set swapped {}
+  for {set round 0} {$round < 6 && $spread > $::env(LEAF_SKEW_TARGET)} {incr round} {
+    set best [list $spread "" ""]
+    foreach buffer [lsort -unique [concat [clock_path_buffers $earliest] [clock_path_buffers $latest]]] {
+      set master [get_property [get_cells $buffer] ref_name]
+      foreach other $::env(CLOCK_BUFFERS) {
+        if {$other eq $master || [cell_width $other] > [cell_width $master]} {
+          continue
+        }
+        replace_cell $buffer $other
+        set trial [lindex [leaf_spread $leaf_pins] 0]
+        if {$trial < [lindex $best 0] - 0.1} {
+          set best [list $trial $buffer $other]
+        }
+        replace_cell $buffer $master
+      }
+    }
+    lassign $best trial buffer other
+    if {$buffer eq ""} {
+      puts "eco: no clock buffer swap narrows the spread further"
+      break
+    }
+    set master [get_property [get_cells $buffer] ref_name]
+    replace_cell $buffer $other
+    lassign [leaf_spread $leaf_pins] spread earliest latest
+    puts [format "eco: %s from %s to %s, spread now %.1f ps" $buffer $master $other $spread]
+    lappend swapped $buffer
+  }
+  if {[llength $swapped] > 0} {
+    set swapped_nets {}
+    foreach name [lsort -unique $swapped] {
+      set inst [[ord::get_db_block] findInst $name]
+      lappend swapped_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    }
+    reroute_nets [lsort -unique $swapped_nets] $reports
+    set rerouted 1
+  }
+}
+
 # Route again the clock nets that step below the trunk layers
 if {$::env(FLOW_LEVEL) eq "top"} {
   source [file dirname [info script]]/clock_trunks.tcl
