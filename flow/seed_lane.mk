@@ -91,10 +91,6 @@ export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 40
 export CLOCK_MAX_SLEW   = 50
 export HOLD_MARGIN      = 5
-# Spread of the ring clock at its registers that the routed stage aims at, 2 ps inside
-# the lane's 10 ps, for the difference between this stage's extraction and the final one
-export LEAF_SKEW_CLOCK  = ring_clk
-export LEAF_SKEW_TARGET = 8
 # Share of the 120 ps data slew limit that repairs after the tree keep in hand. The
 # layout tool's extraction put a lane net at 120 ps that sign-off read at 141 ps.
 export SLEW_MARGIN      = 20
