@@ -401,32 +401,35 @@ tree, measured on the routed lane, and gives the top what is left less a margin 
 on each clock. ``ring_clk`` comes in at the west edge and crosses up to 1,000 um of the
 spine to the far lanes, where ``clk`` comes down from the middle of the north edge, so its
 trunk takes a larger share. Inside the lane the ring station's 748 registers sit together,
-so the ring clock needs less of the lane's share. Every clock gate is sized up to
-ICGx4 in the tree stage, since the RTL's ICGx1 took 42 ps to drive its branch and set the
-latest registers at both levels.
+so the ring clock needs less of the lane's share. The tree builder does not balance the
+ring station's gated branches against its free ones, and in L11 they spread the ring
+registers over 12.3 ps, so the lane's share of ``ring_clk`` skew is 15 ps. Every clock
+gate is sized up to ICGx4 in the tree stage, since the RTL's ICGx1 took 42 ps to drive its
+branch and set the latest registers at both levels.
 
 =============================== ===================== =====================
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
-lane pin to last register       230 ps (221.1, L10)   190 ps (147.6, L10)
-port to last lane pin           350 ps (343.2, K19)   390 ps (375.3, K19)
+lane pin to last register       230 ps (226.3, L11)   190 ps (182.2, L11)
+port to last lane pin           350 ps (345.8, K20)   390 ps (365.6, K20)
 margin to 600 ps                20 ps                 20 ps
-skew inside a lane              40 ps (20.2, L10)     10 ps (5.0, L10)
-skew across the lane pins       20 ps (4.5, K19)      20 ps (5.8, K19)
-top against lane registers      40 ps (5.6, K19)      70 ps (18.7, K19)
+skew inside a lane              40 ps (19.1, L11)     15 ps (12.3, L11)
+skew across the lane pins       20 ps (9.7, K20)      20 ps (8.4, K20)
+top against lane registers      40 ps (0.3, K20)      65 ps (21.8, K20)
 =============================== ===================== =====================
 
-The measured figures in brackets are those of the own insertion check on the lane L10 and
-the top K19 (``runs/fanin16.rst``). At ``MERGE_FANIN`` 8 the split was 240 ps in the lane
+The measured figures in brackets are those of the own insertion check on the lane L11 and
+the top K20 (``runs/probe_widths.rst``). At ``MERGE_FANIN`` 8 the split was 240 ps in the lane
 and 340 ps at the top; the wider strip of fan-in 16 lengthens the top's trunk.
 
 The margin covers the spread of the top's trees from one build to the next: the trunk of
 ``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
-339.5 ps in K4, 360.0 ps in K8, 370.2 ps in K16 and 375.3 ps in K19. The top's own ring
+339.5 ps in K4, 360.0 ps in K8, 370.2 ps in K16, 375.3 ps in K19 and 365.6 ps in K20. The
+top's own ring
 registers are not in the split. Those behind the ring station's clock gates are leveled
 against the other top registers twice in the tree stage and once more on the routed top,
 and a gate whose registers are more than 10 ps late moves up even past the others' mean.
-In K19 the last of them is at 550.5 ps (631.3 ps in K17, before the gates were sized and
+In K20 the last of them is at 572.4 ps (631.3 ps in K17, before the gates were sized and
 with the mean alone deciding).
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths

@@ -6,12 +6,12 @@
 # reach a lane's pins from 20 ps before to 60 ps after clk, which the lane's
 # constraints allow for.
 set lane_insertion_limit [dict create clk 230 ring_clk 190]
-set lane_skew_limit [dict create clk 40 ring_clk 10]
+set lane_skew_limit [dict create clk 40 ring_clk 15]
 set pin_insertion_limit [dict create clk 350 ring_clk 390]
 set pin_skew_limit 20
 set total_insertion_limit 600
 set total_skew_limit 100
-set level_offset_limit [dict create clk 40 ring_clk 70]
+set level_offset_limit [dict create clk 40 ring_clk 65]
 set ring_lag_limits {-20 60}
 
 set failures 0
