@@ -326,16 +326,17 @@ area at the same 52%:
 ================================ =========================================================
 item                             outline at ``MERGE_FANIN`` 16
 ================================ =========================================================
-standard cells                   13,483 um2 from synthesis (91,895 cells, 21,343 of them
-                                 flops), 1,555 um2 more for the scan flops, and 10% for
-                                 taps, repair and sizing: 16,541 um2
+standard cells                   13,540 um2 from synthesis (92,096 cells, 21,365 of them
+                                 flops), 1,556 um2 more for the scan flops, and 10% for
+                                 taps, repair and sizing: 16,606 um2
 SRAMs and their hold buffers     4,213 + 162 um2
-lane core at 52%                 (16,541 + 4,375) / 0.52 = 40,224 um2, about 299.6 x 134.2 um;
+lane core at 52%                 (16,606 + 4,375) / 0.52 = 40,349 um2, about 300.1 x 134.4 um;
                                  widened to 301.212 um so that the strip's column pitch is
-                                 29 of the top's 10.8 um M7 strap pitches: 40,420 um2, 51.7%
-lane die                         301.212 x 134.730 um = 40,582 um2, with a row of margin at
+                                 29 of the top's 10.8 um M7 strap pitches, 134.460 um high:
+                                 40,501 um2, 51.8%
+lane die                         301.212 x 135.000 um = 40,664 um2, with a row of margin at
                                  the long edges
-strip                            1,240.812 x 310.770 um = 385,607 um2 (3.99:1): four lanes
+strip                            1,240.812 x 311.310 um = 386,277 um2 (3.99:1): four lanes
                                  and three channels of 11.988 um across, and two lanes, a
                                  40.230 um spine and two rows of margin at each long edge
                                  high, with lane columns 313.2 um apart

@@ -121,4 +121,9 @@ fanin16.rst        seed_lane, L10 at a22db71 final        17.3     0          8.
 fanin16.rst        dragonera, K19 on L10     final        99.3     0          10.0               0     332,211
 fanin16.rst        seed_lane, L10 in S6      final        17.3     0          8.2                0     21,800
 fanin16.rst        dragonera, K19 in S6      final        99.3     0          10.0               0     332,211
+probe_widths.rst   seed_lane, L11 synthesis  synthesis    -159     -18,974                               17,668
+probe_widths.rst   seed_lane, L11 at d19a6c3 final        12.8     0          8.3                0     21,908
+probe_widths.rst   dragonera, K20 on L11     final        103.2    0          10.0               0     332,828
+probe_widths.rst   seed_lane, L12 at 06e6d53 final        12.8     0          8.3                0
+probe_widths.rst   dragonera, K21 on L12     final        48.9     0          10.3               0     333,021
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========
