@@ -8,17 +8,19 @@ lanes. You place two copies on the chip, one beside each HBM controller, and tak
 from its hand-off views. The ports and registers are specified in *Dragonera-SLU
 interface*. This page says what the block expects from its neighbours and from the chip.
 
-These notes describe the design of commit ``c3e2282``. Its lane merges 16 runs a pass
-(``MERGE_FANIN`` 16, so 8 lists in a first pass and 7 lists with the carried run in a later
-one), LATENCY (0x1A) counts every cycle from the probe's lookup of a cache hit, and the
-CAPPED counter (0x1B) is part of the RTL. Both levels were laid out again from that RTL.
-Figures name the run that made them, as recorded under ``runs/``. L10 is the routed lane
-and K19 the routed top, built at ``a22db71`` (``runs/fanin16.rst``). S6 is ``make
-signoff`` on a clean checkout of ``c3e2282`` with an empty build folder. It rebuilt L10
-and K19 byte for byte (final DEF, database, SPEF, LEF and Liberty files, and GDS files
-that differ only in their dates), ran the lane's whole sign-off run W19 and then the
-top's, W20, and then the own checks of both levels. Neither level is signed off (see
-"Sign-off state"). Y5 is ``make handoff`` on the build of L10 and K19.
+These notes describe the design of commit ``a882384``, whose RTL is that of ``d19a6c3``.
+Its lane merges 16 runs a pass (``MERGE_FANIN`` 16, so 8 lists in a first pass and 7 lists
+with the carried run in a later one), and the probe sizes its count of free merge inputs by
+``MERGE_FANIN``. LATENCY (0x1A) counts every cycle from the probe's lookup of a cache hit
+and holds at 65,535 once a wait reaches that count, and the CAPPED counter (0x1B) is part
+of the RTL. Both levels were laid out again from that RTL with the flow of ``a882384``.
+Figures name the run that made them, as recorded under ``runs/``. L11 is the routed lane
+and K20 the routed top, both made in the working build (``runs/probe_widths.rst``), and the
+own checks of both levels were run on them there. Y6 is ``make handoff`` on the build of
+L11 and K20. L11 and K20 have not been rebuilt from a clean checkout.
+
+Neither level is signed off (see "Sign-off state"). W21 and W22 are the whole sign-off runs
+of the lane and the top on L11 and K20, made in the working build.
 
 Release 1.0 (commit ``fe088a9``) was the design at ``MERGE_FANIN`` 8, and release 1.1
 (commit ``2009688``) added CAPPED to the routed lane of release 1.0 by ECO 1 and kept its
@@ -28,7 +30,7 @@ recorded in ``runs/release.rst`` and ``runs/eco1.rst``.
 Placement and pins
 ------------------
 
-The outline is 1,240.812 x 310.770 um (385,607 um2), the strip that the floorplan derives
+The outline is 1,240.812 x 311.310 um (386,277 um2), the strip that the floorplan derives
 from the lane of ``MERGE_FANIN`` 16. The top's locked limit is 308,558 um2, the strip of
 ``MERGE_FANIN`` 8, so the outline misses it, and the miss is listed in
 ``signoff/pending``. Place each copy with its south edge toward its HBM controller
@@ -43,13 +45,13 @@ north       host DMA         M7     ``rst_n`` and ``reads_t*`` (x = 577.0 to 622
                                     ``clk`` (x = 620.4 um), ``cand_*`` (x = 623.6 to 663.8 um)
 south       HBM controller   M7     ``idx0_*`` (x = 517.6 to 619.3 um), ``idx1_*`` (x = 621.6
                                     to 723.2 um)
-west        ring, upstream   M4     ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` (y = 161.0
-                                    to 163.5 um), ``test_mode`` and ``scan_en`` (y = 157.1 and
-                                    157.7 um)
-east        ring, downstream M4     ``ring_out_*`` (y = 135.4 to 137.3 um)
+west        ring, upstream   M4     ``ring_clk``, ``ring_rst_n`` and ``ring_in_*`` (y = 163.6
+                                    to 165.9 um), ``test_mode`` and ``scan_en`` (y = 158.1 and
+                                    159.2 um)
+east        ring, downstream M4     ``ring_out_*`` (y = 135.8 to 137.7 um)
 =========== ================ ====== ===========================================================
 
-The positions are those of the routed K19. The scan ports sit on all four edges and
+The positions are those of the routed K20. The scan ports sit on all four edges and
 are listed under "Scan test". A copy that is mirrored about its vertical axis takes the
 ring from the east and passes it on to the west.
 
@@ -60,7 +62,7 @@ The block takes VDD and VSS on M9 and M8. On M9 each net has 62 stripes, 1.6 um 
 the full height of the block on a 20 um pitch, VDD from x = 4.4 um and VSS from x = 1.2 um.
 On M8 each net has 31 horizontal straps, 1.6 um wide on a 10 um pitch, that reach the east
 and west edges, VDD from y = 4.4 um and VSS from y = 1.2 um. The positions are those of
-K19. Join the chip's mesh to every M9 stripe.
+K20. Join the chip's mesh to every M9 stripe.
 
 The static drops of the two levels add, so the specification's limit of 2% on each rail
 is shared out as 1.0% in the lane grid and 1.0% in the top grid, with 1.5 mW counted for
@@ -71,27 +73,27 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.36%, 2.54 mV (W19)  0.27%, 1.88 mV (W19)  the lane's 75 pin shapes on M6
-top      1.0%      0.67%, 4.72 mV (W20)  0.64%, 4.47 mV (W20)  the 62 M9 stripes of the net
+lane     1.0%      0.29%, 2.04 mV (W21)  0.45%, 3.15 mV (W21)  the lane's 75 pin shapes on M6
+top      1.0%      0.68%, 4.77 mV (W22)  0.65%, 4.52 mV (W22)  the 62 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
 All four figures are estimates, because they rest on the SRAM's typical-only power model.
-The top's analysis draws each lane's current, at the 59.7 mW of W19, from the middle of
+The top's analysis draws each lane's current, at the 60.1 mW of W21, from the middle of
 the lane's M6 straps, which is why the top stands extra M7 straps at each lane's middle
 and runs M8 every 10 um.
 
 The power below is at TT from the activity of each level's testbench in the functional
 mode. The lane's activity is that of its sustained ``drain`` run. The lane's figure counts
-each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR analysis, 25.9 mW for the six
-(W19).
+each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR analysis, 26.0 mW for the six
+(W21).
 
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
 top's own logic     top bench, sustained workload, 34.5 us      24.9 mW                  W20
-one lane            lane bench, sustained ``drain`` run, 49.9   59.7 mW (estimate)       W19
+one lane            lane bench, sustained ``drain`` run, 49.9   60.1 mW (estimate)       W21
                     us
-whole block         top and eight lanes added                  502.4 mW (estimate)      W19, W20
+whole block         the top's 24.9 mW and eight lanes added    505.7 mW (estimate)      W20, W21
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -113,13 +115,14 @@ the clock pin. The chip's registers that talk to the block must therefore be clo
 mean arrival later than the block's clock pin. Give the chip's clock tree each clock pin of
 the block as a sink with the insertion delay below, so that the tree balances the block's
 registers against the chip's own. The Liberty models hold the same insertion inside their
-arcs. The figures are the mean arrivals at the top's registers in W20.
+arcs. The figures below were measured on K20, one corner a timing session, with the lanes'
+models of that corner and the procedure that the constraints use to find their reference.
 
 ============ ============ ============ ============
 clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      533.3 ps     431.7 ps     373.1 ps
-``ring_clk`` 531.2 ps     435.6 ps     379.9 ps
+``clk``      511.5 ps     411.7 ps     354.4 ps
+``ring_clk`` 519.5 ps     415.8 ps     355.9 ps
 ============ ============ ============ ============
 
 These are the mean arrivals at the top's registers, midway between early and late, that
@@ -128,28 +131,28 @@ the port budgets count from.
 In scan shift the block's constraints take both clock pins at the same time. Deliver
 ``clk`` and ``ring_clk`` from the tester's clock with the same arrival at the two pins of
 each copy, because the top's shift timing leaves no allowance for an offset between them.
-Inside the block ``ring_clk`` reaches the lane pins 30.9 to 32.8 ps after ``clk`` (K19,
-own check in S6). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to
+Inside the block ``ring_clk`` reaches the lane pins 19.6 to 26.9 ps after ``clk`` (own
+check on K20). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to
 60 ps after ``clk`` at their pins.
 
-The clock trees give these late arrivals at SS (own checks in S6, K19 for the top and
-L10 for the lane):
+The clock trees give these late arrivals at SS (own checks on K20 for the top and L11 for
+the lane):
 
 =================================== ======================== ======================== ========
 item                                ``clk``                  ``ring_clk``             budget
 =================================== ======================== ======================== ========
-pin to the eight lane clock pins    338.7 to 343.2 ps        369.6 to 375.3 ps        350 ps,
+pin to the eight lane clock pins    336.1 to 345.8 ps        357.2 to 365.6 ps        350 ps,
                                                                                       390 ps
-skew across the lane pins           4.5 ps                   5.8 ps                   20 ps
-lane pin to the last lane register  221.1 ps                 147.6 ps                 230 ps,
+skew across the lane pins           9.7 ps                   8.4 ps                   20 ps
+lane pin to the last lane register  226.3 ps                 182.2 ps                 230 ps,
                                                                                       190 ps
-skew inside a lane                  20.2 ps                  5.0 ps                   40 ps,
-                                                                                      10 ps
-top registers, mean                 539.9 to 577.5, 555.2 ps 519.1 to 550.5, 536.7 ps
-last register through the levels    577.5 ps                 550.5 ps                 600 ps
-skew across both levels             37.9 ps                  38.3 ps                  100 ps
-offset between the levels' means    5.6 ps                   18.7 ps                  40 ps,
-                                                                                      70 ps
+skew inside a lane                  19.1 ps                  12.3 ps                  40 ps,
+                                                                                      15 ps
+top registers, mean                 534.0 to 564.2, 553.4 ps 534.6 to 572.4, 561.5 ps
+last register through the levels    572.1 ps                 572.4 ps                 600 ps
+skew across both levels             38.0 ps                  45.2 ps                  100 ps
+offset between the levels' means    0.3 ps                   21.8 ps                  40 ps,
+                                                                                      65 ps
 =================================== ======================== ======================== ========
 
 Where the budget column gives two figures, the first is that of ``clk`` and the second that
@@ -213,14 +216,14 @@ dropped and counted as an error. What an RRESP other than OKAY does is given und
 that it falls for single cycles whenever a lane's hit buffer gives an SRAM cycle to its
 merge or to a write-back ahead of a key beat. It is never low in two consecutive cycles,
 but it can fall as often as every other cycle, so the controller must hold a beat until
-it is taken. In the sustained workload of W20, ``idx0_rready`` fell 2,766 times in 6,381
+it is taken. In the sustained workload of W22, ``idx0_rready`` fell 2,766 times in 6,381
 beats and ``idx1_rready`` 2,371 times in 5,964 beats, each time for one cycle.
 
 The performance figures assume an index round trip of 150 cycles, and a shorter one
 only helps. A merge pass of fewer than 171 hits (8/7 of the round trip) can wait on the
 memory, which matters for indexes with very short lists (*Dragonera-SLU plan*, "Throughput
 and the index round trip"). On the sustained workload with a 150-cycle round trip the
-block merges 7,708 hits every 1,000 cycles (W20). Place the map and key arrays at 4 KB
+block merges 7,708 hits every 1,000 cycles (W22). Place the map and key arrays at 4 KB
 aligned bases, since MAP_BASE and KEY_BASE hold address bits 33:12.
 
 Read stream and candidates
@@ -260,7 +263,7 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside. The functional
 registers take their resets synchronously, so both clocks must run while the resets are
 low. Hold ``rst_n`` low for at least 10 ``clk`` cycles and ``ring_rst_n`` for at least 10
-``ring_clk`` cycles. The four-state reset simulation of K19 (own check in S6) starts from
+``ring_clk`` cycles. The four-state reset simulation of K20 (own check) starts from
 every register and SRAM word unknown, releases each reset after those 10 cycles, and finds
 all nine control outputs known in each of the 200 cycles that follow. Either reset can be
 applied alone.
@@ -290,7 +293,7 @@ Their effects are specified under "Resets" in *Dragonera-SLU interface*.
 
 The top bench applies each reset alone in mid-traffic, ``rst_n`` for 40 ``clk`` cycles and
 ``ring_rst_n`` for 5 ``ring_clk`` cycles, with an access offered through each reset and
-in the first cycle after it ends, and passes (W20). In scan shift ``test_mode`` bypasses
+in the first cycle after it ends, and passes (W22). In scan shift ``test_mode`` bypasses
 the synchronizers, and the resets are timed like the test controls.
 
 Scan test
@@ -306,18 +309,19 @@ block's constraints.
 ==================================== ========================= ============ =====================
 top chains                           registers                 clock        length (flops)
 ==================================== ========================= ============ =====================
-4n, 4n + 1, 4n + 2 (n = 0 to 7)      chains 0 to 2 of lane n   ``clk``      6,865 each
+4n, 4n + 1 (n = 0 to 7)              chains 0 and 1 of lane n  ``clk``      6,872 each
+4n + 2 (n = 0 to 7)                  chain 2 of lane n         ``clk``      6,873
 4n + 3 (n = 0 to 7)                  chain 3 of lane n         ``ring_clk`` 748
 32, 33, 34                           the top's own             ``clk``      2,597, 2,598, 2,598
 35                                   the top's own             ``ring_clk`` 363
 ==================================== ========================= ============ =====================
 
-The chains are built from the RTL at both levels, and the lengths are those of L10 and
-K19 (own checks in S6). They hold 178,900 flops, every register of the block but the
+The chains are built from the RTL at both levels, and the lengths are those of L11 and
+K20 (own checks). They hold 179,076 flops, every register of the block but the
 four asynchronous flops of the top's two reset synchronizers. The longest chain takes
-6,865 shift cycles, 68.7 us at 100 MHz. A shift simulation of the final netlists, with the
+6,873 shift cycles, 68.7 us at 100 MHz. A shift simulation of the final netlists, with the
 lanes' final netlists in the top's, passes every chain with 256 bits compared on each
-(own check in S6).
+(own check on K20 with L11).
 
 =========== ============================== ==============================
 edge        ``scan_in``                    ``scan_out``
@@ -329,7 +333,7 @@ east, M4    none                           24 to 35
 =========== ============================== ==============================
 
 The north and south scan ports sit in the three channels between the lane columns, at
-x = 302.4 to 312.1, 615.4 to 625.2 and 928.8 to 938.5 um (K19).
+x = 302.4 to 312.1, 615.4 to 625.2 and 928.8 to 938.5 um (K20).
 
 Hand-off views
 --------------
@@ -371,17 +375,17 @@ its own buffer. The port delays name a register clock pin inside the block as th
 reference, so the SDC files can only be read with the block's netlist linked.
 
 The cell ``fakeram_256x64`` is empty in both GDS files, because the kit has no layout for
-the SRAM. The clock-layer reports of both levels are empty (L10 and K19, Y5).
+the SRAM. The clock-layer reports of both levels are empty (L11 and K20, Y6).
 
 The read-back (``flow/checks/read_back.tcl``) opens each level at SS, TT and FF in a
 session of its own, from the hand-off folder alone, and the top with the lane's hand-off
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of L10 and K19 (Y5), all nine items passed for both
+every object found. On the views of L11 and K20 (Y6), all nine items passed for both
 levels at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
 and requires the read-back to fail on that net alone. It did so on the views of L3, and
-``make handoff`` does not run it, so it was not run on the views of L10.
+``make handoff`` does not run it, so it was not run on the views of L11.
 After the read-back, ``make handoff-check`` compares the lane's timing models with the
 timing of the lane's netlist, as the next section describes.
 
@@ -436,17 +440,17 @@ The session keeps the port settings of sign-off, a ``BUFx4_ASAP7_75t_R`` of the 
 library on every input, the clocks included, and 5 fF on every output, and the models
 are looked up at what these give at the pins. Early paths see the pins' smaller
 capacitance, so each slew is taken early and late. On an output the load is the 5 fF
-plus the model's own pin capacitance (0.04 to 5.43 fF, the lane's wire and pins behind
+plus the model's own pin capacitance (0.14 to 5.39 fF, the lane's wire and pins behind
 the pin), because a timing session adds the two and the model's tables count the total.
-The figures of L10 in Y5:
+The figures of L11 in Y6:
 
 ====== ================= ====================== ====================== ================
 corner data inputs       ``clk``, early, late   ``ring_clk``, early,   output loads
                                                 late
 ====== ================= ====================== ====================== ================
-SS     12.7 to 46.6 ps   17.5 and 19.4 ps       18.1 and 20.0 ps       5.04 to 10.43 fF
-TT     8.6 to 30.6 ps    12.0 and 13.1 ps       12.3 and 13.5 ps       5.04 to 10.43 fF
-FF     6.3 to 21.8 ps    9.1 and 10.0 ps        9.4 and 10.2 ps        5.04 to 10.43 fF
+SS     12.7 to 51.5 ps   17.5 and 19.4 ps       17.8 and 19.7 ps       5.14 to 10.39 fF
+TT     8.6 to 33.8 ps    12.0 and 13.2 ps       12.1 and 13.3 ps       5.14 to 10.39 fF
+FF     6.3 to 23.7 ps    9.1 and 10.0 ps        9.2 and 10.1 ps        5.14 to 10.39 fF
 ====== ================= ====================== ====================== ================
 
 The SDC counts the port delays from the mean clock arrival at the registers, but the
@@ -480,16 +484,16 @@ writer leaves out or approximates:
 
    * - source
      - why the figures can differ
-     - allowance on L10 (Y5)
+     - allowance on L11 (Y6)
    * - interpolation
      - The check tables hold eight slews from 0 to about 120 ps on each axis, and the
-       clock to output tables four clock slews at SS and five at TT and FF, and three to
+       clock to output tables four clock slews at SS and five at TT and FF, and four to
        seven loads from the pin's capacitance to 46 or 92 fF, so every lookup falls
        between breakpoints. g is the
        gap at the lookup point between the straight line through the breakpoints on
        either side and the parabola through those and the next breakpoint out, added
        over the table's two axes.
-     - g of at most 0.19 ps on checks, and 0.10 to 2.13 ps on clock to output, whose
+     - g of at most 0.20 ps on checks, and 0.10 to 2.52 ps on clock to output, whose
        load axes step from the pin's capacitance to as far as 23 fF
    * - driver model
      - The writer drives each pin with an ideal ramp, and the session with the BUFx4
@@ -499,8 +503,8 @@ writer leaves out or approximates:
        1.13 for its scan flops (their SS, TT and FF tables between 5 and 60 ps). With
        the wire delay itself, each ps of wire delay allows 3.2 x 0.41 + 1 = 2.31 ps, or
        3.2 x 1.13 + 1 = 4.62 ps, rounded up to 2.4 and 4.7 ps.
-     - w\ :sub:`d` of 0.02 to 5.90 ps, every first cell a buffer, w\ :sub:`c` of
-       0.18 to 0.35 ps
+     - w\ :sub:`d` of 0.02 to 10.94 ps, every first cell a buffer, w\ :sub:`c` of
+       0.18 to 0.32 ps
    * - rounding
      - The models print two decimals.
      - 0.01 ps
@@ -508,13 +512,13 @@ writer leaves out or approximates:
 Two weaknesses follow from this. g is taken from the table under test, so an error at
 one breakpoint widens its own allowance, while a shift of a whole table does not. An
 input with a long wire gets a wide allowance, so a smaller error on it passes.
-``irsp_data[235]`` has the lane's longest input wire (5.9 ps at SS) and an allowance of up
-to 14.7 ps.
+``irsp_data[246]`` has the lane's longest input wire (10.9 ps at SS) and an allowance of up
+to 26.9 ps.
 
 Results
 ~~~~~~~
 
-On the views of L10 (Y5), ``make handoff-compare`` compared 2,372 arcs at each corner
+On the views of L11 (Y6), ``make handoff-compare`` compared 2,372 arcs at each corner
 (408 inputs with setup and hold, 185 outputs with clock to output, 13 and 12 of them on
 ``ring_clk``), and every arc was within its tolerance. The largest differences were the
 following, in ps:
@@ -523,58 +527,61 @@ following, in ps:
 corner setup        hold         late clock to    early clock to    tolerance     outside
                                  output           output
 ====== ============ ============ ================ ================= ============= =======
-SS     1.13         0.90         0.46             0.64              0.54 to 14.72 0
-TT     1.10         0.89         0.33             0.34              0.59 to 14.42 0
-FF     0.59         0.51         0.27             0.28              0.64 to 13.97 0
+SS     1.18         1.12         0.46             0.65              0.54 to 26.88 0
+TT     1.11         1.04         0.44             0.31              0.59 to 25.75 0
+FF     1.18         1.04         0.31             0.29              0.65 to 25.20 0
 ====== ============ ============ ================ ================= ============= =======
 
-The largest setup and hold differences are at ``irsp_data[4]`` at SS and TT and at
-``irsp_data[195]`` at FF, each within an eighth of its allowance. The arc closest to its
-tolerance was the early rising clock to output of ``cand_data[65]`` at SS, 0.40 ps below
-the netlist's against 0.93 ps allowed.
+The largest setup and hold differences are at ``irsp_data[246]`` at every corner, each
+within a twentieth of its allowance. The arc closest to its tolerance was the late falling
+clock to output of ``ring_out_data[4]`` at TT, 0.44 ps above the netlist's against 0.80 ps
+allowed.
 
 ``make handoff-compare-bad`` shifts the rising setup table of ``cand_ready`` by 30 ps in
 a copy of the SS model, and requires the comparison to fail on that arc alone. On the
-views of L10 (Y5) it did, with the arc 29.97 ps above the netlist's against 0.71 ps
+views of L11 (Y6) it did, with the arc 29.97 ps above the netlist's against 0.79 ps
 allowed.
 
 Sign-off state
 --------------
 
-Neither level is signed off. W19 gives SIGNOFF OPEN for the lane and W20 SIGNOFF OPEN for
-the top, and what is open at each level is what ``signoff/pending`` lists: the lane's
-cell count and die area, the top's die area, and the probe latency of both levels. The
-top's levels check is open only because the lane's run is. Every other check that applies
-passes in both runs, and so does every own check of both levels in S6. Slacks of the lane
-and of the flat runs include SRAM paths and are therefore estimates.
+Neither level is signed off. W21 gives SIGNOFF OPEN for the lane, and W22 on the top had
+not finished when these notes were written. What is open at each level is what
+``signoff/pending`` lists: the lane's cell count and die area, the top's die area, and the
+probe latency of both levels. The top's levels check is open because the lane's run is.
+Every other check of W21 passed, and so did every check that W22 had finished, and every
+own check of L11 and K20. Slacks of the lane and of the flat runs include SRAM paths and
+are therefore estimates.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
-whole sign-off                  SIGNOFF OPEN, 26 checks passed,  SIGNOFF OPEN, 27 checks passed,
-                                size and goals open (W19)        levels and goals open (W20)
-cells and outline               90,982 cells against 78,000,     385,607 um2 against 308,558 (W20)
-                                40,582 um2 against 31,813 (W19)
-setup slack, func at SS         +19.3 ps, estimate (W19)         +82.8 ps, estimate (W20)
-hold slack, worst corner        +8.2 ps at FF in both modes,     +8.5 ps at FF in both modes,
-                                estimate (W19)                   estimate (W20)
-router markers                  0 (W19)                          0 (W20)
-DRC                             0 violations in 87 of 434        0 violations in 800 of 4,000
-                                windows (W19)                    windows (W20)
-static IR drop, VDD and VSS     0.36% and 0.27% (W19)            0.67% and 0.64% (W20)
-clock-layer report              empty (L10)                      empty (K19)
-clock insertion and skew        every budget met (L10)           every budget met (K19 with L10)
-flat timing, lane netlists      not applicable                   func SS setup +17.7 ps, func FF hold
-                                                                 +8.2 ps, shift FF hold +8.2 ps, all
-                                                                 estimates (K19 with L10)
+whole sign-off                  SIGNOFF OPEN, 26 checks passed,  not finished when these notes were
+                                size and goals open (W21)        written; levels and goals stay open
+                                                                 (W22)
+cells and outline               91,069 cells against 78,000,     386,277 um2 against 308,558
+                                40,664 um2 against 31,813 (W21)
+setup slack, func at SS         +16.3 ps, estimate (W21)         slack check passed at every corner
+hold slack, worst corner        +7.8 ps at FF in both modes,     and mode (W22); +103.2 ps setup
+                                estimate (W21)                   and +10.0 ps hold in the flow (K20)
+router markers                  0 (W21)                          not finished (W22)
+DRC                             0 violations in 87 of 434        not finished (W22)
+                                windows (W21)
+static IR drop, VDD and VSS     0.29% and 0.45% (W21)            0.68% and 0.65% (W22)
+clock-layer report              empty (L11)                      empty (K20)
+clock insertion and skew        every budget met (L11)           every budget met (K20 with L11)
+flat timing, lane netlists      not applicable                   func SS setup +25.2 ps, func FF hold
+                                                                 +8.3 ps, shift FF hold +8.3 ps, all
+                                                                 estimates (K20 with L11)
 merged hits per 1,000 cycles    1,000 in a loaded pass, 746 with 7,708 on the sustained workload,
-                                short lists (W19)                against at least 7,600 (W20)
+                                short lists (W21)                against at least 7,600 (W22)
 probe latency                   8,750 cycles on the ``drain``    1,744 cycles on the workload, 27 to
-                                run, 158 to 8,750 over the runs, 3,074 over the runs, against 8 (W20)
-                                against 8 (W19)
+                                run, 158 to 8,750 over the runs, 3,074 over the runs, against 8 (W22)
+                                against 8 (W21)
 =============================== ================================ ======================================
 
-The clock-layer, insertion and flat timing rows are own checks in S6. The flat timing reads
+The clock-layer, insertion and flat timing rows are own checks on L11 and K20, and the
+other rows are of W21 and W22. The flat timing reads
 constraints written in a session of the top with the lane views of the same corner, as the
 top's sign-off reads them.
 
@@ -598,7 +605,7 @@ What was not checked
 - ``make handoff-check`` does not read the GDS files. The sign-off DRC ran on a sample of
   windows, and LVS traced metal and vias to the cells' pins without extracting devices,
   because the kit has no LVS deck. Both took the SRAM as a black box of its abstract
-  pins, and the top's LVS did not look inside the lanes, which W19 checked. The kit has
+  pins, and the top's LVS did not look inside the lanes, which W21 checked. The kit has
   no antenna rules.
 - The SRAM has a typical-only timing view, derated by 10% each way with ageing on top.
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
@@ -610,18 +617,18 @@ What was not checked
   netlist.
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its sustained
-  ``drain`` run (W19), and the block's figure counts each lane at W19's figure.
+  ``drain`` run (W21), and the block's figure counts each lane at W21's figure.
 - Neither IR analysis includes the chip's grid.
 - Flat timing of the top with its lanes ran at SS and FF. Hold at TT was judged at each
   level alone, in its sign-off run.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
   simulation of the final netlists, with 256 bits through each chain. Capture with
   ``test_mode`` at 1 was not simulated.
-- The top's crossing check does not see inside the lanes, which W19 checked, and neither
+- The top's crossing check does not see inside the lanes, which W21 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so
   a shorter reset from an unknown state was not simulated.
 - The lane bench's cache run bounds how many second-pass lookups may miss, from the
   model's count of lookups that share a set with a repeated bucket, but does not check
   which lookups missed.
-- ``make handoff-check-bad`` was not run on the views of L10 (see "Hand-off views").
+- ``make handoff-check-bad`` was not run on the views of L11 (see "Hand-off views").

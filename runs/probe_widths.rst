@@ -112,9 +112,11 @@ Sign-off
 --------
 
 W21 and W22 are ``make signoff-run-seed_lane`` and ``make signoff-run-dragonera`` with
-``SIGNOFF_FLAGS=--record`` on the working build of L11 and K20, at ``a882384``. They did
-not run on a clean clone. The pending rows that W21 quoted were those of the earlier
-layout, since the rows were brought to L11's figures while it ran.
+``SIGNOFF_FLAGS=--record`` on the working build of L11 and K20, with the tree at
+``a882384`` apart from the documents and ``signoff/pending``. They did not run on a clean
+clone. W22 began before W21 had ended, and its power check read W21's lane power. The
+reasons of the pending rows that W21 quoted were those of the earlier layout, since the
+rows were brought to L11's figures while it ran.
 
 W21, the lane::
 
@@ -144,3 +146,31 @@ router markers, DRC        0, clean on 87 of 434 windows
 
 The two surviving mutants are those of W19, at ``hit_buffer.sv`` line 896 and
 ``minimizer_unit.sv`` line 373, which still have no test.
+
+W22, the top, on the lane GDS and RTL of W21, had not finished when this record was
+written: 5,300 s into the run its DRC was at window 388 of 800, and its router, clock,
+constraint, levels and goals checks had not reported. Every check that had finished
+passed::
+
+    PASS  gatesim      18 of 18 items passed, 474 s
+    PASS  mutants      2 of 2 items passed, 1848 s
+    PASS  lvs          7 of 7 items passed, 3436 s
+    PASS  power        4 of 4 items passed, 3750 s
+            note: each seed_lane counts with the 60.12 mW of its own run
+    PASS  ir           2 of 2 items passed, 4988 s
+    PASS  slack        45 of 45 items passed, 5306 s
+    PASS  corners      11 of 11 items passed, 5306 s
+
+========================== ==========================================================
+figure                     W22, so far
+========================== ==========================================================
+IR drop                    0.68% on VDD (4.77 mV), 0.65% on VSS (4.52 mV)
+throughput                 7,708 merged hits per 1,000 cycles
+probe latency              1,744 cycles in ``workload``, 27 to 3,074 over the runs
+mutants                    28 of 30 and 18 of 20
+========================== ==========================================================
+
+The top's survivors are those of W20: ``clock_gate.sv`` line 10 (lane 3's hold gate test
+enable), ``head_stamp`` bit 7 of lane 1's probe, ``hit_buffer.sv`` line 1164 and
+``vote_unit.sv`` line 297. None has a test yet. The top bench's figures equal W20's, since
+the RTL changes nothing at ``MERGE_FANIN`` 16 below the saturation of LATENCY.

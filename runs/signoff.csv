@@ -32,19 +32,19 @@ dragonera_eco1,wire_length_um,832627
 seed_lane,bench_loaded_merged_per_kcycle,1000
 seed_lane,bench_probe_latency_cycles,8750
 seed_lane,bench_short_list_hits_per_kcycle,746
-seed_lane,cell_area_um2,17456.1
-seed_lane,core_area_um2,40419.6
-seed_lane,die_area_um2,40582.3
+seed_lane,cell_area_um2,17564.3
+seed_lane,core_area_um2,40501
+seed_lane,die_area_um2,40663.6
 seed_lane,excepted_endpoints,964
 seed_lane,exceptions,5
-seed_lane,hold_slack_ns,0.00819
+seed_lane,hold_slack_ns,0.007813
 seed_lane,max_delays_ns,1
 seed_lane,period_ns,1
-seed_lane,power_mw,59.6911
-seed_lane,setup_slack_ns,0.019287
-seed_lane,synth_cells,91889
-seed_lane,timed_endpoints,86624
-seed_lane,wire_length_um,623709
+seed_lane,power_mw,60.1172
+seed_lane,setup_slack_ns,0.016288
+seed_lane,synth_cells,92090
+seed_lane,timed_endpoints,86712
+seed_lane,wire_length_um,660618
 seed_lane_eco1,bench_loaded_merged_per_kcycle,1000
 seed_lane_eco1,bench_probe_latency_cycles,2
 seed_lane_eco1,bench_short_list_hits_per_kcycle,733

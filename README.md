@@ -9,28 +9,34 @@ buffer, and votes on the diagonals to emit candidate loci on a 128-bit link. The
 targets ASAP7 at 1.0 GHz at the slow corner under a ten-year long-life grade, with 48
 SRAM macros.
 
-![Routed top level (K19): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
+![Routed top level (K20): eight lanes in two rows around the spine](doc/images/dragonera_routed.png)
 
 ## Status
 
 The current design merges 8 lists a pass (`MERGE_FANIN` 16, the smallest fan-in that the
 requirements accept; release 1.1 merged 4), times LATENCY (0x1A) from the probe's lookup
-of a cache hit as the requirements time the probe latency, and carries release 1.1's
-CAPPED counter (0x1B) in its RTL. Both levels were laid out again from the RTL. One `make
-signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of `c3e2282` with an empty
-build folder (S6) rebuilt the lane L10 and the top K19 byte for byte as the working build
-made them, and ran the whole sign-off of both levels and every own check of both:
+of a cache hit as the requirements time the probe latency and saturates it at 65535, and
+carries release 1.1's CAPPED counter (0x1B) in its RTL. The lane also builds and passes
+its bench at `MERGE_FANIN` 64 (32 lists), the largest fan-in that the requirements accept
+(`make bench-seed_lane-fanin64`). Both levels were laid out again from the RTL of
+`d19a6c3`: the lane L11 and the top K20, in the working build at the flow of `a882384`.
+The whole sign-off of each level was run on them with `make signoff-run-seed_lane` and
+`make signoff-run-dragonera` (`SIGNOFF_FLAGS=--record`), and every own check of both levels
+with `make checks-seed_lane checks-dragonera check-seed_lane check-dragonera`:
 
-- `seed_lane` (W19): SIGNOFF OPEN, 26 checks passed and two open, size and goals, both on
-  rows of `signoff/pending`: setup +19.3 ps, hold +8.2 ps (FF), drop 0.36% on VDD and 0.27%
-  on VSS against the lane's 1.0% share, power 59.7 mW on the sustained `drain` run, no
-  router marker, DRC clean on 87 windows, gate simulation from three random starts and all
-  ones, coverage 99.6% and 99.5%, mutants 28 of 30 and 20 of 20.
-- `dragonera` (W20): SIGNOFF OPEN, 27 checks passed and two open, goals (on rows of
-  `signoff/pending`) and levels, which is open because the lane's run is: setup +82.8 ps,
-  hold +8.5 ps (FF), drop 0.67% on VDD and 0.64% on VSS, power 502.4 mW on the top's
-  `workload` with each lane at its `drain` figure, no router marker, DRC clean on 800
-  windows, LVS, 7,708 merged hits per 1,000 cycles, mutants 28 of 30 and 18 of 20.
+- `seed_lane` (W21): SIGNOFF OPEN, 26 checks passed and two open, size and goals,
+  both on rows of `signoff/pending`: setup +16.3 ps, hold +7.8 ps (FF), drop 0.29%
+  on VDD and 0.45% on VSS against the lane's 1.0% share, power 60.1 mW on the
+  sustained `drain` run, no router marker, DRC clean on 87 windows, gate simulation
+  from three random starts and all ones, coverage 99.6% and 99.3%, mutants 28 of 30 and 20 of 20.
+- `dragonera` (W22): not finished when this README was written, 5,300 s into the run with
+  its DRC at window 388 of 800 and its router, clock and constraint checks still to come.
+  Every check it had finished passed: design, structure, size, equivalence, bench,
+  placement, coverage, RTL, gate simulation, crossings, mutants (28 of 30 and 18 of 20),
+  grid, macros, LVS, power, IR drop (0.68% on VDD and 0.65% on VSS), electrical,
+  parasitics, slack at every corner and mode, and corners. The workload merges 7,708 hits
+  per 1,000 cycles. The run cannot end in PASS, since goals and levels stay open on the
+  rows of `signoff/pending`, and its verdict is not recorded here.
 - every own check of both levels passed: scan shift through the 4 and 36 chains, four-state
   reset, an empty clock-layer report at both levels, every insertion and skew budget
   through the hierarchy, SLVT, flat timing of the top with its lanes in both modes at SS and
@@ -42,15 +48,14 @@ What is not signed off, with the rows of `signoff/pending`:
   first request at 8 cycles. Acceptance keeps minimizer order, so that windows, passes and
   candidates do not depend on what the cache holds, and a cache hit therefore waits behind
   every older miss (about one map round trip) and, when its list opens a pass, for the other
-  half to be merged. LATENCY, which now times the requirement's
-  interval, gives 8,750 cycles in the lane's sustained `drain` run (158 to 8,750 over the
-  lane's runs, W19) and 1,744 in the top's `workload` (3,074 the largest over the runs, W20). The plan's bound of 8 cycles holds only from acceptance,
-  where an assertion checks it. The two requirements conflict, and the design keeps the
-  order.
-- The lane's size. Synthesis gives 91,895 cells against the 78,000 that sign-off allows
+  half to be merged. LATENCY gives 8,750 cycles in the lane's sustained `drain` run
+  (158 to 8,750 over the lane's runs, W21) and 1,744 in the top's `workload` (3,074 the largest
+  over the runs, W22). The plan's bound of 8 cycles holds only from acceptance, where an
+  assertion checks it. The two requirements conflict, and the design keeps the order.
+- The lane's size. Synthesis gives 92,096 cells against the 78,000 that sign-off allows
   (1.5 times the locked 52,000). The lock was set at `MERGE_FANIN` 8.
-- The outlines. At the required 52% utilization the lane is 301.212 x 134.730 um (40,582
-  um2, against the locked 31,813) and the strip 1,240.812 x 310.770 um (385,607 um2,
+- The outlines. At the required 52% utilization the lane is 301.212 x 135.000 um (40,664
+  um2, against the locked 31,813) and the strip 1,240.812 x 311.310 um (386,277 um2,
   against 308,558), still 4:1. The locked figures are those of `MERGE_FANIN` 8.
 - The top's levels check, which needs the lane's run to say PASS.
 
@@ -62,55 +67,56 @@ run against the top's abstract; the sign-off DRC ran on a sample of windows and 
 metal and vias to the cells' pins, because the kit has no LVS deck; the SRAM has a
 typical-only timing view, so every slack through an SRAM path and every power and IR
 figure is an estimate; power covers the functional mode only. The full list is in
-`doc/integration.rst` under "What was not checked". Mutants that survive the benches have no test yet: at the lane
-`hit_buffer.sv` line 896 and `minimizer_unit.sv` line 373; at the top `clock_gate.sv`
-line 10, the new `head_stamp` bit 7 of lane 1's probe, `hit_buffer.sv` line 1164 and
-`vote_unit.sv` line 297.
+`doc/integration.rst` under "What was not checked". Mutants that survive the benches have
+no test yet: at the lane `hit_buffer.sv` line 896 and
+`minimizer_unit.sv` line 373; at the top `clock_gate.sv` line 10, `head_stamp` bit 7 of
+lane 1's probe, `hit_buffer.sv` line 1164 and `vote_unit.sv` line 297. W21 and W22 ran on the working build, not on a clean clone. The flow
+rebuilt L11 and K20 with the same figures after L12 and K21, and clean clones rebuilt
+earlier layouts byte for byte, but no clean clone has rebuilt L11 and K20.
 
 The lane's outline follows its synthesized area at 52%, widened so that the lane columns
 stand a whole number of the top's M7 strap pitches apart, as `doc/plan.rst` derives under
-"Sizes and floorplan". How the layout was closed, and the runs before it, are in
-`runs/fanin16.rst`.
+"Sizes and floorplan". How the layout of fan-in 16 was closed is in `runs/fanin16.rst`.
 
-![Routed lane (L10): the six SRAMs along the north edge, the pins on the south edge](doc/images/seed_lane_routed.png)
+![Routed lane (L11): the six SRAMs along the north edge, the pins on the south edge](doc/images/seed_lane_routed.png)
 
-The runs behind the figures are rows of `runs/README.rst`, recorded in `runs/fanin16.rst`.
-W19 and W20 are S6's two sign-off runs, and its own checks ran on the L10 and K19 that it
-built. Y5 is `make handoff` on the working build, whose databases equal S6's: it built the 22
-views of both levels, read every one back at SS, TT and FF, found the lane's models within
-tolerance on all 7,116 arcs, and saw the comparison fail on a shifted arc alone. The CI trial, `.ci/run` on a fresh
-clone of `5e44eea` with an empty HOME, passed in 1,231 s while S6 ran beside it; the later
-commits change only `runs/`, the README and the documents.
+The runs behind the figures are rows of `runs/README.rst`, recorded in
+`runs/probe_widths.rst`. Y6 is `make handoff` on the same build: it built the 22 views of
+both levels, read every one back at SS, TT and FF, found the lane's models within tolerance
+on all 7,116 arcs, and saw the comparison fail on a shifted arc alone. The CI trial,
+`.ci/run` on a fresh clone of `a882384` with an empty HOME, passed in 1,548 s while W21 ran
+beside it. The later commits change only `runs/`, `signoff/pending`, the README and the
+documents.
 
-Every measured figure in the table comes from S6 and its runs on commit `c3e2282`; the
-uncertainty row is checked by the early sign-off run of CI on the same constraints.
+Every measured figure in the table comes from W21, W22, the flow's reports and the own checks on L11 and K20;
+the uncertainty row is checked by the early sign-off run of CI on the same constraints.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +19.3 ps, top +82.8 ps, at sign-off | W19, W20 |
-| hold | at every corner, FF on fresh silicon | lane +8.2 ps, top +8.5 ps (FF), at sign-off | W19, W20 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +16.3 ps at sign-off; top +103.2 ps in the flow's final report, and W22's slack check passed | W21, K20, W22 |
+| hold | at every corner, FF on fresh silicon | lane +7.8 ps (FF) at sign-off; top +10.0 ps (FF) in the flow's final report, and W22's slack check passed | W21, K20, W22 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels; in scan shift the lanes add 60 ps and 20 ps between their two clocks | early sign-off in CI |
-| merge fan-in | 8 to 32 lists | 8 lists in a first pass, 7 and the carried run in a later one (`MERGE_FANIN` 16); the top's `window` run merges 8 lists in one pass | W20 |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,708 | W20, top `workload` |
-| probe latency | a cache hit at the request port within 8 cycles of its lookup | **not met**: lane 8,750 cycles, top 1,744 (in `signoff/pending`) | W19, W20 |
-| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W19, lane `drain` |
-| lane size | about 26,000 cells (locked at 52,000, 78,000 in synthesis) | **over**: 91,889 cells, 21,343 flops (in `signoff/pending`) | W19 (synthesis) |
-| top's own logic | about 16,000 cells | 27,354 cells | W20 (synthesis) |
-| lane utilization | 52% | 51.7% as derived; 53.9% in the routed lane, within the check's 52 +- 3% | L10 (floorplan check in S6) |
-| channels between lanes | at most 12 um | 11.988 um | K19 (floorplan check in S6) |
-| outline | 4:1 strip (locked at 308,558 um2, lane 31,813 um2) | 1,240.8 x 310.8 um (3.99:1), 385,607 um2; lane 301.2 x 134.7 um, 40,582 um2; **over** the locked areas (in `signoff/pending`) | W19, W20 |
-| SLVT share | at most 35% of cells | 5.1% in the lane, 4.3% at the top | L10, K19 (own check in S6) |
-| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W19, W20 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 577.5 ps and 37.9 ps; ring_clk 550.5 ps and 38.3 ps | L10, K19 (own check in S6) |
-| clock wires below M5 in a lane or M6 at the top | none | none at either level | L10, K19 (own check in S6) |
-| flat timing of the top with its lanes | both modes at SS and FF | setup +17.7 ps, hold +8.2 ps in both modes at FF | K19 with L10 (own check in S6) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L10, K19 (floorplan check in S6) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.36%, top 0.67% | W19, W20 |
-| power | not bounded | lane 59.7 mW on its sustained `drain` run; block 502.4 mW on the top's `workload` | W19, W20 |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W20 |
-| coverage | 90% of lines and branches | lane 99.6% and 99.5%, top 99.1% and 98.8% | W19, W20 |
-| mutants | 26 of 30 and 14 of 20 | lane 28 and 20, top 28 and 18 | W19, W20 |
-| derated sign-off at both levels | SIGNOFF PASS | **open** at both levels, SIGNOFF OPEN on the rows of `signoff/pending` | W19, W20 |
+| merge fan-in | 8 to 32 lists | 8 lists in a first pass, 7 and the carried run in a later one (`MERGE_FANIN` 16); the top's `window` run merges 8 lists in one pass; the lane bench also passes at `MERGE_FANIN` 64 | W22; `make bench-seed_lane-fanin64` |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,708 | W22, top `workload` |
+| probe latency | a cache hit at the request port within 8 cycles of its lookup | **not met**: lane 8,750 cycles, top 1,744 (in `signoff/pending`); LATENCY saturates at 65535 (`latency_limit` run) | W21, W22 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W21, lane `drain` |
+| lane size | about 26,000 cells (locked at 52,000, 78,000 in synthesis) | **over**: 92,096 cells from synthesis, 91,069 with buffers and ties aside, 21,365 flops (in `signoff/pending`) | W21 (size) |
+| top's own logic | about 16,000 cells | 27,354 cells | W20 (synthesis; the top's RTL is unchanged) |
+| lane utilization | 52% | 51.8% as derived; 54.1% in the routed lane, within the check's 52 +- 3% | L11 (floorplan check) |
+| channels between lanes | at most 12 um | 11.988 um | K20 (floorplan check) |
+| outline | 4:1 strip (locked at 308,558 um2, lane 31,813 um2) | 1,240.8 x 311.3 um (3.99:1), 386,277 um2; lane 301.2 x 135.0 um, 40,664 um2; **over** the locked areas (in `signoff/pending`) | W21, W22 |
+| SLVT share | at most 35% of cells | 3.3% in the lane, 3.8% at the top | L11, K20 (own check) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W21, W22 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.1 ps and 38.0 ps; ring_clk 572.4 ps and 45.2 ps | L11, K20 (own check) |
+| clock wires below M5 in a lane or M6 at the top | none | none at either level | L11, K20 (own check) |
+| flat timing of the top with its lanes | both modes at SS and FF | setup +25.2 ps in `func` at SS, hold +8.3 ps in both modes at FF | K20 with L11 (own check) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L11, K20 (floorplan check) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.29%, top 0.68% | W21, W22 |
+| power | not bounded | lane 60.1 mW on its sustained `drain` run; W22's power check passed, its block figure is not recorded here | W21, W22 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W22 |
+| coverage | 90% of lines and branches | lane 99.6% and 99.3%; top passed in W22, figure not recorded here | W21, W22 |
+| mutants | 26 of 30 and 14 of 20 | lane 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | W21, W22 |
+| derated sign-off at both levels | SIGNOFF PASS | **open** at both levels: SIGNOFF OPEN on the rows of `signoff/pending` for the lane; the top's run was not finished, and its goals and levels stay open | W21, W22 |
 
 ## Release 1.1
 
@@ -162,7 +168,8 @@ in `doc/integration.rst`.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off checks of the
-design description, the benches, coverage and mutants of both levels, the lane's flow
+design description, the benches, coverage and mutants of both levels, the lane bench at
+`MERGE_FANIN` 16 and 64 with its `latency_limit` run, the lane's flow
 through placement, an equivalence proof of the placed lane against its RTL, the early
 sign-off run of the constraints of both levels, and the floorplan and scan check (also on
 a bad input, where it must fail).
@@ -170,7 +177,7 @@ a bad input, where it must fail).
 | command | what it does |
 |---|---|
 | `make ci` | the checks above |
-| `make bench` | both testbenches in Verilator |
+| `make bench` | both testbenches in Verilator, the lane's also built at `MERGE_FANIN` 64 (`make bench-seed_lane-fanin64`), with the lane's `latency_limit` run that sign-off leaves out |
 | `make model` | the two protocol models (needs Debian's `rumur`) |
 | `make place-seed_lane`, `make place-dragonera` | synthesis to placement of a level |
 | `make gds-seed_lane`, `make gds-dragonera` | a level through clock tree, routing and the final stage to GDS |
