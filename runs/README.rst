@@ -126,4 +126,6 @@ probe_widths.rst   seed_lane, L11 at d19a6c3 final        12.8     0          8.
 probe_widths.rst   dragonera, K20 on L11     final        103.2    0          10.0               0     332,828
 probe_widths.rst   seed_lane, L12 at 06e6d53 final        12.8     0          8.3                0
 probe_widths.rst   dragonera, K21 on L12     final        48.9     0          10.3               0     333,021
+clean_signoff.rst  seed_lane, L11 in S7      final        12.8     0          8.3                0     21,908
+clean_signoff.rst  dragonera, K20 in S7      final        103.2    0          10.0               0     332,828
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

@@ -174,3 +174,6 @@ The top's survivors are those of W20: ``clock_gate.sv`` line 10 (lane 3's hold g
 enable), ``head_stamp`` bit 7 of lane 1's probe, ``hit_buffer.sv`` line 1164 and
 ``vote_unit.sv`` line 297. None has a test yet. The top bench's figures equal W20's, since
 the RTL changes nothing at ``MERGE_FANIN`` 16 below the saturation of LATENCY.
+
+Both sign-off runs were made again to their end, on a clean clone, in S7
+(``runs/clean_signoff.rst``).
