@@ -15,12 +15,12 @@ with the carried run in a later one), and the probe sizes its count of free merg
 and holds at 65,535 once a wait reaches that count, and the CAPPED counter (0x1B) is part
 of the RTL. Both levels were laid out again from that RTL with the flow of ``a882384``.
 Figures name the run that made them, as recorded under ``runs/``. L11 is the routed lane
-and K20 the routed top, both made in the working build (``runs/probe_widths.rst``), and the
-own checks of both levels were run on them there. Y6 is ``make handoff`` on the build of
-L11 and K20. L11 and K20 have not been rebuilt from a clean checkout.
+and K20 the routed top (``runs/probe_widths.rst``). S7 is ``make signoff`` on a clean clone
+of ``b0e37f3`` (``runs/clean_signoff.rst``): it rebuilt L11 and K20 from the tree, ran the
+whole sign-off of the lane (W23) and then of the top (W24), and then the own checks of
+both levels. Y7 is ``make handoff`` and ``make handoff-check-bad`` on the build of S7.
 
-Neither level is signed off (see "Sign-off state"). W21 and W22 are the whole sign-off runs
-of the lane and the top on L11 and K20, made in the working build.
+Neither level is signed off (see "Sign-off state").
 
 Release 1.0 (commit ``fe088a9``) was the design at ``MERGE_FANIN`` 8, and release 1.1
 (commit ``2009688``) added CAPPED to the routed lane of release 1.0 by ECO 1 and kept its
@@ -73,27 +73,27 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.29%, 2.04 mV (W21)  0.45%, 3.15 mV (W21)  the lane's 75 pin shapes on M6
-top      1.0%      0.68%, 4.77 mV (W22)  0.65%, 4.52 mV (W22)  the 62 M9 stripes of the net
+lane     1.0%      0.29%, 2.04 mV (W23)  0.45%, 3.14 mV (W23)  the lane's 75 pin shapes on M6
+top      1.0%      0.68%, 4.77 mV (W24)  0.65%, 4.52 mV (W24)  the 62 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
 All four figures are estimates, because they rest on the SRAM's typical-only power model.
-The top's analysis draws each lane's current, at the 60.1 mW of W21, from the middle of
+The top's analysis draws each lane's current, at the 60.1 mW of W23, from the middle of
 the lane's M6 straps, which is why the top stands extra M7 straps at each lane's middle
 and runs M8 every 10 um.
 
 The power below is at TT from the activity of each level's testbench in the functional
 mode. The lane's activity is that of its sustained ``drain`` run. The lane's figure counts
 each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR analysis, 26.0 mW for the six
-(W21).
+(W23). The top's run counts each lane at the lane's own figure.
 
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
-top's own logic     top bench, sustained workload, 34.5 us      24.9 mW                  W20
-one lane            lane bench, sustained ``drain`` run, 49.9   60.1 mW (estimate)       W21
+top's own logic     top bench, sustained workload, 34.5 us      24.8 mW                  W24
+one lane            lane bench, sustained ``drain`` run, 49.9   60.1 mW (estimate)       W23
                     us
-whole block         the top's 24.9 mW and eight lanes added    505.7 mW (estimate)      W20, W21
+whole block         the top's workload, each lane at 60.1 mW   505.8 mW (estimate)      W24
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -216,14 +216,14 @@ dropped and counted as an error. What an RRESP other than OKAY does is given und
 that it falls for single cycles whenever a lane's hit buffer gives an SRAM cycle to its
 merge or to a write-back ahead of a key beat. It is never low in two consecutive cycles,
 but it can fall as often as every other cycle, so the controller must hold a beat until
-it is taken. In the sustained workload of W22, ``idx0_rready`` fell 2,766 times in 6,381
+it is taken. In the sustained workload of W24, ``idx0_rready`` fell 2,766 times in 6,381
 beats and ``idx1_rready`` 2,371 times in 5,964 beats, each time for one cycle.
 
 The performance figures assume an index round trip of 150 cycles, and a shorter one
 only helps. A merge pass of fewer than 171 hits (8/7 of the round trip) can wait on the
 memory, which matters for indexes with very short lists (*Dragonera-SLU plan*, "Throughput
 and the index round trip"). On the sustained workload with a 150-cycle round trip the
-block merges 7,708 hits every 1,000 cycles (W22). Place the map and key arrays at 4 KB
+block merges 7,708 hits every 1,000 cycles (W24). Place the map and key arrays at 4 KB
 aligned bases, since MAP_BASE and KEY_BASE hold address bits 33:12.
 
 Read stream and candidates
@@ -293,7 +293,7 @@ Their effects are specified under "Resets" in *Dragonera-SLU interface*.
 
 The top bench applies each reset alone in mid-traffic, ``rst_n`` for 40 ``clk`` cycles and
 ``ring_rst_n`` for 5 ``ring_clk`` cycles, with an access offered through each reset and
-in the first cycle after it ends, and passes (W22). In scan shift ``test_mode`` bypasses
+in the first cycle after it ends, and passes (W24). In scan shift ``test_mode`` bypasses
 the synchronizers, and the resets are timed like the test controls.
 
 Scan test
@@ -375,17 +375,18 @@ its own buffer. The port delays name a register clock pin inside the block as th
 reference, so the SDC files can only be read with the block's netlist linked.
 
 The cell ``fakeram_256x64`` is empty in both GDS files, because the kit has no layout for
-the SRAM. The clock-layer reports of both levels are empty (L11 and K20, Y6).
+the SRAM. The clock-layer reports of both levels are empty (L11 and K20, Y7).
 
 The read-back (``flow/checks/read_back.tcl``) opens each level at SS, TT and FF in a
 session of its own, from the hand-off folder alone, and the top with the lane's hand-off
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of L11 and K20 (Y6), all nine items passed for both
-levels at all three corners. ``make handoff-check-bad`` renames one net of the lane's SPEF
-and requires the read-back to fail on that net alone. It did so on the views of L3, and
-``make handoff`` does not run it, so it was not run on the views of L11.
+every object found. On the views of L11 and K20 (Y7), all nine items passed for both
+levels at all three corners. ``make handoff-check-bad``, which ``make handoff`` does not
+run, renames one net of the lane's SPEF and requires the read-back to fail on that net
+alone. On the views of L11 (Y7) it did: the SPEF item failed on ``_000001_`` and the other
+eight items passed.
 After the read-back, ``make handoff-check`` compares the lane's timing models with the
 timing of the lane's netlist, as the next section describes.
 
@@ -442,7 +443,7 @@ are looked up at what these give at the pins. Early paths see the pins' smaller
 capacitance, so each slew is taken early and late. On an output the load is the 5 fF
 plus the model's own pin capacitance (0.14 to 5.39 fF, the lane's wire and pins behind
 the pin), because a timing session adds the two and the model's tables count the total.
-The figures of L11 in Y6:
+The figures of L11 in Y7:
 
 ====== ================= ====================== ====================== ================
 corner data inputs       ``clk``, early, late   ``ring_clk``, early,   output loads
@@ -484,7 +485,7 @@ writer leaves out or approximates:
 
    * - source
      - why the figures can differ
-     - allowance on L11 (Y6)
+     - allowance on L11 (Y7)
    * - interpolation
      - The check tables hold eight slews from 0 to about 120 ps on each axis, and the
        clock to output tables four clock slews at SS and five at TT and FF, and four to
@@ -518,7 +519,7 @@ to 26.9 ps.
 Results
 ~~~~~~~
 
-On the views of L11 (Y6), ``make handoff-compare`` compared 2,372 arcs at each corner
+On the views of L11 (Y7), ``make handoff-compare`` compared 2,372 arcs at each corner
 (408 inputs with setup and hold, 185 outputs with clock to output, 13 and 12 of them on
 ``ring_clk``), and every arc was within its tolerance. The largest differences were the
 following, in ps:
@@ -539,49 +540,51 @@ allowed.
 
 ``make handoff-compare-bad`` shifts the rising setup table of ``cand_ready`` by 30 ps in
 a copy of the SS model, and requires the comparison to fail on that arc alone. On the
-views of L11 (Y6) it did, with the arc 29.97 ps above the netlist's against 0.79 ps
+views of L11 (Y7) it did, with the arc 29.97 ps above the netlist's against 0.79 ps
 allowed.
 
 Sign-off state
 --------------
 
-Neither level is signed off. W21 gives SIGNOFF OPEN for the lane, and W22 on the top had
-not finished when these notes were written. What is open at each level is what
-``signoff/pending`` lists: the lane's cell count and die area, the top's die area, and the
-probe latency of both levels. The top's levels check is open because the lane's run is.
-Every other check of W21 passed, and so did every check that W22 had finished, and every
-own check of L11 and K20. Slacks of the lane and of the flat runs include SRAM paths and
-are therefore estimates.
+Neither level is signed off. W23 gives SIGNOFF OPEN for the lane and W24 SIGNOFF OPEN for
+the top, each run to its end in S7. What is open at each level is what ``signoff/pending``
+lists: the lane's cell count and die area, the top's die area, and the probe latency of
+both levels. The top's levels check is open because the lane's run is. Every other check
+of W23 and W24 passed, and every own check of L11 and K20 in S7. Slacks of both levels and
+of the flat runs include SRAM paths and are therefore estimates; the top's slack is timed
+by the lanes' timing views.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
-whole sign-off                  SIGNOFF OPEN, 26 checks passed,  not finished when these notes were
-                                size and goals open (W21)        written; levels and goals stay open
-                                                                 (W22)
-cells and outline               91,069 cells against 78,000,     386,277 um2 against 308,558
-                                40,664 um2 against 31,813 (W21)
-setup slack, func at SS         +16.3 ps, estimate (W21)         slack check passed at every corner
-hold slack, worst corner        +7.8 ps at FF in both modes,     and mode (W22); +103.2 ps setup
-                                estimate (W21)                   and +10.0 ps hold in the flow (K20)
-router markers                  0 (W21)                          not finished (W22)
-DRC                             0 violations in 87 of 434        not finished (W22)
-                                windows (W21)
-static IR drop, VDD and VSS     0.29% and 0.45% (W21)            0.68% and 0.65% (W22)
-clock-layer report              empty (L11)                      empty (K20)
-clock insertion and skew        every budget met (L11)           every budget met (K20 with L11)
+whole sign-off                  SIGNOFF OPEN, 26 checks passed,  SIGNOFF OPEN, 27 checks passed,
+                                size and goals open (W23)        levels and goals open (W24)
+cells and outline               91,069 cells against 78,000,     386,277 um2 against 308,558 (W24)
+                                40,664 um2 against 31,813 (W23)
+setup slack, func at SS         +16.3 ps, estimate (W23)         +95.6 ps, estimate (W24)
+hold slack, worst corner        +7.8 ps at FF in both modes,     +10.7 ps at FF in both modes,
+                                estimate (W23)                   estimate (W24)
+router markers                  0 (W23)                          0 (W24)
+DRC                             0 violations in 87 of 434        0 violations in 800 of 4,000
+                                windows (W23)                    windows (W24)
+static IR drop, VDD and VSS     0.29% and 0.45% (W23)            0.68% and 0.65% (W24)
+power, functional mode, TT      60.1 mW, estimate (W23)          505.8 mW for the block, estimate (W24)
+coverage, lines and branches    99.6% and 99.3% (W23)            99.1% and 98.7% (W24)
+mutants, all and control        28 of 30 and 20 of 20 (W23)      28 of 30 and 18 of 20 (W24)
+clock-layer report              empty (L11 in S7)                empty (K20 in S7)
+clock insertion and skew        every budget met (L11 in S7)     every budget met (K20 with L11 in S7)
 flat timing, lane netlists      not applicable                   func SS setup +25.2 ps, func FF hold
                                                                  +8.3 ps, shift FF hold +8.3 ps, all
-                                                                 estimates (K20 with L11)
+                                                                 estimates (K20 with L11 in S7)
 merged hits per 1,000 cycles    1,000 in a loaded pass, 746 with 7,708 on the sustained workload,
-                                short lists (W21)                against at least 7,600 (W22)
+                                short lists (W23)                against at least 7,600 (W24)
 probe latency                   8,750 cycles on the ``drain``    1,744 cycles on the workload, 27 to
-                                run, 158 to 8,750 over the runs, 3,074 over the runs, against 8 (W22)
-                                against 8 (W21)
+                                run, 158 to 8,750 over the runs, 3,074 over the runs, against 8 (W24)
+                                against 8 (W23)
 =============================== ================================ ======================================
 
-The clock-layer, insertion and flat timing rows are own checks on L11 and K20, and the
-other rows are of W21 and W22. The flat timing reads
+The clock-layer, insertion and flat timing rows are own checks of S7 on L11 and K20, and
+the other rows are of W23 and W24. The flat timing reads
 constraints written in a session of the top with the lane views of the same corner, as the
 top's sign-off reads them.
 
@@ -605,7 +608,7 @@ What was not checked
 - ``make handoff-check`` does not read the GDS files. The sign-off DRC ran on a sample of
   windows, and LVS traced metal and vias to the cells' pins without extracting devices,
   because the kit has no LVS deck. Both took the SRAM as a black box of its abstract
-  pins, and the top's LVS did not look inside the lanes, which W21 checked. The kit has
+  pins, and the top's LVS did not look inside the lanes, which W23 checked. The kit has
   no antenna rules.
 - The SRAM has a typical-only timing view, derated by 10% each way with ageing on top.
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
@@ -617,18 +620,17 @@ What was not checked
   netlist.
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its sustained
-  ``drain`` run (W21), and the block's figure counts each lane at W21's figure.
+  ``drain`` run (W23), and the block's figure counts each lane at W23's figure.
 - Neither IR analysis includes the chip's grid.
 - Flat timing of the top with its lanes ran at SS and FF. Hold at TT was judged at each
   level alone, in its sign-off run.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
   simulation of the final netlists, with 256 bits through each chain. Capture with
   ``test_mode`` at 1 was not simulated.
-- The top's crossing check does not see inside the lanes, which W21 checked, and neither
+- The top's crossing check does not see inside the lanes, which W23 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so
   a shorter reset from an unknown state was not simulated.
 - The lane bench's cache run bounds how many second-pass lookups may miss, from the
   model's count of lookups that share a set with a repeated bucket, but does not check
   which lookups missed.
-- ``make handoff-check-bad`` was not run on the views of L11 (see "Hand-off views").

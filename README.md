@@ -18,25 +18,23 @@ requirements accept; release 1.1 merged 4), times LATENCY (0x1A) from the probe'
 of a cache hit as the requirements time the probe latency and saturates it at 65535, and
 carries release 1.1's CAPPED counter (0x1B) in its RTL. The lane also builds and passes
 its bench at `MERGE_FANIN` 64 (32 lists), the largest fan-in that the requirements accept
-(`make bench-seed_lane-fanin64`). Both levels were laid out again from the RTL of
-`d19a6c3`: the lane L11 and the top K20, in the working build at the flow of `a882384`.
-The whole sign-off of each level was run on them with `make signoff-run-seed_lane` and
-`make signoff-run-dragonera` (`SIGNOFF_FLAGS=--record`), and every own check of both levels
-with `make checks-seed_lane checks-dragonera check-seed_lane check-dragonera`:
+(`make bench-seed_lane-fanin64`). The layouts are the lane L11 and the top K20, from the
+RTL of `d19a6c3` and the flow of `a882384`. S7, `make signoff SIGNOFF_CORES=13
+SIGNOFF_FLAGS=--record` on a fresh clone of `b0e37f3` with an empty build folder, rebuilt
+both from the tree with the slacks of the working build, ran the whole sign-off of each
+level to its end, and then every own check of both levels:
 
-- `seed_lane` (W21): SIGNOFF OPEN, 26 checks passed and two open, size and goals,
+- `seed_lane` (W23): SIGNOFF OPEN, 26 checks passed and two open, size and goals,
   both on rows of `signoff/pending`: setup +16.3 ps, hold +7.8 ps (FF), drop 0.29%
   on VDD and 0.45% on VSS against the lane's 1.0% share, power 60.1 mW on the
-  sustained `drain` run, no router marker, DRC clean on 87 windows, gate simulation
+  sustained `drain` run, no router marker, DRC clean on 87 of 434 windows, gate simulation
   from three random starts and all ones, coverage 99.6% and 99.3%, mutants 28 of 30 and 20 of 20.
-- `dragonera` (W22): not finished when this README was written, 5,300 s into the run with
-  its DRC at window 388 of 800 and its router, clock and constraint checks still to come.
-  Every check it had finished passed: design, structure, size, equivalence, bench,
-  placement, coverage, RTL, gate simulation, crossings, mutants (28 of 30 and 18 of 20),
-  grid, macros, LVS, power, IR drop (0.68% on VDD and 0.65% on VSS), electrical,
-  parasitics, slack at every corner and mode, and corners. The workload merges 7,708 hits
-  per 1,000 cycles. The run cannot end in PASS, since goals and levels stay open on the
-  rows of `signoff/pending`, and its verdict is not recorded here.
+- `dragonera` (W24): SIGNOFF OPEN, 27 checks passed and two open, levels and goals:
+  setup +95.6 ps, hold +10.7 ps (FF), drop 0.68% on VDD and 0.65% on VSS against the
+  top's 1.0% share, power 505.8 mW for the block on the `workload` run, no router marker,
+  DRC clean on 800 of 4,000 windows, coverage 99.1% and 98.7%, mutants 28 of 30 and 18 of 20,
+  7,708 merged hits per 1,000 cycles. Goals fail on the rows of `signoff/pending`, and
+  levels because the lane's run says OPEN.
 - every own check of both levels passed: scan shift through the 4 and 36 chains, four-state
   reset, an empty clock-layer report at both levels, every insertion and skew budget
   through the hierarchy, SLVT, flat timing of the top with its lanes in both modes at SS and
@@ -49,11 +47,11 @@ What is not signed off, with the rows of `signoff/pending`:
   candidates do not depend on what the cache holds, and a cache hit therefore waits behind
   every older miss (about one map round trip) and, when its list opens a pass, for the other
   half to be merged. LATENCY gives 8,750 cycles in the lane's sustained `drain` run
-  (158 to 8,750 over the lane's runs, W21) and 1,744 in the top's `workload` (3,074 the largest
-  over the runs, W22). The plan's bound of 8 cycles holds only from acceptance, where an
+  (158 to 8,750 over the lane's runs, W23) and 1,744 in the top's `workload` (3,074 the largest
+  over the runs, W24). The plan's bound of 8 cycles holds only from acceptance, where an
   assertion checks it. The two requirements conflict, and the design keeps the order.
-- The lane's size. Synthesis gives 92,096 cells against the 78,000 that sign-off allows
-  (1.5 times the locked 52,000). The lock was set at `MERGE_FANIN` 8.
+- The lane's size. Synthesis gives 92,096 cells, 91,069 with buffers and ties aside, which
+  sign-off holds against 78,000 (1.5 times the locked 52,000). The lock was set at `MERGE_FANIN` 8.
 - The outlines. At the required 52% utilization the lane is 301.212 x 135.000 um (40,664
   um2, against the locked 31,813) and the strip 1,240.812 x 311.310 um (386,277 um2,
   against 308,558), still 4:1. The locked figures are those of `MERGE_FANIN` 8.
@@ -70,9 +68,7 @@ figure is an estimate; power covers the functional mode only. The full list is i
 `doc/integration.rst` under "What was not checked". Mutants that survive the benches have
 no test yet: at the lane `hit_buffer.sv` line 896 and
 `minimizer_unit.sv` line 373; at the top `clock_gate.sv` line 10, `head_stamp` bit 7 of
-lane 1's probe, `hit_buffer.sv` line 1164 and `vote_unit.sv` line 297. W21 and W22 ran on the working build, not on a clean clone. The flow
-rebuilt L11 and K20 with the same figures after L12 and K21, and clean clones rebuilt
-earlier layouts byte for byte, but no clean clone has rebuilt L11 and K20.
+lane 1's probe, `hit_buffer.sv` line 1164 and `vote_unit.sv` line 297.
 
 The lane's outline follows its synthesized area at 52%, widened so that the lane columns
 stand a whole number of the top's M7 strap pitches apart, as `doc/plan.rst` derives under
@@ -81,42 +77,43 @@ stand a whole number of the top's M7 strap pitches apart, as `doc/plan.rst` deri
 ![Routed lane (L11): the six SRAMs along the north edge, the pins on the south edge](doc/images/seed_lane_routed.png)
 
 The runs behind the figures are rows of `runs/README.rst`, recorded in
-`runs/probe_widths.rst`. Y6 is `make handoff` on the same build: it built the 22 views of
-both levels, read every one back at SS, TT and FF, found the lane's models within tolerance
-on all 7,116 arcs, and saw the comparison fail on a shifted arc alone. The CI trial,
-`.ci/run` on a fresh clone of `a882384` with an empty HOME, passed in 1,548 s while W21 ran
-beside it. The later commits change only `runs/`, `signoff/pending`, the README and the
-documents.
+`runs/clean_signoff.rst`; how L11 and K20 came about is in `runs/probe_widths.rst`. Y7 is
+`make handoff` and `make handoff-check-bad` on the build of S7: it built the 22 views of
+both levels, read every one back at SS, TT and FF, found the lane's models within
+tolerance on all 7,116 arcs, and saw the comparison fail on a shifted arc alone and the
+read-back fail on a renamed SPEF net alone. The commits after `b0e37f3` change only `runs/`,
+the README and the documents.
 
-Every measured figure in the table comes from W21, W22, the flow's reports and the own checks on L11 and K20;
+Every measured figure in the table comes from W23, W24 and the own checks of S7 on L11 and K20;
 the uncertainty row is checked by the early sign-off run of CI on the same constraints.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +16.3 ps at sign-off; top +103.2 ps in the flow's final report, and W22's slack check passed | W21, K20, W22 |
-| hold | at every corner, FF on fresh silicon | lane +7.8 ps (FF) at sign-off; top +10.0 ps (FF) in the flow's final report, and W22's slack check passed | W21, K20, W22 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 4% end-of-life derate on 5% OCV | lane setup +16.3 ps, top +95.6 ps at sign-off (the top by the lane's timing views) | W23, W24 |
+| hold | at every corner, FF on fresh silicon | lane +7.8 ps, top +10.7 ps, both at FF | W23, W24 |
 | setup and hold uncertainty | 30 ps and 8 ps | in the constraints of both levels; in scan shift the lanes add 60 ps and 20 ps between their two clocks | early sign-off in CI |
-| merge fan-in | 8 to 32 lists | 8 lists in a first pass, 7 and the carried run in a later one (`MERGE_FANIN` 16); the top's `window` run merges 8 lists in one pass; the lane bench also passes at `MERGE_FANIN` 64 | W22; `make bench-seed_lane-fanin64` |
-| throughput | at least 7,600 merged hits per 1,000 cycles | 7,708 | W22, top `workload` |
-| probe latency | a cache hit at the request port within 8 cycles of its lookup | **not met**: lane 8,750 cycles, top 1,744 (in `signoff/pending`); LATENCY saturates at 65535 (`latency_limit` run) | W21, W22 |
-| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W21, lane `drain` |
-| lane size | about 26,000 cells (locked at 52,000, 78,000 in synthesis) | **over**: 92,096 cells from synthesis, 91,069 with buffers and ties aside, 21,365 flops (in `signoff/pending`) | W21 (size) |
-| top's own logic | about 16,000 cells | 27,354 cells | W20 (synthesis; the top's RTL is unchanged) |
-| lane utilization | 52% | 51.8% as derived; 54.1% in the routed lane, within the check's 52 +- 3% | L11 (floorplan check) |
-| channels between lanes | at most 12 um | 11.988 um | K20 (floorplan check) |
-| outline | 4:1 strip (locked at 308,558 um2, lane 31,813 um2) | 1,240.8 x 311.3 um (3.99:1), 386,277 um2; lane 301.2 x 135.0 um, 40,664 um2; **over** the locked areas (in `signoff/pending`) | W21, W22 |
-| SLVT share | at most 35% of cells | 3.3% in the lane, 3.8% at the top | L11, K20 (own check) |
-| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W21, W22 |
-| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.1 ps and 38.0 ps; ring_clk 572.4 ps and 45.2 ps | L11, K20 (own check) |
-| clock wires below M5 in a lane or M6 at the top | none | none at either level | L11, K20 (own check) |
-| flat timing of the top with its lanes | both modes at SS and FF | setup +25.2 ps in `func` at SS, hold +8.3 ps in both modes at FF | K20 with L11 (own check) |
-| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | L11, K20 (floorplan check) |
-| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.29%, top 0.68% | W21, W22 |
-| power | not bounded | lane 60.1 mW on its sustained `drain` run; W22's power check passed, its block figure is not recorded here | W21, W22 |
-| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W22 |
-| coverage | 90% of lines and branches | lane 99.6% and 99.3%; top passed in W22, figure not recorded here | W21, W22 |
-| mutants | 26 of 30 and 14 of 20 | lane 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | W21, W22 |
-| derated sign-off at both levels | SIGNOFF PASS | **open** at both levels: SIGNOFF OPEN on the rows of `signoff/pending` for the lane; the top's run was not finished, and its goals and levels stay open | W21, W22 |
+| merge fan-in | 8 to 32 lists | 8 lists in a first pass, 7 and the carried run in a later one (`MERGE_FANIN` 16); the top's `window` run merges 8 lists in one pass; the lane bench also passes at `MERGE_FANIN` 64 | W24; `make bench-seed_lane-fanin64` |
+| throughput | at least 7,600 merged hits per 1,000 cycles | 7,708 | W24, top `workload` |
+| probe latency | a cache hit at the request port within 8 cycles of its lookup | **not met**: lane 8,750 cycles, top 1,744 (in `signoff/pending`); LATENCY saturates at 65535 (`latency_limit` run) | W23, W24 |
+| loaded merge | one merged hit every cycle | 1,000 merged hits per 1,000 cycles | W23, lane `drain` |
+| lane size | about 26,000 cells (locked at 52,000, 78,000 in synthesis) | **over**: 92,096 cells from synthesis (92,090 without the six SRAMs), 91,069 with buffers and ties aside, 21,365 flops (in `signoff/pending`) | W23 (size) |
+| top's own logic | about 16,000 cells | 27,354 cells | W24 (size) |
+| lane utilization | 52% | 51.8% as derived; 54.1% in the routed lane, within the check's 52 +- 3% | S7 (floorplan check of L11) |
+| channels between lanes | at most 12 um | 11.988 um | S7 (floorplan check of K20) |
+| outline | 4:1 strip (locked at 308,558 um2, lane 31,813 um2) | 1,240.8 x 311.3 um (3.99:1), 386,277 um2; lane 301.2 x 135.0 um, 40,664 um2; **over** the locked areas (in `signoff/pending`) | W23, W24 |
+| SLVT share | at most 35% of cells | 3.3% in the lane, 3.8% at the top | S7 (own check) |
+| data and clock transition | 120 ps and 60 ps at SS | both levels pass at sign-off | W23, W24 |
+| insertion delay and skew | 600 ps and 100 ps through the hierarchy | clk 572.1 ps and 38.0 ps; ring_clk 572.4 ps and 45.2 ps | S7 (own check) |
+| clock wires below M5 in a lane or M6 at the top | none | none at either level | S7 (own check) |
+| flat timing of the top with its lanes | both modes at SS and FF | setup +25.2 ps in `func` at SS, hold +8.3 ps in both modes at FF | S7 (own check) |
+| routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power | as specified | W23, W24 (routing), S7 (floorplan check) |
+| static IR drop | at most 2% per rail (1% lane, 1% top) | lane 0.29% on VDD and 0.45% on VSS, top 0.68% and 0.65% | W23, W24 |
+| power | not bounded | 505.8 mW for the block on the top's `workload` run (eight lanes at 60.1 mW each on the lane's sustained `drain` run, 24.8 mW of the top's own cells), an estimate | W23, W24 |
+| index-port and link budgets | 400 ps and 450 ps | met in the top's timing | W24 |
+| coverage | 90% of lines and branches | lane 99.6% and 99.3%, top 99.1% and 98.7% | W23, W24 |
+| mutants | 26 of 30 and 14 of 20 | lane 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | W23, W24 |
+| DRC and routing | no violation | no router marker at either level; DRC clean on 87 of the lane's 434 windows and 800 of the top's 4,000 | W23, W24 |
+| derated sign-off at both levels | SIGNOFF PASS | **open** at both levels: SIGNOFF OPEN on the rows of `signoff/pending`, the lane on size and goals, the top on goals and on levels, which needs the lane's PASS | W23, W24 |
 
 ## Release 1.1
 
@@ -190,7 +187,9 @@ Build results go to `build/`. Make it a link to a folder outside the checkout if
 want them to survive a fresh clone. Each stage saves its database and reruns only when
 the content of its inputs changes. The flow is deterministic: a clean clone built the
 same lane and top databases, byte for byte, as the working builds (L6 and K14 in S2, L6
-in S3, L6 and K16 in S4, and L10 and K19 in S6).
+in S3, L6 and K16 in S4, and L10 and K19 in S6). S7 rebuilt L11 and K20 on a new machine, where the
+working build was gone, so its databases were compared by their slacks, equal to the tenth
+of a picosecond, and by the layout pictures, equal pixel for pixel, not byte for byte.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. The synthesis, layout, simulation and equivalence tools that
