@@ -82,7 +82,8 @@ The runs behind the figures are rows of `runs/README.rst`, recorded in
 both levels, read every one back at SS, TT and FF, found the lane's models within
 tolerance on all 7,116 arcs, and saw the comparison fail on a shifted arc alone and the
 read-back fail on a renamed SPEF net alone. The commits after `b0e37f3` change only `runs/`,
-the README and the documents.
+the README and the documents. The CI trial, `.ci/run` on a fresh clone of `2bcc062` with an
+empty HOME, passed in 1,271 s.
 
 Every measured figure in the table comes from W23, W24 and the own checks of S7 on L11 and K20;
 the uncertainty row is checked by the early sign-off run of CI on the same constraints.
