@@ -227,7 +227,7 @@ define bench_level
 	exit $$failed; }
 endef
 
-# The lane's own runs beyond sign-off's twelve
+# The lane's own runs beyond sign-off's thirteen
 # latency_limit waits 70,000 cycles for map reads, which the gate simulations of sign-off
 # would repeat on the netlist, so it runs here alone.
 LANE_MORE_RUNS := +test=latency_limit

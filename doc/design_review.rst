@@ -69,7 +69,7 @@ specification was written, because they change the architecture.
      - serious
      - Pending and active copies, a generation carried with each read, each unit switching
        when the first read of the new generation reaches it.
-     - lane bench run ``apply_inflight``
+     - lane bench runs ``apply_inflight`` and ``apply_twice``
    * - R7
      - The ring had no ``ready``. An access in the first ring cycle after ``ring_rst_n``
        rose was dropped by a station still in reset, and a ring reset mid-access left tail

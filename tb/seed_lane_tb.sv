@@ -134,6 +134,8 @@ module seed_lane_tb;
 
   // Failure report
   string test = "smoke";
+  // The case files that a test reads, where they are another test's
+  string case_name = "";
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s (at %0t ps, cycle %0d)", test, message, $time, cycle);
@@ -201,7 +203,7 @@ module seed_lane_tb;
   endfunction
 
   task automatic load_case();
-    string directory = {"tests/cases/lane/", test};
+    string directory = {"tests/cases/lane/", case_name == "" ? test : case_name};
     read_beats[0] = '1;
     read_table[0] = '1;
     expected[0] = '1;
@@ -1509,6 +1511,51 @@ module seed_lane_tb;
     test_mark_held();
   endtask
 
+  // Apply twice under traffic with no idle lane between: the second apply is taken while reads
+  // of the first apply's configuration are still in the lane, so that the vote unit must keep
+  // the old distance for the marks of the old generation and switch to the new distance at the
+  // mark of the read after it. Reads 3 to 5 vote at distance 500 and read 6 at distance 80,
+  // and either distance in the other's place changes their candidates in the model.
+  task automatic test_apply_twice();
+    int last_old = phase_first(2) - 1;
+    int in_flight;
+    apply_idle(0);
+    write_phase(1);
+    send_reads(2);
+    while (credits_returned < beat_total(0) + beat_total(1) + 1) @(posedge clk);
+    ring_post(8'd0, 1'b1, REG_COMMAND, 32'd1);
+    ring_flush();
+    void'(ring_results.pop_front());
+    send_reads(last_old);
+    write_phase(2);
+    wait_status_clear(0);
+    ring_post(8'd0, 1'b1, REG_COMMAND, 32'd1);
+    ring_flush();
+    void'(ring_results.pop_front());
+    if (candidates_received[last_old] >= candidates_of(last_old)) begin
+      fail($sformatf("read %0d finished before the second apply, so the case does not test it", last_old));
+    end
+    in_flight = 0;
+    for (int read = phase_first(1); read <= last_old; read++) begin
+      if (candidates_received[read] < candidates_of(read)) begin
+        in_flight++;
+      end
+    end
+    $display("second apply written with %0d of the reads %0d to %0d unfinished", in_flight,
+             phase_first(1), last_old);
+    send_reads(phase_first(3) - 1);
+    wait_idle();
+    wait_status_clear(0);
+
+    // The rest of the case under the configurations that it was made for, applied to the
+    // idle lane
+    apply_idle(3);
+    send_reads(phase_first(4) - 1);
+    wait_idle();
+    apply_idle(4);
+    send_reads(read_count - 1);
+  endtask
+
   // Apply while a read that makes a candidate of nearly every hit fills the candidate queue,
   // so that the next read's mark waits for the vote unit and must still switch it
   task automatic test_mark_held();
@@ -1989,6 +2036,10 @@ module seed_lane_tb;
       end
       "apply_map": gap_percent = 10;
       "apply_inflight": candidate_stall_percent = 95;
+      "apply_twice": begin
+        case_name = "apply_inflight";
+        candidate_stall_percent = 95;
+      end
       "fanin": beat_gap = 80;
       "resets": ready_stall_percent = 30;
       "errors": candidate_stall_percent = 20;
@@ -2014,6 +2065,7 @@ module seed_lane_tb;
       "short_lists": test_short_lists();
       "apply_map": test_apply_map();
       "apply_inflight": test_apply_inflight();
+      "apply_twice": test_apply_twice();
       "errors": test_errors();
       "resets": test_resets();
       "long_read": test_long_read();
