@@ -64,6 +64,13 @@ export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 20
 export CLOCK_MAX_SLEW   = 50
+# Longest edge of the built trees, in um. Left to itself the builder laid the ring_clk
+# trunk along the spine in edges of 112 to 124 um, and OpenRCX with the kit's via
+# resistances read 62.6 and 64.5 ps at two of its buffers against the 60 ps limit (K20).
+# At 80 um the extra stages took ring_clk to 603.2 ps at the last register, over the 600
+# ps through the hierarchy, and at 110 um its trunk reached the lane pins at 400.5 ps,
+# over its 390 ps share (trial builds).
+export CLOCK_BUFFER_DISTANCE = 100
 export HOLD_MARGIN      = 5
 # Share of the 120 ps data slew limit that repairs after the tree keep in hand. The
 # layout tool's extraction put a lane net at 120 ps that sign-off read at 141 ps.

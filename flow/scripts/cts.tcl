@@ -30,6 +30,9 @@ puts "clock: $gates_sized clock gates sized to $::env(CLOCK_GATE_CELL)"
 estimate_parasitics -placement
 set tree_options [list -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_MAX_SLEW) \
   -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER)]
+if {[env_or CLOCK_BUFFER_DISTANCE ""] ne ""} {
+  lappend tree_options -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
+}
 if {$::env(FLOW_LEVEL) eq "top"} {
 
   # Lay the clk trunk and H-tree by hand
