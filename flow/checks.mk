@@ -351,11 +351,65 @@ check-flat-bad:
 	  || { echo "check: the flat check failed, but not on setup slack"; exit 1; }
 	@echo "check: the flat check failed on setup slack, as it must"
 
+# Hold every clock pin of a routed level to the SDC's clock-path limit
+# Sign-off's electrical check holds no clock pin to that limit, so this check stands in
+# for it; flow/checks/clock_slew.tcl says how it extracts. The final layout is extracted
+# once, and each mode is then timed at SS, TT and FF in a session of its own.
+CLOCK_SLEW_RUNS = func:SS func:TT func:FF shift:SS shift:TT shift:FF
+clock_slew_lefs_seed_lane = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+clock_slew_lefs_dragonera = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/seed_lane/abstract/seed_lane.lef
+clock_slew_libs_seed_lane = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+clock_slew_libs_dragonera = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(BUILD)/seed_lane/abstract/seed_lane_SS.lib
+OPENROAD_CHECK = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+
+# Arguments: level, layout, report folder, SDC.
+define clock_slew_check
+	@echo "check: clock pin slew of $(2)"
+	@test -f $(2) || { echo "FAIL clock slew: no layout $(2)"; exit 1; }
+	@mkdir -p $(3)
+	@STEP=extract DEF=$(2) LEFS='$(clock_slew_lefs_$(1))' SPEF=$(3)/clock_slew.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  $(OPENROAD_CHECK) flow/checks/clock_slew.tcl > $(3)/clock_slew_extract.log 2>&1; \
+	  status=$$?; grep -E '^(clock slew|FAIL)' $(3)/clock_slew_extract.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock slew: extracted' $(3)/clock_slew_extract.log; then \
+	    tail -5 $(3)/clock_slew_extract.log; echo "FAIL clock slew: extraction of $(2) failed"; exit 1; fi
+	@failed=0; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(3)/clock_slew_$${mode}_$${corner}.log; \
+	  STEP=time DEF=$(2) LEFS='$(clock_slew_lefs_$(1))' SPEF=$(3)/clock_slew.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
+	    SDC_FILE=$(4) MODE=$$mode LIB_CORNER=$$corner VT_FLAVORS='R L SL' MACRO_LIBS='$(clock_slew_libs_$(1))' \
+	    LABEL=$$mode/$$corner NUM_THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) flow/checks/clock_slew.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|^  [^ ]+ [0-9.]+ ps against' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS clock slew' $$log; then \
+	    grep -qE '^(PASS|FAIL)' $$log || { tail -5 $$log; echo "FAIL clock slew $$mode/$$corner: no verdict in $$log"; }; \
+	    failed=1; fi; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: check-clock-slew-seed_lane check-clock-slew-dragonera check-clock-slew-bad
+check-clock-slew-seed_lane check-clock-slew-dragonera: check-clock-slew-%:
+	$(call clock_slew_check,$*,$(BUILD)/$*/final/$*.def,$(CHECKS)/$*,flow/constraints/$*.sdc)
+
+# Hold the final lane to a clock-path limit of 20 ps. It must fail on clock pins.
+check-clock-slew-bad:
+	@echo "check: clock pin slew of the final seed_lane against tests/cases/checks/clock_slew_20ps.sdc, which must fail"
+	@if $(MAKE) --no-print-directory clock-slew-bad-run > /dev/null 2>&1; then \
+	  echo "check: the clock slew check passed a limit of 20 ps"; exit 1; fi
+	@grep -hE '^(PASS|FAIL)' $(CHECKS)/bad/clock_slew_*.log
+	@grep -q '^FAIL clock slew func/SS: [0-9]* of [0-9]* clock pins over the limit' $(CHECKS)/bad/clock_slew_func_SS.log \
+	  || { echo "check: the clock slew check failed, but not on clock pins over the limit"; exit 1; }
+	@echo "check: the clock slew check failed on clock pins over 20 ps, as it must"
+
+.PHONY: clock-slew-bad-run
+clock-slew-bad-run:
+	$(call clock_slew_check,seed_lane,$(BUILD)/seed_lane/final/seed_lane.def,$(CHECKS)/bad,tests/cases/checks/clock_slew_20ps.sdc)
+
 # Run every check of a level, and every check on its bad input
 checks-seed_lane: check-scan-seed_lane check-reset-seed_lane check-clock-layers-seed_lane check-insertion-seed_lane \
-	check-slvt-seed_lane
+	check-slvt-seed_lane check-clock-slew-seed_lane
 
 checks-dragonera: check-scan-dragonera check-reset-dragonera check-clock-layers-dragonera check-insertion-dragonera \
-	check-slvt-dragonera check-flat-dragonera
+	check-slvt-dragonera check-flat-dragonera check-clock-slew-dragonera
 
-checks-bad: check-scan-bad check-reset-bad check-clock-layers-bad check-insertion-bad check-slvt-bad check-flat-bad
+checks-bad: check-scan-bad check-reset-bad check-clock-layers-bad check-insertion-bad check-slvt-bad check-flat-bad \
+	check-clock-slew-bad
