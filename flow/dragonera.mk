@@ -61,6 +61,9 @@ export PLACE_SEED       = 1
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+# Depth of the clk trunk's first buffer below the north edge, in um, so that neither the
+# wire from the port nor the trunk below it is longer than about 105 um
+export CLOCK_ENTRY_DEPTH = 50
 export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 20
 export CLOCK_MAX_SLEW   = 50

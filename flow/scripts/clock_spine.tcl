@@ -68,29 +68,29 @@ foreach iterm $sinks {
 }
 
 # Build the trunk and the H-tree
-# A buffer in the centre channel just inside the north edge drives the M7 trunk down
-# to two root buffers at the spine centre, one for each side, through a repeater
-# halfway. Driven from the port alone, the trunk cost 55 ps more. The wires are
-# resistive enough that slew grows faster than a leg's length, and OpenRCX gives a
-# wide wire the resistance of a narrow one, so the rule widths do not shorten an edge:
-# no leg is longer than about 105 um and drives more than one buffer. In sign-off's
-# kind of extraction the trunk of 153 um without the repeater gave 65.5 ps at the root
-# against 60, and one root driving both sides 56 to 63 ps at the first repeaters (K20
-# and trial builds). On each side the root drives two repeaters in turn, at a third and
-# two thirds of the way to the middle of that side's pair of columns, and there a
-# branch buffer drives a repeater halfway to each of the two taps. Legs of 137 to 140 um
-# had given 60 to 71 ps of slew against 60. Every tap is the same eight stages and
-# about 515 um of wire from the port.
+# A buffer in the centre channel, CLOCK_ENTRY_DEPTH below the north edge, drives the M7
+# trunk down to two root buffers at the spine centre, one for each side. Driven from
+# the port alone, the trunk cost 55 ps more. The wires are resistive enough that slew
+# grows faster than a leg's length, and OpenRCX, as sign-off extracts, gives a wide wire
+# the resistance of a narrow one, so wider rules do not help: no leg is longer than
+# about 105 um and drives more than one buffer. In that extraction the trunk of 153 um
+# from a buffer at the edge gave 65.5 ps at the root against 60, and one root driving
+# the first repeaters of both sides 56 to 63 ps there (K20 and trial builds). A
+# repeater halfway down the trunk held its slew too, but cost as much insertion as
+# the wire from the port to the lower buffer. On each side the root drives two
+# repeaters in turn, at a third and two thirds of the way to the middle of that side's
+# pair of columns, and there a branch buffer drives a repeater halfway to each of the
+# two taps. Legs of 137 to 140 um had given 60 to 71 ps of slew against 60. Every tap
+# is the same seven stages and about 515 um of wire from the port.
 set ::trunk_cells {}
-set entry_y [expr {[$die yMax] - 2 * $dbu}]
+set entry_y [expr {[$die yMax] - round($::env(CLOCK_ENTRY_DEPTH) * $dbu)}]
 set entry [trunk_buffer clk_entry $middle $entry_y $entry_net]
-set trunk_mid [trunk_buffer clk_trunk_mid $middle [expr {($entry_y + $spine_y) / 2}] $entry]
 set taps {}
 foreach {side columns} {west {0 1} east {2 3}} {
   lassign $columns first second
   set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
   set root_x [expr {$middle + ($side eq "west" ? -1 : 1) * 2 * [[[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] getWidth]}]
-  set root [trunk_buffer clk_root_$side $root_x $spine_y $trunk_mid]
+  set root [trunk_buffer clk_root_$side $root_x $spine_y $entry]
   set near [trunk_buffer clk_${side}_near [expr {$middle + ($branch_x - $middle) / 3}] $spine_y $root]
   set far [trunk_buffer clk_${side}_far [expr {$middle + 2 * ($branch_x - $middle) / 3}] $spine_y $near]
   set branch [trunk_buffer clk_${side}_branch $branch_x $spine_y $far]
