@@ -227,10 +227,11 @@ define bench_level
 	exit $$failed; }
 endef
 
-# The lane's own runs beyond sign-off's thirteen
+# The lane's own runs beyond sign-off's twelve
 # latency_limit waits 70,000 cycles for map reads, which the gate simulations of sign-off
-# would repeat on the netlist, so it runs here alone.
-LANE_MORE_RUNS := +test=latency_limit
+# would repeat on the netlist, so it runs here alone. Sign-off's bench takes twelve runs at
+# most, so apply_twice, two applies under traffic, runs here too.
+LANE_MORE_RUNS := +test=latency_limit +test=apply_twice
 
 .PHONY: bench bench-seed_lane bench-seed_lane-fanin64 bench-dragonera
 bench: bench-seed_lane bench-seed_lane-fanin64 bench-dragonera

@@ -36,7 +36,6 @@
       "+test=short_lists",
       "+test=apply_map",
       "+test=apply_inflight",
-      "+test=apply_twice",
       "+test=errors",
       "+test=resets",
       "+test=long_read",
