@@ -382,11 +382,18 @@ centre, and then as an H-tree on M6 to four column taps, which feed the clock pi
 middle of each lane's spine edge. Lane trunks run on M5 and M6 with only the leaf level
 below. ``ring_clk`` enters from the west and runs along the spine on M6.
 
-The trunk wires are resistive enough that slew grows with the square of a leg's length.
-At twice the default width a 140 um leg of M6 reached 64 to 71 ps of slew at SS against
-the 60 ps limit, so no leg of the H-tree is longer than about 90 um: from the root, two
-repeaters on each side lead to a branch buffer between two columns, and a repeater
-halfway to each tap follows. Every tap is then seven buffers from the port. Registers
+The trunk wires are resistive enough that slew grows faster than a leg's length, and in
+OpenRCX, as sign-off extracts, a wider wire keeps the resistance of a narrow one, so only
+shorter legs lower it. At twice the default width a 140 um leg of M6 reached 64 to 71 ps
+of slew at SS against the 60 ps limit, the 153 um trunk from a buffer at the north edge
+65.5 ps at the root, and one root driving the first repeaters of both sides 56 to 63 ps
+there. So the trunk's first buffer stands 50 um below the edge, the trunk drives a root
+buffer for each side, and no leg of the H-tree is longer than about 105 um or drives more
+than one buffer: from each root, two repeaters lead to a branch buffer between two
+columns, and a repeater halfway to each tap follows. Every tap is then seven buffers from
+the port. The tree builder keeps each
+edge of the trees below the taps and of ``ring_clk`` within 100 um, where its own edges of
+112 to 124 um along the spine had reached 62.6 and 64.5 ps. Registers
 behind a clock gate form a branch of their own, which the tree builder does not balance
 against the rest, so each gate is moved up its tree until its registers arrive close to
 the mean of the others. Every net above the leaf level is held on M6 and M7, so
@@ -412,25 +419,33 @@ branch and set the latest registers at both levels.
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
 lane pin to last register       230 ps (226.3, L11)   190 ps (182.2, L11)
-port to last lane pin           350 ps (345.8, K20)   390 ps (365.6, K20)
+port to last lane pin           350 ps (360.5, K22)   390 ps (379.9, K22)
 margin to 600 ps                20 ps                 20 ps
 skew inside a lane              40 ps (19.1, L11)     15 ps (12.3, L11)
-skew across the lane pins       20 ps (9.7, K20)      20 ps (8.4, K20)
-top against lane registers      40 ps (0.3, K20)      65 ps (21.8, K20)
+skew across the lane pins       20 ps (11.9, K22)     20 ps (11.3, K22)
+top against lane registers      40 ps (6.0, K22)      65 ps (13.7, K22)
 =============================== ===================== =====================
 
 The measured figures in brackets are those of the own insertion check on the lane L11 and
-the top K20 (``runs/probe_widths.rst``). At ``MERGE_FANIN`` 8 the split was 240 ps in the lane
-and 340 ps at the top; the wider strip of fan-in 16 lengthens the top's trunk.
+the top K22 (``runs/clock_slew.rst``). The ``clk`` trunk of K22 misses its share by 10.5 ps,
+and the own insertion check fails on it: the wire from the port to the trunk's lower first
+buffer, which keeps every clock pin within 60 ps of slew, costs 14.7 ps against K20's
+345.8 ps. The margin takes it, with 586.8 ps to the last register against 600. These
+figures come from the layout tool's extraction. In OpenRCX with the kit's via
+resistances, as sign-off extracts, the last registers of K22 come at 600.0 ps (``clk``)
+and 599.1 ps (``ring_clk``), with the trunks at 373.0 and 401.1 ps. At
+``MERGE_FANIN`` 8 the split was 240 ps in the lane and 340 ps at the top; the wider strip of
+fan-in 16 lengthens the top's trunk.
 
 The margin covers the spread of the top's trees from one build to the next: the trunk of
 ``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
-339.5 ps in K4, 360.0 ps in K8, 370.2 ps in K16, 375.3 ps in K19 and 365.6 ps in K20. The
+339.5 ps in K4, 360.0 ps in K8, 370.2 ps in K16, 375.3 ps in K19, 365.6 ps in K20 and
+379.9 ps in K22. The
 top's own ring
 registers are not in the split. Those behind the ring station's clock gates are leveled
 against the other top registers twice in the tree stage and once more on the routed top,
 and a gate whose registers are more than 10 ps late moves up even past the others' mean.
-In K20 the last of them is at 572.4 ps (631.3 ps in K17, before the gates were sized and
+In K22 the last of them is at 578.5 ps (631.3 ps in K17, before the gates were sized and
 with the mean alone deciding).
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths

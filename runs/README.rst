@@ -128,4 +128,13 @@ probe_widths.rst   seed_lane, L12 at 06e6d53 final        12.8     0          8.
 probe_widths.rst   dragonera, K21 on L12     final        48.9     0          10.3               0     333,021
 clean_signoff.rst  seed_lane, L11 in S7      final        12.8     0          8.3                0     21,908
 clean_signoff.rst  dragonera, K20 in S7      final        103.2    0          10.0               0     332,828
+clock_slew.rst     dragonera, b1 on L11      final        77.1     0          12.5               0     332,787
+clock_slew.rst     dragonera, b2 on L11      final        103.4    0          10.2               0     332,990
+clock_slew.rst     dragonera, b3 on L11      final        102.0    0          10.6               0     332,786
+clock_slew.rst     dragonera, b4 on L11      final        67.9     0          8.0                0     332,939
+clock_slew.rst     dragonera, b5 on L11      final        50.3     0          10.2               0     332,903
+clock_slew.rst     dragonera, K22 on L11     final        64.8     0          10.4               0     332,960
+clock_slew.rst     dragonera, b7 on L11      final        72.8     0          10.1               0     332,864
+clock_slew.rst     seed_lane, L11 in S10     final        12.8     0          8.3                0     21,908
+clock_slew.rst     dragonera, K22 in S10     final        64.8     0          10.4               0     332,960
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========
