@@ -220,17 +220,12 @@ check-clock-layers-bad:
 	@echo "check: the clock layer report holds the M3 trunk, as it must"
 
 # Measure clock insertion delay and skew in the lane and through the top
-# Each level is read after its clock tree, with extracted parasitics where the stage
-# wrote them and estimated ones otherwise. The final stage always extracts, so there
-# a missing SPEF fails.
+# Each level is read at its final stage, in the OpenRCX extraction that sign-off uses.
 define insertion_check
-	$(eval tree_stage := $(call latest_stage,$(1),cts route eco final))
-	@echo "check: clock insertion and skew of $(1) at $(tree_stage)"
-	$(call need_stage,$(1),$(tree_stage),insertion,cts route eco final)
-	$(call need_final_spef,$(1),$(tree_stage),insertion)
-	@mkdir -p $(CHECKS)/$(1)
+	@echo "check: clock insertion and skew of the final $(1)"
+	$(call openrcx_spef,$(1),$(BUILD)/$(1)/final/$(1).def,$(CHECKS)/$(1),insertion)
 	@$(call LAYOUT_CHECK,$(1),flow/checks/clock_insertion.tcl,$(CHECKS)/$(1)/insertion.log,\
-	  LAYOUT=$(BUILD)/$(1)/$(tree_stage)/$(1).odb SPEF=$(wildcard $(BUILD)/$(1)/$(tree_stage)/$(1).spef) \
+	  LAYOUT=$(BUILD)/$(1)/final/$(1).def SPEF=$(CHECKS)/$(1)/openrcx.spef \
 	  FIGURES=$(CHECKS)/$(1)/insertion.txt LANE_FIGURES=$(CHECKS)/seed_lane/insertion.txt) > /dev/null; \
 	  status=$$?; grep -E '^(insertion|PASS|FAIL)' $(CHECKS)/$(1)/insertion.log; exit $$status
 endef
@@ -351,32 +346,45 @@ check-flat-bad:
 	  || { echo "check: the flat check failed, but not on setup slack"; exit 1; }
 	@echo "check: the flat check failed on setup slack, as it must"
 
+# Extract a routed level in OpenRCX for the clock checks
+# The extraction is kept until the layout changes. Checks that run in parallel share
+# it, so the writer holds a lock, and a failed extraction leaves no file behind.
+# Arguments: level, layout, folder, check.
+clock_lefs_seed_lane = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+clock_lefs_dragonera = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/seed_lane/abstract/seed_lane.lef
+clock_libs_seed_lane = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+clock_libs_dragonera = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(BUILD)/seed_lane/abstract/seed_lane_SS.lib
+OPENROAD_CHECK = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+
+define openrcx_spef
+	@test -f $(2) || { echo "FAIL $(4): no layout $(2)"; exit 1; }
+	@mkdir -p $(3)
+	@exec 9> $(3)/openrcx.lock; flock 9; \
+	if [ ! $(3)/openrcx.spef -nt $(2) ]; then \
+	  echo "checks: extracting $(2) in OpenRCX"; rm -f $(3)/openrcx.spef; \
+	  DEF=$(2) LEFS='$(clock_lefs_$(1))' SPEF=$(3)/openrcx.spef.part PLATFORM_DIR='$(PLATFORM_DIR)' \
+	    $(OPENROAD_CHECK) flow/checks/extract_openrcx.tcl > $(3)/openrcx.log 2>&1; \
+	  status=$$?; grep -E '^(extraction|FAIL)' $(3)/openrcx.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^extraction: .* to ' $(3)/openrcx.log; then \
+	    rm -f $(3)/openrcx.spef.part; tail -5 $(3)/openrcx.log; echo "FAIL $(4): extraction of $(2) failed"; exit 1; fi; \
+	  mv $(3)/openrcx.spef.part $(3)/openrcx.spef; \
+	fi
+endef
+
 # Hold every clock pin of a routed level to the SDC's clock-path limit
 # Sign-off's electrical check holds no clock pin to that limit, so this check stands in
-# for it; flow/checks/clock_slew.tcl says how it extracts. The final layout is extracted
-# once, and each mode is then timed at SS, TT and FF in a session of its own.
+# for it. Each mode is timed at SS, TT and FF in a session of its own.
 CLOCK_SLEW_RUNS = func:SS func:TT func:FF shift:SS shift:TT shift:FF
-clock_slew_lefs_seed_lane = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-clock_slew_lefs_dragonera = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/seed_lane/abstract/seed_lane.lef
-clock_slew_libs_seed_lane = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-clock_slew_libs_dragonera = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(BUILD)/seed_lane/abstract/seed_lane_SS.lib
-OPENROAD_CHECK = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 
 # Arguments: level, layout, report folder, SDC.
 define clock_slew_check
 	@echo "check: clock pin slew of $(2)"
-	@test -f $(2) || { echo "FAIL clock slew: no layout $(2)"; exit 1; }
-	@mkdir -p $(3)
-	@STEP=extract DEF=$(2) LEFS='$(clock_slew_lefs_$(1))' SPEF=$(3)/clock_slew.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
-	  $(OPENROAD_CHECK) flow/checks/clock_slew.tcl > $(3)/clock_slew_extract.log 2>&1; \
-	  status=$$?; grep -E '^(clock slew|FAIL)' $(3)/clock_slew_extract.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^clock slew: extracted' $(3)/clock_slew_extract.log; then \
-	    tail -5 $(3)/clock_slew_extract.log; echo "FAIL clock slew: extraction of $(2) failed"; exit 1; fi
+	$(call openrcx_spef,$(1),$(2),$(3),clock slew)
 	@failed=0; \
 	for run in $(CLOCK_SLEW_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; log=$(3)/clock_slew_$${mode}_$${corner}.log; \
-	  STEP=time DEF=$(2) LEFS='$(clock_slew_lefs_$(1))' SPEF=$(3)/clock_slew.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
-	    SDC_FILE=$(4) MODE=$$mode LIB_CORNER=$$corner VT_FLAVORS='R L SL' MACRO_LIBS='$(clock_slew_libs_$(1))' \
+	  DEF=$(2) LEFS='$(clock_lefs_$(1))' SPEF=$(3)/openrcx.spef PLATFORM_DIR='$(PLATFORM_DIR)' \
+	    SDC_FILE=$(4) MODE=$$mode LIB_CORNER=$$corner VT_FLAVORS='R L SL' MACRO_LIBS='$(clock_libs_$(1))' \
 	    LABEL=$$mode/$$corner NUM_THREADS=$(CHECK_THREADS) $(OPENROAD_CHECK) flow/checks/clock_slew.tcl > $$log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^  [^ ]+ [0-9.]+ ps against' $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS clock slew' $$log; then \

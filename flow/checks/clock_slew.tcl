@@ -1,16 +1,12 @@
 # Clock pin slew against the SDC's clock-path limit
 
 # Sign-off's electrical check reads the SDC's data limit but holds no clock pin to the
-# limit that set_max_transition -clock_path gives, and the layout tool's own extraction
-# reads clock nets faster than OpenRCX with the kit's via resistances: at one tree
-# buffer of the top K20, 47.3 ps against 64.5 ps. So this check extracts
-# the routed layout in OpenRCX with the via resistances of the kit's setRC.tcl, as
-# sign-off extracts, and then times one mode at one corner in a session of its own, with
-# the libraries of that corner alone.
+# limit that set_max_transition -clock_path gives. This check times one mode at one
+# corner in a session of its own, with the libraries of that corner alone, on the
+# OpenRCX extraction of extract_openrcx.tcl.
 #
-# STEP=extract: DEF, LEFS (the macros' abstracts), SPEF (written).
-# STEP=time: DEF, LEFS, SPEF, SDC_FILE, MODE, LIB_CORNER, VT_FLAVORS, MACRO_LIBS (the
-# macros' slow views, whose other corners are found beside them), LABEL.
+# DEF, LEFS (the macros' abstracts), SPEF, SDC_FILE, MODE, LIB_CORNER, VT_FLAVORS,
+# MACRO_LIBS (the macros' slow views, whose other corners are found beside them), LABEL.
 # Every pin that a clock reaches through buffers, inverters and clock gates is held to
 # its clock's limit as the SDC sets it, and any pin over it fails the check.
 
@@ -21,7 +17,7 @@ proc give_up {message} {
   exit 1
 }
 
-foreach name {STEP DEF LEFS SPEF PLATFORM_DIR} {
+foreach name {DEF LEFS SPEF PLATFORM_DIR SDC_FILE MODE LIB_CORNER VT_FLAVORS LABEL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
@@ -40,47 +36,6 @@ if {[catch {
 } message]} {
   give_up "reading the abstracts: $message"
 }
-
-if {$::env(STEP) eq "extract"} {
-  if {[catch {read_def $::env(DEF)} message]} {
-    give_up "reading $::env(DEF): $message"
-  }
-
-  # Take the via resistances from the kit's estimates, in kilohms there
-  set channel [open $platform/setRC.tcl]
-  set text [read $channel]
-  close $channel
-  set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text]
-  if {[llength $vias] == 0} {
-    give_up "no via resistance in $platform/setRC.tcl"
-  }
-  foreach {line layer kilohms} $vias {
-    set cut [[ord::get_db_tech] findLayer $layer]
-    if {$cut eq "NULL"} {
-      give_up "no cut layer $layer in the technology"
-    }
-    $cut setResistance [expr {$kilohms * 1000.0}]
-  }
-  puts "clock slew: [expr {[llength $vias] / 3}] via resistances from setRC.tcl"
-  if {[catch {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(SPEF)
-  } message]} {
-    give_up "extracting $::env(DEF): $message"
-  }
-  puts "clock slew: extracted $::env(DEF) to $::env(SPEF)"
-  exit 0
-}
-
-if {$::env(STEP) ne "time"} {
-  give_up "unknown step $::env(STEP)"
-}
-foreach name {SDC_FILE MODE LIB_CORNER VT_FLAVORS LABEL} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
 set label $::env(LABEL)
 source [file join [file dirname [info script]] .. scripts load.tcl]
 if {[catch {
@@ -97,7 +52,7 @@ if {[catch {
 }
 
 # Take each clock's limit as the timer read it
-set written [file rootname $::env(SPEF)]_[string map {/ _} $label].sdc
+set written [file dirname $::env(SPEF)]/clock_slew_[string map {/ _} $label].sdc
 if {[catch {write_sdc $written} message]} {
   give_up "writing the constraints as read: $message"
 }
