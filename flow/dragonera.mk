@@ -55,24 +55,29 @@ export PLACE_DENSITY    = 0.60
 export PLACE_SEED       = 1
 
 # Clock tree
-# The clk trunk and H-tree are laid by flow/scripts/clock_spine.tcl on M7 and M6, and
-# the trees below the column taps stay on M6 and M7 above their leaf nets. The skew
-# limit is the top's share to the lane pins.
+# flow/scripts/clock_spine.tcl lays the clk trunk and H-tree on M7 and M6 and the
+# ring_clk spine on M6, and the trees below them stay on M6 and M7 above their leaf
+# nets. The skew limit is the top's share to the lane pins.
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+# Buffers of the hand-laid trunks. On legs of about 100 um BUFx12f is the fastest, and
+# the clk trunk takes BUFx16f so that ring_clk, whose lane pins lie farther from its
+# port, reaches each lane no more than 60 ps after clk.
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_RING_BUFFER = BUFx12f_ASAP7_75t_SL
 # Depth of the clk trunk's first buffer below the north edge, in um, so that neither the
 # wire from the port nor the trunk below it is longer than about 105 um
 export CLOCK_ENTRY_DEPTH = 50
+# Longest leg of the ring_clk spine, in um
+export CLOCK_RING_LEG   = 105
+# Least distance between two input pins of one trunk net in a row, in um
+export TRUNK_PIN_GAP    = 1.0
 export CLOCK_GATE_CELL  = ICGx4_ASAP7_75t_SL
 export CLOCK_MAX_SKEW   = 20
 export CLOCK_MAX_SLEW   = 50
-# Longest edge of the built trees, in um. Left to itself the builder laid the ring_clk
-# trunk along the spine in edges of 112 to 124 um, and OpenRCX with the kit's via
-# resistances read 62.6 and 64.5 ps at two of its buffers against the 60 ps limit (K20).
-# At 80 um the extra stages took ring_clk to 603.2 ps at the last register, over the 600
-# ps through the hierarchy, and at 110 um its trunk reached the lane pins at 400.5 ps,
-# over its 390 ps share (trial builds).
+# Longest edge of the built trees, in um, which keeps each of their clock pins within
+# the 60 ps clock-path limit in OpenRCX
 export CLOCK_BUFFER_DISTANCE = 100
 export HOLD_MARGIN      = 5
 # Share of the 120 ps data slew limit that repairs after the tree keep in hand. The

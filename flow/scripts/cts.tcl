@@ -39,17 +39,18 @@ if {$::env(FLOW_LEVEL) eq "top"} {
   source [file dirname [info script]]/clock_spine.tcl
   source [file dirname [info script]]/clock_gates.tcl
 
-  # Build trees below the taps, behind the clock gates and of ring_clk
-  # A gated net gets a tree only if it is listed. The lanes' clock pins stand on
-  # the taps, and the builder balances the top's registers against the insertion
-  # delay that the lane's timing view gives.
+  # Build trees below the clk taps, behind the clock gates and beside the ring_clk taps
+  # A gated net gets a tree only if it is listed. The lanes' clk pins stand on the clk
+  # taps, and the builder balances the top's registers against the insertion delay
+  # that the lane's timing view gives. The lanes' ring_clk pins hang on the ring_clk
+  # taps themselves.
   set clock_nets $tap_nets
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
     }
   }
-  lappend clock_nets [[[[ord::get_db_block] findBTerm ring_clk] getNet] getName]
+  lappend clock_nets {*}$ring_tree_nets
   puts "clock: trees on [llength $clock_nets] nets"
   clock_tree_synthesis -clk_nets $clock_nets {*}$tree_options
 
@@ -72,6 +73,7 @@ if {$::env(FLOW_LEVEL) eq "top"} {
   level_lane_pins
   level_clock_gates
   clear_strap_columns
+  space_trunk_pins
   detailed_placement
   estimate_parasitics -placement
 }
