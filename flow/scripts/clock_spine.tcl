@@ -200,7 +200,9 @@ foreach {side columns sign} {west {0 1} -1 east {2 3} 1} {
 }
 puts "clock: ring_clk spine of [llength $::ring_cells] buffers"
 
-# Hang the lanes' ring_clk pins on their taps and the other sinks on trees beside them
+# Hang the lanes' ring_clk pins on their taps and the other sinks on trees
+# The top's own sinks of a column hang on a tree whose first buffer stands at their
+# mean x on the spine, led there from the tap in legs of at most CLOCK_RING_LEG.
 set ring_tree_sinks [dict create]
 foreach iterm $ring_sinks {
   set box [[$iterm getInst] getBBox]
@@ -220,13 +222,20 @@ foreach iterm $ring_sinks {
   }
 }
 foreach column [lsort -integer [dict keys $ring_tree_sinks]] {
+  set sinks [dict get $ring_tree_sinks $column]
+  set centre_x 0
+  foreach iterm $sinks {
+    incr centre_x [[[$iterm getInst] getBBox] xCenter]
+  }
+  set centre_x [expr {$centre_x / [llength $sinks]}]
   set tap_x [lindex $ring_x $column]
-  set tree [ring_buffer ring_tree_$column [expr {$tap_x + $ring_width}] $spine_y [dict get $ring_taps $column]]
-  foreach iterm [dict get $ring_tree_sinks $column] {
+  set stem [ring_chain ring_stem_$column $tap_x $centre_x $spine_y [dict get $ring_taps $column]]
+  set tree [ring_buffer ring_tree_$column $centre_x $spine_y $stem]
+  foreach iterm $sinks {
     $iterm connect $tree
   }
   lappend ring_tree_nets [$tree getName]
-  puts "clock: ring_clk tap $column drives a tree of [llength [dict get $ring_tree_sinks $column]] sinks beside its lanes"
+  puts [format "clock: ring_clk tap %d drives a tree of %d sinks from %.1f um" $column [llength $sinks] [expr {$centre_x / double($dbu)}]]
 }
 create_ndr -name ring_trunk -spacing *2
 foreach inst $::ring_cells {
