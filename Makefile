@@ -78,7 +78,7 @@ hooks_route := net_layers fanout_limit
 hooks_eco := routed_repair route_closing
 sources_dragonera_place := port_fence
 sources_dragonera_cts := clock_spine clock_gates
-sources_dragonera_eco := clock_trunks clock_gates
+sources_dragonera_eco := clock_trunks clock_gates trunk_repair
 layout_scripts = $(wildcard $(foreach script,load $(call stage_script,$(2)) $(sources_$(2)) $(sources_$(1)_$(2)),flow/scripts/$(script).tcl)) \
 	$(foreach hook,$(hooks_$(2)),tools/hooks/$(hook).tcl)
 extra_dragonera := $(BUILD)/seed_lane/abstract/seed_lane.lef $(BUILD)/seed_lane/abstract/seed_lane_SS.lib \

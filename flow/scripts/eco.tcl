@@ -23,6 +23,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # wire held its track (K3). Shapes within 0.5 um of the net's own pins are the pins'
 # access.
 proc low_trunk_nets {} {
+  set ::low_shapes [dict create]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round(0.5 * $dbu)}]
   set trunk_bottom [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
@@ -56,6 +57,7 @@ proc low_trunk_nets {} {
       }
       if {!$near} {
         lappend low_nets $net
+        dict set ::low_shapes [$net getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         break
       }
     }
@@ -109,6 +111,11 @@ proc finish_second_routes {reports} {
     if {[llength $nets] == 0} {
       return
     }
+    if {$round == 2 && $::env(FLOW_LEVEL) eq "top"} {
+      relax_trunk_rules $nets
+    } elseif {$round == 3 && $::env(FLOW_LEVEL) eq "top"} {
+      set nets [lsort -unique [concat $nets [move_trunk_pins $nets]]]
+    }
     reroute_nets $nets $reports
   }
   puts "eco: [llength [nets_to_route_again $reports]] nets still to route again after three rounds"
@@ -139,6 +146,7 @@ if {$::env(FLOW_LEVEL) eq "top"} {
 # Route again the clock nets that step below the trunk layers
 if {$::env(FLOW_LEVEL) eq "top"} {
   source [file dirname [info script]]/clock_trunks.tcl
+  source [file dirname [info script]]/trunk_repair.tcl
   set low_nets [low_trunk_nets]
   puts "eco: [llength $low_nets] clock trunk nets step below the trunk layers: [lmap net $low_nets {$net getName}]"
   if {[llength $low_nets] > 0} {
