@@ -17,9 +17,59 @@ proc relax_trunk_rules {nets} {
 
 # Move a tree cell one row toward the track that its trunk net steps down from
 # Where no track over a tree cell's input pin frees up, the cell whose pin lies
-# nearest to the low shape moves one row in the shape's direction, so that the pin comes
-# within reach of the track. The other cells are locked while it is legalized, and
-# the nets of each moved cell are routed again.
+# nearest to the low shape moves to the nearest free sites of the next row in the
+# shape's direction, so that the pin comes within reach of the track. The other cells
+# are locked while it is legalized, and the nets of each moved cell are routed again.
+proc free_sites {inst row_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set x [lindex [$inst getLocation] 0]
+  set target ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $row_y && $x >= [$box xMin] && $x + $width <= [$box xMax]} {
+      set target $row
+      break
+    }
+  }
+  if {$target eq ""} {
+    return {}
+  }
+  set box [$target getBBox]
+  set site_width [[$target getSite] getWidth]
+  set reach [expr {10 * $dbu}]
+  set taken {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]
+        && [$other_box xMax] > $x - $reach && [$other_box xMin] < $x + $width + $reach} {
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  set origin [$box xMin]
+  set start [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+  for {set step 0} {$step * $site_width <= $reach} {incr step} {
+    foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach interval $taken {
+        lassign $interval low high
+        if {$candidate < $high && $candidate + $width > $low} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $candidate $row_y [$target getOrient]]
+      }
+    }
+  }
+  return {}
+}
+
 proc move_trunk_pins {nets} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -47,10 +97,17 @@ proc move_trunk_pins {nets} {
       continue
     }
     lassign $nearest distance inst direction
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$y + $direction * $row_height}]
+    set spot [free_sites $inst [expr {[lindex [$inst getLocation] 1] + $direction * $row_height}]]
+    if {$spot eq ""} {
+      puts "eco: no free sites next to [$inst getName]"
+      continue
+    }
+    lassign $spot x y orient
+    $inst setLocation $x $y
+    $inst setOrient $orient
     lappend moved $inst
-    puts "eco: [$inst getName] moved one row toward the track of [$net getName]"
+    puts [format "eco: %s moved to (%.3f, %.3f) toward the track of %s" [$inst getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$net getName]]
   }
   if {[llength $moved] == 0} {
     return {}
