@@ -137,4 +137,11 @@ clock_slew.rst     dragonera, K22 on L11     final        64.8     0          10
 clock_slew.rst     dragonera, b7 on L11      final        72.8     0          10.1               0     332,864
 clock_slew.rst     seed_lane, L11 in S10     final        12.8     0          8.3                0     21,908
 clock_slew.rst     dragonera, K22 in S10     final        64.8     0          10.4               0     332,960
+clock_budgets.rst  dragonera, c1 on L11      final        72.7     0          8.0                0     332,789
+clock_budgets.rst  dragonera, c2 on L11      final        57.3     0          10.6               0     332,819
+clock_budgets.rst  dragonera, c3 on L11      final        121.9    0          8.7                0     332,889
+clock_budgets.rst  dragonera, c4 on L11      final        102.0    0          10.4               0     332,891
+clock_budgets.rst  dragonera, c5 on L11      final        102.5    0          7.9                0     332,797
+clock_budgets.rst  seed_lane, L11 in S11     final        12.8     0          8.3                0     21,908
+clock_budgets.rst  dragonera, K23 in S11     final        111.9    0          10.2               0     332,983
 ================== ========================= ============ ======== ========== ========= ======== ===== ==========

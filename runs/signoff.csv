@@ -1,19 +1,19 @@
 name,figure,value
 dragonera,bench_hits_per_kcycle,7708
 dragonera,bench_probe_latency_cycles,1744
-dragonera,cell_area_um2,7361.06
+dragonera,cell_area_um2,7384.32
 dragonera,core_area_um2,386277
 dragonera,die_area_um2,386277
 dragonera,excepted_endpoints,486
 dragonera,exceptions,9
-dragonera,hold_slack_ns,0.011632
+dragonera,hold_slack_ns,0.005062
 dragonera,max_delays_ns,11
 dragonera,period_ns,1
-dragonera,power_mw,506.288
-dragonera,setup_slack_ns,0.049925
+dragonera,power_mw,506.502
+dragonera,setup_slack_ns,0.118247
 dragonera,synth_cells,27354
 dragonera,timed_endpoints,39700
-dragonera,wire_length_um,908163
+dragonera,wire_length_um,907417
 dragonera_eco1,bench_hits_per_kcycle,7775
 dragonera_eco1,bench_probe_latency_cycles,4
 dragonera_eco1,cell_area_um2,7298.92
