@@ -8,19 +8,19 @@ lanes. You place two copies on the chip, one beside each HBM controller, and tak
 from its hand-off views. The ports and registers are specified in *Dragonera-SLU
 interface*. This page says what the block expects from its neighbours and from the chip.
 
-These notes describe the design of commit ``a882384``, whose RTL is that of ``d19a6c3``.
+These notes describe the design of commit ``38bda05``, whose RTL is that of ``d19a6c3``.
 Its lane merges 16 runs a pass (``MERGE_FANIN`` 16, so 8 lists in a first pass and 7 lists
 with the carried run in a later one), and the probe sizes its count of free merge inputs by
 ``MERGE_FANIN``. LATENCY (0x1A) counts every cycle from the probe's lookup of a cache hit
 and holds at 65,535 once a wait reaches that count, and the CAPPED counter (0x1B) is part
 of the RTL. The lane was laid out from that RTL with the flow of ``a882384`` and the top
-with the flow of ``436fb97``, whose clock trees keep every clock pin within the 60 ps
-clock-path slew limit. Figures name the run that made them, as recorded under ``runs/``.
-L11 is the routed lane (``runs/probe_widths.rst``) and K22 the routed top
-(``runs/clock_slew.rst``). S10 is ``make signoff`` on a clean clone of ``b027fbe``
-(``runs/clock_slew.rst``): it built L11 and K22 from the tree, ran the whole sign-off of
-the lane (W25) and then of the top (W26), and then the own checks of both levels. Y8 is
-``make handoff`` and ``make handoff-check-bad`` on the build of S10.
+with the flow of ``38bda05``, whose clock trunks meet every clock budget in the
+extraction that sign-off uses. Figures name the run that made them, as recorded under
+``runs/``. L11 is the routed lane (``runs/probe_widths.rst``) and K23 the routed top
+(``runs/clock_budgets.rst``). S11 built both levels from a clean clone
+(``runs/clock_budgets.rst``): the lane at ``227b40e`` with its whole sign-off (W27), and
+then, at ``38bda05``, the top with its whole sign-off (W28) and the own checks of both
+levels. Y9 is ``make handoff`` and ``make handoff-check-bad`` on the build of S11.
 
 Neither level is signed off (see "Sign-off state").
 
@@ -53,7 +53,7 @@ west        ring, upstream   M4     ``ring_clk``, ``ring_rst_n`` and ``ring_in_*
 east        ring, downstream M4     ``ring_out_*`` (y = 135.8 to 137.7 um)
 =========== ================ ====== ===========================================================
 
-The positions are those of the routed K22. The scan ports sit on all four edges and
+The positions are those of the routed K23. The scan ports sit on all four edges and
 are listed under "Scan test". A copy that is mirrored about its vertical axis takes the
 ring from the east and passes it on to the west.
 
@@ -64,7 +64,7 @@ The block takes VDD and VSS on M9 and M8. On M9 each net has 62 stripes, 1.6 um 
 the full height of the block on a 20 um pitch, VDD from x = 4.4 um and VSS from x = 1.2 um.
 On M8 each net has 31 horizontal straps, 1.6 um wide on a 10 um pitch, that reach the east
 and west edges, VDD from y = 4.4 um and VSS from y = 1.2 um. The positions are those of
-K22. Join the chip's mesh to every M9 stripe.
+K23. Join the chip's mesh to every M9 stripe.
 
 The static drops of the two levels add, so the specification's limit of 2% on each rail
 is shared out as 1.0% in the lane grid and 1.0% in the top grid, with 1.5 mW counted for
@@ -75,27 +75,27 @@ chip. The analyses ran at 0.7 V.
 ======== ========= ===================== ===================== =============================
 level    share     VDD                   VSS                   supplies held ideal at
 ======== ========= ===================== ===================== =============================
-lane     1.0%      0.29%, 2.04 mV (W25)  0.45%, 3.14 mV (W25)  the lane's 75 pin shapes on M6
-top      1.0%      0.68%, 4.77 mV (W26)  0.65%, 4.52 mV (W26)  the 62 M9 stripes of the net
+lane     1.0%      0.29%, 2.04 mV (W27)  0.45%, 3.14 mV (W27)  the lane's 75 pin shapes on M6
+top      1.0%      0.68%, 4.77 mV (W28)  0.65%, 4.52 mV (W28)  the 62 M9 stripes of the net
 ======== ========= ===================== ===================== =============================
 
 All four figures are estimates, because they rest on the SRAM's typical-only power model.
-The top's analysis draws each lane's current, at the 60.1 mW of W25, from the middle of
+The top's analysis draws each lane's current, at the 60.1 mW of W27, from the middle of
 the lane's M6 straps, which is why the top stands extra M7 straps at each lane's middle
 and runs M8 every 10 um.
 
 The power below is at TT from the activity of each level's testbench in the functional
 mode. The lane's activity is that of its sustained ``drain`` run. The lane's figure counts
 each SRAM at its model's 2.8 mW plus the 1.5 mW of the IR analysis, 26.0 mW for the six
-(W25). The top's run counts each lane at the lane's own figure.
+(W27). The top's run counts each lane at the lane's own figure.
 
 =================== ========================================== ======================== =====
 part                activity                                   power                    run
 =================== ========================================== ======================== =====
-top's own logic     top bench, sustained workload, 34.5 us      25.4 mW                  W26
-one lane            lane bench, sustained ``drain`` run, 49.9   60.1 mW (estimate)       W25
+top's own logic     top bench, sustained workload, 34.5 us      25.6 mW                  W28
+one lane            lane bench, sustained ``drain`` run, 49.9   60.1 mW (estimate)       W27
                     us
-whole block         the top's workload, each lane at 60.1 mW   506.3 mW (estimate)      W26
+whole block         the top's workload, each lane at 60.1 mW   506.5 mW (estimate)      W28
 =================== ========================================== ======================== =====
 
 Power in scan shift was not measured.
@@ -109,8 +109,9 @@ only in the ring stations' handshakes, which it synchronizes itself. In scan shi
 (``shift``) both run at 10 ns from the tester and are taken to be in phase. Inside the
 block the ``clk`` trunk runs on M7 from its pin down the centre channel to the spine, and
 then as an H-tree on M6 to the four lane columns; its first buffer stands 50 um below the
-pin. ``ring_clk`` runs from the west pin along
-the spine on M6. Every trunk net is held on M6 and M7, so that it can change track on M7.
+pin. ``ring_clk`` runs from the west pin along the spine on M6 to a root halfway between
+the outer lane columns, and then as an H-tree on M6 to the lanes' ``ring_clk`` pins. Every
+trunk net is held on M6 and M7, so that it can change track on M7.
 Keep the transition at each clock pin within the specification's 60 ps at SS.
 
 The port budgets count from the mean clock arrival at the block's own registers, not from
@@ -118,16 +119,16 @@ the clock pin. The chip's registers that talk to the block must therefore be clo
 mean arrival later than the block's clock pin. Give the chip's clock tree each clock pin of
 the block as a sink with the insertion delay below, so that the tree balances the block's
 registers against the chip's own. The Liberty models hold the same insertion inside their
-arcs. The figures below were measured on K22, one corner a timing session in OpenSTA, with
-the lanes' models of that corner, the flow's extraction of the top, the ``func``
-constraints and the procedure that the constraints use to find their reference
+arcs. The figures below were measured on K23, one corner a timing session in OpenSTA, with
+the lanes' models of that corner, the top's OpenRCX extraction as sign-off makes it, the
+``func`` constraints and the procedure that the constraints use to find their reference
 (``mean_clock_arrival``).
 
 ============ ============ ============ ============
 clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      518.1 ps     415.0 ps     361.8 ps
-``ring_clk`` 521.1 ps     416.1 ps     361.3 ps
+``clk``      510.4 ps     407.2 ps     353.6 ps
+``ring_clk`` 478.7 ps     389.0 ps     342.7 ps
 ============ ============ ============ ============
 
 These are the mean arrivals at the top's registers, midway between early and late, that
@@ -136,40 +137,36 @@ the port budgets count from.
 In scan shift the block's constraints take both clock pins at the same time. Deliver
 ``clk`` and ``ring_clk`` from the tester's clock with the same arrival at the two pins of
 each copy, because the top's shift timing leaves no allowance for an offset between them.
-Inside the block ``ring_clk`` reaches the lane pins 18.3 to 29.2 ps after ``clk`` (own
-check on K22). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to
+Inside the block ``ring_clk`` reaches the lane pins 37.1 to 49.0 ps after ``clk`` (own
+check on K23). The lanes' shift constraints accept ``ring_clk`` from 20 ps before to
 60 ps after ``clk`` at their pins.
 
-The clock trees give these late arrivals at SS (own checks on K22 for the top and L11 for
-the lane, on the flow's extraction):
+The clock trees give these late arrivals at SS, in the OpenRCX extraction that sign-off
+uses (own checks on K23 for the top and L11 for the lane):
 
 =================================== ======================== ======================== ========
 item                                ``clk``                  ``ring_clk``             budget
 =================================== ======================== ======================== ========
-pin to the eight lane clock pins    348.6 to **360.5** ps    368.6 to 379.9 ps        350 ps,
+pin to the eight lane clock pins    326.3 to 334.5 ps        363.7 to 378.8 ps        350 ps,
                                                                                       390 ps
-skew across the lane pins           11.9 ps                  11.3 ps                  20 ps
-lane pin to the last lane register  226.3 ps                 182.2 ps                 230 ps,
+skew across the lane pins           8.2 ps                   15.1 ps                  20 ps
+lane pin to the last lane register  227.0 ps                 182.6 ps                 230 ps,
                                                                                       190 ps
-skew inside a lane                  19.1 ps                  12.3 ps                  40 ps,
+skew inside a lane                  19.4 ps                  12.2 ps                  40 ps,
                                                                                       15 ps
-top registers, mean                 534.3 to 579.8, 560.5 ps 545.1 to 578.5, 567.4 ps
-last register through the levels    586.8 ps                 578.5 ps                 600 ps
-skew across both levels             52.4 ps                  40.0 ps                  100 ps
-offset between the levels' means    6.0 ps                   13.7 ps                  40 ps,
+top registers, mean                 538.6 to 564.6, 552.5 ps 490.6 to 549.5, 521.2 ps
+last register through the levels    564.6 ps                 561.4 ps                 600 ps
+skew across both levels             30.6 ps                  70.8 ps                  100 ps
+offset between the levels' means    8.8 ps                   28.2 ps                  40 ps,
                                                                                       65 ps
 =================================== ======================== ======================== ========
 
 Where the budget column gives two figures, the first is that of ``clk`` and the second that
-of ``ring_clk``. Every budget is met but the ``clk`` share from the pin to the lane pins,
-which K22 misses by 10.5 ps; the 600 ps to the last register holds. In OpenRCX with the
-kit's via resistances, as sign-off extracts, the last registers come at 600.0 ps (``clk``)
-and 599.1 ps (``ring_clk``), and the lane pins at 360.1 to 373.0 ps and 382.7 to 401.1 ps
-(``runs/clock_slew.rst``), so the chip should allow for the later figures. The own clock
-slew check holds every clock pin of both levels within 60 ps at SS, TT and FF in that
-extraction; the worst is 51.9 ps at the top. Every clock gate is sized to ICGx4 in the tree stage,
-because the ICGx1 of the RTL took 42 ps to drive its branch and set the latest registers
-at both levels.
+of ``ring_clk``. Every budget is met. The own clock slew check holds every clock pin of
+both levels within 60 ps at SS, TT and FF in the same extraction; the worst is 57.5 ps
+at the top (``ring_branch_3/A`` at SS) and 49.3 ps in the lane. Every clock gate is
+sized to ICGx4 in the tree stage, because the ICGx1 of the RTL took 42 ps to drive its
+branch and set the latest registers at both levels.
 
 Port budgets
 ------------
@@ -227,14 +224,14 @@ dropped and counted as an error. What an RRESP other than OKAY does is given und
 that it falls for single cycles whenever a lane's hit buffer gives an SRAM cycle to its
 merge or to a write-back ahead of a key beat. It is never low in two consecutive cycles,
 but it can fall as often as every other cycle, so the controller must hold a beat until
-it is taken. In the sustained workload of W26, ``idx0_rready`` fell 2,766 times in 6,381
+it is taken. In the sustained workload of W28, ``idx0_rready`` fell 2,766 times in 6,381
 beats and ``idx1_rready`` 2,371 times in 5,964 beats, each time for one cycle.
 
 The performance figures assume an index round trip of 150 cycles, and a shorter one
 only helps. A merge pass of fewer than 171 hits (8/7 of the round trip) can wait on the
 memory, which matters for indexes with very short lists (*Dragonera-SLU plan*, "Throughput
 and the index round trip"). On the sustained workload with a 150-cycle round trip the
-block merges 7,708 hits every 1,000 cycles (W26). Place the map and key arrays at 4 KB
+block merges 7,708 hits every 1,000 cycles (W28). Place the map and key arrays at 4 KB
 aligned bases, since MAP_BASE and KEY_BASE hold address bits 33:12.
 
 Read stream and candidates
@@ -274,7 +271,7 @@ Resets
 Both resets are asynchronous at the pins and synchronized inside. The functional
 registers take their resets synchronously, so both clocks must run while the resets are
 low. Hold ``rst_n`` low for at least 10 ``clk`` cycles and ``ring_rst_n`` for at least 10
-``ring_clk`` cycles. The four-state reset simulation of K22 (own check) starts from
+``ring_clk`` cycles. The four-state reset simulation of K23 (own check) starts from
 every register and SRAM word unknown, releases each reset after those 10 cycles, and finds
 all nine control outputs known in each of the 200 cycles that follow. Either reset can be
 applied alone.
@@ -304,7 +301,7 @@ Their effects are specified under "Resets" in *Dragonera-SLU interface*.
 
 The top bench applies each reset alone in mid-traffic, ``rst_n`` for 40 ``clk`` cycles and
 ``ring_rst_n`` for 5 ``ring_clk`` cycles, with an access offered through each reset and
-in the first cycle after it ends, and passes (W26). In scan shift ``test_mode`` bypasses
+in the first cycle after it ends, and passes (W28). In scan shift ``test_mode`` bypasses
 the synchronizers, and the resets are timed like the test controls.
 
 Scan test
@@ -328,11 +325,11 @@ top chains                           registers                 clock        leng
 ==================================== ========================= ============ =====================
 
 The chains are built from the RTL at both levels, and the lengths are those of L11 and
-K22 (own checks). They hold 179,076 flops, every register of the block but the
+K23 (own checks). They hold 179,076 flops, every register of the block but the
 four asynchronous flops of the top's two reset synchronizers. The longest chain takes
 6,873 shift cycles, 68.7 us at 100 MHz. A shift simulation of the final netlists, with the
 lanes' final netlists in the top's, passes every chain with 256 bits compared on each
-(own check on K22 with L11).
+(own check on K23 with L11).
 
 =========== ============================== ==============================
 edge        ``scan_in``                    ``scan_out``
@@ -344,7 +341,7 @@ east, M4    none                           24 to 35
 =========== ============================== ==============================
 
 The north and south scan ports sit in the three channels between the lane columns, at
-x = 302.4 to 312.1, 615.4 to 625.2 and 928.8 to 938.5 um (K22).
+x = 302.4 to 312.1, 615.4 to 625.2 and 928.8 to 938.5 um (K23).
 
 Hand-off views
 --------------
@@ -386,19 +383,17 @@ its own buffer. The port delays name a register clock pin inside the block as th
 reference, so the SDC files can only be read with the block's netlist linked.
 
 The cell ``fakeram_256x64`` is empty in both GDS files, because the kit has no layout for
-the SRAM. The clock-layer report of the lane is empty (L11, Y8). That of the top holds one
-M2 shape of the trunk net ``clknet_6_4__f_clk_tap_2_out``, which joins the input pins of
-two leaf buffers 0.57 um apart and reaches 0.514 um beyond the pin (K22, Y8).
+the SRAM. The clock-layer reports of both levels are empty (L11 and K23, Y9).
 
 The read-back (``flow/checks/read_back.tcl``) opens each level at SS, TT and FF in a
 session of its own, from the hand-off folder alone, and the top with the lane's hand-off
 views. It links the netlist against the views of that corner, and checks that the
 netlist, abstract and model name the same ports, that every signal pin reaches the
 outline, that the SPEF annotates every driven net, and that both SDC files read with
-every object found. On the views of L11 and K22 (Y8), all nine items passed for both
+every object found. On the views of L11 and K23 (Y9), all nine items passed for both
 levels at all three corners. ``make handoff-check-bad``, which ``make handoff`` does not
 run, renames one net of the lane's SPEF and requires the read-back to fail on that net
-alone. On the views of L11 (Y8) it did: the SPEF item failed on ``_000001_`` and the other
+alone. On the views of L11 (Y9) it did: the SPEF item failed on ``_000001_`` and the other
 eight items passed.
 After the read-back, ``make handoff-check`` compares the lane's timing models with the
 timing of the lane's netlist, as the next section describes.
@@ -549,62 +544,58 @@ FF     1.18         1.04         0.31             0.29              0.65 to 25.2
 The largest setup and hold differences are at ``irsp_data[246]`` at every corner, each
 within a twentieth of its allowance. The arc closest to its tolerance was the late falling
 clock to output of ``ring_out_data[4]`` at TT, 0.44 ps above the netlist's against 0.80 ps
-allowed. Y8 compared the 7,116 arcs of L11's views again, all within their tolerance, with
+allowed. Y9 compared the 7,116 arcs of L11's views again, all within their tolerance, with
 the same closest arc and difference.
 
 ``make handoff-compare-bad`` shifts the rising setup table of ``cand_ready`` by 30 ps in
 a copy of the SS model, and requires the comparison to fail on that arc alone. On the
-views of L11 (Y7, and again in Y8) it did, with the arc 29.97 ps above the netlist's
+views of L11 (Y7, and again in Y9) it did, with the arc 29.97 ps above the netlist's
 against 0.79 ps allowed.
 
 Sign-off state
 --------------
 
-Neither level is signed off. W25 gives SIGNOFF OPEN for the lane and W26 SIGNOFF OPEN for
-the top, each run to its end in S10. What is open at each level is what ``signoff/pending``
+Neither level is signed off. W27 gives SIGNOFF OPEN for the lane and W28 SIGNOFF OPEN for
+the top, each run to its end in S11. What is open at each level is what ``signoff/pending``
 lists: the lane's cell count and die area, the top's die area, and the probe latency of
 both levels. The top's levels check is open because the lane's run is. Every other check
-of W25 and W26 passed, and every own check of L11 and K22 in S10 but two of the top: the
-clock-layer check (one M2 shape) and the insertion check (the ``clk`` share to the lane
-pins). Slacks of both levels and
-of the flat runs include SRAM paths and are therefore estimates; the top's slack is timed
-by the lanes' timing views.
+of W27 and W28 passed, and every own check of L11 and K23 in S11. Slacks of both
+levels and of the flat runs include SRAM paths and are therefore estimates; the top's
+slack is timed by the lanes' timing views.
 
 =============================== ================================ ======================================
 item                            lane                             top
 =============================== ================================ ======================================
 whole sign-off                  SIGNOFF OPEN, 26 checks passed,  SIGNOFF OPEN, 27 checks passed,
-                                size and goals open (W25)        levels and goals open (W26)
-cells and outline               91,069 cells against 78,000,     386,277 um2 against 308,558 (W26)
-                                40,664 um2 against 31,813 (W25)
-setup slack, func at SS         +16.3 ps, estimate (W25)         +49.9 ps, estimate (W26)
-hold slack, worst corner        +7.8 ps at FF in both modes,     +11.6 ps at FF in both modes,
-                                estimate (W25)                   estimate (W26)
-router markers                  0 (W25)                          0 (W26)
+                                size and goals open (W27)        levels and goals open (W28)
+cells and outline               91,069 cells against 78,000,     386,277 um2 against 308,558 (W28)
+                                40,664 um2 against 31,813 (W27)
+setup slack, func at SS         +16.3 ps, estimate (W27)         +118.2 ps, estimate (W28)
+hold slack, worst corner        +7.8 ps at FF in both modes,     +5.1 ps at FF in both modes,
+                                estimate (W27)                   estimate (W28)
+router markers                  0 (W27)                          0 (W28)
 DRC                             0 violations in 87 of 434        0 violations in 800 of 4,000
-                                windows (W25)                    windows (W26)
-static IR drop, VDD and VSS     0.29% and 0.45% (W25)            0.68% and 0.65% (W26)
-power, functional mode, TT      60.1 mW, estimate (W25)          506.3 mW for the block, estimate (W26)
-coverage, lines and branches    99.6% and 99.3% (W25)            99.1% and 98.7% (W26)
-mutants, all and control        28 of 30 and 20 of 20 (W25)      28 of 30 and 18 of 20 (W26)
-clock-layer report              empty (L11 in S10)               one M2 shape, 0.514 um
-                                                                 (K22 in S10)
-clock insertion and skew        every budget met (L11 in S10)    clk share to the lane pins
-                                                                 missed, 360.5 against 350 ps;
-                                                                 the rest met (K22 in S10)
-clock pin slew, 60 ps           49.3 ps the worst (L11 in S10)   51.9 ps the worst (K22 in S10)
+                                windows (W27)                    windows (W28)
+static IR drop, VDD and VSS     0.29% and 0.45% (W27)            0.68% and 0.65% (W28)
+power, functional mode, TT      60.1 mW, estimate (W27)          506.5 mW for the block, estimate (W28)
+coverage, lines and branches    99.6% and 99.3% (W27)            99.1% and 98.7% (W28)
+mutants, all and control        28 of 30 and 20 of 20 (W27)      28 of 30 and 18 of 20 (W28)
+clock-layer report              empty (L11 in S11)               empty (K23 in S11)
+clock insertion and skew,       every budget met (L11 in S11)    every budget met (K23 in S11)
+OpenRCX
+clock pin slew, 60 ps, OpenRCX  49.3 ps the worst (L11 in S11)   57.5 ps the worst (K23 in S11)
 flat timing, lane netlists      not applicable                   func SS setup +25.2 ps, func FF hold
-                                                                 +8.3 ps, shift FF hold +8.3 ps, all
-                                                                 estimates (K22 with L11 in S10)
+                                                                 +4.0 ps, shift FF hold +4.0 ps, all
+                                                                 estimates (K23 with L11 in S11)
 merged hits per 1,000 cycles    1,000 in a loaded pass, 746 with 7,708 on the sustained workload,
-                                short lists (W25)                against at least 7,600 (W26)
+                                short lists (W27)                against at least 7,600 (W28)
 probe latency                   8,750 cycles on the ``drain``    1,744 cycles on the workload, 27 to
-                                run, 158 to 8,750 over the runs, 3,074 over the runs, against 8 (W26)
-                                against 8 (W25)
+                                run, 158 to 8,750 over the runs, 3,074 over the runs, against 8 (W28)
+                                against 8 (W27)
 =============================== ================================ ======================================
 
-The clock-layer, insertion, clock slew and flat timing rows are own checks of S10 on L11
-and K22, and the other rows are of W25 and W26. The flat timing reads
+The clock-layer, insertion, clock slew and flat timing rows are own checks of S11 on L11
+and K23, and the other rows are of W27 and W28. The flat timing reads
 constraints written in a session of the top with the lane views of the same corner, as the
 top's sign-off reads them.
 
@@ -628,7 +619,7 @@ What was not checked
 - ``make handoff-check`` does not read the GDS files. The sign-off DRC ran on a sample of
   windows, and LVS traced metal and vias to the cells' pins without extracting devices,
   because the kit has no LVS deck. Both took the SRAM as a black box of its abstract
-  pins, and the top's LVS did not look inside the lanes, which W25 checked. The kit has
+  pins, and the top's LVS did not look inside the lanes, which W27 checked. The kit has
   no antenna rules.
 - The SRAM has a typical-only timing view, derated by 10% each way with ageing on top.
   Every slack that includes an SRAM path, and every power and IR figure, is an estimate.
@@ -640,23 +631,19 @@ What was not checked
   netlist.
 - Power was measured in the functional mode only, from activity of a simulation without
   cell delays, so glitch power is left out. The lane's activity is that of its sustained
-  ``drain`` run (W25), and the block's figure counts each lane at W25's figure.
+  ``drain`` run (W27), and the block's figure counts each lane at W27's figure.
 - Neither IR analysis includes the chip's grid.
 - Flat timing of the top with its lanes ran at SS and FF. Hold at TT was judged at each
   level alone, in its sign-off run.
 - Sign-off's electrical check holds no clock pin to the SDC's clock-path slew limit of
-  60 ps; it passed K20, three of whose clock pins stood at 62.6 to 65.5 ps. The own clock
-  slew check (``make check-clock-slew-LEVEL``) holds every clock pin to that limit at SS,
-  TT and FF in both modes, on an OpenRCX extraction of its own with the kit's via
-  resistances, as sign-off extracts; it reads the data pins against no limit.
-- The own insertion check reads the layout tool's extraction, which reads clock nets
-  faster than OpenRCX. In OpenRCX the last registers of K22 come at 600.0 ps (``clk``)
-  and 599.1 ps (``ring_clk``) through the hierarchy, at the 600 ps limit, against 586.8
-  and 578.5 ps in the check (``runs/clock_slew.rst``).
+  60 ps. The own clock slew check (``make check-clock-slew-LEVEL``) holds every clock pin
+  to that limit at SS, TT and FF in both modes, on an OpenRCX extraction with the kit's
+  via resistances, as sign-off extracts; it reads the data pins against no limit.
+- The flat timing check reads the layout tool's extraction of both levels, not OpenRCX.
 - Equivalence was proved with ``scan_en`` at 0 only. The scan path rests on the shift
   simulation of the final netlists, with 256 bits through each chain. Capture with
   ``test_mode`` at 1 was not simulated.
-- The top's crossing check does not see inside the lanes, which W25 checked, and neither
+- The top's crossing check does not see inside the lanes, which W27 checked, and neither
   level searched scan shift for crossings.
 - The four-state simulation releases each reset after exactly 10 cycles of its clock, so
   a shorter reset from an unknown state was not simulated.

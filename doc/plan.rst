@@ -379,25 +379,30 @@ Clock distribution
 
 The ``clk`` trunk runs on M7 from the north port down the centre channel to the spine
 centre, and then as an H-tree on M6 to four column taps, which feed the clock pins at the
-middle of each lane's spine edge. Lane trunks run on M5 and M6 with only the leaf level
-below. ``ring_clk`` enters from the west and runs along the spine on M6.
+middle of each lane's spine edge through the trees below them. ``ring_clk`` enters from
+the west and runs along the spine on M6 to a root halfway between the outer lane
+columns, and then as an H-tree on M6 to a tap at each column's ``ring_clk`` pins, 18 um
+from the lanes' west edges, which drives the column's two lanes directly. Lane trunks run
+on M5 and M6 with only the leaf level below.
 
-The trunk wires are resistive enough that slew grows faster than a leg's length, and in
-OpenRCX, as sign-off extracts, a wider wire keeps the resistance of a narrow one, so only
-shorter legs lower it. At twice the default width a 140 um leg of M6 reached 64 to 71 ps
-of slew at SS against the 60 ps limit, the 153 um trunk from a buffer at the north edge
-65.5 ps at the root, and one root driving the first repeaters of both sides 56 to 63 ps
-there. So the trunk's first buffer stands 50 um below the edge, the trunk drives a root
-buffer for each side, and no leg of the H-tree is longer than about 105 um or drives more
-than one buffer: from each root, two repeaters lead to a branch buffer between two
-columns, and a repeater halfway to each tap follows. Every tap is then seven buffers from
-the port. The tree builder keeps each
-edge of the trees below the taps and of ``ring_clk`` within 100 um, where its own edges of
-112 to 124 um along the spine had reached 62.6 and 64.5 ps. Registers
-behind a clock gate form a branch of their own, which the tree builder does not balance
-against the rest, so each gate is moved up its tree until its registers arrive close to
-the mean of the others. Every net above the leaf level is held on M6 and M7, so
-that it can step to another track on M7.
+Both top trunks are laid by hand. Their wires are resistive enough that slew grows faster
+than a leg's length, and in OpenRCX, as sign-off extracts, a wider wire keeps the
+resistance of a narrow one. So no leg is longer than about 105 um or drives more than
+one buffer, and a root and a branch buffer stand for each way at every fork. On such legs
+BUFx12f is the fastest buffer, and BUFx24 the slowest of the large ones, since its own
+delay and input load cost more than its drive saves. The ``ring_clk`` spine is built of
+BUFx12f, because its lane pins lie about 958 um of wire from the port. The ``clk`` trunk
+is built of BUFx16f, so that ``clk`` reaches no lane more than 60 ps before ``ring_clk``
+(see scan shift below). The ``clk`` trunk's first buffer stands 50 um below the north
+edge, and every ``clk`` tap is seven stages and about 515 um of wire from the port. The
+tree builder keeps each edge of the trees below the taps within 100 um. The top's own
+``ring_clk`` registers hang on a tree whose first buffer stands at their mean x, led
+there from the tap of their column. Registers behind a clock gate form a branch of their
+own, which the tree builder does not balance against the rest, so each gate is moved up
+its tree until its registers arrive close to the mean of the others. Every net above the
+leaf level is held on M6 and M7. Two input pins of one such net in a row stand at least
+1 um apart, so that the router reaches each from above rather than joining them on the
+pin layer.
 
 The port budgets below count from the mean clock arrival, but not its on-chip variation.
 With about 500 ps of insertion at the top, the 5% early and 9.2% late derates put some
@@ -406,59 +411,43 @@ SS, which the port paths must absorb, and hold buffers on inputs at FF take more
 
 The split of the 600 ps of insertion and the 100 ps of skew starts from the lane's own
 tree, measured on the routed lane, and gives the top what is left less a margin of 20 ps
-on each clock. ``ring_clk`` comes in at the west edge and crosses up to 1,000 um of the
-spine to the far lanes, where ``clk`` comes down from the middle of the north edge, so its
-trunk takes a larger share. Inside the lane the ring station's 748 registers sit together,
-so the ring clock needs less of the lane's share. The tree builder does not balance the
-ring station's gated branches against its free ones, and in L11 they spread the ring
-registers over 12.3 ps, so the lane's share of ``ring_clk`` skew is 15 ps. Every clock
-gate is sized up to ICGx4 in the tree stage, since the RTL's ICGx1 took 42 ps to drive its
-branch and set the latest registers at both levels.
+on each clock. The margin covers the spread of the top's trees from one build to the
+next. ``ring_clk`` comes in at the west edge and crosses up to 958 um of the spine to the
+lane pins, where ``clk`` comes down from the middle of the north edge, so its trunk takes
+a larger share. Inside the lane the ring station's 748 registers sit together, so the
+ring clock needs less of the lane's share. The tree builder does not balance the ring
+station's gated branches against its free ones, and they spread the lane's ring registers
+over 12.2 ps, so the lane's share of ``ring_clk`` skew is 15 ps. Every clock gate is sized
+up to ICGx4 in the tree stage, since the RTL's ICGx1 took 42 ps to drive its branch and
+set the latest registers at both levels.
 
 =============================== ===================== =====================
 budget                          ``clk``               ``ring_clk``
 =============================== ===================== =====================
-lane pin to last register       230 ps (226.3, L11)   190 ps (182.2, L11)
-port to last lane pin           350 ps (360.5, K22)   390 ps (379.9, K22)
+lane pin to last register       230 ps (227.0, L11)   190 ps (182.6, L11)
+port to last lane pin           350 ps (334.5, K23)   390 ps (378.8, K23)
 margin to 600 ps                20 ps                 20 ps
-skew inside a lane              40 ps (19.1, L11)     15 ps (12.3, L11)
-skew across the lane pins       20 ps (11.9, K22)     20 ps (11.3, K22)
-top against lane registers      40 ps (6.0, K22)      65 ps (13.7, K22)
+skew inside a lane              40 ps (19.4, L11)     15 ps (12.2, L11)
+skew across the lane pins       20 ps (8.2, K23)      20 ps (15.1, K23)
+top against lane registers      40 ps (8.8, K23)      65 ps (28.2, K23)
 =============================== ===================== =====================
 
-The measured figures in brackets are those of the own insertion check on the lane L11 and
-the top K22 (``runs/clock_slew.rst``). The ``clk`` trunk of K22 misses its share by 10.5 ps,
-and the own insertion check fails on it: the wire from the port to the trunk's lower first
-buffer, which keeps every clock pin within 60 ps of slew, costs 14.7 ps against K20's
-345.8 ps. The margin takes it, with 586.8 ps to the last register against 600. These
-figures come from the layout tool's extraction. In OpenRCX with the kit's via
-resistances, as sign-off extracts, the last registers of K22 come at 600.0 ps (``clk``)
-and 599.1 ps (``ring_clk``), with the trunks at 373.0 and 401.1 ps. At
-``MERGE_FANIN`` 8 the split was 240 ps in the lane and 340 ps at the top; the wider strip of
-fan-in 16 lengthens the top's trunk.
-
-The margin covers the spread of the top's trees from one build to the next: the trunk of
-``ring_clk`` reached the lane pins at 354.3 ps in F2, 373.4 ps in K1, 338.3 ps in K3,
-339.5 ps in K4, 360.0 ps in K8, 370.2 ps in K16, 375.3 ps in K19, 365.6 ps in K20 and
-379.9 ps in K22. The
-top's own ring
-registers are not in the split. Those behind the ring station's clock gates are leveled
-against the other top registers twice in the tree stage and once more on the routed top,
-and a gate whose registers are more than 10 ps late moves up even past the others' mean.
-In K22 the last of them is at 578.5 ps (631.3 ps in K17, before the gates were sized and
-with the mean alone deciding).
+The measured figures in brackets are those of the own insertion check, which times the
+extraction that sign-off uses, on the lane L11 and the top K23 (``runs/clock_budgets.rst``).
+The last registers of K23 come at 564.6 ps (``clk``) and 561.4 ps (``ring_clk``). The
+top's own ``ring_clk`` registers are not in the split. Those behind the ring station's
+clock gates are leveled against the other top registers twice in the tree stage and once
+more on the routed top, and a gate whose registers are more than 10 ps late moves up even
+past the others' mean. At ``MERGE_FANIN`` 8 the split was 240 ps in the lane and 340 ps at
+the top; the wider strip of fan-in 16 lengthens the top's trunks.
 
 In scan shift both clocks come from the tester in phase, and every lane times its paths
 between them, so the lag of ``ring_clk`` behind ``clk`` at the lane pins adds to their
-hold. It was 24 ps in F2, 4.7 to 16.7 ps in K4, 19.1 to 28.3 ps in K8 and 33.5 to 45.4 ps in
-K16. Buffers ahead of the ``clk`` root
-brought the two to within a picosecond (K1), but pushed ``clk`` to 617.1 ps and took
-80 ps from the port paths through the derates, so the lanes take the lag instead. In shift
-their constraints give hold from ``clk`` to ``ring_clk`` 60 ps on top of the 8 ps of
-uncertainty and hold the other way 20 ps, and the top must bring ``ring_clk`` to every
-lane between 20 ps before and 60 ps after ``clk``. Flat timing holds with 6.5 ps (K4),
-2.5 ps (K8) and 7.4 ps (K16) in both modes at FF, within the lane's own hold margin (+7.4 ps
-on L6).
+hold. The lanes take the lag: in shift their constraints give hold from ``clk`` to
+``ring_clk`` 60 ps on top of the 8 ps of uncertainty and hold the other way 20 ps, and the
+top must bring ``ring_clk`` to every lane between 20 ps before and 60 ps after ``clk``. In
+K23 the lag is 37.1 to 49.0 ps (own insertion check), and flat timing of the top with its
+lanes holds with 4.0 ps in both modes at FF.
 
 Port budgets
 ------------
